@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was read against the requirements, with each case worked through step by step, before the RTL was written. Each row gives the failing case, its severity, the fix that the plan and the interface specification now carry, and the testbench run (``+test=NAME``) or flow run that covers it. The status of each run is in runs/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One 32-bit word a cycle carries 33.2 Gb/s, so a 50G-PON codeword of 456 data words in 360 beats starves the gearbox.
+     - serious
+     - The packer-to-gearbox stream is two words a cycle with a count.
+     - ``workload``: throughput at least 49,000 Mb/s, every beat equal to the model's
+   * - R2
+     - Nothing stalls the XGS-PON stream while 32 parity bytes go out, and codewords 2 and 3 start at byte offsets 2 and 4.
+     - serious
+     - The gearbox leaves 8 words after every 54 data words and after the shortened block, at any offset.
+     - ``xgs_basic``: four full codewords and a shortened one
+   * - R3
+     - ``rst_ds_n`` alone clears a write pointer from 40 to 0 at once, five Gray bits, so the reader can see a false count and stage a stale record.
+     - serious
+     - Four-phase reset handshake; a pointer moves only one Gray step while the far side samples it.
+     - ``resets``: each reset at its minimum length in each cycle of a transfer
+   * - R4
+     - The shipped macro models OR a write into the old word, so a wrapped window reads two packets merged.
+     - serious
+     - The project's overwrite models of all three shapes are the macros' models.
+     - ``workload``: every queue's buffer and ring window wraps more than twice
+   * - R5
+     - A throughput figure that counts every granted beat reads full rate with empty queues.
+     - serious
+     - Idle XGEM fill does not count; queues are kept full.
+     - ``workload``
+   * - R6
+     - The back-to-back bound ceil(L / depth) in beats ignored the compare register.
+     - serious
+     - ceil(L / (depth - 1)) cycles, L given per mode.
+     - ``backtoback``: the shortest spacing and one beat less, both modes
+   * - R7
+     - A whole-cycle start misplaces two XGS-PON starts in three by up to 3.2 ns.
+     - serious
+     - Line time counts lanes and the gearbox opens a burst at its lane.
+     - ``xgs_basic``, ``g50_basic``: starts at lanes 0, 1 and 2 of a beat
+   * - R8
+     - The read stages load at edges n to n+4, four cycles, not five.
+     - minor
+     - Read latency four cycles.
+     - every run's read-to-output figure
+   * - R9
+     - A packet larger than its window, a bad queue or a zero window stops the ingress.
+     - serious
+     - Such packets are dropped up to ``ing_tlast`` with an error event; every window is nonzero after reset.
+     - ``errors``
+   * - R10
+     - With 2.5 frames of equalization delay about 20 allocations wait, and a record staged after the next sync lands a frame late.
+     - serious
+     - The record carries its frame number; the block keeps 16 frame times.
+     - ``frames``
+   * - R11
+     - A greater-or-equal compare releases a start beyond the 24-bit wrap 29 us early.
+     - serious
+     - Modular signed compare; late records dropped; the line time can be preset.
+     - ``wrap``, ``errors``
+   * - R12
+     - A configuration write reaches an allocation part-way through the pipeline.
+     - serious
+     - Copies at staging and release; a mode change is refused unless empty.
+     - ``config``
+   * - R13
+     - A burst enable with a synchronous reset stays on with the clock stopped and toggles in shift.
+     - serious
+     - Non-scan flop with asynchronous set from ``rst_main_n`` and ``scan_mode``.
+     - ``laser``, the scan shift simulation
+   * - R14
+     - A reset flag leads the pointer clear by one period, equal to the crossing bound.
+     - minor
+     - Covered by the handshake of R3.
+     - ``resets``
+   * - R15
+     - Four lanes, two channels and a west strip do not fit in half the core.
+     - serious
+     - Array flush with the west edge, ingress logic in the band between the rows, density reported by region.
+     - floorplan check on the placed design
+   * - R16
+     - M6 and M8 are both horizontal, so M8 straps never meet M6 without M7 straps.
+     - serious
+     - Vertical M7 straps between the reserved bands.
+     - power grid check, IR drop, M7 band check
+   * - R17
+     - The north pins sat over lane 3, far from the grant queue.
+     - minor
+     - Grant pins and ``clk_ds`` over the grant queue macro.
+     - floorplan check: pin sides and spans
+   * - R18
+     - The RS encoder and the macro hold buffers exceed their cell budgets.
+     - minor
+     - Encoder budget 9,000 cells; total about 45,000 at synthesis.
+     - cell count per unit at the first synthesis
+   * - C1
+     - Records held at the grant port by back-pressure across a sync, or waiting four frames, are tied to the wrong frame.
+     - serious
+     - The record carries its frame number and ``phy_frame_num`` names each sync; 16 frame times are kept.
+     - ``frames``: records held for several frames
+   * - C2
+     - A 50G-PON burst that starts inside a beat leaves the PHY unable to find the first data lane, and gaps counted in beats misplace the codeword.
+     - serious
+     - ``phy_first_lane`` and ``phy_last_lane``; code blocks and gaps counted in lanes from the region's first lane.
+     - ``g50_basic``: starts at lanes 0, 1 and 2
+   * - C3
+     - A queue that is only full for now drops a valid packet, because the queue manager cannot see freed space.
+     - serious
+     - Credit records report every freed packet; the drop rule stays as protection.
+     - ``workload``: queues kept full from the credits with no drop
+   * - C4
+     - After a mode change the line time rate changes, so saved frame times give starts up to 50 us late.
+     - serious
+     - A mode change or a preset invalidates the frame times and takes effect at the next sync.
+     - ``config``, ``wrap``
+   * - C5
+     - The XGS-PON beat phase is not tied to the frame sync, so every burst can be up to four cycles off.
+     - serious
+     - The beat phase restarts at each sync, and ``phy_valid`` carries it to the PHY.
+     - ``xgs_basic``: syncs at every phase of the free-running beat
+   * - C6
+     - With ``scan_en`` low for a capture clock, a shifted pattern can turn the laser on.
+     - serious
+     - ``scan_mode``, high through shift and capture, holds the burst enable off.
+     - ``laser``: ``scan_mode`` raised mid-burst; scan shift simulation

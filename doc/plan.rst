@@ -1,0 +1,208 @@
+Redshank-UTC plan
+=================
+
+Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON ONU. It takes allocation records from the downstream framer and packets from the SoC queue manager, and it sends each upstream burst to the PHY at the lane that the OLT granted. It is one flat block, ``redshank_utc``, closed on ASAP7 at 1.0368 GHz with about 48,000 placed cells and ten SRAM macros. This plan gives the structure, clocking, floorplan and the sizes derived from them. What you see at the ports and registers is in the interface specification (doc/interface.rst).
+
+Data flow
+---------
+
+Allocation records enter on the north edge in ``clk_ds`` and cross into ``clk_main`` through the grant queue. The scheduler computes each start, stages the allocations, and releases each one a fixed preparation time ahead of its start. Packets enter on the west edge, are written into the packet buffer, and are described in the descriptor ring. At a release the fragmenter reads the queue's packets through the packer, cuts them into XGEM frames that fit the grant, and passes them to the burst assembler, which adds the preamble, delimiter, burst header, PLOAM, DBRu and trailer. The word gearbox places the stream on 48-bit beats at the start lane and leaves the code-block gaps. In XGS-PON mode the RS encoder fills the parity gaps and the scrambler follows. The PHY registers on the east edge drive one beat a cycle in 50G-PON mode and one every fifth cycle in XGS-PON mode.
+
+The stream from the packer to the gearbox carries two 32-bit words a cycle with a word count. One word a cycle would carry only 33.2 Gb/s, below the 49.77 Gb/s of the line.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``grant_queue``
+     - skid buffer at the grant port, 64-record queue in the 64x64 register file, Gray pointers through two-flop synchronizers, four-phase reset handshake
+   * - ``alloc_scheduler``
+     - line time, frame time table, staging table of ``LOOKAHEAD_DEPTH`` entries in start order, release by modular compare
+   * - ``ingress_parser``
+     - skid buffer, four beats into a 256-bit buffer word, drop rules, configuration commands
+   * - ``packet_buffer``
+     - eight 256x64 macros, bank registers beside each macro, write holding register, read-first arbiter
+   * - ``descriptor_ring``
+     - 256x34 ring, per-queue pointers, occupancy counts, credits
+   * - ``read_packer``
+     - buffer reads, half select, byte rotation, prefetch queue
+   * - ``fragmenter``
+     - the fragment decision, XGEM headers with HEC, idle fill, DBRu occupancy
+   * - ``burst_assembler``
+     - preamble, delimiter, burst header, PLOAM, DBRu with CRC-8, trailer with BIP-32
+   * - ``word_gearbox``
+     - beats, start lane, code-block gaps, laser timing, first and last markers
+   * - ``rs_encoder``
+     - RS(248,216), six symbols a beat, one-cycle feedback
+   * - ``scrambler``
+     - x^58 + x^39 + 1 over 48 bits a beat, preloaded per burst
+   * - ``phy_tx``
+     - PHY output registers and the burst enable register
+   * - ``config_regs``, ``status_tx``
+     - register map, replies, status queue and record formats
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``clk_main``
+     - ``clk_main``
+     - 1.0368 GHz
+     - 964.5 ps
+     - 28.9 ps (3%)
+     - 8 ps
+     - everything except the write side of the grant queue
+   * - ``clk_ds``
+     - ``clk_ds``
+     - 777.6 MHz
+     - 1286.0 ps
+     - 38.6 ps (3%)
+     - 8 ps
+     - grant port registers and the grant queue's write side
+   * - shift
+     - both clock ports
+     - 100 MHz
+     - 10 ns
+     - 300 ps
+     - 8 ps
+     - scan shift
+
+The main clock is the 50G-PON line rate over the beat width, 49.7664 Gb/s / 48 bits. The two functional clocks are asynchronous. Only the grant queue's Gray pointers and its reset handshake flags cross, each bit through a two-flop synchronizer (the reference text on synchronization of external signals, section on synchronization modules). Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk_main`` period with its hold check cut, so that a pointer bit settles within one period of the reader.
+
+Every flip-flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each reset pin goes to a two-flop synchronizer in its own domain. The burst enable is the exception. It drives a laser, so it comes from a registered output (the reference text on the HDMI transmitter, section on its output registers), here a non-scan ``DFFASRHQNx1_ASAP7_75t_L`` whose asynchronous set turns the laser off while ``rst_main_n`` is low or ``scan_mode`` is high. ``scan_mode`` stays high through shift and capture, so a captured pattern can never turn the laser on.
+
+The grant queue uses a four-phase handshake between its sides. A side that enters reset stops its transfers, raises its flag and holds its pointer. The far side sees the flag, stops, clears its own pointer and acknowledges. The first side clears its pointer only when the acknowledge has crossed back, and the pointers are compared again two cycles after both flags have fallen. A pointer therefore never moves by more than one Gray step while the far side samples it.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - Reset
+     - Length
+     - Derivation
+   * - ``rst_main_n``, ``rst_ds_n``
+     - 12 cycles of ``clk_main`` and 12 of ``clk_ds``
+     - two cycles through the reset synchronizer, one to raise the flag, and three cycles of the far clock through its synchronizer and flag register, with the rest as margin for the pipelines that the reset clears; the acknowledge may return after the reset ends, and ``gnt_ready`` stays low until it has
+
+There are two modes. In ``func`` the scan enable and scan mode are held at 0 by case analysis. In ``shift`` both are held at 1, both clock ports carry a 10 ns clock, and the functional clocks are not defined. Scan is full scan with nine chains, eight in ``clk_main`` and one in ``clk_ds``. No chain mixes clocks, and no chain ends on the first stage of a synchronizer. Clock gates are ``clock_gate`` instances around ``ICGx1_ASAP7_75t_L``, whose test enable takes ``scan_en``.
+
+Port budgets
+------------
+
+All inputs are registered before any logic and all outputs come from flip-flops, so the inside share of each port path holds only the pin buffer and the wire to the port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Outside share
+     - Inside share after uncertainty
+   * - Ingress and status
+     - west
+     - ``clk_main``
+     - 340 ps
+     - 595.6 ps
+   * - Grants
+     - north
+     - ``clk_ds``
+     - 580 ps
+     - 667.4 ps
+   * - PHY
+     - east
+     - ``clk_main``
+     - 480 ps
+     - 455.6 ps
+   * - Scan
+     - west
+     - shift
+     - 4.0 ns
+     - 5.7 ns
+
+Budgets count from the mean clock arrival at the registers, and the registers on port paths must arrive within 30 ps of the tree's mean.
+
+Timing of an allocation
+-----------------------
+
+Line time counts 16-bit lanes in 24 bits, three lanes a beat, so a start on any lane, and so on any XGS-PON word, is exact. A record's start is its frame's time plus StartTime plus the equalization delay. The frame comes from the record's frame number, looked up in a table of the last 16 frame times, so a record is tied to its own frame however long it waited at the port or in the queue. Starts are ordered and compared as (S - L - T) modulo 2^24 read as a signed number, which holds as long as no start lies 2^23 lanes or more ahead.
+
+The preparation time L covers the scheduler's compare register, the descriptor read, the four-cycle buffer read, the packer, fragmenter and assembler, and the gearbox and output pipeline. It is L = 192 lanes: 64 cycles in 50G-PON mode and 64 beats (320 cycles) in XGS-PON mode. An allocation keeps its staging entry until its burst begins, so the shortest allocation that can follow another back to back is ceil(L / (``LOOKAHEAD_DEPTH`` - 1)) cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - L
+     - Shortest back-to-back allocation at depth 8
+   * - 50G-PON
+     - 64 cycles
+     - ceil(64 / 7) = 10 cycles, 10 beats
+   * - XGS-PON
+     - 320 cycles
+     - ceil(320 / 7) = 46 cycles, rounded up to 10 beats
+
+``LOOKAHEAD_DEPTH`` is planned at 8 and accepted from 4 to 16. It is set once from the first synthesis to bring the placed count nearest 48,000 cells.
+
+Packet buffer
+-------------
+
+The buffer holds 512 words of 256 bits in eight ``fakeram_256x64`` macros: words 0 to 255 in the lower half, 256 to 511 in the upper half, each word spread over four lanes of 64 bits. A read always wins over a write in its half, so the read latency is fixed. The request register loads at edge n, the address registers beside each macro at n+1, the macro samples its address at n+2, the capture registers beside each macro load at n+3, and the packer's input register loads after the half select at n+4. The read latency is four cycles, two inside the limit of six. Writes wait in one 256-bit holding register, and the ingress stalls while it is full. A packet's descriptor is written only after its last word has left the holding register.
+
+The shipped models of all three macro shapes OR a write into the old word, and the register file's model has the wrong ports. The project's own models (macros/) overwrite on write with the shipped read timing, and they are the macros' models everywhere. Every macro has only a typical timing view, so it is derated by 10% in both directions, and every figure that rests on it is an estimate.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size
+     - Clock
+     - Use
+   * - 8
+     - ``fakeram_256x64``
+     - 16.72 x 42.0 um
+     - ``clk_main``
+     - packet buffer
+   * - 1
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0 um
+     - ``clk_main``
+     - descriptor ring
+   * - 1
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0 um
+     - write ``clk_ds``, read ``clk_main``
+     - grant queue
+
+FEC structures
+--------------
+
+In XGS-PON mode the gearbox leaves 8 words after every 54 data words and after the shortened last block, and the RS encoder fills them. A codeword is 248 bytes, which is not a multiple of the six bytes of a beat, so codewords start at byte offsets 0, 2 and 4 of a beat in turn, and the region itself can start at any lane. The encoder computes the six feedback symbols of a beat from the top parity symbols and the data, then updates all 32 parity symbols from them in the same cycle. In 50G-PON mode the gearbox leaves 84 words (56 beats) after every 456 data words (304 beats), counted in lanes from the region's first lane, for the PHY's LDPC parity. The fragmenter computes the data words that fit the grant after these gaps once per allocation, so its decision loop only subtracts frame sizes, one decision every two cycles.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized so that the standard cells and macros at synthesis fill 53% of the core. With the plan's estimate of 5,300 um2 of cells and 6,230 um2 of macros, the core is about 21,800 um2, near 187 um by 117 um. The first synthesis gives the real figures, and the outline is frozen at RTL freeze.
+
+The eight buffer macros stand in two rows of four, flush with the west edge: the lower half along the south edge and the upper half along the north edge, so each lane is a column of two macros. Every macro pin lies on one side edge, so the lanes face each other in pairs. Lane 0 (mirrored, against the west edge) and lane 1 face channel A, and lane 2 (mirrored) and lane 3 face channel B. Each channel is 14 um wide and holds the address, write data and capture registers of its four macros, so the array is 4 x 16.72 + 2 x 14 = 94.9 um wide. The band between the rows, 117 - 84 = 33 um tall, holds the ingress, configuration and status logic at its west end, and the buffer control east of them. The packer sits just east of the array at mid-height, so the read buses run 80 to 140 um on M5 and M6. The fragmenter, assembler, gearbox, RS encoder, scrambler and PHY registers follow toward the east edge. The grant queue macro is flush with the north edge east of the array, above the scheduler, with the grant pins over it. The descriptor ring macro is flush with the south edge just east of the array.
+
+Signal pins lie on M4 on the west and east edges (M6 over the macros) and on M5 on the north edge, each interface grouped in bit order. Signals route on M2 to M7. A third of the M7 tracks are kept free for the chip's SerDes routing, as vertical M7 routing blockages in bands of equal width spread evenly over the block. No M7 shape of the block lies inside a band.
+
+The power grid has M1 and M2 rails, vertical M5 and horizontal M6 straps, vertical M7 straps in the gaps between the bands, horizontal M8 and vertical M9 straps. M6 and M8 are both horizontal, so the M7 straps join them, and their tracks count against the two thirds of M7 left to the block. The M9 straps are the block's supply pins. The macros' M4 supply pins are joined from M5 straps above them. Static IR drop must stay within 3% of the supply on each rail at the workload's power, with 1.2 mW for each 256x64 macro and 0.8 mW for each other macro. The block is flat, so the whole 3% is its own.
+
+``clk_main`` enters on the east edge and ``clk_ds`` on the north edge beside the grant pins. The macros' clock pins are balanced with the register tree. Clock wires use M5 and M6, with a non-default rule on the trunk.
+
+Verification
+------------
+
+The testbench reads the block only at its ports and compares them with the reference model's predictions for each run. Every burst produces a status report with its Alloc-ID, start, the line time of its first buffer read and of its first beat, and its beat count, so the testbench reports the read-to-output latency and the first beat against the computed start for every burst. The sustained workload runs 50G-PON mode with every queue kept full and back-to-back allocations of at least 512 beats, and prints ``FIGURE throughput_mbps``: 48 bits for every granted beat that carried burst content or a planned LDPC gap, over the granted time. Idle XGEM fill does not count. The goal is at least 49,000 Mb/s of the 49,766 of the line.
