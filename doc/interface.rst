@@ -137,7 +137,7 @@ The PHY outputs ``phy_data``, ``phy_first``, ``phy_first_lane``, ``phy_last`` an
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins. Each is synchronized in its own domain by two flip-flops. The logic of a domain is in reset from the first edge at which its synchronizer output is low until the edge at which it rises again, which is the second rising edge that samples the reset pin high.
+Both resets are active low and asynchronous at the pins. Each is synchronized in its own domain by two flip-flops. The logic of a domain is in reset from the second rising edge that samples its reset pin low until the second rising edge that samples it high. The burst enable alone follows ``rst_main_n`` at once.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ Both resets are active low and asynchronous at the pins. Each is synchronized in
 
 ``scan_mode`` high also turns ``phy_burst_en`` off at once, without a clock.
 
-While its logic is in reset, no port accepts a transfer: ``gnt_ready``, ``ing_tready`` and ``sts_tvalid`` are low. After a reset of either side, ``gnt_ready`` stays low until the grant queue's reset handshake has finished in both domains. A record offered in the first ``clk_ds`` cycle after ``rst_ds_n`` ends is not taken until ``gnt_ready`` rises, and is then taken normally. A record that moved into the grant queue before the reset of either side began, but was not yet staged, is discarded without an error event. ``ing_tready`` rises in the second cycle after the main reset ends.
+While its logic is in reset, no port accepts a transfer: ``gnt_ready``, ``ing_tready`` and ``sts_tvalid`` are low from the next rising edge on (the third that samples the pin low), since they come from flip-flops. A transfer in the cycles before that is taken as if the reset had come later. After a reset of either side, ``gnt_ready`` stays low until the grant queue's reset handshake has finished in both domains. A record offered in the first ``clk_ds`` cycle after ``rst_ds_n`` ends is not taken until ``gnt_ready`` rises, and is then taken normally. A record that moved into the grant queue before the reset of either side began, but was not yet staged, is discarded without an error event. ``ing_tready`` rises in the second cycle after the main reset ends.
 
 Line time and frames
 --------------------
@@ -222,7 +222,7 @@ At its release the allocation also takes the ONU-ID, the PLOAM message, the scra
 
 A burst must begin in a later beat than the beat in which the previous burst ends. A released allocation that would begin in the same beat as, or an earlier beat than, the end of the previous burst is discarded with error event 7 (overlap), and the line stays idle for it.
 
-The staging table holds ``LOOKAHEAD_DEPTH`` records (8). A record keeps its entry from staging until its burst begins or it is discarded, and the grant queue moves a record into the table only while an entry is free. Records are staged in the order in which they arrive. The shortest allocation that can follow another back to back, burst start to burst start, is 10 beats in either mode (ceil(L / (``LOOKAHEAD_DEPTH`` - 1)) cycles, rounded up to whole beats, with L = 64 cycles in 50G-PON mode and 320 cycles in XGS-PON mode). A shorter one can be late when its turn comes, and is then discarded with error event 4.
+The staging table holds ``LOOKAHEAD_DEPTH`` records (8). A record keeps its entry from staging until the beat cycle of its burst's first beat, or until it is discarded, and the grant queue moves a record into the table only while an entry is free. Records are staged in the order in which they arrive. The shortest allocation that can follow another back to back, burst start to burst start, is 10 beats in either mode (ceil(L / (``LOOKAHEAD_DEPTH`` - 1)) cycles, rounded up to whole beats, with L = 64 cycles in 50G-PON mode and 320 cycles in XGS-PON mode). A shorter one can be late when its turn comes, and is then discarded with error event 4.
 
 Burst structure
 ---------------
@@ -291,7 +291,7 @@ The data words of the region (header to trailer) are cut into code blocks of B d
 
 With G = GrantSize, n = floor(G / (B + Q)) and r = G mod (B + Q), the data words are D = nB + max(0, r - Q). Where 1 <= r <= Q, the last r words of the region are leftover zero words outside any block. The counts run in lanes from the region's first lane, so a block can begin and end inside a beat.
 
-The data part holds O = 3 + 12 x PLOAMu + DBRu words of overhead (header, PLOAM, DBRu, trailer) and X = D - O words for XGEM frames and pad. An allocation with X < 0 is discarded with error event 5 (grant too small) before its burst begins.
+The data part holds O = 3 + 12 x PLOAMu + DBRu words of overhead (header, PLOAM, DBRu, trailer) and X = D - O words for XGEM frames and pad. An allocation with X < 0 is discarded with error event 5 (grant too small) before its burst begins, at staging or at release, and sends no burst and no report.
 
 Header error control
 ~~~~~~~~~~~~~~~~~~~~
@@ -486,6 +486,8 @@ All registers are 32 bits. Unlisted bits read as zero and ignore writes. Every r
 
 Windows must not overlap. Their bases and sizes are not checked against each other.
 
+A read of an unlisted address replies with status 1 and value 0, and a write there changes nothing and replies the same. An unknown opcode replies with status 3 and the addressed register's value. MODE reads back the written value at once, while the line follows at the next sync. A window size above 512 buffer words or 256 descriptors replies with status 1 and changes nothing.
+
 Writes are applied when the command is decoded, with these refusals (reply status 2, nothing changes):
 
 .. list-table::
@@ -518,7 +520,7 @@ Every record is one or more words, the last with ``sts_tlast``. Bits 31:28 of th
      - word 0: status (27:24: 0 done, 1 bad address or value, 2 refused, 3 bad opcode), tag (23:16), address (15:0); word 1: the register's value after the command
    * - 2, burst report
      - 5
-     - word 0: Alloc-ID (27:14), XGEM frames sent (13:0); word 1: start S (23:0); word 2: line time of the burst's first buffer read (23:0), or of its release where it reads nothing; word 3: first-lane position of S in its beat (25:24), line time of the first beat (23:0); word 4: beats from the first to the last beat of the burst (15:0)
+     - word 0: Alloc-ID (27:14), XGEM frames sent, idle frames included (13:0); word 1: start S (23:0); word 2: line time of the burst's first buffer read (23:0), or of its release where it reads nothing; word 3: first-lane position of S in its beat (25:24), line time of the first beat (23:0); word 4: beats from the first to the last beat of the burst, both counted (15:0)
    * - 3, error event
      - 1
      - code (27:24), information (15:0)

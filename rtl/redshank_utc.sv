@@ -164,6 +164,8 @@ module redshank_utc
   logic [NUM_QUEUES-1:0][9:0] buffer_free_words;
   logic [NUM_QUEUES-1:0][8:0] ring_free_entries;
   logic [NUM_QUEUES-1:0][9:0] buffer_write_offset;
+  logic [NUM_QUEUES-1:0]      queue_occupied;
+  logic [NUM_QUEUES-1:0]      window_write;
 
   ingress_parser u_ingress_parser (
     .clk                     (clk_main),
@@ -180,6 +182,7 @@ module redshank_utc
     .buffer_free_words       (buffer_free_words),
     .ring_free_entries       (ring_free_entries),
     .buffer_write_offset     (buffer_write_offset),
+    .queue_occupied          (queue_occupied),
     .buffer_write_valid      (buffer_write_valid),
     .buffer_write_ready      (buffer_write_ready),
     .buffer_write_address    (buffer_write_address),
@@ -239,6 +242,7 @@ module redshank_utc
     .reset                    (reset_main),
     .buffer_window            (config_state.buffer_window),
     .ring_window              (config_state.ring_window),
+    .window_write             (window_write),
     .write_valid              (descriptor_write_valid),
     .write_queue              (descriptor_write_queue),
     .write_length             (descriptor_write_length),
@@ -257,6 +261,7 @@ module redshank_utc
     .buffer_free_words        (buffer_free_words),
     .ring_free_entries        (ring_free_entries),
     .buffer_write_offset      (buffer_write_offset),
+    .queue_occupied           (queue_occupied),
     .credit_valid             (credit_valid),
     .credit_queue             (credit_queue),
     .credit_words             (credit_words)
@@ -441,12 +446,12 @@ module redshank_utc
   logic         beat_last;
   logic [1:0]   beat_last_lane;
   logic         beat_laser_on;
-  logic [47:0]  beat_parity_mask;
-  logic [47:0]  beat_scramble_mask;
-  logic         beat_codeword_start;
-  logic [2:0]   beat_codeword_offset;
-  logic         beat_burst_start;
-  logic [57:0]  beat_seed;
+  logic [2:0]   beat_scramble_lanes;
+  logic [2:0]   beat_data_lanes;
+  logic [2:0]   beat_parity_lanes;
+  logic         beat_codeword_end;
+  logic [1:0]   beat_rotation;
+  logic [57:0]  burst_seed;
 
   logic         report_tail_valid;
   logic [23:0]  report_tail_first_beat;
@@ -458,7 +463,6 @@ module redshank_utc
     .reset               (reset_main),
     .line_time           (line_time),
     .beat_cycle          (beat_cycle),
-    .active_mode_50g     (active_mode_50g),
     .stream_valid        (stream_valid),
     .stream_ready        (stream_ready),
     .stream_data         (stream_data),
@@ -474,12 +478,12 @@ module redshank_utc
     .beat_last           (beat_last),
     .beat_last_lane      (beat_last_lane),
     .beat_laser_on       (beat_laser_on),
-    .beat_parity_mask    (beat_parity_mask),
-    .beat_scramble_mask  (beat_scramble_mask),
-    .beat_codeword_start (beat_codeword_start),
-    .beat_codeword_offset(beat_codeword_offset),
-    .beat_burst_start    (beat_burst_start),
-    .beat_seed           (beat_seed),
+    .beat_scramble_lanes (beat_scramble_lanes),
+    .beat_data_lanes     (beat_data_lanes),
+    .beat_parity_lanes   (beat_parity_lanes),
+    .beat_codeword_end   (beat_codeword_end),
+    .beat_rotation       (beat_rotation),
+    .burst_seed          (burst_seed),
     .report_valid        (report_tail_valid),
     .report_first_beat   (report_tail_first_beat),
     .report_first_lane   (report_tail_first_lane),
@@ -494,36 +498,31 @@ module redshank_utc
   logic         coded_last;
   logic [1:0]   coded_last_lane;
   logic         coded_laser_on;
-  logic [47:0]  coded_scramble_mask;
-  logic         coded_burst_start;
-  logic [57:0]  coded_seed;
+  logic [2:0]   coded_scramble_lanes;
 
   rs_encoder u_rs_encoder (
-    .clk                  (clk_main),
-    .reset                (reset_main),
-    .in_valid             (beat_valid),
-    .in_data              (beat_data),
-    .in_first             (beat_first),
-    .in_first_lane        (beat_first_lane),
-    .in_last              (beat_last),
-    .in_last_lane         (beat_last_lane),
-    .in_laser_on          (beat_laser_on),
-    .in_parity_mask       (beat_parity_mask),
-    .in_scramble_mask     (beat_scramble_mask),
-    .in_codeword_start    (beat_codeword_start),
-    .in_codeword_offset   (beat_codeword_offset),
-    .in_burst_start       (beat_burst_start),
-    .in_seed              (beat_seed),
-    .out_valid            (coded_valid),
-    .out_data             (coded_data),
-    .out_first            (coded_first),
-    .out_first_lane       (coded_first_lane),
-    .out_last             (coded_last),
-    .out_last_lane        (coded_last_lane),
-    .out_laser_on         (coded_laser_on),
-    .out_scramble_mask    (coded_scramble_mask),
-    .out_burst_start      (coded_burst_start),
-    .out_seed             (coded_seed)
+    .clk                (clk_main),
+    .reset              (reset_main),
+    .in_valid           (beat_valid),
+    .in_data            (beat_data),
+    .in_first           (beat_first),
+    .in_first_lane      (beat_first_lane),
+    .in_last            (beat_last),
+    .in_last_lane       (beat_last_lane),
+    .in_laser_on        (beat_laser_on),
+    .in_scramble_lanes  (beat_scramble_lanes),
+    .in_data_lanes      (beat_data_lanes),
+    .in_parity_lanes    (beat_parity_lanes),
+    .in_codeword_end    (beat_codeword_end),
+    .in_rotation        (beat_rotation),
+    .out_valid          (coded_valid),
+    .out_data           (coded_data),
+    .out_first          (coded_first),
+    .out_first_lane     (coded_first_lane),
+    .out_last           (coded_last),
+    .out_last_lane      (coded_last_lane),
+    .out_laser_on       (coded_laser_on),
+    .out_scramble_lanes (coded_scramble_lanes)
   );
 
   logic         scrambled_valid;
@@ -535,25 +534,24 @@ module redshank_utc
   logic         scrambled_laser_on;
 
   scrambler u_scrambler (
-    .clk              (clk_main),
-    .reset            (reset_main),
-    .in_valid         (coded_valid),
-    .in_data          (coded_data),
-    .in_first         (coded_first),
-    .in_first_lane    (coded_first_lane),
-    .in_last          (coded_last),
-    .in_last_lane     (coded_last_lane),
-    .in_laser_on      (coded_laser_on),
-    .in_scramble_mask (coded_scramble_mask),
-    .in_burst_start   (coded_burst_start),
-    .in_seed          (coded_seed),
-    .out_valid        (scrambled_valid),
-    .out_data         (scrambled_data),
-    .out_first        (scrambled_first),
-    .out_first_lane   (scrambled_first_lane),
-    .out_last         (scrambled_last),
-    .out_last_lane    (scrambled_last_lane),
-    .out_laser_on     (scrambled_laser_on)
+    .clk               (clk_main),
+    .reset             (reset_main),
+    .in_valid          (coded_valid),
+    .in_data           (coded_data),
+    .in_first          (coded_first),
+    .in_first_lane     (coded_first_lane),
+    .in_last           (coded_last),
+    .in_last_lane      (coded_last_lane),
+    .in_laser_on       (coded_laser_on),
+    .in_scramble_lanes (coded_scramble_lanes),
+    .seed              (burst_seed),
+    .out_valid         (scrambled_valid),
+    .out_data          (scrambled_data),
+    .out_first         (scrambled_first),
+    .out_first_lane    (scrambled_first_lane),
+    .out_last          (scrambled_last),
+    .out_last_lane     (scrambled_last_lane),
+    .out_laser_on      (scrambled_laser_on)
   );
 
   phy_tx u_phy_tx (
@@ -600,6 +598,7 @@ module redshank_utc
     .mode_request_50g        (mode_request_50g),
     .line_time_request_valid (line_time_request_valid),
     .line_time_request       (line_time_request),
+    .window_write            (window_write),
     .config_state            (config_state)
   );
 
