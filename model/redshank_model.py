@@ -969,7 +969,10 @@ class Model:
         current["beats"] += 1
         current["last_index"] = index
         if current["kind"] == "config":
-            self._command_arrive(cycle, data)
+            if keep == 0xFF:
+                self._command_arrive(cycle, data)
+            else:
+                self.post_error(cycle, ERROR_BAD_FORMAT, 15, ("ingress", index))
         elif current["kind"] == "data" and not current["dropped"]:
             self._data_beat(cycle, current, data, keep, last)
         if last:
