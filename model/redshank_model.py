@@ -325,7 +325,7 @@ DELAYS = {
     "grant_stage": (1, 8),
     "grant_ready": (3, 36),
     "grant_ready_fall": (0, 4),
-    "grant_clear": (0, 8),
+    "grant_clear": (0, 12),
     "grant_room": (2, 8),
     "entry_free": (0, 2),
     "overlap_free": (0, 4),
@@ -621,7 +621,7 @@ class Model:
         self.main_in_reset = True
         self.main_reset_end = cycle + length + 2
         self.ingress_ready_from = None
-        fall = ds_cycle_at(cycle) + self.timing.between(0, 3)
+        fall = ds_cycle_at(cycle) + self.timing.between(0, 8)
         self.grant_discard = (ds_cycle_at(cycle), fall)
         self.grant_blocks.append([fall, None])
 
@@ -648,7 +648,11 @@ class Model:
 
     def _ds_reset(self, cycle, ds_cycle, length):
         self.ds_in_reset = True
-        self.grant_blocks.append([ds_cycle, None])
+        # gnt_ready is a flop behind the reset synchronizer, so it falls at the third edge that samples the
+        # pin low; a record that moves before that is discarded
+        fall = ds_cycle + self.timing.between(0, 3)
+        self.grant_discard = (ds_cycle, fall)
+        self.grant_blocks.append([fall, None])
         self.schedule(cycle + self.timing.delay("grant_clear"), self._grant_clear, keep=True)
         end = ds_cycle + length + 2
         self.schedule(ds_edge_cycle(end), self._ds_reset_end, end, keep=True)

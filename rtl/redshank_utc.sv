@@ -272,9 +272,15 @@ module redshank_utc
   logic         fetch_ready;
   logic [2:0]   fetch_queue;
   logic [9:0]   fetch_word_offset;
-  logic [4:0]   fetch_byte_offset;
-  logic [13:0]  fetch_bytes;
-  logic         fetch_started;
+  logic [2:0]   fetch_word_position;
+  logic [12:0]  fetch_words;
+  logic [1:0]   fetch_tail_bytes;
+  logic         fetch_first;
+  logic         fetch_pop;
+  logic         read_started;
+  logic         read_pop_valid;
+  logic [2:0]   read_pop_queue;
+  logic         packer_idle;
 
   logic         payload_valid;
   logic         payload_ready;
@@ -283,45 +289,53 @@ module redshank_utc
   logic         payload_last;
 
   read_packer u_read_packer (
-    .clk                 (clk_main),
-    .reset               (reset_main),
-    .buffer_window       (config_state.buffer_window),
-    .fetch_valid         (fetch_valid),
-    .fetch_ready         (fetch_ready),
-    .fetch_queue         (fetch_queue),
-    .fetch_word_offset   (fetch_word_offset),
-    .fetch_byte_offset   (fetch_byte_offset),
-    .fetch_bytes         (fetch_bytes),
-    .fetch_started       (fetch_started),
-    .buffer_read_valid   (buffer_read_valid),
-    .buffer_read_address (buffer_read_address),
+    .clk                    (clk_main),
+    .reset                  (reset_main),
+    .buffer_window          (config_state.buffer_window),
+    .fetch_valid            (fetch_valid),
+    .fetch_ready            (fetch_ready),
+    .fetch_queue            (fetch_queue),
+    .fetch_word_offset      (fetch_word_offset),
+    .fetch_word_position    (fetch_word_position),
+    .fetch_words            (fetch_words),
+    .fetch_tail_bytes       (fetch_tail_bytes),
+    .fetch_first            (fetch_first),
+    .fetch_pop              (fetch_pop),
+    .read_started           (read_started),
+    .pop_valid              (read_pop_valid),
+    .pop_queue              (read_pop_queue),
+    .buffer_read_valid      (buffer_read_valid),
+    .buffer_read_address    (buffer_read_address),
     .buffer_read_data_valid (buffer_read_data_valid),
-    .buffer_read_data    (buffer_read_data),
-    .payload_valid       (payload_valid),
-    .payload_ready       (payload_ready),
-    .payload_data        (payload_data),
-    .payload_words       (payload_words),
-    .payload_last        (payload_last)
+    .buffer_read_data       (buffer_read_data),
+    .payload_valid          (payload_valid),
+    .payload_ready          (payload_ready),
+    .payload_data           (payload_data),
+    .payload_words          (payload_words),
+    .payload_last           (payload_last),
+    .idle                   (packer_idle)
   );
 
   // fragmenter
   logic         frame_valid;
   logic         frame_ready;
   logic [63:0]  frame_header;
+  logic         frame_open;
   logic         frame_idle;
   logic         frame_pad;
+  logic         frame_close;
   logic         burst_open_valid;
   logic         burst_open_ready;
   burst_info_t  burst_open_info;
+  logic [31:0]  burst_open_preamble;
+  logic [63:0]  burst_open_delimiter;
+  logic [9:0]   burst_open_onu_id;
   logic         burst_open_ploam;
   logic         burst_open_dbru;
-  logic [23:0]  burst_open_occupancy;
-  logic [11:0][31:0] burst_open_ploam_words;
-  logic [9:0]   burst_open_onu_id;
-  logic [15:0]  burst_open_data_words;
-  profile_t     burst_open_profile;
-  logic         burst_close_valid;
-  logic         burst_close_ready;
+  logic         ploam_message_valid;
+  logic         ploam_message_ready;
+  logic [11:0][31:0] ploam_message;
+  logic         assembler_idle;
 
   logic         report_head_valid;
   logic         report_head_ready;
@@ -360,26 +374,34 @@ module redshank_utc
     .fetch_ready              (fetch_ready),
     .fetch_queue              (fetch_queue),
     .fetch_word_offset        (fetch_word_offset),
-    .fetch_byte_offset        (fetch_byte_offset),
-    .fetch_bytes              (fetch_bytes),
-    .fetch_started            (fetch_started),
+    .fetch_word_position      (fetch_word_position),
+    .fetch_words              (fetch_words),
+    .fetch_tail_bytes         (fetch_tail_bytes),
+    .fetch_first              (fetch_first),
+    .fetch_pop                (fetch_pop),
+    .read_started             (read_started),
+    .read_pop_valid           (read_pop_valid),
+    .read_pop_queue           (read_pop_queue),
+    .packer_idle              (packer_idle),
     .burst_open_valid         (burst_open_valid),
     .burst_open_ready         (burst_open_ready),
     .burst_open_info          (burst_open_info),
+    .burst_open_preamble      (burst_open_preamble),
+    .burst_open_delimiter     (burst_open_delimiter),
+    .burst_open_onu_id        (burst_open_onu_id),
     .burst_open_ploam         (burst_open_ploam),
     .burst_open_dbru          (burst_open_dbru),
-    .burst_open_occupancy     (burst_open_occupancy),
-    .burst_open_ploam_words   (burst_open_ploam_words),
-    .burst_open_onu_id        (burst_open_onu_id),
-    .burst_open_data_words    (burst_open_data_words),
-    .burst_open_profile       (burst_open_profile),
+    .ploam_message_valid      (ploam_message_valid),
+    .ploam_message_ready      (ploam_message_ready),
+    .ploam_message            (ploam_message),
     .frame_valid              (frame_valid),
     .frame_ready              (frame_ready),
     .frame_header             (frame_header),
+    .frame_open               (frame_open),
     .frame_idle               (frame_idle),
     .frame_pad                (frame_pad),
-    .burst_close_valid        (burst_close_valid),
-    .burst_close_ready        (burst_close_ready),
+    .frame_close              (frame_close),
+    .assembler_idle           (assembler_idle),
     .report_valid             (report_head_valid),
     .report_ready             (report_head_ready),
     .report_alloc_id          (report_head_alloc_id),
@@ -404,38 +426,40 @@ module redshank_utc
   burst_info_t  stream_info;
 
   burst_assembler u_burst_assembler (
-    .clk                   (clk_main),
-    .reset                 (reset_main),
-    .burst_open_valid      (burst_open_valid),
-    .burst_open_ready      (burst_open_ready),
-    .burst_open_info       (burst_open_info),
-    .burst_open_ploam      (burst_open_ploam),
-    .burst_open_dbru       (burst_open_dbru),
-    .burst_open_occupancy  (burst_open_occupancy),
-    .burst_open_ploam_words(burst_open_ploam_words),
-    .burst_open_onu_id     (burst_open_onu_id),
-    .burst_open_data_words (burst_open_data_words),
-    .burst_open_profile    (burst_open_profile),
-    .frame_valid           (frame_valid),
-    .frame_ready           (frame_ready),
-    .frame_header          (frame_header),
-    .frame_idle            (frame_idle),
-    .frame_pad             (frame_pad),
-    .payload_valid         (payload_valid),
-    .payload_ready         (payload_ready),
-    .payload_data          (payload_data),
-    .payload_words         (payload_words),
-    .payload_last          (payload_last),
-    .burst_close_valid     (burst_close_valid),
-    .burst_close_ready     (burst_close_ready),
-    .stream_valid          (stream_valid),
-    .stream_ready          (stream_ready),
-    .stream_data           (stream_data),
-    .stream_words          (stream_words),
-    .stream_first          (stream_first),
-    .stream_region         (stream_region),
-    .stream_last           (stream_last),
-    .stream_info           (stream_info)
+    .clk                  (clk_main),
+    .reset                (reset_main),
+    .burst_open_valid     (burst_open_valid),
+    .burst_open_ready     (burst_open_ready),
+    .burst_open_info      (burst_open_info),
+    .burst_open_preamble  (burst_open_preamble),
+    .burst_open_delimiter (burst_open_delimiter),
+    .burst_open_onu_id    (burst_open_onu_id),
+    .burst_open_ploam     (burst_open_ploam),
+    .burst_open_dbru      (burst_open_dbru),
+    .ploam_message_valid  (ploam_message_valid),
+    .ploam_message_ready  (ploam_message_ready),
+    .ploam_message        (ploam_message),
+    .frame_valid          (frame_valid),
+    .frame_ready          (frame_ready),
+    .frame_header         (frame_header),
+    .frame_open           (frame_open),
+    .frame_idle           (frame_idle),
+    .frame_pad            (frame_pad),
+    .frame_close          (frame_close),
+    .payload_valid        (payload_valid),
+    .payload_ready        (payload_ready),
+    .payload_data         (payload_data),
+    .payload_words        (payload_words),
+    .payload_last         (payload_last),
+    .stream_valid         (stream_valid),
+    .stream_ready         (stream_ready),
+    .stream_data          (stream_data),
+    .stream_words         (stream_words),
+    .stream_first         (stream_first),
+    .stream_region        (stream_region),
+    .stream_last          (stream_last),
+    .stream_info          (stream_info),
+    .idle                 (assembler_idle)
   );
 
   // gearbox, FEC and PHY

@@ -167,6 +167,10 @@ module redshank_utc_tb;
   int  ds_cycle;
   int  ds_release_cycle;
   int  ds_quiet;
+  int  ds_low_cycles;
+  int  main_low_cycles_main;
+  int  main_low_cycles;
+  bit  ds_reset_reached;
   bit  gnt_moved;
 
   // Line time
@@ -838,8 +842,9 @@ module redshank_utc_tb;
     bit expected_enable;
     logic [53:0] seen = {phy_data, phy_first, phy_first_lane, phy_last, phy_last_lane};
 
-    // The cycle in which rst_main_n falls is left open, because the reset lands mid-cycle
-    if (cycle == main_fall_cycle) begin
+    // The cycles from the fall of rst_main_n until the reset synchronizer and the output registers have
+    // acted are left open, as the specification allows; only the burst enable must fall at once
+    if (!rst_main_n && main_low_cycles_main < 3) begin
       if (beat && beat_records.size() > 0 && expectation_line(beat_records[0]) == line) begin
         void'(beat_records.pop_front());
       end
@@ -869,7 +874,7 @@ module redshank_utc_tb;
 
   // Check the main-clock outputs at the end of a cycle
   function automatic void check_main(int cycle);
-    bit in_reset = !rst_main_n || main_quiet < 2;
+    bit in_reset = (!rst_main_n && main_low_cycles_main >= 3) || (rst_main_n && main_quiet < 2);
 
     // Take the transfers of the coming edge
     ing_moved = ing_tvalid && ing_tready;
@@ -906,18 +911,25 @@ module redshank_utc_tb;
     previous_rst_main_n = rst_main_n;
     previous_scan_mode = scan_mode;
     main_quiet = rst_main_n ? (main_quiet < 1000 ? main_quiet + 1 : main_quiet) : 0;
+    main_low_cycles_main = rst_main_n ? 0 : main_low_cycles_main + 1;
   endfunction
 
   // Check the downstream-clock outputs at the end of a cycle
   function automatic void check_ds(int cycle);
     gnt_moved = gnt_valid && gnt_ready;
     if (cycle >= 2) begin
-      if ((!rst_ds_n || !rst_main_n || ds_quiet < 2) && gnt_ready) begin
+      // The downstream reset stops the port after its synchronizer and the ready flop; the main reset
+      // reaches it through the reset handshake, within 8 clk_ds cycles.
+      ds_reset_reached = ds_reset_reached || ds_low_cycles >= 4 || main_low_cycles >= 9;
+      if ((ds_reset_reached && (!rst_ds_n || !rst_main_n || ds_quiet < 2)) && gnt_ready) begin
         assertion_failed(main_cycle, $sformatf("gnt_ready high in clk_ds cycle %0d while the grant queue is in reset", cycle));
       end
       if ($isunknown(gnt_ready)) assertion_failed(main_cycle, $sformatf("gnt_ready unknown in clk_ds cycle %0d", cycle));
     end
     ds_quiet = (rst_ds_n && rst_main_n) ? (ds_quiet < 1000 ? ds_quiet + 1 : ds_quiet) : 0;
+    ds_low_cycles = rst_ds_n ? 0 : ds_low_cycles + 1;
+    main_low_cycles = rst_main_n ? 0 : main_low_cycles + 1;
+    if (ds_quiet >= 2) ds_reset_reached = 1'b0;
   endfunction
 
   // Burst enable falls at once
