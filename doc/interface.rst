@@ -222,7 +222,7 @@ At its release the allocation also takes the ONU-ID, the PLOAM message, the scra
 
 A burst must begin in a later beat than the beat in which the previous burst ends. A released allocation that would begin in the same beat as, or an earlier beat than, the end of the previous burst is discarded with error event 7 (overlap), and the line stays idle for it.
 
-The staging table holds ``LOOKAHEAD_DEPTH`` records (8). A record keeps its entry from staging until the beat cycle of its burst's first beat, or until it is discarded, and the grant queue moves a record into the table only while an entry is free. Records are staged in the order in which they arrive. The shortest allocation that can follow another back to back, burst start to burst start, is 10 beats in either mode (ceil(L / (``LOOKAHEAD_DEPTH`` - 1)) cycles, rounded up to whole beats, with L = 64 cycles in 50G-PON mode and 320 cycles in XGS-PON mode). A shorter one can be late when its turn comes, and is then discarded with error event 4.
+The staging table holds ``LOOKAHEAD_DEPTH`` records (4). A record keeps its entry from staging until the beat cycle of its burst's first beat, or until it is discarded, and the grant queue moves a record into the table only while an entry is free. Records are staged in the order in which they arrive. The shortest allocation that can follow another back to back, burst start to burst start, is 22 beats in either mode (ceil(L / (``LOOKAHEAD_DEPTH`` - 1)) cycles, rounded up to whole beats, with L = 64 cycles in 50G-PON mode and 320 cycles in XGS-PON mode). A shorter one can be late when its turn comes, and is then discarded with error event 4.
 
 Burst structure
 ---------------

@@ -143,15 +143,15 @@ The preparation time L covers the scheduler's compare register, the descriptor r
 
    * - Mode
      - L
-     - Shortest back-to-back allocation at depth 8
+     - Shortest back-to-back allocation at depth 4
    * - 50G-PON
      - 64 cycles
-     - ceil(64 / 7) = 10 cycles, 10 beats
+     - ceil(64 / 3) = 22 cycles, 22 beats
    * - XGS-PON
      - 320 cycles
-     - ceil(320 / 7) = 46 cycles, rounded up to 10 beats
+     - ceil(320 / 3) = 107 cycles, rounded up to 22 beats
 
-``LOOKAHEAD_DEPTH`` is planned at 8 and accepted from 4 to 16. It is set once from the first synthesis to bring the placed count nearest 48,000 cells.
+``LOOKAHEAD_DEPTH`` was planned at 8 and is accepted from 4 to 16. The first synthesis of the full design at depth 8 gave 121,287 cells, far above the 48,000 planned, so the depth is set to 4, the value nearest that count. Each staged entry costs about 800 to 1,100 cells of the scheduler. In 50G-PON mode no burst is shorter than about 60 beats (its 84 gap words alone take 56), so the bound matters only in XGS-PON mode.
 
 Packet buffer
 -------------

@@ -3,7 +3,7 @@
 package redshank_pkg;
 
   // sizing
-  localparam int LOOKAHEAD_DEPTH = 8;
+  localparam int LOOKAHEAD_DEPTH = 4;
   localparam int NUM_QUEUES = 8;
   localparam int LINE_TIME_BITS = 24;
 

@@ -932,18 +932,19 @@ def run_backtoback(builder):
     builder.sync(1802)
     builder.sync(3302)
 
-    # XGS-PON: the shortest spacing of 10 beats, then 9 beats.
-    # No burst fits in 9 beats, so every other one overlaps and is discarded at release, which frees
-    # its entry early. None of them can therefore be late.
-    chain(builder, 400, 1000, 16, 10, 11, 1)
-    chain(builder, 1900, 2500, 16, 9, 11, 1)
+    # XGS-PON: the shortest spacing, then one beat less. With LOOKAHEAD_DEPTH entries it is
+    # ceil(L / (depth - 1)) cycles for L = 320 cycles, rounded up to whole beats.
+    shortest = -(-(-(-320 // (rm.LOOKAHEAD_DEPTH - 1))) // 5)
+    chain(builder, 400, 1000, 8, shortest, 11, 1)
+    chain(builder, 1900, 2500, 8, shortest - 1, 11, 1)
 
     # 50G-PON: the same spacings, where every burst is at least 60 beats long
+    shortest = -(-64 // (rm.LOOKAHEAD_DEPTH - 1))
     builder.write(3500, rm.REG_MODE, 1)
     builder.sync(4802)
     builder.sync(6302)
-    chain(builder, 4850, 5000, 20, 10, 87, 1)
-    chain(builder, 5400, 5600, 20, 9, 87, 1)
+    chain(builder, 4850, 5000, 16, shortest, 87, 1)
+    chain(builder, 5400, 5600, 16, shortest - 1, 87, 1)
     builder.end(6200)
 
 
