@@ -548,12 +548,14 @@ class Model:
     def step(self, cycle):
         self._main_events(cycle)
         self._actions(cycle)
+        # The grant port runs on clk_ds, so a record can still move while the main side is in reset;
+        # one that moves before gnt_ready falls is discarded
+        self._grant_port(cycle)
         if self.main_in_reset:
             return
         beat = None
         if self.segment is not None and self.segment.is_beat_cycle(cycle):
             beat = self.segment.beat_at(cycle)
-        self._grant_port(cycle)
         self._stage(cycle)
         if beat is not None:
             self._release(cycle, beat)
