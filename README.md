@@ -1,0 +1,60 @@
+# Redshank-UTC
+
+Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON ONU. It takes allocation records from the downstream framer on a 777.6 MHz clock, packets and configuration from the SoC queue manager over a 64-bit AXI4-Stream, and the frame timing from the PHY, and it sends each upstream burst to the PHY at the 16-bit lane that the OLT granted: 48 bits a cycle at 49.7664 Gb/s in 50G-PON mode, or one beat in five with RS(248,216) parity and the burst scrambler in XGS-PON mode. It is one flat ASAP7 block, `redshank_utc`, at 1.0368 GHz, with ten SRAM macros.
+
+The design is **not signed off**. It is at its trial netlist: the full RTL passes nine of the ten testbench runs, synthesizes and places on the planned floorplan, and the back end (clock trees, routing, views) is being brought up. The open items are listed in `signoff/pending` and below.
+
+![Placed layout](runs/placed.png)
+
+## Targets and measured results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Main clock | 1.0368 GHz (964.5 ps) at SS, 0.63 V, 100 C | see runs/README.rst | placement, `make place` |
+| Downstream clock | 777.6 MHz (1286 ps), asynchronous | see runs/README.rst | placement |
+| Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,767 Mb/s | `signoff run ... --only bench`, run `test=workload` |
+| Bench runs | all pass | 9 of 10 (`resets` fails) | `signoff run ... --only lock,design,bench` |
+| Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | packet buffer unit bench |
+| Read-to-output latency of an isolated burst | frozen at RTL freeze | 192 lanes (320 cycles) in XGS-PON mode | bench, `test=resets` report lines |
+| First beat against the computed start | frozen at RTL freeze | 0 beats, lane position as computed | every passing run |
+| Cells | about 48,000 placed | 108,705 at synthesis (`LOOKAHEAD_DEPTH` 4) | `make synth`, runs/synthesis-depth.rst |
+| Utilization at the start | 53% | 53.0% | `make floorplan` |
+| Outline | rectangle, 1.6:1 | see runs/README.rst | `make floorplan` |
+| SLVT share | at most 28% of cells | 20.3% at synthesis | `make synth` |
+| Static IR drop | within 3% per rail | not measured yet | |
+| Setup, hold, DRC, LVS, antennas | sign-off | not run yet | |
+
+## Using the repository
+
+You need the tools of the machine image: OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the sign-off command `signoff`, which judges every check of the block and is the project's sign-off. The memory release's macro set is built from the installed platform by `make macros` (into build/macros, leaving out the withdrawn 256x256 shape).
+
+The test command, which CI runs through `.ci/run`, is:
+
+    bash .ci/run
+
+It checks the reference model and the committed vectors, runs `signoff run signoff/redshank_utc.toml --only lock,design,bench`, the four-state simulation (tests/xcheck/run.sh), the flow through placement (`make place`), `signoff run signoff/redshank_utc.toml --early build/redshank_utc/placed.odb`, and the floorplan check (`make check_floorplan`).
+
+| Target | What it builds |
+|---|---|
+| `make synth` | ORFS synthesis, cells per unit in build/redshank_utc/synth_cells.txt |
+| `make floorplan`, `power`, `taps`, `scan`, `global_place`, `place` | the project's own OpenROAD stages, a database after each |
+| `make check_floorplan` | utilization and density by region, keep-outs, pin sides, macro orientation, layers, M7 bands |
+| `make stitch`, `cts`, `global_route`, `route`, `final`, `views` | the back end and the hand-off views (flow/backend.mk) |
+| `make signoff` | the whole sign-off run |
+
+`python3 tests/generate_cases.py` regenerates the testbench vectors from the reference model (model/redshank_model.py).
+
+## Documents
+
+- doc/plan.rst: the plan, with the floorplan, clocking and derived sizes.
+- doc/interface.rst: ports, registers, record formats and the outcome wherever requests meet.
+- doc/design_review.rst: the review findings and what covers each.
+- runs/: the run table and a record of each deciding run.
+
+## Open items
+
+- The `resets` bench run fails: the block and the model disagree on the optional burst reports around downstream resets that fall within a few cycles of a record's transfer. Coverage and mutants need every run to pass, so they have not been judged yet.
+- The cell count is about 2.3 times the planned 48,000 (runs/synthesis-depth.rst).
+- `sts_tready` loads the status output registers without an input register of its own.
+- Bursts made of packets of 64 bytes or less can fall behind the line in 50G-PON mode, because the next head descriptor is read only after the previous packet's last buffer read.
+- Clock trees, routing, the full sign-off run, IR drop and the hand-off views are not done yet.
