@@ -1,0 +1,104 @@
+# Redshank-UTC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT_ROOT := $(CURDIR)
+DESIGN_JSON  ?= design.json
+BUILD        := build/redshank_utc
+THREADS      ?= 8
+TIMING_DRIVEN ?= 1
+OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# RTL list from the design description
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# Synthesis in OpenROAD-flow-scripts, kept under build/
+ORFS_WORK     := $(PROJECT_ROOT)/$(BUILD)/orfs
+ORFS_RESULTS  := $(ORFS_WORK)/results/asap7/redshank_utc/base
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	PROJECT_ROOT=$(PROJECT_ROOT) RTL_FILES="$(RTL_FILES)" WORK_HOME=$(ORFS_WORK) \
+	DONT_USE_CELLS="$(ORFS_DONT_USE)" NUM_CORES=4
+
+# Stage databases
+SYNTH_NETLIST := $(BUILD)/synth.v
+FLOORPLAN_DB  := $(BUILD)/floorplan.odb
+POWER_DB      := $(BUILD)/power.odb
+TAPS_DB       := $(BUILD)/taps.odb
+SCAN_DB       := $(BUILD)/scan.odb
+GLOBAL_DB     := $(BUILD)/global_place.odb
+PLACED_DB     := $(BUILD)/placed.odb
+
+.PHONY: all macros synth floorplan power taps scan global_place place check_floorplan early clean_flow
+
+all: place
+
+# Macro set
+macros: build/macros/.done
+build/macros/.done: macros/setup.py
+	python3 macros/setup.py build/macros
+	touch $@
+
+# Synthesis reruns when the RTL or the settings change content
+$(BUILD)/synth.inputs: FORCE
+	@mkdir -p $(BUILD)
+	@sha256sum $(DESIGN_JSON) $(RTL_FILES) flow/config.mk macros/setup.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(BUILD)/synth.inputs build/macros/.done
+	rm -rf $(ORFS_WORK)
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	python3 scripts/synth_cells.py $(ORFS_WORK)/reports/asap7/redshank_utc/base/synth_stat.txt | tee $(BUILD)/synth_cells.txt
+
+# Own OpenROAD stages, each from the previous database
+STAGE = mkdir -p $(BUILD)/logs && BUILD=$(BUILD) THREADS=$(THREADS) TIMING_DRIVEN=$(TIMING_DRIVEN) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+
+floorplan: $(FLOORPLAN_DB)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/common.tcl flow/floorplan.tcl constraints/flow.sdc constraints/func.sdc \
+		constraints/crossings.sdc
+	$(call STAGE,floorplan)
+
+power: $(POWER_DB)
+$(POWER_DB): $(FLOORPLAN_DB) flow/common.tcl flow/power.tcl
+	$(call STAGE,power)
+
+taps: $(TAPS_DB)
+$(TAPS_DB): $(POWER_DB) flow/common.tcl flow/taps.tcl
+	$(call STAGE,taps)
+
+scan: $(SCAN_DB)
+$(SCAN_DB): $(TAPS_DB) flow/common.tcl flow/scan.tcl
+	$(call STAGE,scan)
+
+# Global placement reruns when TIMING_DRIVEN changes
+$(BUILD)/global_place.settings: FORCE
+	@mkdir -p $(BUILD)
+	@echo "TIMING_DRIVEN=$(TIMING_DRIVEN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+global_place: $(GLOBAL_DB)
+$(GLOBAL_DB): $(SCAN_DB) flow/common.tcl flow/global_place.tcl $(BUILD)/global_place.settings
+	$(call STAGE,global_place)
+
+place: $(PLACED_DB)
+$(PLACED_DB): $(GLOBAL_DB) flow/common.tcl flow/detail_place.tcl
+	$(call STAGE,detail_place)
+
+# Checks on the placed database
+check_floorplan: $(PLACED_DB)
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(PLACED_DB) $(SYNTH_NETLIST)
+
+early: $(PLACED_DB)
+	signoff run signoff/redshank_utc.toml --early $(PLACED_DB)
+
+clean_flow:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# Back-end stages
+-include flow/backend.mk

@@ -1,0 +1,110 @@
+# Back-end stages: scan stitching, clock trees, routing, final layout, views and sign-off
+
+STITCHED_DB := $(BUILD)/stitched.odb
+CTS_DB      := $(BUILD)/cts.odb
+GROUTED_DB  := $(BUILD)/grouted.odb
+ROUTED_DB   := $(BUILD)/routed.odb
+FINAL_DB    := $(BUILD)/final.odb
+VIEWS       := $(BUILD)/views
+SCAN_CHAINS := $(BUILD)/scan_chains.txt
+
+.PHONY: stitch cts global_route route final views signoff scan_test clock_report eco
+
+# Run a stage script, keep its log and time it
+BACKEND_STAGE = mkdir -p $(BUILD)/logs && start=$$(date +%s) && \
+	BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log && \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/$(1).log
+
+# Record the content of a stage's inputs. The record is rewritten only when a hash changes, so a stage reruns when
+# the content of an input changes and not when a file is only touched.
+define STAGE_INPUTS
+	@mkdir -p $(BUILD)
+	@sha256sum $(2) > $(BUILD)/$(1).inputs.new
+	@if cmp -s $(BUILD)/$(1).inputs.new $(BUILD)/$(1).inputs; then rm $(BUILD)/$(1).inputs.new; \
+		else mv $(BUILD)/$(1).inputs.new $(BUILD)/$(1).inputs; fi
+endef
+
+BACKEND_COMMON := flow/common.tcl flow/stage_report.tcl constraints/flow.sdc constraints/func.sdc \
+	constraints/crossings.sdc
+
+# Scan chains
+$(BUILD)/stitch.inputs: $(PLACED_DB) FORCE
+	$(call STAGE_INPUTS,stitch,$(PLACED_DB) $(BACKEND_COMMON) flow/stitch.tcl)
+
+stitch: $(STITCHED_DB)
+$(STITCHED_DB): $(BUILD)/stitch.inputs
+	$(call BACKEND_STAGE,stitch)
+
+# Clock trees and timing repair
+$(BUILD)/cts.inputs: $(STITCHED_DB) FORCE
+	$(call STAGE_INPUTS,cts,$(STITCHED_DB) $(BACKEND_COMMON) flow/cts.tcl scripts/clock_report.tcl)
+
+cts: $(CTS_DB)
+$(CTS_DB): $(BUILD)/cts.inputs
+	$(call BACKEND_STAGE,cts)
+
+# Global routing
+$(BUILD)/global_route.inputs: $(CTS_DB) FORCE
+	$(call STAGE_INPUTS,global_route,$(CTS_DB) $(BACKEND_COMMON) flow/global_route.tcl)
+
+global_route: $(GROUTED_DB)
+$(GROUTED_DB): $(BUILD)/global_route.inputs
+	$(call BACKEND_STAGE,global_route)
+
+# Detailed routing and fill
+$(BUILD)/route.inputs: $(GROUTED_DB) FORCE
+	$(call STAGE_INPUTS,route,$(GROUTED_DB) $(BACKEND_COMMON) flow/route.tcl)
+
+route: $(ROUTED_DB)
+$(ROUTED_DB): $(BUILD)/route.inputs
+	$(call BACKEND_STAGE,route)
+
+# Final database, DEF, GDS and picture
+$(BUILD)/final.inputs: $(ROUTED_DB) FORCE
+	$(call STAGE_INPUTS,final,$(ROUTED_DB) $(BACKEND_COMMON) flow/final.tcl flow/layout_picture.py \
+		scripts/clock_report.tcl)
+
+final: $(FINAL_DB)
+$(FINAL_DB): $(BUILD)/final.inputs
+	$(call BACKEND_STAGE,final)
+
+# Hand-off views: netlist, LEF, SPEF, SDC and pin order in one session, then Liberty in one session a corner
+$(BUILD)/views.inputs: $(FINAL_DB) FORCE
+	$(call STAGE_INPUTS,views,$(FINAL_DB) flow/common.tcl flow/views.tcl flow/timing_view.tcl \
+		constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc)
+
+views: $(VIEWS)/.done
+$(VIEWS)/.done: $(BUILD)/views.inputs
+	rm -rf $(VIEWS)
+	$(call BACKEND_STAGE,views)
+	for corner in slow fast; do \
+		VIEW_CORNER=$$corner BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/timing_view.tcl 2>&1 \
+			| tee $(BUILD)/logs/timing_view_$$corner.log; \
+	done
+	touch $@
+
+# Scan shift simulation on the final netlist
+scan_test: $(VIEWS)/.done $(STITCHED_DB)
+	tests/scan/run.sh $(VIEWS)/redshank_utc.v $(SCAN_CHAINS)
+
+# Clock skew, insertion delay and port registers on the final layout with its extracted parasitics
+clock_report: $(VIEWS)/.done
+	BUILD=$(BUILD) THREADS=$(THREADS) DATABASE=$(FINAL_DB) SPEF_DIR=$(VIEWS) $(OPENROAD) scripts/clock_report.tcl
+
+# Timing ECO round on the final database, run only while violations remain
+eco: $(FINAL_DB)
+	$(call BACKEND_STAGE,eco)
+	if [ -f $(BUILD)/eco.odb ]; then \
+		FINAL_SOURCE=eco FINAL_NAME=eco_final BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/final.tcl 2>&1 \
+			| tee $(BUILD)/logs/eco_final.log; \
+	fi
+
+# Sign-off and the project's own checks. Every check runs, and the target fails at the end if any failed.
+signoff: $(FINAL_DB) $(VIEWS)/.done
+	status=0; \
+	signoff run signoff/redshank_utc.toml 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory scan_test || status=1; \
+	$(MAKE) --no-print-directory clock_report || status=1; \
+	$(MAKE) --no-print-directory check_floorplan || status=1; \
+	tests/xcheck/run.sh || status=1; \
+	exit $$status

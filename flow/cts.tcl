@@ -1,0 +1,211 @@
+# Clock tree synthesis
+
+source flow/common.tcl
+source flow/stage_report.tcl
+read_db $build/stitched.odb
+setup_timing
+check_constraints
+set block [ord::get_db_block]
+
+# Detach the macros' clock pins. The tree builder would give them a tree of their own, clocked well before the
+# registers, so they are hung on the register tree afterwards.
+set clock_ports {clk_main clk_ds}
+set detached {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+        set port [lsearch -inline -all $ports clk_*]
+        if {[llength $port] == 1 && $port in $clock_ports} {
+            $iterm disconnect
+            lappend detached [list $iterm $port]
+        }
+    }
+}
+puts "cts: [llength $detached] macro clock pins detached"
+if {[llength $detached] != 11} {
+    fail "expected 11 macro clock pins on clk_main and clk_ds, found [llength $detached]"
+}
+
+# Build both trees. Clock wires are estimated on M5, where the trees are routed. The builder balances each clock
+# gate's branch against the free branches by its own latency balancing. Its level balancing is left off, because
+# on the full design it widened the spread of the gated registers' arrivals from 54 to 73 ps.
+clock_tree_synthesis -sink_clustering_enable -apply_ndr none -repair_clock_nets
+
+# Walk a tree from its port and collect its nets, below the clock gates too where asked
+proc tree_nets {port through_gates} {
+    global block
+    set nets {}
+    set frontier [list [[$block findBTerm $port] getNet]]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|CKINV|INV)} $master] && !($through_gates && [string match ICG* $master])} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend frontier [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Route the trunk, the nets that feed only tree buffers and clock gates, at double width and spacing on M6 and
+# at double spacing on M5. The kit allows only rectangles on these layers, and a double-width M5 wire that meets a
+# via forms an L (Rect Only markers on M5 in a trial), so M5 keeps its width. The layers below keep the default
+# rule for the same reason at the pins.
+create_ndr -name clock_trunk -spacing {M5:M6 *2} -width {M6 *2}
+set trunk 0
+foreach port $clock_ports {
+    foreach net [tree_nets $port 1] {
+        set loads 0
+        set trunk_loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                incr trunk_loads
+            }
+        }
+        if {$loads > 0 && $loads == $trunk_loads} {
+            $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+            incr trunk
+        }
+    }
+}
+puts "cts: $trunk trunk nets at double width and spacing"
+
+# Legalize the tree buffers
+detailed_placement
+check_placement -verbose
+
+# Time against the built tree. The SDC is read again so that the port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+setup_timing
+estimate_parasitics -placement
+
+# Late arrival of a clock at a register clock pin, in ps, or nothing where another clock reaches it
+proc clock_arrival {pin clock} {
+
+    # Bring the arrivals up to date first, since a pin may have been connected since the last search
+    sta::worst_slack_cmd max
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || ![regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+        return ""
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+# Registers that launch data into a macro pin, through at most seven gates and buffers
+proc launching_registers {pin} {
+    set found {}
+    set frontier [list $pin]
+    for {set depth 0} {$depth < 8 && [llength $frontier] && [llength $frontier] < 200} {incr depth} {
+        set next {}
+        foreach load $frontier {
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $load] \
+                    -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+                if {[llength $clock_pin]} {
+                    lappend found $clock_pin
+                } else {
+                    lappend next {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+# Hang each macro clock pin on an ungated leaf net of its clock within 60 um. The one chosen brings the macro's
+# clock closest to 30 ps ahead of the registers that launch its inputs, counting about 0.4 ps for each micron
+# of wire from the leaf driver. The early clock takes most of the macro's 50 ps hold requirement, so that it needs
+# few hold buffers, and it costs the short paths into the macro little setup slack.
+foreach entry $detached {
+    lassign $entry iterm port
+    set macro [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+
+    # Mean arrival at the launching registers of this clock
+    set arrivals {}
+    foreach input [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] {
+        foreach clock_pin [launching_registers $input] {
+            set arrival [clock_arrival $clock_pin $port]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+    }
+    set target ""
+    if {[llength $arrivals]} {
+        set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 30.0}]
+    }
+
+    # Choose among the leaf nets near the pin
+    set best ""
+    set best_cost 1e18
+    foreach net [tree_nets $port 0] {
+        set driver ""
+        set register_pin ""
+        foreach candidate [$net getITerms] {
+            set master [[[$candidate getInst] getMaster] getName]
+            if {[$candidate isOutputSignal] && [string match BUF* $master]} {
+                set driver $candidate
+            } elseif {[string match SDFH* $master] && [[$candidate getMTerm] getName] eq "CLK"} {
+                set register_pin $candidate
+            }
+        }
+        if {$driver eq "" || $register_pin eq ""} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        if {$distance > 60.0 && $best ne ""} continue
+        set cost $distance
+        if {$target ne ""} {
+            set sinks [get_pins -of_objects [get_nets [$net getName]] -filter "is_register_clock == 1"]
+            set estimate [expr {[clock_arrival [lindex $sinks 0] $port] + 0.4 * $distance}]
+            set cost [expr {1000.0 * ($distance > 60.0) + abs($estimate - $target)}]
+        }
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        fail "no leaf net of $port for [$macro getName]"
+    }
+    $iterm connect $best
+    puts [format "cts: %s/%s on %s, %.1f um from its driver, %d launching registers" [$macro getName] \
+        [[$iterm getMTerm] getName] [$best getName] $best_distance [llength $arrivals]]
+}
+estimate_parasitics -placement
+report_stage cts_built
+
+# Repair slew, capacitance and fanout, then setup at both corners, then hold at both corners with a margin.
+# The SRAMs' 50 ps hold requirement is in their Liberty, so their inputs are repaired with the rest.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+
+# Legalize and check
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report and write the stage
+estimate_parasitics -placement
+report_stage cts
+source scripts/clock_report.tcl
+write_db $build/cts.odb

@@ -1,0 +1,142 @@
+# Clock tree report
+
+# Sourced at the end of a stage, it reports the loaded design. Run on its own, it loads DATABASE, with the SPEF
+# files in SPEF_DIR (redshank_utc_slow.spef and redshank_utc_fast.spef) where given, and exits with status 1 on a miss.
+set standalone [expr {[ord::get_db_block] eq "NULL"}]
+if {$standalone} {
+    source flow/common.tcl
+    read_db $::env(DATABASE)
+    set ::clock_tree_built 1
+    setup_timing
+    if {[info exists ::env(SPEF_DIR)]} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(SPEF_DIR)/redshank_utc_$corner.spef
+        }
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+# Registers on port paths must arrive within this much of the tree's mean, in ps
+set port_limit 30.0
+report_worst_slack -max -digits 1
+
+# Rising-edge arrival of a clock at a pin, early and late, for each corner and clock: {clock {corner {early late}}}
+proc clock_arrivals {pin} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
+            set time [sta::time_sta_ui [$path arrival]]
+            if {[dict exists $found $clock $corner $side]} {
+                set time [tcl::mathfunc::$side $time [dict get $found $clock $corner $side]]
+            }
+            dict set found $clock $corner $side $time
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# Clock pins of the registers, and of the macros, at which a propagated clock arrives
+set register_pins [all_registers -clock_pins]
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[dict size [clock_arrivals $pin]]} {
+            lappend macro_pins $pin
+        }
+    }
+}
+
+# Registers at the far end of every port path, scan controls aside, which are constant in functional operation
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en scan_mode}} {
+        lappend data_inputs $port
+    }
+}
+set port_registers {}
+foreach {direction ports} [list from $data_inputs to [all_outputs]] {
+    set paths [find_timing_paths -$direction $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        set pin [expr {$direction eq "from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+        set inst [get_cells -of_objects $pin]
+        set clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
+        if {[llength $clock_pin] == 1} {
+            dict set port_registers [get_full_name $clock_pin] $clock_pin
+        }
+    }
+}
+puts "clock report: [llength $register_pins] register clock pins, [llength $macro_pins] macro clock pins,\
+    [dict size $port_registers] registers on port paths"
+
+# Collect the late arrival of every register clock pin by clock and corner
+set latencies {}
+foreach pin $register_pins {
+    dict for {clock corners} [clock_arrivals $pin] {
+        dict for {corner times} $corners {
+            dict set latencies $clock $corner [get_full_name $pin] [dict get $times max]
+        }
+    }
+}
+if {![dict size $latencies]} {
+    puts "clock report: no propagated clock reaches a register"
+    if {$standalone} {
+        exit 1
+    }
+}
+
+# Report insertion delay and skew, then the macros and the port registers against the mean
+set misses 0
+dict for {clock corners} $latencies {
+    dict for {corner pins} $corners {
+        set values [dict values $pins]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        puts [format "clock report: %s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+            $clock $corner [llength $values] $low $high $mean [expr {$high - $low}]]
+
+        foreach pin $macro_pins {
+            set arrivals [clock_arrivals $pin]
+            if {![dict exists $arrivals $clock $corner]} continue
+            set late [dict get $arrivals $clock $corner max]
+            puts [format "clock report: %s %s: macro %s at %.1f ps, %+.1f ps from the mean" $clock $corner \
+                [get_full_name $pin] $late [expr {$late - $mean}]]
+        }
+
+        set worst 0.0
+        set beyond {}
+        set counted 0
+        dict for {name pin} $port_registers {
+            if {![dict exists $pins $name]} continue
+            incr counted
+            set offset [expr {[dict get $pins $name] - $mean}]
+            set worst [expr {max($worst, abs($offset))}]
+            if {abs($offset) > $port_limit} {
+                lappend beyond [list $offset $name]
+            }
+        }
+        puts [format "clock report: %s %s: %d port registers, worst %.1f ps from the mean, %d beyond %.0f ps" \
+            $clock $corner $counted $worst [llength $beyond] $port_limit]
+        foreach entry [lrange [lsort -real -decreasing -index 0 [lmap entry $beyond {
+            list [expr {abs([lindex $entry 0])}] [lindex $entry 1] [lindex $entry 0]}]] 0 19] {
+            puts [format "clock report:     %s %+.1f ps" [lindex $entry 1] [lindex $entry 2]]
+        }
+        incr misses [llength $beyond]
+    }
+}
+
+if {$misses} {
+    puts "clock report: MISS, $misses port registers beyond $port_limit ps of the mean"
+} else {
+    puts "clock report: every port register within $port_limit ps of the mean"
+}
+if {$standalone} {
+    exit [expr {$misses ? 1 : 0}]
+}
