@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V, 100 C) with 5% OCV and the setup uncertainty, and before the clock tree it uses ideal clocks and placement parasitics, so it is an estimate. Macro timing rests on the memories' typical view derated by 10%, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk_main
+     - TNS
+     - WNS clk_ds
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (cells, um2)
+   * - first synthesis, depth 8
+     - 22b0094 to a06878b (RTL still landing)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 121,287
+     - 16,246
+   * - trial, depth 4 (``make BUILD=build/trial place``)
+     - 49e4f64
+     - detailed placement
+     - +38.1 ps
+     - 0
+     - +510.9 ps
+     - not run
+     - not run
+     - not run
+     - 108,705 at synthesis, 109,898 placed
+     - 14,540 at synthesis, 22,259 with scan and repair (57%)
+
+Records
+-------
+
+- synthesis-depth.rst: the first synthesis, the cell count per unit and the choice of ``LOOKAHEAD_DEPTH``.
+- placement-trial.rst: the first placement of the full design on the planned floorplan.
+- bench-first.rst: the first top-level bench runs on the integrated RTL.

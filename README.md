@@ -10,16 +10,17 @@ The design is **not signed off**. It is at its trial netlist: the full RTL passe
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 1.0368 GHz (964.5 ps) at SS, 0.63 V, 100 C | see runs/README.rst | placement, `make place` |
-| Downstream clock | 777.6 MHz (1286 ps), asynchronous | see runs/README.rst | placement |
+| Main clock | 1.0368 GHz (964.5 ps) at SS, 0.63 V, 100 C | +38.1 ps setup slack after placement, ideal clocks (estimate) | `make BUILD=build/trial place`, commit 49e4f64 |
+| Downstream clock | 777.6 MHz (1286 ps), asynchronous | +510.9 ps setup slack after placement (estimate) | same run |
 | Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,767 Mb/s | `signoff run ... --only bench`, run `test=workload` |
 | Bench runs | all pass | 9 of 10 (`resets` fails) | `signoff run ... --only lock,design,bench` |
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | packet buffer unit bench |
 | Read-to-output latency of an isolated burst | frozen at RTL freeze | 192 lanes (320 cycles) in XGS-PON mode | bench, `test=resets` report lines |
 | First beat against the computed start | frozen at RTL freeze | 0 beats, lane position as computed | every passing run |
-| Cells | about 48,000 placed | 108,705 at synthesis (`LOOKAHEAD_DEPTH` 4) | `make synth`, runs/synthesis-depth.rst |
-| Utilization at the start | 53% | 53.0% | `make floorplan` |
-| Outline | rectangle, 1.6:1 | see runs/README.rst | `make floorplan` |
+| Cells | about 48,000 placed | 108,705 at synthesis, 109,898 placed (`LOOKAHEAD_DEPTH` 4) | runs/synthesis-depth.rst, runs/placement-trial.rst |
+| Utilization at the start | 53% | 53.0%; regions 47.7% to 51.5% after placement | same run |
+| Outline | rectangle, 1.6:1 | core 250.13 x 156.60 um (1.597:1), die 254.45 x 160.92 um | same run |
+| Reserved M7 tracks | a third | 4 bands, 33.4% of the die width, no block shape inside | `check_floorplan`, same run |
 | SLVT share | at most 28% of cells | 20.3% at synthesis | `make synth` |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Setup, hold, DRC, LVS, antennas | sign-off | not run yet | |
@@ -49,6 +50,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 - doc/plan.rst: the plan, with the floorplan, clocking and derived sizes.
 - doc/interface.rst: ports, registers, record formats and the outcome wherever requests meet.
 - doc/design_review.rst: the review findings and what covers each.
+- doc/integration.rst: outline, pins, reserved M7 bands, timing at the ports, resets and test.
 - runs/: the run table and a record of each deciding run.
 
 ## Open items
