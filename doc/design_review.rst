@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements, with each case worked through step by step, before the RTL was written. Each row gives the failing case, its severity, the fix that the plan and the interface specification now carry, and the testbench run (``+test=NAME``) or flow run that covers it. The status of each run is in runs/README.rst.
+The plan was read against the requirements, with each case worked through step by step, before the RTL was written. Each row gives the failing case, its severity, the fix that the plan and the interface specification now carry, and the testbench run (``+test=NAME``) or flow run that covers it. The results of the runs are in runs/bench-first.rst: every run named here passes except ``resets``, which is open.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was read against the requirements, with each case worked through step b
      - The shipped macro models OR a write into the old word, so a wrapped window reads two packets merged.
      - serious
      - The project's overwrite models of all three shapes are the macros' models.
-     - ``workload``: every queue's buffer and ring window wraps more than twice
+     - ``workload``: each of four queues passes about 24 KB through a 4 KB buffer window, about six wraps; its 64-descriptor ring window carries about 40 packets and does not wrap, which no run covers yet
    * - R5
      - A throughput figure that counts every granted beat reads full rate with empty queues.
      - serious
@@ -126,7 +126,7 @@ The plan was read against the requirements, with each case worked through step b
      - The XGS-PON beat phase is not tied to the frame sync, so every burst can be up to four cycles off.
      - serious
      - The beat phase restarts at each sync, and ``phy_valid`` carries it to the PHY.
-     - ``xgs_basic``: syncs at every phase of the free-running beat
+     - every XGS-PON run: ``phy_valid`` checked in every cycle against the phase taken from each sync
    * - C6
      - With ``scan_en`` low for a capture clock, a shifted pattern can turn the laser on.
      - serious

@@ -189,6 +189,54 @@ foreach entry $detached {
         [[$iterm getMTerm] getName] [$best getName] $best_distance [llength $arrivals]]
 }
 estimate_parasitics -placement
+
+# Registers at the far end of every port path of a clock, scan controls aside, which are constant in functional
+# operation
+proc port_registers {clock} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {scan_en scan_mode}} {
+            lappend inputs $port
+        }
+    }
+    set found [dict create]
+    foreach {direction ports} [list from $inputs to [all_outputs]] {
+        set paths [find_timing_paths -$direction $ports -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1]
+        foreach path $paths {
+            set pin [expr {$direction eq "from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+            set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+            if {[llength $clock_pin] == 1} {
+                dict set found [get_full_name $clock_pin] $clock_pin
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Delay the clock of each port register that the tree clocks more than 20 ps ahead of its clock's mean by a
+# buffer of its own, so that the register lands within the 30 ps that the port budgets allow. The tree builder
+# has no per-pin latency target, so this is done after it.
+foreach clock $clock_ports {
+    set latencies {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival ne ""} {
+            lappend latencies $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set delayed 0
+    foreach pin [port_registers $clock] {
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival eq "" || $arrival >= $mean - 20.0} continue
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name port_clock_delay \
+            -net_name port_clock_delay
+        incr delayed
+    }
+    puts [format "cts: %s mean arrival %.1f ps, %d early port registers delayed" $clock $mean $delayed]
+}
+estimate_parasitics -placement
 report_stage cts_built
 
 # Repair slew, capacitance and fanout, then setup at both corners, then hold at both corners with a margin.
