@@ -15,7 +15,6 @@ pin_access
 
 # Route, and stop on any overflow that the router leaves
 proc route_and_judge {args} {
-    global build
     set failed [catch {tee -variable messages [concat global_route $args]} error]
     set overflow -1
     foreach line [split $messages "\n"] {
@@ -33,24 +32,36 @@ proc route_and_judge {args} {
 }
 route_and_judge -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 
+# Reroute the nets that a repair changed. The incremental router prints no summary, so its overflow is judged by
+# the congestion report, which it writes only where gcells overflow.
+proc reroute_and_judge {report} {
+    global build
+    file delete $build/reports/$report
+    if {[catch {global_route -end_incremental -congestion_report_file $build/reports/$report} error]} {
+        fail "incremental global routing failed: $error"
+    }
+    if {[file exists $build/reports/$report] && [file size $build/reports/$report] > 0} {
+        fail "incremental global routing left overflow, listed in $build/reports/$report"
+    }
+    puts "global route: no overflow after rerouting"
+}
+
 # Report with global route parasitics
 estimate_parasitics -global_routing
 report_stage global_route_initial
 
-# Repair slew, capacitance and timing with the routes, rerouting only the nets that moved
+# Repair slew, capacitance and timing with the routes, rerouting only the nets that moved. The design is not routed
+# again from scratch, because a second full route of the routed design detoured critical nets in a trial.
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+reroute_and_judge congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
-
-# Route every net again from the repaired placement and judge its overflow
-route_and_judge -congestion_iterations 50 -congestion_report_file $build/reports/congestion_final.rpt -verbose
+reroute_and_judge congestion_repair_timing.rpt
 
 # Check antennas and repair any with diodes; the kit's LEF has no antenna rules, so none are expected
 if {[check_antennas]} {

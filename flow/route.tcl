@@ -12,12 +12,10 @@ set_thread_count $::env(THREADS)
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
     -drc_report_iter_step 10 -verbose 1
 
-# Stop on any violation that the router leaves, or a net that it did not route
+# Count what the router leaves. Violations do not stop the stage, so that the routed database exists for the
+# repair round and for sign-off, whose DRC judges the layout; an unrouted net does.
 set violations [drt::detailed_route_num_drvs]
-puts "route: $violations violations after detailed routing"
-if {$violations != 0} {
-    fail "detailed routing left $violations violations, listed in $build/reports/route_drc.rpt"
-}
+puts "route: $violations violations after detailed routing, listed in $build/reports/route_drc.rpt"
 if {![design_is_routed]} {
     fail "some nets are not routed"
 }

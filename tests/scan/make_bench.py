@@ -124,17 +124,13 @@ def main():
     cycles = longest + MARGIN
     lengths = ", ".join(str(chain["length"]) for chain in chains)
 
-    # One check a flop, after the last shift, grouped into tasks of a thousand
-    checks = []
+    # Gather every flop's QN into one vector a chain, bit k for position k, so that a loop can check them
+    probes = []
     for chain in chains:
-        for position, flop in enumerate(chain["flops"]):
-            checks.append(f"        check_flop(edge_count, {chain['index']}, {position}, dut.{verilog_name(flop)}.QN);")
-    tasks = []
-    task_names = []
-    for start in range(0, len(checks), 1000):
-        name = f"check_flops_{start // 1000}"
-        task_names.append(name)
-        tasks.append(f"    task automatic {name}(input int edge_count);\n" + "\n".join(checks[start:start + 1000]) + "\n    endtask\n")
+        bits = ", ".join(f"dut.{verilog_name(flop)}.QN" for flop in reversed(chain["flops"]))
+        probes.append(f"    assign state[{chain['index']}][{chain['length'] - 1}:0] = {{{bits}}};")
+        if chain["length"] < longest:
+            probes.append(f"    assign state[{chain['index']}][{longest - 1}:{chain['length']}] = '0;")
 
     bench = f"""// Scan shift testbench
 `timescale 1ns/1ps
@@ -172,13 +168,13 @@ module scan_shift_tb;
     // Fill each chain's pattern from its own xorshift sequence
     initial begin
         for (int chain = 0; chain < CHAINS; chain++) begin
-            int unsigned state;
-            state = 32'h9E3779B9 ^ (chain * 32'h01000193);
+            int unsigned seed;
+            seed = 32'h9E3779B9 ^ (chain * 32'h01000193);
             for (int cycle = 0; cycle <= CYCLES; cycle++) begin
-                state ^= state << 13;
-                state ^= state >> 17;
-                state ^= state << 5;
-                pattern[chain][cycle] = state[7];
+                seed ^= seed << 13;
+                seed ^= seed >> 17;
+                seed ^= seed << 5;
+                pattern[chain][cycle] = seed[7];
             end
         end
     end
@@ -197,7 +193,10 @@ module scan_shift_tb;
         end
     endtask
 
-{chr(10).join(tasks)}
+    // Every flop's QN, by chain and position
+    logic [{longest - 1}:0] state [CHAINS];
+{chr(10).join(probes)}
+
     // The laser must stay off through shift
     always @(phy_burst_en or posedge clk_main) begin
         if (started && phy_burst_en !== 1'b0) begin
@@ -236,7 +235,11 @@ module scan_shift_tb;
                 end
             end
             if (edge_count > CYCLES - SNAPSHOTS) begin
-{chr(10).join("                " + name + "(edge_count);" for name in task_names)}
+                for (int chain = 0; chain < CHAINS; chain++) begin
+                    for (int position = 0; position < LENGTH[chain]; position++) begin
+                        check_flop(edge_count, chain, position, state[chain][position]);
+                    end
+                end
             end
             if (edge_count % 500 == 0) begin
                 $display("scan: %0d cycles shifted, %0d output misses", edge_count, output_misses);
