@@ -530,7 +530,7 @@ Every record is one or more words, the last with ``sts_tlast``. Bits 31:28 of th
 
 Error codes: 1 bad queue, 2 no room, 3 frame not known, 4 late record, 5 grant too small, 6 bad format, 7 overlap. The information field is the queue or ``ing_tdest`` for codes 1, 2 and 6, and the Alloc-ID for the others.
 
-A burst report is posted for every burst sent. Within each kind the records come in the order of their events. The order between kinds is free.
+A burst report is posted for every burst sent. Within each kind the records come in the order of their events, so burst reports follow the order of their bursts on the line. The order between kinds is free.
 
 The status queue holds 64 words. Replies and credits are never lost: a command waits for room for its reply, and credits are summed per queue until they can be posted. A burst report or an error event that finds no room is dropped and counted in STATUS_DROPS.
 

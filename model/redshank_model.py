@@ -444,6 +444,7 @@ class StatusRecord:
         self.posted = None
         self.out = []
         self.optional = False
+        self.event = None
 
 
 class Model:
@@ -928,6 +929,8 @@ class Model:
             position << 24 | burst.first_time,
             beat_count,
         ], no_compare=(2,))
+        # Reports follow the order of their bursts, so a report is ranked by its burst's release
+        burst.report.event = cycle
         burst.release_cycle = cycle
         self.bursts[burst.number] = burst
         self.in_flight.append(burst)
@@ -1219,6 +1222,7 @@ class Model:
             status[record.kind].append({
                 "key": record.key, "words": record.words, "no_compare": record.no_compare,
                 "cycle": record.out[0], "optional": record.optional,
+                "event": record.out[0] if record.event is None else record.event,
             })
         credits = {}
         for queue, words, _, _ in self.credits:
@@ -1269,6 +1273,7 @@ def merge_outcomes(outcomes, names):
     for kind in (STATUS_REPLY, STATUS_REPORT, STATUS_ERROR):
         merged = {}
         cycles = {}
+        events = {}
         for name, outcome in zip(names, outcomes):
             for item in outcome["status"][kind]:
                 key = item["key"]
@@ -1278,22 +1283,29 @@ def merge_outcomes(outcomes, names):
                     merged[key]["compared"] = compared
                     merged[key]["count"] = 0
                     cycles[key] = []
+                    events[key] = []
                 elif merged[key]["compared"] != compared:
                     problems.append("%s: status record %s differs between corners" % (name, key))
                 merged[key]["count"] += 1
                 merged[key]["optional"] = merged[key]["optional"] or item["optional"]
                 cycles[key].append(item["cycle"])
-        order = sorted(merged, key=lambda key: (min(cycles[key]), sum(cycles[key]) / len(cycles[key])))
+                events[key].append(item["event"])
+
+        # Rank records by their events, since records that only some corners post have no common cycle
+        order = sorted(merged, key=lambda key: (min(events[key]), min(cycles[key]), sum(cycles[key]) / len(cycles[key])))
         position = {key: index for index, key in enumerate(order)}
         for name, outcome in zip(names, outcomes):
             sequence = [position[item["key"]] for item in outcome["status"][kind]]
             if sequence != sorted(sequence):
                 problems.append("%s: order of status kind %d differs between corners" % (name, kind))
+        # Keep the file order of the records the same as their rank
+        latest = None
         for key in order:
             item = merged[key]
             if item["count"] != len(outcomes):
                 item["optional"] = True
-            item["cycle"] = min(cycles[key])
+            item["cycle"] = min(cycles[key]) if latest is None else max(latest, min(cycles[key]))
+            latest = item["cycle"]
         status[kind] = [merged[key] for key in order]
     if problems:
         raise Hazard("\n".join(problems))

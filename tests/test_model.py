@@ -129,3 +129,28 @@ def test_burst_lands_at_its_start():
     assert outcome["beats"][(0, 1071)]["first"] == 1
     assert outcome["enables"][0]["from"] == 1059 - 6
     print("burst at lane 1060 leaves the PHY port in cycle %d" % first["cycle"])
+
+
+def test_optional_reports_keep_burst_order():
+    # Corner "late" posts both reports, the second long after its burst. Corner "early" loses the first
+    # burst to a reset and posts the second at once, which alone would rank it ahead of the first.
+    def outcome(reports):
+        status = {model.STATUS_REPLY: [], model.STATUS_REPORT: [], model.STATUS_ERROR: []}
+        for number, release, cycle in reports:
+            status[model.STATUS_REPORT].append({
+                "key": ("report", number), "words": [model.STATUS_REPORT << 28 | number, release],
+                "no_compare": set(), "cycle": cycle, "optional": False, "event": release,
+            })
+        return {"beats": {}, "enables": {}, "figures": {}, "status": status, "credits": {},
+                "credit_list": [], "timeline": [], "hazards": [], "end": 5000}
+
+    late = outcome([(1, 1000, 1900), (2, 1200, 2100)])
+    early = outcome([(2, 1200, 1201)])
+    merged = model.merge_outcomes([late, early], ["late", "early"])
+    reports = merged["status"][model.STATUS_REPORT]
+    assert [item["key"][1] for item in reports] == [1, 2]
+    assert [item["optional"] for item in reports] == [True, False]
+
+    # The file is sorted by cycle, so the cycles must keep that order too
+    assert reports[0]["cycle"] <= reports[1]["cycle"]
+    print("reports ranked by release: %s" % [item["key"][1] for item in reports])
