@@ -142,7 +142,7 @@ module redshank_utc_tb;
   int status_start [$];
   int status_length [$];
   int status_kind [$];
-  int status_next [1:3];
+  int status_candidates [1:3][$];
   int status_expected [1:3];
   longint credit_required [8];
   int optional_credit_queue [$];
@@ -570,10 +570,18 @@ module redshank_utc_tb;
     return text;
   endfunction
 
-  // Find the next expected status record of a kind
-  function automatic int next_status(int kind);
-    while (status_next[kind] < status_kind.size() && status_kind[status_next[kind]] != kind) status_next[kind]++;
-    return status_next[kind] < status_kind.size() ? status_next[kind] : -1;
+  // Find the next expected status record of a kind from a slot on
+  function automatic int next_status(int kind, int slot);
+    while (slot < status_kind.size() && status_kind[slot] != kind) slot++;
+    return slot < status_kind.size() ? slot : -1;
+  endfunction
+
+  // Find the first required status record of a kind from a slot on
+  function automatic int next_required(int kind, int slot);
+    for (int next = next_status(kind, slot); next >= 0; next = next_status(kind, next + 1)) begin
+      if (!expectation_optional(status_start[next])) return next;
+    end
+    return -1;
   endfunction
 
   // Print the latency and start figures of a burst report
@@ -605,24 +613,32 @@ module redshank_utc_tb;
       end
       status_records_checked[KIND_CREDIT]++;
     end else if (kind >= KIND_REPLY && kind <= KIND_ERROR) begin
-      bit matched = 0;
-      while (!matched) begin
-        int slot = next_status(kind);
-        int start;
-        int length;
-        if (slot < 0) begin
+      // Follow every way of matching the records seen so far, since an optional record and a later
+      // required one can be equal. A seen record may match any expected one up to the first
+      // required record after a candidate, and optional records in between are taken as absent.
+      int matched [$];
+      foreach (status_candidates[kind][candidate]) begin
+        for (int slot = next_status(kind, status_candidates[kind][candidate]); slot >= 0; slot = next_status(kind, slot + 1)) begin
+          if (status_equal(status_start[slot], status_length[slot])) begin
+            bit known = 0;
+            foreach (matched[other]) known = known || matched[other] == slot + 1;
+            if (!known) matched.push_back(slot + 1);
+          end
+          if (!expectation_optional(status_start[slot])) break;
+        end
+      end
+      if (matched.size() == 0) begin
+        int required = next_required(kind, status_candidates[kind][0]);
+        if (required < 0) begin
           mismatch(cycle, -1, $sformatf("status kind %0d expected no more records, seen%s", kind, seen_status_text()));
-          break;
+        end else begin
+          mismatch(cycle, -1, $sformatf("status kind %0d expected%s seen%s", kind,
+                                        status_text(status_start[required], status_length[required]), seen_status_text()));
+          status_candidates[kind] = '{required + 1};
         end
-        start = status_start[slot];
-        length = status_length[slot];
-        status_next[kind]++;
-        if (status_equal(start, length)) begin
-          matched = 1;
-        end else if (!expectation_optional(start)) begin
-          mismatch(cycle, -1, $sformatf("status kind %0d expected%s seen%s", kind, status_text(start, length), seen_status_text()));
-          break;
-        end
+      end else begin
+        matched.sort();
+        status_candidates[kind] = matched;
       end
       status_records_checked[kind]++;
       if (kind == KIND_REPORT && status_words.size() == 5) print_burst_report(cycle);
@@ -1017,13 +1033,19 @@ module redshank_utc_tb;
     // A status record cut off by the end of the run
     if (status_words.size() > 0) check_status_record(end_cycle, 1);
 
-    // Expected status records never seen
+    // Expected status records never seen, after the best of the matches
     for (int kind = KIND_REPLY; kind <= KIND_ERROR; kind++) begin
-      left = 0;
-      for (int slot = next_status(kind); slot >= 0 && slot < status_kind.size(); slot++) begin
-        if (status_kind[slot] == kind && !expectation_optional(status_start[slot])) begin
-          if (left == 0) first = slot;
-          left++;
+      left = -1;
+      foreach (status_candidates[kind][candidate]) begin
+        int count = 0;
+        int earliest = -1;
+        for (int slot = next_required(kind, status_candidates[kind][candidate]); slot >= 0; slot = next_required(kind, slot + 1)) begin
+          if (count == 0) earliest = slot;
+          count++;
+        end
+        if (left < 0 || count < left) begin
+          left = count;
+          first = earliest;
         end
       end
       if (left > 0) mismatch(end_cycle, -1, $sformatf("%0d status records of kind %0d not seen, the first%s", left, kind,
@@ -1129,7 +1151,7 @@ module redshank_utc_tb;
     end
     for (int kind = 1; kind <= 4; kind++) status_records_checked[kind] = 0;
     for (int kind = 1; kind <= 3; kind++) begin
-      status_next[kind] = 0;
+      status_candidates[kind] = '{0};
       status_expected[kind] = 0;
     end
     beats_checked = 0;
