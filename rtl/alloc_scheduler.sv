@@ -220,14 +220,19 @@ module alloc_scheduler
 
   logic [23:0] compare_time;
   logic [23:0] compare_time_lead;
+  logic [23:0] due_time;
 
+  // The head's due flag is registered, so a release is decided one cycle after the compare that made
+  // it due. due_time keeps the line time of that compare, which the burst report gives as the release.
   always_ff @(posedge clk) begin
     if (reset) begin
       compare_time <= '0;
       compare_time_lead <= '0;
+      due_time <= '0;
     end else begin
       compare_time <= line_time;
       compare_time_lead <= line_time - LEAD;
+      due_time <= compare_time;
     end
   end
 
@@ -731,6 +736,7 @@ module alloc_scheduler
       release_alloc.dbru <= head_payload.dbru;
       release_alloc.mode_50g <= head_payload.mode_50g;
       release_alloc.profile <= head_payload.profile;
+      release_alloc.release_time <= due_time;
     end
   end
 

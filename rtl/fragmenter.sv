@@ -230,7 +230,7 @@ module fragmenter
     allocation_in.queue_number = match_queue;
     allocation_in.tail_count = match_tail_count;
     allocation_in.words_written = match_words_written;
-    allocation_in.release_time = line_time;
+    allocation_in.release_time = release_alloc.release_time;
   end
 
   always_comb begin

@@ -61,6 +61,7 @@ package redshank_pkg;
     logic        dbru;
     logic        mode_50g;
     profile_t    profile;
+    logic [23:0] release_time;
   } release_t;
 
   // burst parameters that travel with the first word of a burst
