@@ -436,10 +436,11 @@ class Burst:
 
 
 class StatusRecord:
-    def __init__(self, key, words, no_compare=()):
+    def __init__(self, key, words, no_compare=(), bounds=()):
         self.key = key
         self.words = words
         self.no_compare = set(no_compare)
+        self.bounds = set(bounds)
         self.kind = words[0] >> 28
         self.posted = None
         self.out = []
@@ -922,13 +923,17 @@ class Model:
                 for index in range(first_beat - lead, last_beat + lag + 1)
             ]
         burst.figures = (allocation.start, burst.first_time)
+        # A burst that reads the buffer reports its first read, which follows the pipeline and comes in a
+        # later cycle than the release, so the model gives the earliest line time it can have
+        reads = any(frame.packet is not None for frame in frames)
+        read_time = (time + LANES_PER_BEAT * (mode == G50_PON)) & MASK24 if reads else time
         burst.report = StatusRecord(("report", burst.number), [
             STATUS_REPORT << 28 | record.alloc_id << 14 | len(frames),
             allocation.start,
-            time,
+            read_time,
             position << 24 | burst.first_time,
             beat_count,
-        ], no_compare=(2,))
+        ], bounds=(2,) if reads else ())
         # Reports follow the order of their bursts, so a report is ranked by its burst's release
         burst.report.event = cycle
         burst.release_cycle = cycle
@@ -1220,7 +1225,7 @@ class Model:
             if len(record.out) != len(record.words):
                 continue
             status[record.kind].append({
-                "key": record.key, "words": record.words, "no_compare": record.no_compare,
+                "key": record.key, "words": record.words, "no_compare": record.no_compare, "bounds": record.bounds,
                 "cycle": record.out[0], "optional": record.optional,
                 "event": record.out[0] if record.event is None else record.event,
             })
@@ -1337,6 +1342,8 @@ def expectation_records(merged):
                 payload = word | int(index == len(item["words"]) - 1) << 32
                 if index in item["no_compare"]:
                     payload |= 1 << 33
+                if index in item["bounds"]:
+                    payload |= 1 << 34
                 records.append((item["cycle"], (3, kind, sequence, index), 0, EXPECT_STATUS, item["optional"], payload))
     for sequence, (queue, words, cycle, _) in enumerate(merged["credit_list"]):
         records.append((cycle, (3, STATUS_CREDIT, sequence, 0), 0, EXPECT_STATUS, False,

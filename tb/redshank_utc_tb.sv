@@ -550,16 +550,29 @@ module redshank_utc_tb;
     for (int word = 0; word < length; word++) begin
       logic [191:0] record = expectation[start + word];
       if (record[32] != status_words[word][32]) return 0;
-      if (!record[33] && record[31:0] != status_words[word][31:0]) return 0;
+      if (record[34]) begin
+        if (!read_time_fits(int'(record[23:0]), int'(status_words[word][23:0]))) return 0;
+      end else if (!record[33] && record[31:0] != status_words[word][31:0]) return 0;
     end
     return 1;
+  endfunction
+
+  // A burst's first read comes no earlier than the bound and no later than its last beat
+  function automatic bit read_time_fits(int earliest, int seen);
+    int first_beat;
+    int last_beat;
+    if (status_words.size() != 5) return 0;
+    first_beat = int'(status_words[3][23:0]);
+    last_beat = first_beat + 3 * (int'(status_words[4][15:0]) - 1);
+    return signed24(seen - earliest) >= 0 && signed24(last_beat - seen) >= 0;
   endfunction
 
   function automatic string status_text(int start, int length);
     string text = "";
     for (int word = 0; word < length; word++) begin
       text = {text, $sformatf(" %08h", expectation[start + word][31:0])};
-      if (expectation[start + word][33]) text = {text, "(any)"};
+      if (expectation[start + word][34]) text = {text, "(at least)"};
+      else if (expectation[start + word][33]) text = {text, "(any)"};
     end
     return text;
   endfunction

@@ -139,7 +139,7 @@ def test_optional_reports_keep_burst_order():
         for number, release, cycle in reports:
             status[model.STATUS_REPORT].append({
                 "key": ("report", number), "words": [model.STATUS_REPORT << 28 | number, release],
-                "no_compare": set(), "cycle": cycle, "optional": False, "event": release,
+                "no_compare": set(), "bounds": set(), "cycle": cycle, "optional": False, "event": release,
             })
         return {"beats": {}, "enables": {}, "figures": {}, "status": status, "credits": {},
                 "credit_list": [], "timeline": [], "hazards": [], "end": 5000}
