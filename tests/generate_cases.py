@@ -675,6 +675,18 @@ def run_errors(builder):
     builder.offer(1800, beats)
     builder.packet(1800, 3, 150)
 
+    # Ring windows of one to four descriptors, each filled and then offered one packet more
+    ring_sizes = {4: 1, 5: 2, 6: 4, 7: 3}
+    cycle = 1900
+    for queue, size in ring_sizes.items():
+        cycle = builder.write(cycle, rm.reg_ring_window(queue), size << 16 | 32 * queue) + 1
+    cycle += 50
+    for count in range(max(ring_sizes.values()) + 1):
+        for queue, size in ring_sizes.items():
+            if count <= size:
+                builder.packet(cycle, queue, 40)
+                cycle += 30
+
     # A late record, a grant too small and an overlap
     builder.grant(2500, 501, builder.lane_after(2500) + 100, 200)
     builder.grant(2700, 502, builder.lane_after(2950), 50)
