@@ -486,7 +486,7 @@ All registers are 32 bits. Unlisted bits read as zero and ignore writes. Every r
 
 Windows must not overlap. Their bases and sizes are not checked against each other.
 
-A read of an unlisted address replies with status 1 and value 0, and a write there changes nothing and replies the same. An unknown opcode replies with status 3 and the addressed register's value. MODE reads back the written value at once, while the line follows at the next sync. A window size above 512 buffer words or 256 descriptors replies with status 1 and changes nothing.
+A read of an unlisted address replies with status 1 and value 0, and a write there changes nothing and replies the same. A write to ID changes nothing and replies with status 1. An unknown opcode replies with status 3 and the addressed register's value. MODE reads back the written value at once, while the line follows at the next sync. A window size above 512 buffer words or 256 descriptors replies with status 1 and changes nothing.
 
 Writes are applied when the command is decoded, with these refusals (reply status 2, nothing changes):
 

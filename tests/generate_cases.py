@@ -546,7 +546,11 @@ def run_g50_basic(builder):
     builder.grant(300, 99, 8200, 100, ploamu=1, frame=0)
     builder.grant(2300, 1026, 9602, 200, dbru=1, frame=1)
     builder.grant(2300, 1024, 10100, 200, dbru=1, frame=1)
-    builder.end(4700)
+
+    # An idle grant longer than one idle frame can carry
+    begin = builder.lane_cycle(10100, 2300) + 300
+    builder.grant(3000, 99, builder.lane_after(begin), 5000, frame=1)
+    builder.end(begin + 3600)
 
 
 
@@ -766,6 +770,8 @@ def run_config(builder):
     cycle = builder.write(cycle, rm.reg_preamble_words(2), 0, takes_effect=False)
     cycle = builder.write(cycle, rm.reg_buffer_window(6), 600 << 16 | 384, takes_effect=False)
     cycle = builder.write(cycle, 0x0300, 5, takes_effect=False)
+    cycle = builder.write(cycle, rm.REG_ID, 0, takes_effect=False)
+    cycle = builder.write(cycle, rm.reg_ring_window(5), 300 << 16 | 160, takes_effect=False)
     cycle = builder.read(cycle, rm.REG_LINE_TIME)
     for address in every_register()[:8]:
         cycle = builder.read(cycle, address)
