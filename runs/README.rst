@@ -46,3 +46,4 @@ Records
 - synthesis-depth.rst: the first synthesis, the cell count per unit and the choice of ``LOOKAHEAD_DEPTH``.
 - placement-trial.rst: the first placement of the full design on the planned floorplan.
 - bench-first.rst: the first top-level bench runs on the integrated RTL.
+- bench-mutants.rst: the resets run settled, the first mutant and coverage runs, the stricter burst report check and the RTL fix it led to.

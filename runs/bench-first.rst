@@ -28,7 +28,7 @@ The run still fails::
 
     MISMATCH test=resets cycle 8354 line time none: status kind 2 expected 20134001 000008ac 000007ec(any) 000008ac 00000012 seen 20134001 00000474 000003b4 00000474 00000012
 
-A burst report that the model marks optional comes, in the block, ahead of a report that the model requires, because the model orders optional reports by the earliest cycle over its corners. Either the model's ordering of optional records or the bench's matching of them must change. This stands open in signoff/pending, and coverage and mutants, which need every run to pass, have not been judged.
+A burst report that the model marks optional comes, in the block, ahead of a report that the model requires, because the model orders optional reports by the earliest cycle over its corners. Either the model's ordering of optional records or the bench's matching of them must change. This stands open in signoff/pending, and coverage and mutants, which need every run to pass, have not been judged. The run record on bench, mutants and coverage gives the cause and the fix that followed.
 
 .. list-table:: Runs, after the fixes
    :header-rows: 1
