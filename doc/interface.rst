@@ -486,7 +486,7 @@ All registers are 32 bits. Unlisted bits read as zero and ignore writes. Every r
 
 Windows must not overlap. Their bases and sizes are not checked against each other.
 
-A read of an unlisted address replies with status 1 and value 0, and a write there changes nothing and replies the same. An unknown opcode replies with status 3 and the addressed register's value. MODE reads back the written value at once, while the line follows at the next sync. A window size above 512 buffer words or 256 descriptors replies with status 1 and changes nothing.
+A read of an unlisted address replies with status 1 and value 0, and a write there changes nothing and replies the same. A write to ID changes nothing and replies with status 1. An unknown opcode replies with status 3 and the addressed register's value. MODE reads back the written value at once, while the line follows at the next sync. A window size above 512 buffer words or 256 descriptors replies with status 1 and changes nothing.
 
 Writes are applied when the command is decoded, with these refusals (reply status 2, nothing changes):
 
@@ -520,7 +520,7 @@ Every record is one or more words, the last with ``sts_tlast``. Bits 31:28 of th
      - word 0: status (27:24: 0 done, 1 bad address or value, 2 refused, 3 bad opcode), tag (23:16), address (15:0); word 1: the register's value after the command
    * - 2, burst report
      - 5
-     - word 0: Alloc-ID (27:14), XGEM frames sent, idle frames included (13:0); word 1: start S (23:0); word 2: line time of the burst's first buffer read (23:0), or of its release where it reads nothing; word 3: first-lane position of S in its beat (25:24), line time of the first beat (23:0); word 4: beats from the first to the last beat of the burst, both counted (15:0)
+     - word 0: Alloc-ID (27:14), XGEM frames sent, idle frames included (13:0); word 1: start S (23:0); word 2: line time of the burst's first buffer read (23:0), which comes in a later cycle than the release, or of its release where it reads nothing; word 3: first-lane position of S in its beat (25:24), line time of the first beat (23:0); word 4: beats from the first to the last beat of the burst, both counted (15:0)
    * - 3, error event
      - 1
      - code (27:24), information (15:0)
@@ -530,7 +530,7 @@ Every record is one or more words, the last with ``sts_tlast``. Bits 31:28 of th
 
 Error codes: 1 bad queue, 2 no room, 3 frame not known, 4 late record, 5 grant too small, 6 bad format, 7 overlap. The information field is the queue or ``ing_tdest`` for codes 1, 2 and 6, and the Alloc-ID for the others.
 
-A burst report is posted for every burst sent. Within each kind the records come in the order of their events. The order between kinds is free.
+A burst report is posted for every burst sent. Within each kind the records come in the order of their events, so burst reports follow the order of their bursts on the line. The order between kinds is free.
 
 The status queue holds 64 words. Replies and credits are never lost: a command waits for room for its reply, and credits are summed per queue until they can be posted. A burst report or an error event that finds no room is dropped and counted in STATUS_DROPS.
 

@@ -436,14 +436,16 @@ class Burst:
 
 
 class StatusRecord:
-    def __init__(self, key, words, no_compare=()):
+    def __init__(self, key, words, no_compare=(), bounds=()):
         self.key = key
         self.words = words
         self.no_compare = set(no_compare)
+        self.bounds = set(bounds)
         self.kind = words[0] >> 28
         self.posted = None
         self.out = []
         self.optional = False
+        self.event = None
 
 
 class Model:
@@ -921,13 +923,19 @@ class Model:
                 for index in range(first_beat - lead, last_beat + lag + 1)
             ]
         burst.figures = (allocation.start, burst.first_time)
+        # A burst that reads the buffer reports its first read, which follows the pipeline and comes in a
+        # later cycle than the release, so the model gives the earliest line time it can have
+        reads = any(frame.packet is not None for frame in frames)
+        read_time = (time + LANES_PER_BEAT * (mode == G50_PON)) & MASK24 if reads else time
         burst.report = StatusRecord(("report", burst.number), [
             STATUS_REPORT << 28 | record.alloc_id << 14 | len(frames),
             allocation.start,
-            time,
+            read_time,
             position << 24 | burst.first_time,
             beat_count,
-        ], no_compare=(2,))
+        ], bounds=(2,) if reads else ())
+        # Reports follow the order of their bursts, so a report is ranked by its burst's release
+        burst.report.event = cycle
         burst.release_cycle = cycle
         self.bursts[burst.number] = burst
         self.in_flight.append(burst)
@@ -1217,8 +1225,9 @@ class Model:
             if len(record.out) != len(record.words):
                 continue
             status[record.kind].append({
-                "key": record.key, "words": record.words, "no_compare": record.no_compare,
+                "key": record.key, "words": record.words, "no_compare": record.no_compare, "bounds": record.bounds,
                 "cycle": record.out[0], "optional": record.optional,
+                "event": record.out[0] if record.event is None else record.event,
             })
         credits = {}
         for queue, words, _, _ in self.credits:
@@ -1269,6 +1278,7 @@ def merge_outcomes(outcomes, names):
     for kind in (STATUS_REPLY, STATUS_REPORT, STATUS_ERROR):
         merged = {}
         cycles = {}
+        events = {}
         for name, outcome in zip(names, outcomes):
             for item in outcome["status"][kind]:
                 key = item["key"]
@@ -1278,22 +1288,29 @@ def merge_outcomes(outcomes, names):
                     merged[key]["compared"] = compared
                     merged[key]["count"] = 0
                     cycles[key] = []
+                    events[key] = []
                 elif merged[key]["compared"] != compared:
                     problems.append("%s: status record %s differs between corners" % (name, key))
                 merged[key]["count"] += 1
                 merged[key]["optional"] = merged[key]["optional"] or item["optional"]
                 cycles[key].append(item["cycle"])
-        order = sorted(merged, key=lambda key: (min(cycles[key]), sum(cycles[key]) / len(cycles[key])))
+                events[key].append(item["event"])
+
+        # Rank records by their events, since records that only some corners post have no common cycle
+        order = sorted(merged, key=lambda key: (min(events[key]), min(cycles[key]), sum(cycles[key]) / len(cycles[key])))
         position = {key: index for index, key in enumerate(order)}
         for name, outcome in zip(names, outcomes):
             sequence = [position[item["key"]] for item in outcome["status"][kind]]
             if sequence != sorted(sequence):
                 problems.append("%s: order of status kind %d differs between corners" % (name, kind))
+        # Keep the file order of the records the same as their rank
+        latest = None
         for key in order:
             item = merged[key]
             if item["count"] != len(outcomes):
                 item["optional"] = True
-            item["cycle"] = min(cycles[key])
+            item["cycle"] = min(cycles[key]) if latest is None else max(latest, min(cycles[key]))
+            latest = item["cycle"]
         status[kind] = [merged[key] for key in order]
     if problems:
         raise Hazard("\n".join(problems))
@@ -1325,6 +1342,8 @@ def expectation_records(merged):
                 payload = word | int(index == len(item["words"]) - 1) << 32
                 if index in item["no_compare"]:
                     payload |= 1 << 33
+                if index in item["bounds"]:
+                    payload |= 1 << 34
                 records.append((item["cycle"], (3, kind, sequence, index), 0, EXPECT_STATUS, item["optional"], payload))
     for sequence, (queue, words, cycle, _) in enumerate(merged["credit_list"]):
         records.append((cycle, (3, STATUS_CREDIT, sequence, 0), 0, EXPECT_STATUS, False,

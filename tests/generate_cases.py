@@ -546,7 +546,11 @@ def run_g50_basic(builder):
     builder.grant(300, 99, 8200, 100, ploamu=1, frame=0)
     builder.grant(2300, 1026, 9602, 200, dbru=1, frame=1)
     builder.grant(2300, 1024, 10100, 200, dbru=1, frame=1)
-    builder.end(4700)
+
+    # An idle grant longer than one idle frame can carry
+    begin = builder.lane_cycle(10100, 2300) + 300
+    builder.grant(3000, 99, builder.lane_after(begin), 5000, frame=1)
+    builder.end(begin + 3600)
 
 
 
@@ -675,6 +679,18 @@ def run_errors(builder):
     builder.offer(1800, beats)
     builder.packet(1800, 3, 150)
 
+    # Ring windows of one to four descriptors, each filled and then offered one packet more
+    ring_sizes = {4: 1, 5: 2, 6: 4, 7: 3}
+    cycle = 1900
+    for queue, size in ring_sizes.items():
+        cycle = builder.write(cycle, rm.reg_ring_window(queue), size << 16 | 32 * queue) + 1
+    cycle += 50
+    for count in range(max(ring_sizes.values()) + 1):
+        for queue, size in ring_sizes.items():
+            if count <= size:
+                builder.packet(cycle, queue, 40)
+                cycle += 30
+
     # A late record, a grant too small and an overlap
     builder.grant(2500, 501, builder.lane_after(2500) + 100, 200)
     builder.grant(2700, 502, builder.lane_after(2950), 50)
@@ -754,6 +770,8 @@ def run_config(builder):
     cycle = builder.write(cycle, rm.reg_preamble_words(2), 0, takes_effect=False)
     cycle = builder.write(cycle, rm.reg_buffer_window(6), 600 << 16 | 384, takes_effect=False)
     cycle = builder.write(cycle, 0x0300, 5, takes_effect=False)
+    cycle = builder.write(cycle, rm.REG_ID, 0, takes_effect=False)
+    cycle = builder.write(cycle, rm.reg_ring_window(5), 300 << 16 | 160, takes_effect=False)
     cycle = builder.read(cycle, rm.REG_LINE_TIME)
     for address in every_register()[:8]:
         cycle = builder.read(cycle, address)
