@@ -532,7 +532,7 @@ Error codes: 1 bad queue, 2 no room, 3 frame not known, 4 late record, 5 grant t
 
 A burst report is posted for every burst sent. Within each kind the records come in the order of their events. The order between kinds is free.
 
-The status queue holds 64 words. Replies and credits are never lost: a command waits for room for its reply, and credits are summed per queue until they can be posted. A burst report or an error event that finds no room is dropped and counted in STATUS_DROPS.
+The status queue holds 16 words. Replies and credits are never lost: a command waits for room for its reply, and credits are summed per queue until they can be posted. A burst report or an error event that finds no room is dropped and counted in STATUS_DROPS.
 
 Where requests meet
 -------------------

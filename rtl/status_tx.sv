@@ -40,7 +40,8 @@ module status_tx
   input  logic sts_tready
 );
 
-  localparam int QUEUE_WORDS = 64;
+  localparam int QUEUE_WORDS = 16;
+  localparam int QUEUE_BITS = $clog2(QUEUE_WORDS);
   localparam int EVENT_DEPTH = 4;
   localparam int REPORT_DEPTH = 4;
 
@@ -112,8 +113,8 @@ module status_tx
   end
 
   // burst report halves, paired in order
-  wire [$bits(report_head_t)-1:0] head_entry [REPORT_DEPTH];
-  wire [$bits(report_tail_t)-1:0] tail_entry [REPORT_DEPTH];
+  report_head_t [REPORT_DEPTH-1:0] head_entry;
+  report_tail_t [REPORT_DEPTH-1:0] tail_entry;
   logic [1:0] head_read;
   logic [1:0] head_write;
   logic [2:0] head_count;
@@ -122,30 +123,35 @@ module status_tx
   logic [2:0] tail_count;
   logic       head_push;
 
-  logic [REPORT_DEPTH-1:0] head_load;
-  logic [REPORT_DEPTH-1:0] tail_load;
-
   assign report_head_ready = head_count != 3'(REPORT_DEPTH);
   assign head_push = report_head_valid & report_head_ready;
-  assign head_load = {REPORT_DEPTH{head_push}} & (REPORT_DEPTH'(1) << head_write);
-  assign tail_load = {REPORT_DEPTH{report_tail_valid}} & (REPORT_DEPTH'(1) << tail_write);
 
+  // Leave the entries without reset, because an entry is read only after it is written.
   for (genvar index = 0; index < REPORT_DEPTH; index++) begin : g_report
-    gated_register #(.WIDTH($bits(report_head_t))) u_head (
-      .clk    (clk),
-      .reset  (reset),
-      .enable (head_load[index]),
-      .d      ({report_head_alloc_id, report_head_start, report_head_read_time, report_head_frames}),
-      .q      (head_entry[index])
+    logic head_clock;
+    logic tail_clock;
+
+    clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (head_push & (head_write == 2'(index))),
+      .scan_en   (1'b0),
+      .gated_clk (head_clock)
     );
 
-    gated_register #(.WIDTH($bits(report_tail_t))) u_tail (
-      .clk    (clk),
-      .reset  (reset),
-      .enable (tail_load[index]),
-      .d      ({report_tail_first_beat, report_tail_first_lane, report_tail_beats}),
-      .q      (tail_entry[index])
+    clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (report_tail_valid & (tail_write == 2'(index))),
+      .scan_en   (1'b0),
+      .gated_clk (tail_clock)
     );
+
+    always_ff @(posedge head_clock) begin
+      head_entry[index] <= {report_head_alloc_id, report_head_start, report_head_read_time, report_head_frames};
+    end
+
+    always_ff @(posedge tail_clock) begin
+      tail_entry[index] <= {report_tail_first_beat, report_tail_first_lane, report_tail_beats};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -217,7 +223,7 @@ module status_tx
   logic        writer_busy;
   logic        writer_reply;
   logic [2:0]  writer_index;
-  logic [6:0]  held_words;
+  logic [QUEUE_BITS:0] held_words;
   logic        room_one;
   logic        room_two;
   logic        room_five;
@@ -235,9 +241,9 @@ module status_tx
   logic        writer_done;
   logic        array_pop;
 
-  assign room_one = held_words <= 7'(QUEUE_WORDS - 1);
-  assign room_two = held_words <= 7'(QUEUE_WORDS - 2);
-  assign room_five = held_words <= 7'(QUEUE_WORDS - 5);
+  assign room_one = held_words <= (QUEUE_BITS+1)'(QUEUE_WORDS - 1);
+  assign room_two = held_words <= (QUEUE_BITS+1)'(QUEUE_WORDS - 2);
+  assign room_five = held_words <= (QUEUE_BITS+1)'(QUEUE_WORDS - 5);
   assign event_pending = event_count != 3'd0;
   assign report_pending = (head_count != 3'd0) & (tail_count != 3'd0);
 
@@ -336,36 +342,40 @@ module status_tx
   end
 
   // Count every word from the writer until it leaves for the output register,
-  // so that the queue with its output register holds 64 or 65 words.
+  // so that the queue with its output register holds 16 or 17 words.
   always_ff @(posedge clk) begin
     if (reset) begin
       held_words <= '0;
     end else begin
-      held_words <= held_words + {6'd0, stage_load} - {6'd0, array_pop};
+      held_words <= held_words + (QUEUE_BITS+1)'(stage_load) - (QUEUE_BITS+1)'(array_pop);
     end
   end
 
   // status queue
-  wire [32:0] queue_entry [QUEUE_WORDS];
-  logic [6:0]                   queue_read;
-  logic [6:0]                   queue_write;
+  logic [QUEUE_WORDS-1:0][32:0] queue_entry;
+  logic [QUEUE_BITS:0]          queue_read;
+  logic [QUEUE_BITS:0]          queue_write;
   logic                         queue_empty;
+  logic [32:0]                  queue_head;
 
-  logic [QUEUE_WORDS-1:0] queue_load;
-
-  assign queue_load = {QUEUE_WORDS{stage_valid}} & (QUEUE_WORDS'(1) << queue_write[5:0]);
-
+  // Leave the words without reset, because a word is read only after it is written.
   for (genvar index = 0; index < QUEUE_WORDS; index++) begin : g_queue_word
-    gated_register #(.WIDTH(33)) u_word (
-      .clk    (clk),
-      .reset  (reset),
-      .enable (queue_load[index]),
-      .d      ({stage_last, stage_word}),
-      .q      (queue_entry[index])
+    logic word_clock;
+
+    clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (stage_valid & (queue_write[QUEUE_BITS-1:0] == QUEUE_BITS'(index))),
+      .scan_en   (1'b0),
+      .gated_clk (word_clock)
     );
+
+    always_ff @(posedge word_clock) begin
+      queue_entry[index] <= {stage_last, stage_word};
+    end
   end
 
   assign queue_empty = queue_read == queue_write;
+  assign queue_head = queue_entry[queue_read[QUEUE_BITS-1:0]];
   assign array_pop = ~queue_empty & (~sts_tvalid | sts_tready);
 
   always_ff @(posedge clk) begin
@@ -374,10 +384,10 @@ module status_tx
       queue_write <= '0;
     end else begin
       if (stage_valid) begin
-        queue_write <= queue_write + 7'd1;
+        queue_write <= queue_write + 1'b1;
       end
       if (array_pop) begin
-        queue_read <= queue_read + 7'd1;
+        queue_read <= queue_read + 1'b1;
       end
     end
   end
@@ -390,8 +400,8 @@ module status_tx
       sts_tlast <= 1'b0;
     end else if (array_pop) begin
       sts_tvalid <= 1'b1;
-      sts_tdata <= queue_entry[queue_read[5:0]][31:0];
-      sts_tlast <= queue_entry[queue_read[5:0]][32];
+      sts_tdata <= queue_head[31:0];
+      sts_tlast <= queue_head[32];
     end else if (sts_tready) begin
       sts_tvalid <= 1'b0;
     end
@@ -401,7 +411,7 @@ module status_tx
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(report_tail_valid && (tail_count == 3'(REPORT_DEPTH))));
-      assert (!(queue_write[5:0] == queue_read[5:0] && queue_write[6] != queue_read[6] && stage_valid));
+      assert (!(queue_write[QUEUE_BITS-1:0] == queue_read[QUEUE_BITS-1:0] && queue_write[QUEUE_BITS] != queue_read[QUEUE_BITS] && stage_valid));
     end
   end
 
