@@ -53,13 +53,13 @@ module register_queue #(
     end
   end
 
-  // store the entries
+  // Store the entries without reset, because an entry is read only after it is written.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic             entry_load;
     logic [WIDTH-1:0] entry_value;
 
     assign entry[index] = entry_value;
-    assign entry_load = reset || (push && (write_pointer == POINTER_BITS'(index)));
+    assign entry_load = push && (write_pointer == POINTER_BITS'(index));
 
     if (WIDTH >= 32) begin : g_gated
       logic entry_clock;
@@ -72,17 +72,11 @@ module register_queue #(
       );
 
       always_ff @(posedge entry_clock) begin
-        if (reset) begin
-          entry_value <= '0;
-        end else begin
-          entry_value <= push_data;
-        end
+        entry_value <= push_data;
       end
     end else begin : g_plain
       always_ff @(posedge clk) begin
-        if (reset) begin
-          entry_value <= '0;
-        end else if (entry_load) begin
+        if (entry_load) begin
           entry_value <= push_data;
         end
       end

@@ -76,15 +76,12 @@ module shift_queue #(
     end
   end
 
-  // store the stages
+  // Store the stages without reset, because a stage is read only while its flag is set.
   for (genvar index = 0; index < DEPTH; index++) begin : g_stage
-    logic             stage_enable;
     logic [WIDTH-1:0] stage_next;
     logic [WIDTH-1:0] stage_value;
 
     assign stage_data[index] = stage_value;
-
-    assign stage_enable = reset || stage_load[index];
 
     if (index == DEPTH - 1) begin : g_tail
       assign stage_next = push_data;
@@ -97,23 +94,17 @@ module shift_queue #(
 
       clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (stage_enable),
+        .enable    (stage_load[index]),
         .scan_en   (1'b0),
         .gated_clk (stage_clock)
       );
 
       always_ff @(posedge stage_clock) begin
-        if (reset) begin
-          stage_value <= '0;
-        end else begin
-          stage_value <= stage_next;
-        end
+        stage_value <= stage_next;
       end
     end else begin : g_plain
       always_ff @(posedge clk) begin
-        if (reset) begin
-          stage_value <= '0;
-        end else if (stage_enable) begin
+        if (stage_load[index]) begin
           stage_value <= stage_next;
         end
       end
