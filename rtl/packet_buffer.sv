@@ -71,13 +71,20 @@ module packet_buffer
     end
   end
 
-  gated_register #(.WIDTH(256)) u_holding_data (
-    .clk    (clk),
-    .reset  (reset),
-    .enable (holding_load),
-    .d      (write_data),
-    .q      (holding_data)
+  // Hold the data registers of the buffer without reset, because each one is
+  // read only behind a flag that the reset clears.
+  logic holding_clock;
+
+  clock_gate u_holding_gate (
+    .clk       (clk),
+    .enable    (holding_load),
+    .scan_en   (1'b0),
+    .gated_clk (holding_clock)
   );
+
+  always_ff @(posedge holding_clock) begin
+    holding_data <= write_data;
+  end
 
   // bank registers beside each macro (edge n+1)
   logic [HALVES-1:0][LANES-1:0]       bank_enable;
@@ -102,22 +109,31 @@ module packet_buffer
         .q     ({bank_enable[half][lane], bank_write_enable[half][lane], bank_address[half][lane]})
       );
 
-      gated_register #(.WIDTH(64)) u_bank_data (
-        .clk    (clk),
-        .reset  (reset),
-        .enable (bank_write[half]),
-        .d      (write_source_data[64*lane +: 64]),
-        .q      (bank_data[half][lane])
+      logic data_clock;
+      logic capture_clock;
+
+      clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (bank_write[half]),
+        .scan_en   (1'b0),
+        .gated_clk (data_clock)
       );
 
+      always_ff @(posedge data_clock) begin
+        bank_data[half][lane] <= write_source_data[64*lane +: 64];
+      end
+
       // capture registers (edge n+3)
-      gated_register #(.WIDTH(64)) u_capture (
-        .clk    (clk),
-        .reset  (reset),
-        .enable (sample_read[half]),
-        .d      (macro_data[half][lane]),
-        .q      (capture_data[half][lane])
+      clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (sample_read[half]),
+        .scan_en   (1'b0),
+        .gated_clk (capture_clock)
       );
+
+      always_ff @(posedge capture_clock) begin
+        capture_data[half][lane] <= macro_data[half][lane];
+      end
     end
   end
 
