@@ -39,8 +39,8 @@ module word_gearbox
   output logic pipeline_empty
 );
 
-  // 64 words cover 42 cycles without input at the 50G-PON line rate
-  localparam int FIFO_WORDS = 64;
+  // 32 words cover 21 cycles without input at the 50G-PON line rate
+  localparam int FIFO_WORDS = 32;
   localparam int BANK_ROWS = FIFO_WORDS / 2;
   localparam int POINTER_BITS = $clog2(FIFO_WORDS);
   localparam int LANE_SLOTS = 10;
@@ -201,12 +201,9 @@ module word_gearbox
   assign write_word_second = stream_data[31:0];
   assign fifo_push = accept ? (write_second ? 2'd2 : 2'd1) : 2'd0;
 
-  // Reset clears every row through the shared write data, with all rows enabled
+  // Steer the first word to the bank of the write pointer
   always_comb begin
-    if (reset) begin
-      bank_write_data[0] = '0;
-      bank_write_data[1] = '0;
-    end else if (write_pointer[0]) begin
+    if (write_pointer[0]) begin
       bank_write_data[0] = write_word_second;
       bank_write_data[1] = write_word_first;
     end else begin
@@ -244,18 +241,19 @@ module word_gearbox
 
     clock_gate u_even_gate (
       .clk       (clk),
-      .enable    (write_even | reset),
+      .enable    (write_even),
       .scan_en   (1'b0),
       .gated_clk (even_clock)
     );
 
     clock_gate u_odd_gate (
       .clk       (clk),
-      .enable    (write_odd | reset),
+      .enable    (write_odd),
       .scan_en   (1'b0),
       .gated_clk (odd_clock)
     );
 
+    // Rows hold no reset, because a row is read only while the count covers it.
     always_ff @(posedge even_clock) begin
       even_word <= bank_write_data[0];
     end
