@@ -141,34 +141,24 @@ module word_gearbox
   assign accept = stream_valid & stream_ready;
   assign next_take = accept & stream_first;
 
-  // Next burst, held from its first stream beat until its first beat on the line
+  // Next burst, held from its first stream beat until its first beat on the line.
+  // Leave it without reset, because it is read only while next_valid is set.
   clock_gate u_next_gate (
     .clk       (clk),
-    .enable    (next_take | reset),
+    .enable    (next_take),
     .scan_en   (1'b0),
     .gated_clk (next_clock)
   );
 
   always_ff @(posedge next_clock) begin
-    if (reset) begin
-      next_start <= '0;
-      next_grant <= '0;
-      next_mode_50g <= 1'b0;
-      next_lead_limit <= '0;
-      next_lag <= '0;
-      next_preamble_words <= '0;
-      next_lanes <= '0;
-      next_seed <= '0;
-    end else begin
-      next_start <= stream_info.start;
-      next_grant <= stream_info.grant_words;
-      next_mode_50g <= stream_info.mode_50g;
-      next_lead_limit <= 6'd3 * (6'(stream_info.laser_lead) + 6'd1);
-      next_lag <= stream_info.laser_lag;
-      next_preamble_words <= stream_info.preamble_words;
-      next_lanes <= 18'(2 * (32'(stream_info.preamble_words) + 32'(stream_info.grant_words) + 2));
-      next_seed <= stream_info.seed;
-    end
+    next_start <= stream_info.start;
+    next_grant <= stream_info.grant_words;
+    next_mode_50g <= stream_info.mode_50g;
+    next_lead_limit <= 6'd3 * (6'(stream_info.laser_lead) + 6'd1);
+    next_lag <= stream_info.laser_lag;
+    next_preamble_words <= stream_info.preamble_words;
+    next_lanes <= 18'(2 * (32'(stream_info.preamble_words) + 32'(stream_info.grant_words) + 2));
+    next_seed <= stream_info.seed;
   end
 
   // FIFO of stream words in two banks, even and odd word addresses
@@ -580,11 +570,14 @@ module word_gearbox
   always_ff @(posedge stage_clock) begin
     if (reset) begin
       stage_count <= '0;
-      stage_word <= '0;
     end else begin
       stage_count <= produced;
-      stage_word <= produced_word;
     end
+  end
+
+  // Leave the words without reset, because they are read only as far as the count goes.
+  always_ff @(posedge stage_clock) begin
+    stage_word <= produced_word;
   end
 
   // FIFO pointers and stream handshake
@@ -697,17 +690,14 @@ module word_gearbox
 
     clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (load | reset),
+      .enable    (load),
       .scan_en   (1'b0),
       .gated_clk (slot_clock)
     );
 
+    // Leave the slot without reset, because it is read only while the lane count covers it.
     always_ff @(posedge slot_clock) begin
-      if (reset) begin
-        slot_lane <= '0;
-      end else begin
-        slot_lane <= stage_lanes[distance[1:0]];
-      end
+      slot_lane <= stage_lanes[distance[1:0]];
     end
   end
 
