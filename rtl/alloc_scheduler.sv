@@ -192,8 +192,9 @@ module alloc_scheduler
     end
   end
 
+  // The times hold no reset, because a time is read only while its frame is known.
   for (genvar frame = 0; frame < 16; frame++) begin : g_frame
-    assign frame_load[frame] = reset | (sync_seen & (sync_frame == 4'(frame)));
+    assign frame_load[frame] = sync_seen & (sync_frame == 4'(frame));
 
     clock_gate u_clock_gate (
       .clk       (clk),
@@ -206,11 +207,7 @@ module alloc_scheduler
 
     // A store happens only in a sync cycle, where line_time is sync_time
     always_ff @(posedge frame_clk[frame]) begin
-      if (reset) begin
-        stored_time <= '0;
-      end else begin
-        stored_time <= sync_time;
-      end
+      stored_time <= sync_time;
     end
 
     assign frame_time[frame] = stored_time;
@@ -287,31 +284,22 @@ module alloc_scheduler
     end
   end
 
+  // The fields of stages 1 to 4 hold no reset, because each stage is read only while its valid flag is set.
   clock_gate u_clock_gate_stage1 (
     .clk       (clk),
-    .enable    (reset | record_accept),
+    .enable    (record_accept),
     .scan_en   (1'b0),
     .gated_clk (stage1_clk)
   );
 
   always_ff @(posedge stage1_clk) begin
-    if (reset) begin
-      stage1_alloc_id <= '0;
-      stage1_frame <= '0;
-      stage1_start_time <= '0;
-      stage1_grant_words <= '0;
-      stage1_ploam <= 1'b0;
-      stage1_dbru <= 1'b0;
-      stage1_profile <= '0;
-    end else begin
-      stage1_alloc_id <= record.alloc_id;
-      stage1_frame <= record.frame;
-      stage1_start_time <= record.start_time;
-      stage1_grant_words <= record.grant_words;
-      stage1_ploam <= record.ploam;
-      stage1_dbru <= record.dbru;
-      stage1_profile <= record.profile;
-    end
+    stage1_alloc_id <= record.alloc_id;
+    stage1_frame <= record.frame;
+    stage1_start_time <= record.start_time;
+    stage1_grant_words <= record.grant_words;
+    stage1_ploam <= record.ploam;
+    stage1_dbru <= record.dbru;
+    stage1_profile <= record.profile;
   end
 
   assign stage1_offset = 24'(stage1_start_time) + eqd - LEAD;
@@ -345,31 +333,20 @@ module alloc_scheduler
 
   clock_gate u_clock_gate_stage2 (
     .clk       (clk),
-    .enable    (reset | stage1_valid),
+    .enable    (stage1_valid),
     .scan_en   (1'b0),
     .gated_clk (stage2_clk)
   );
 
   always_ff @(posedge stage2_clk) begin
-    if (reset) begin
-      stage2_slot <= '0;
-      stage2_frame_time <= '0;
-      stage2_offset <= '0;
-      stage2_alloc_id <= '0;
-      stage2_grant_words <= '0;
-      stage2_ploam <= 1'b0;
-      stage2_dbru <= 1'b0;
-      stage2_profile <= '0;
-    end else begin
-      stage2_slot <= slot_pick;
-      stage2_frame_time <= frame_time[stage1_frame];
-      stage2_offset <= stage1_offset;
-      stage2_alloc_id <= stage1_alloc_id;
-      stage2_grant_words <= stage1_grant_words;
-      stage2_ploam <= stage1_ploam;
-      stage2_dbru <= stage1_dbru;
-      stage2_profile <= stage1_profile;
-    end
+    stage2_slot <= slot_pick;
+    stage2_frame_time <= frame_time[stage1_frame];
+    stage2_offset <= stage1_offset;
+    stage2_alloc_id <= stage1_alloc_id;
+    stage2_grant_words <= stage1_grant_words;
+    stage2_ploam <= stage1_ploam;
+    stage2_dbru <= stage1_dbru;
+    stage2_profile <= stage1_profile;
   end
 
   assign stage2_profile_copy = profile[stage2_profile];
@@ -404,27 +381,18 @@ module alloc_scheduler
 
   clock_gate u_clock_gate_stage3 (
     .clk       (clk),
-    .enable    (reset | stage2_valid),
+    .enable    (stage2_valid),
     .scan_en   (1'b0),
     .gated_clk (stage3_clk)
   );
 
   always_ff @(posedge stage3_clk) begin
-    if (reset) begin
-      stage3_distance <= '0;
-      stage3_preamble_words <= '0;
-      stage3_grant_words <= '0;
-      stage3_key <= '0;
-      stage3_slot <= '0;
-      stage3_alloc_id <= '0;
-    end else begin
-      stage3_distance <= stage2_distance;
-      stage3_preamble_words <= stage2_profile_copy.preamble_words;
-      stage3_grant_words <= stage2_grant_words;
-      stage3_key <= stage2_key;
-      stage3_slot <= stage2_slot;
-      stage3_alloc_id <= stage2_alloc_id;
-    end
+    stage3_distance <= stage2_distance;
+    stage3_preamble_words <= stage2_profile_copy.preamble_words;
+    stage3_grant_words <= stage2_grant_words;
+    stage3_key <= stage2_key;
+    stage3_slot <= stage2_slot;
+    stage3_alloc_id <= stage2_alloc_id;
   end
 
   // The burst spans 2P + 4 + 2G lanes, so its last lane is S + 2P + 2G + 3.
@@ -486,23 +454,20 @@ module alloc_scheduler
     stage2_payload.profile = stage2_profile_copy;
   end
 
+  // The slots hold no reset, because a slot is read only through an entry that holds it.
   for (genvar index = 0; index < DEPTH; index++) begin : g_slot
     logic     slot_clk;
     payload_t stored;
 
     clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (reset | (stage2_valid & (stage2_slot == INDEX_BITS'(index)))),
+      .enable    (stage2_valid & (stage2_slot == INDEX_BITS'(index))),
       .scan_en   (1'b0),
       .gated_clk (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      if (reset) begin
-        stored <= '0;
-      end else begin
-        stored <= stage2_payload;
-      end
+      stored <= stage2_payload;
     end
 
     assign slot_payload[index] = stored;
@@ -530,21 +495,16 @@ module alloc_scheduler
 
   clock_gate u_clock_gate_stage4 (
     .clk       (clk),
-    .enable    (reset | stage3_valid),
+    .enable    (stage3_valid),
     .scan_en   (1'b0),
     .gated_clk (stage4_clk)
   );
 
   always_ff @(posedge stage4_clk) begin
-    if (reset) begin
-      stage4_entry <= '0;
-      stage4_position <= '0;
-    end else begin
-      stage4_entry.key <= stage3_key;
-      stage4_entry.free_key <= stage3_last_key;
-      stage4_entry.slot <= stage3_slot;
-      stage4_position <= stage3_position;
-    end
+    stage4_entry.key <= stage3_key;
+    stage4_entry.free_key <= stage3_last_key;
+    stage4_entry.slot <= stage3_slot;
+    stage4_position <= stage3_position;
   end
 
   // free_key is the first lane of the beat after the last lane, less the lead
@@ -644,7 +604,7 @@ module alloc_scheduler
       assign entry_below = entries[index-1];
     end
 
-    assign entry_load[index] = reset | ~select_keep[index];
+    assign entry_load[index] = ~select_keep[index];
 
     clock_gate u_clock_gate (
       .clk       (clk),
@@ -655,10 +615,9 @@ module alloc_scheduler
 
     entry_t stored;
 
+    // Entries hold no reset, because an entry is read only while its valid flag is set.
     always_ff @(posedge entry_clk[index]) begin
-      if (reset) begin
-        stored <= '0;
-      end else if (select_new[index]) begin
+      if (select_new[index]) begin
         stored <= new_entry;
       end else if (select_up[index]) begin
         stored <= entry_below;
@@ -715,23 +674,20 @@ module alloc_scheduler
 
   clock_gate u_clock_gate_release (
     .clk       (clk),
-    .enable    (reset | release_decide),
+    .enable    (release_decide),
     .scan_en   (1'b0),
     .gated_clk (release_clk)
   );
 
+  // The release holds no reset, because it is read only while release_valid is set.
   always_ff @(posedge release_clk) begin
-    if (reset) begin
-      release_alloc <= '0;
-    end else begin
-      release_alloc.alloc_id <= head_payload.alloc_id;
-      release_alloc.start <= head_entry.key + LEAD;
-      release_alloc.grant_words <= head_payload.grant_words;
-      release_alloc.ploam <= head_payload.ploam;
-      release_alloc.dbru <= head_payload.dbru;
-      release_alloc.mode_50g <= head_payload.mode_50g;
-      release_alloc.profile <= head_payload.profile;
-    end
+    release_alloc.alloc_id <= head_payload.alloc_id;
+    release_alloc.start <= head_entry.key + LEAD;
+    release_alloc.grant_words <= head_payload.grant_words;
+    release_alloc.ploam <= head_payload.ploam;
+    release_alloc.dbru <= head_payload.dbru;
+    release_alloc.mode_50g <= head_payload.mode_50g;
+    release_alloc.profile <= head_payload.profile;
   end
 
   // Released allocations until their bursts begin
