@@ -79,14 +79,24 @@ module shift_queue #(
   // Store the stages without reset, because a stage is read only while its flag is set.
   for (genvar index = 0; index < DEPTH; index++) begin : g_stage
     logic [WIDTH-1:0] stage_next;
+    logic [WIDTH-1:0] stage_store;
     logic [WIDTH-1:0] stage_value;
-
-    assign stage_data[index] = stage_value;
 
     if (index == DEPTH - 1) begin : g_tail
       assign stage_next = push_data;
     end else begin : g_inner
       assign stage_next = stage_data[index+1];
+    end
+
+    // Store every other stage inverted, counting from the tail. The library's
+    // flip-flops have only an inverted output, so each stage then feeds the next
+    // one without an inverter between them.
+    if ((DEPTH - 1 - index) % 2 == 1) begin : g_inverted
+      assign stage_store = ~stage_next;
+      assign stage_data[index] = ~stage_value;
+    end else begin : g_true
+      assign stage_store = stage_next;
+      assign stage_data[index] = stage_value;
     end
 
     if (WIDTH >= 32) begin : g_gated
@@ -100,12 +110,12 @@ module shift_queue #(
       );
 
       always_ff @(posedge stage_clock) begin
-        stage_value <= stage_next;
+        stage_value <= stage_store;
       end
     end else begin : g_plain
       always_ff @(posedge clk) begin
         if (stage_load[index]) begin
-          stage_value <= stage_next;
+          stage_value <= stage_store;
         end
       end
     end
