@@ -21,12 +21,18 @@ module gated_register #(
     .gated_clk (gated_clk)
   );
 
+  // Store the complement, so that q comes straight from the inverted output
+  // of the library's flip-flops and needs no inverter.
+  logic [WIDTH-1:0] stored;
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      q <= RESET_VALUE;
+      stored <= ~RESET_VALUE;
     end else begin
-      q <= d;
+      stored <= ~d;
     end
   end
+
+  assign q = ~stored;
 
 endmodule
