@@ -11,12 +11,18 @@ module bank_register #(
   output logic [WIDTH-1:0] q
 );
 
+  // Store the complement, so that q comes straight from the inverted output
+  // of the library's flip-flops and needs no inverter.
+  logic [WIDTH-1:0] stored;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      q <= '0;
+      stored <= '1;
     end else begin
-      q <= d;
+      stored <= ~d;
     end
   end
+
+  assign q = ~stored;
 
 endmodule

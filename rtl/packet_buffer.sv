@@ -91,6 +91,7 @@ module packet_buffer
   logic [HALVES-1:0][LANES-1:0]       bank_write_enable;
   logic [HALVES-1:0][LANES-1:0][7:0]  bank_address;
   logic [HALVES-1:0][LANES-1:0][63:0] bank_data;
+  logic [HALVES-1:0][LANES-1:0][63:0] bank_complement;
   logic [HALVES-1:0][LANES-1:0][63:0] macro_data;
   logic [HALVES-1:0][LANES-1:0][63:0] capture_data;
   logic [HALVES-1:0]                  bank_read;
@@ -119,9 +120,13 @@ module packet_buffer
         .gated_clk (data_clock)
       );
 
+      // Store the complement, so that the macro's write data comes straight
+      // from the inverted outputs of the flip-flops.
       always_ff @(posedge data_clock) begin
-        bank_data[half][lane] <= write_source_data[64*lane +: 64];
+        bank_complement[half][lane] <= ~write_source_data[64*lane +: 64];
       end
+
+      assign bank_data[half][lane] = ~bank_complement[half][lane];
 
       // capture registers (edge n+3)
       clock_gate u_capture_gate (
