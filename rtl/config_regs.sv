@@ -173,19 +173,34 @@ module config_regs
   always_ff @(posedge clk) begin
     if (reset) begin
       mode_50g <= 1'b0;
-      onu_id <= '0;
-      eqd <= '0;
-      seed_high <= 26'h3FF_FFFF;
-    end else if (write_global) begin
-      case (word[2:0])
-        WORD_MODE[2:0]: mode_50g <= data[0];
-        WORD_ONU_ID[2:0]: onu_id <= data[9:0];
-        WORD_EQD[2:0]: eqd <= data[23:0];
-        WORD_SEED_HIGH[2:0]: seed_high <= data[25:0];
-        default: ;
-      endcase
+    end else if (write_global && (word[2:0] == WORD_MODE[2:0])) begin
+      mode_50g <= data[0];
     end
   end
+
+  gated_register #(.WIDTH(10)) u_onu_id (
+    .clk    (clk),
+    .reset  (reset),
+    .enable (write_global & (word[2:0] == WORD_ONU_ID[2:0])),
+    .d      (data[9:0]),
+    .q      (onu_id)
+  );
+
+  gated_register #(.WIDTH(24)) u_eqd (
+    .clk    (clk),
+    .reset  (reset),
+    .enable (write_global & (word[2:0] == WORD_EQD[2:0])),
+    .d      (data[23:0]),
+    .q      (eqd)
+  );
+
+  gated_register #(.WIDTH(26), .RESET_VALUE(26'h3FF_FFFF)) u_seed_high (
+    .clk    (clk),
+    .reset  (reset),
+    .enable (write_global & (word[2:0] == WORD_SEED_HIGH[2:0])),
+    .d      (data[25:0]),
+    .q      (seed_high)
+  );
 
   gated_register #(.WIDTH(32), .RESET_VALUE(32'h0000_0001)) u_seed_low (
     .clk    (clk),
@@ -212,29 +227,29 @@ module config_regs
 
   // per-queue registers
   for (genvar index = 0; index < NUM_QUEUES; index++) begin : g_queue
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        queue_alloc[index].enable <= 1'b1;
-        queue_alloc[index].alloc_id <= 14'(1024 + index);
-        buffer_window[index].base <= 9'(64 * index);
-        buffer_window[index].size <= 10'd64;
-        ring_window[index].base <= 8'(32 * index);
-        ring_window[index].size <= 9'd32;
-      end else begin
-        if (write_queue_alloc[index]) begin
-          queue_alloc[index].enable <= data[15];
-          queue_alloc[index].alloc_id <= data[13:0];
-        end
-        if (write_buffer_window[index]) begin
-          buffer_window[index].base <= data[8:0];
-          buffer_window[index].size <= data[25:16];
-        end
-        if (write_ring_window[index]) begin
-          ring_window[index].base <= data[7:0];
-          ring_window[index].size <= data[24:16];
-        end
-      end
-    end
+    gated_register #(.WIDTH(15), .RESET_VALUE({1'b1, 14'(1024 + index)})) u_queue_alloc (
+      .clk    (clk),
+      .reset  (reset),
+      .enable (write_queue_alloc[index]),
+      .d      ({data[15], data[13:0]}),
+      .q      (queue_alloc[index])
+    );
+
+    gated_register #(.WIDTH(19), .RESET_VALUE({9'(64 * index), 10'd64})) u_buffer_window (
+      .clk    (clk),
+      .reset  (reset),
+      .enable (write_buffer_window[index]),
+      .d      ({data[8:0], data[25:16]}),
+      .q      (buffer_window[index])
+    );
+
+    gated_register #(.WIDTH(17), .RESET_VALUE({8'(32 * index), 9'd32})) u_ring_window (
+      .clk    (clk),
+      .reset  (reset),
+      .enable (write_ring_window[index]),
+      .d      ({data[7:0], data[24:16]}),
+      .q      (ring_window[index])
+    );
   end
 
   // burst profiles
@@ -263,19 +278,21 @@ module config_regs
       .q      (delimiter_low[index])
     );
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        preamble_words[index] <= 8'd4;
-        laser[index] <= 8'h22;
-      end else begin
-        if (write_preamble_words[index]) begin
-          preamble_words[index] <= data[7:0];
-        end
-        if (write_laser[index]) begin
-          laser[index] <= data[7:0];
-        end
-      end
-    end
+    gated_register #(.WIDTH(8), .RESET_VALUE(8'd4)) u_preamble_words (
+      .clk    (clk),
+      .reset  (reset),
+      .enable (write_preamble_words[index]),
+      .d      (data[7:0]),
+      .q      (preamble_words[index])
+    );
+
+    gated_register #(.WIDTH(8), .RESET_VALUE(8'h22)) u_laser (
+      .clk    (clk),
+      .reset  (reset),
+      .enable (write_laser[index]),
+      .d      (data[7:0]),
+      .q      (laser[index])
+    );
   end
 
   // PLOAM message
