@@ -93,49 +93,72 @@ module descriptor_ring
   assign free_entries_popped = ring_free_entries[pop_queue] + 9'd1;
 
   // Free space is state, so a descriptor write shows in the outputs from the next cycle.
+  // A window write wins over a descriptor write or a pop of its queue.
   for (genvar queue = 0; queue < NUM_QUEUES; queue++) begin : g_queue
     logic write_hit;
     logic pop_hit;
+    logic window_hit;
+    logic free_load;
+    logic free_clock;
 
     assign write_hit = write_valid & (write_queue == queue);
     assign pop_hit = pop_valid & (pop_queue == queue);
+    assign window_hit = window_write[queue];
+
+    // positions restart at the window base
+    gated_register #(.WIDTH(18)) u_tail_position (
+      .clk    (clk),
+      .reset  (reset),
+      .enable (write_hit | window_hit),
+      .d      (window_hit ? 18'd0 : {tail_next, write_offset_next}),
+      .q      ({ring_tail[queue], write_offset[queue]})
+    );
+
+    gated_register #(.WIDTH(18)) u_head_position (
+      .clk    (clk),
+      .reset  (reset),
+      .enable (pop_hit | window_hit),
+      .d      (window_hit ? 18'd0 : {head_next, read_offset_next}),
+      .q      ({ring_head[queue], read_offset[queue]})
+    );
+
+    // counts run on across window writes
+    gated_register #(.WIDTH(33)) u_tail_counts (
+      .clk    (clk),
+      .reset  (reset),
+      .enable (write_hit & ~window_hit),
+      .d      ({tail_count_next, words_written_next}),
+      .q      ({tail_count[queue], words_written[queue]})
+    );
+
+    gated_register #(.WIDTH(9)) u_head_count (
+      .clk    (clk),
+      .reset  (reset),
+      .enable (pop_hit & ~window_hit),
+      .d      (head_count_next),
+      .q      (head_count[queue])
+    );
 
     // The reset takes the window sizes, which config_regs holds at their reset values by then.
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        ring_head[queue] <= '0;
-        ring_tail[queue] <= '0;
-        read_offset[queue] <= '0;
-        write_offset[queue] <= '0;
-        tail_count[queue] <= '0;
-        head_count[queue] <= '0;
-        words_written[queue] <= '0;
+    assign free_load = reset | window_hit | write_hit | pop_hit;
+
+    clock_gate u_free_gate (
+      .clk       (clk),
+      .enable    (free_load),
+      .scan_en   (1'b0),
+      .gated_clk (free_clock)
+    );
+
+    always_ff @(posedge free_clock) begin
+      if (reset || window_hit) begin
         buffer_free_words[queue] <= buffer_window[queue].size;
         ring_free_entries[queue] <= ring_window[queue].size;
-      end else if (window_write[queue]) begin
-        ring_head[queue] <= '0;
-        ring_tail[queue] <= '0;
-        read_offset[queue] <= '0;
-        write_offset[queue] <= '0;
-        buffer_free_words[queue] <= buffer_window[queue].size;
-        ring_free_entries[queue] <= ring_window[queue].size;
+      end else if (write_hit) begin
+        buffer_free_words[queue] <= free_words_written;
+        ring_free_entries[queue] <= free_entries_written;
       end else begin
-        if (write_hit) begin
-          ring_tail[queue] <= tail_next;
-          write_offset[queue] <= write_offset_next;
-          tail_count[queue] <= tail_count_next;
-          words_written[queue] <= words_written_next;
-          buffer_free_words[queue] <= free_words_written;
-          ring_free_entries[queue] <= free_entries_written;
-        end else if (pop_hit) begin
-          buffer_free_words[queue] <= free_words_popped;
-          ring_free_entries[queue] <= free_entries_popped;
-        end
-        if (pop_hit) begin
-          ring_head[queue] <= head_next;
-          read_offset[queue] <= read_offset_next;
-          head_count[queue] <= head_count_next;
-        end
+        buffer_free_words[queue] <= free_words_popped;
+        ring_free_entries[queue] <= free_entries_popped;
       end
     end
 
