@@ -234,7 +234,6 @@ module fragmenter
   end
 
   always_comb begin
-    opening_in.info.alloc_id = release_alloc.alloc_id;
     opening_in.info.start = release_alloc.start;
     opening_in.info.grant_words = release_alloc.grant_words;
     opening_in.info.preamble_words = release_alloc.profile.preamble_words;

@@ -65,7 +65,6 @@ package redshank_pkg;
 
   // burst parameters that travel with the first word of a burst
   typedef struct packed {
-    logic [13:0] alloc_id;
     logic [23:0] start;
     logic [15:0] grant_words;
     logic [7:0]  preamble_words;

@@ -13,12 +13,11 @@ module word_gearbox
   input  logic [1:0] stream_words,
   input  logic stream_first,
   input  logic stream_last,
-  // The region marker repeats what the preamble length gives, and the
-  // Alloc-ID is not needed here
+  // The region marker repeats what the preamble length gives
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic stream_region,
-  input  burst_info_t stream_info,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  burst_info_t stream_info,
   output logic beat_valid,
   output logic [47:0] beat_data,
   output logic beat_first,
