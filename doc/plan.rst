@@ -79,7 +79,7 @@ Clocks, resets and modes
 
 The main clock is the 50G-PON line rate over the beat width, 49.7664 Gb/s / 48 bits. The two functional clocks are asynchronous. Only the grant queue's Gray pointers and its reset handshake flags cross, each bit through a two-flop synchronizer (the reference text on synchronization of external signals, section on synchronization modules). Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk_main`` period with its hold check cut, so that a pointer bit settles within one period of the reader.
 
-Every flip-flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each reset pin goes to a two-flop synchronizer in its own domain. The burst enable is the exception. It drives a laser, so it comes from a registered output (the reference text on the HDMI transmitter, section on its output registers), here a non-scan ``DFFASRHQNx1_ASAP7_75t_L`` whose asynchronous set turns the laser off while ``rst_main_n`` is low or ``scan_mode`` is high. ``scan_mode`` stays high through shift and capture, so a captured pattern can never turn the laser on.
+Every control flip-flop (valid flags, states, pointers, counters and the registers behind control outputs) has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Data registers that are read only behind such a flag, such as queue entries, FIFO rows and pipeline fields, have no reset. Each reset pin goes to a two-flop synchronizer in its own domain. The burst enable is the exception. It drives a laser, so it comes from a registered output (the reference text on the HDMI transmitter, section on its output registers), here a non-scan ``DFFASRHQNx1_ASAP7_75t_L`` whose asynchronous set turns the laser off while ``rst_main_n`` is low or ``scan_mode`` is high. ``scan_mode`` stays high through shift and capture, so a captured pattern can never turn the laser on.
 
 The grant queue uses a four-phase handshake between its sides. A side that enters reset stops its transfers, raises its flag and holds its pointer. The far side sees the flag, stops, clears its own pointer and acknowledges. The first side clears its pointer only when the acknowledge has crossed back, and the pointers are compared again two cycles after both flags have fallen. A pointer therefore never moves by more than one Gray step while the far side samples it.
 

@@ -39,10 +39,21 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - not run
      - 108,705 at synthesis, 109,898 placed
      - 14,540 at synthesis, 22,259 with scan and repair (57%)
+   * - area reduction, depth 4 (``make BUILD=build/area synth``)
+     - 967e325
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 82,983
+     - 11,857
 
 Records
 -------
 
-- synthesis-depth.rst: the first synthesis, the cell count per unit and the choice of ``LOOKAHEAD_DEPTH``.
+- synthesis-depth.rst: the first synthesis, the cell count per unit, the choice of ``LOOKAHEAD_DEPTH`` and the area reduction at depth 4.
 - placement-trial.rst: the first placement of the full design on the planned floorplan.
 - bench-first.rst: the first top-level bench runs on the integrated RTL.

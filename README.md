@@ -17,11 +17,11 @@ The design is **not signed off**. It is at its trial netlist: the full RTL passe
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | packet buffer unit bench |
 | Read-to-output latency of an isolated burst | frozen at RTL freeze | 192 lanes (320 cycles) in XGS-PON mode | bench, `test=resets` report lines |
 | First beat against the computed start | frozen at RTL freeze | 0 beats, lane position as computed | every passing run |
-| Cells | about 48,000 placed | 108,705 at synthesis, 109,898 placed (`LOOKAHEAD_DEPTH` 4) | runs/synthesis-depth.rst, runs/placement-trial.rst |
+| Cells | about 48,000 placed | 82,983 at synthesis (`LOOKAHEAD_DEPTH` 4, commit 967e325), not placed yet; the earlier netlist of 108,705 cells gave 109,898 placed | runs/synthesis-depth.rst, runs/placement-trial.rst |
 | Utilization at the start | 53% | 53.0%; regions 47.7% to 51.5% after placement | same run |
 | Outline | rectangle, 1.6:1 | core 250.13 x 156.60 um (1.597:1), die 254.45 x 160.92 um | same run |
 | Reserved M7 tracks | a third | 4 bands, 33.4% of the die width, no block shape inside | `check_floorplan`, same run |
-| SLVT share | at most 28% of cells | 20.3% at synthesis | `make synth` |
+| SLVT share | at most 28% of cells | 19.3% at synthesis | `make synth`, commit 967e325 |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Setup, hold, DRC, LVS, antennas | sign-off | not run yet | |
 
@@ -56,7 +56,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 ## Open items
 
 - The `resets` bench run fails: the block and the model disagree on the optional burst reports around downstream resets that fall within a few cycles of a record's transfer. Coverage and mutants need every run to pass, so they have not been judged yet.
-- The cell count is about 2.3 times the planned 48,000 (runs/synthesis-depth.rst).
+- The cell count at synthesis is about 1.7 times the planned 48,000, and the smaller netlist has not been placed yet (runs/synthesis-depth.rst).
 - `sts_tready` loads the status output registers without an input register of its own.
 - Bursts made of packets of 64 bytes or less can fall behind the line in 50G-PON mode, because the next head descriptor is read only after the previous packet's last buffer read.
 - Clock trees, routing, the full sign-off run, IR drop and the hand-off views are not done yet.
