@@ -219,19 +219,16 @@ module read_packer
 
   clock_gate u_input_gate (
     .clk       (clk),
-    .enable    (reset || input_load),
+    .enable    (input_load),
     .scan_en   (1'b0),
     .gated_clk (input_clock)
   );
 
+  // The input, previous and payload registers hold no reset, because each is
+  // read only behind a valid flag that keeps its reset.
   always_ff @(posedge input_clock) begin
-    if (reset) begin
-      input_data <= '0;
-      input_slot <= '0;
-    end else begin
-      input_data <= slot_stage[READ_STAGES].read ? buffer_read_data : 256'd0;
-      input_slot <= slot_stage[READ_STAGES];
-    end
+    input_data <= slot_stage[READ_STAGES].read ? buffer_read_data : 256'd0;
+    input_slot <= slot_stage[READ_STAGES];
   end
 
   always_ff @(posedge clk) begin
@@ -291,17 +288,13 @@ module read_packer
 
   clock_gate u_previous_gate (
     .clk       (clk),
-    .enable    (reset || (input_valid && input_slot.read)),
+    .enable    (input_valid && input_slot.read),
     .scan_en   (1'b0),
     .gated_clk (previous_clock)
   );
 
   always_ff @(posedge previous_clock) begin
-    if (reset) begin
-      previous <= '0;
-    end else begin
-      previous <= rotated;
-    end
+    previous <= rotated;
   end
 
   register_queue #(
@@ -403,17 +396,13 @@ module read_packer
 
   clock_gate u_payload_gate (
     .clk       (clk),
-    .enable    (reset || payload_load),
+    .enable    (payload_load),
     .scan_en   (1'b0),
     .gated_clk (payload_clock)
   );
 
   always_ff @(posedge payload_clock) begin
-    if (reset) begin
-      payload_data <= '0;
-    end else begin
-      payload_data <= {beat_first_word, beat_second_word};
-    end
+    payload_data <= {beat_first_word, beat_second_word};
   end
 
   always_ff @(posedge clk) begin
