@@ -479,35 +479,24 @@ module fragmenter
 
   clock_gate u_work_gate (
     .clk       (clk),
-    .enable    (reset || core_load),
+    .enable    (core_load),
     .scan_en   (1'b0),
     .gated_clk (work_clock)
   );
 
+  // The allocation's fields and the space steps hold no reset, because they are
+  // read only while the core is out of its idle state.
   always_ff @(posedge work_clock) begin
-    if (reset) begin
-      work_alloc_id <= '0;
-      work_start <= '0;
-      work_release_time <= '0;
-      work_grant <= '0;
-      work_mode_50g <= 1'b0;
-      work_overhead <= '0;
-      work_queue_valid <= 1'b0;
-      work_queue <= '0;
-      work_tail <= '0;
-      work_written <= '0;
-    end else begin
-      work_alloc_id <= allocation_head.alloc_id;
-      work_start <= allocation_head.start;
-      work_release_time <= allocation_head.release_time;
-      work_grant <= allocation_head.grant_words;
-      work_mode_50g <= allocation_head.mode_50g;
-      work_overhead <= 5'd3 + (allocation_head.ploam ? 5'd12 : 5'd0) + {4'd0, allocation_head.dbru};
-      work_queue_valid <= allocation_head.queue_valid;
-      work_queue <= allocation_head.queue_number;
-      work_tail <= allocation_head.tail_count;
-      work_written <= allocation_head.words_written;
-    end
+    work_alloc_id <= allocation_head.alloc_id;
+    work_start <= allocation_head.start;
+    work_release_time <= allocation_head.release_time;
+    work_grant <= allocation_head.grant_words;
+    work_mode_50g <= allocation_head.mode_50g;
+    work_overhead <= 5'd3 + (allocation_head.ploam ? 5'd12 : 5'd0) + {4'd0, allocation_head.dbru};
+    work_queue_valid <= allocation_head.queue_valid;
+    work_queue <= allocation_head.queue_number;
+    work_tail <= allocation_head.tail_count;
+    work_written <= allocation_head.words_written;
   end
 
   // compute the data words
@@ -530,13 +519,6 @@ module fragmenter
     if (reset) begin
       space_step <= '0;
       space_ready <= 1'b0;
-      space_product_high <= '0;
-      space_product_low <= '0;
-      space_blocks <= '0;
-      space_block_words <= '0;
-      space_fec_words <= '0;
-      space_remainder <= '0;
-      space_base <= '0;
     end else begin
       space_step <= {space_step[3:0], core_load};
       if (core_load) begin
@@ -544,43 +526,45 @@ module fragmenter
       end else if (space_step[4]) begin
         space_ready <= 1'b1;
       end
+    end
+  end
 
-      // multiply by the reciprocal
-      if (space_step[0]) begin
-        if (work_mode_50g) begin
-          space_product_high <= (grant_wide << 15) - (grant_wide << 11) + (grant_wide << 8);
-          space_product_low <= (grant_wide << 6) + (grant_wide << 5) - (grant_wide << 2) + grant_wide;
-        end else begin
-          space_product_high <= (grant_wide << 16) + (grant_wide << 11);
-          space_product_low <= (grant_wide << 6) + (grant_wide << 1) + grant_wide;
-        end
+  always_ff @(posedge clk) begin
+    // multiply by the reciprocal
+    if (space_step[0]) begin
+      if (work_mode_50g) begin
+        space_product_high <= (grant_wide << 15) - (grant_wide << 11) + (grant_wide << 8);
+        space_product_low <= (grant_wide << 6) + (grant_wide << 5) - (grant_wide << 2) + grant_wide;
+      end else begin
+        space_product_high <= (grant_wide << 16) + (grant_wide << 11);
+        space_product_low <= (grant_wide << 6) + (grant_wide << 1) + grant_wide;
       end
+    end
 
-      // take whole blocks n
-      if (space_step[1]) begin
-        if (work_mode_50g) begin
-          space_blocks <= 11'(space_product >> G50_RECIPROCAL_SHIFT);
-        end else begin
-          space_blocks <= 11'(space_product >> XGS_RECIPROCAL_SHIFT);
-        end
+    // take whole blocks n
+    if (space_step[1]) begin
+      if (work_mode_50g) begin
+        space_blocks <= 11'(space_product >> G50_RECIPROCAL_SHIFT);
+      end else begin
+        space_blocks <= 11'(space_product >> XGS_RECIPROCAL_SHIFT);
       end
+    end
 
-      // scale n by B + Q and Q
-      if (space_step[2]) begin
-        if (work_mode_50g) begin
-          space_block_words <= ({5'd0, space_blocks} << 9) + ({5'd0, space_blocks} << 4) + ({5'd0, space_blocks} << 3) + ({5'd0, space_blocks} << 2);
-          space_fec_words <= ({5'd0, space_blocks} << 6) + ({5'd0, space_blocks} << 4) + ({5'd0, space_blocks} << 2);
-        end else begin
-          space_block_words <= ({5'd0, space_blocks} << 6) - ({5'd0, space_blocks} << 1);
-          space_fec_words <= {5'd0, space_blocks} << 3;
-        end
+    // scale n by B + Q and Q
+    if (space_step[2]) begin
+      if (work_mode_50g) begin
+        space_block_words <= ({5'd0, space_blocks} << 9) + ({5'd0, space_blocks} << 4) + ({5'd0, space_blocks} << 3) + ({5'd0, space_blocks} << 2);
+        space_fec_words <= ({5'd0, space_blocks} << 6) + ({5'd0, space_blocks} << 4) + ({5'd0, space_blocks} << 2);
+      end else begin
+        space_block_words <= ({5'd0, space_blocks} << 6) - ({5'd0, space_blocks} << 1);
+        space_fec_words <= {5'd0, space_blocks} << 3;
       end
+    end
 
-      // subtract from the grant
-      if (space_step[3]) begin
-        space_remainder <= work_grant - space_block_words;
-        space_base <= work_grant - space_fec_words - {11'd0, work_overhead};
-      end
+    // subtract from the grant
+    if (space_step[3]) begin
+      space_remainder <= work_grant - space_block_words;
+      space_base <= work_grant - space_fec_words - {11'd0, work_overhead};
     end
   end
 
@@ -751,20 +735,14 @@ module fragmenter
 
   clock_gate u_cache_gate (
     .clk       (clk),
-    .enable    (reset || response_current || cache_fragment),
+    .enable    (response_current || cache_fragment),
     .scan_en   (1'b0),
     .gated_clk (cache_clock)
   );
 
+  // The cached head holds no reset, because it is read only while cache_valid is set.
   always_ff @(posedge cache_clock) begin
-    if (reset) begin
-      cache_queue <= '0;
-      cache_sequence <= '0;
-      cache_remaining <= '0;
-      cache_remaining_words <= '0;
-      cache_port <= '0;
-      cache_word_offset <= '0;
-    end else if (response_current) begin
+    if (response_current) begin
       cache_queue <= descriptor_request_queue;
       cache_sequence <= request_sequence;
       cache_remaining <= descriptor_response.length - work_consumed;
@@ -854,29 +832,20 @@ module fragmenter
 
   clock_gate u_fetch_gate (
     .clk       (clk),
-    .enable    (reset || fetch_load),
+    .enable    (fetch_load),
     .scan_en   (1'b0),
     .gated_clk (fetch_clock)
   );
 
+  // The fetch holds no reset, because the packer reads it only while fetch_valid is set.
   always_ff @(posedge fetch_clock) begin
-    if (reset) begin
-      fetch_queue <= '0;
-      fetch_word_offset <= '0;
-      fetch_word_position <= '0;
-      fetch_words <= '0;
-      fetch_tail_bytes <= '0;
-      fetch_first <= 1'b0;
-      fetch_pop <= 1'b0;
-    end else begin
-      fetch_queue <= work_queue;
-      fetch_word_offset <= cache_word_offset + {1'b0, work_consumed[13:5]};
-      fetch_word_position <= work_consumed[4:2];
-      fetch_words <= data_words;
-      fetch_tail_bytes <= data_bytes[1:0];
-      fetch_first <= !work_reads;
-      fetch_pop <= decision_fits;
-    end
+    fetch_queue <= work_queue;
+    fetch_word_offset <= cache_word_offset + {1'b0, work_consumed[13:5]};
+    fetch_word_position <= work_consumed[4:2];
+    fetch_words <= data_words;
+    fetch_tail_bytes <= data_bytes[1:0];
+    fetch_first <= !work_reads;
+    fetch_pop <= decision_fits;
   end
 
   always_ff @(posedge clk) begin
