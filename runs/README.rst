@@ -40,7 +40,7 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - 108,705 at synthesis, 109,898 placed
      - 14,540 at synthesis, 22,259 with scan and repair (57%)
    * - area reduction, depth 4 (``make BUILD=build/area synth``)
-     - 967e325
+     - 73706cb
      - synthesis
      -
      -
@@ -48,8 +48,8 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      -
      -
      -
-     - 82,983
-     - 11,857
+     - 82,632
+     - 11,816
 
 Records
 -------

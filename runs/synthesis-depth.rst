@@ -143,16 +143,24 @@ The changes below keep every function of the interface specification. Control re
      - ``fragmenter``
      - 12,780
      - 12,724
+   * - Read packer input, previous and payload registers without reset
+     - ``read_packer``
+     - 7,944
+     - 7,830
+   * - Fragmenter working, space, cache and fetch registers without reset
+     - ``fragmenter``
+     - 12,724
+     - 12,236
 
 The status queue depth is a choice of the interface specification, which now gives 16 words, and the model and the ``config`` vectors follow it. A stream with ``sts_tready`` high drains the queue a word a cycle, so only a stalled stream sees the smaller queue, as earlier drops of reports and events. The gearbox FIFO passed every bench run at 16 and 8 words as well. Single 50G-PON bursts made only of small packets were also generated with the builder of tests/generate_cases.py, without being kept as runs. Such a burst falls behind the line at the same point with 32 words as with 64 (19 packets of 32 bytes pass and 20 fail, 7 packets of 8 bytes pass and 8 fail), while 16 words fail already at 18 packets of 32 bytes, so the FIFO stays at 32.
 
-The full synthesis of commit 967e325 (``make BUILD=build/area synth``, 2 min 11 s on three cores) gives 82,983 cells, 18,417 flip-flops, 8,429 inverters and 11,857 um2, with 19.3% SLVT cells.
+The full synthesis of commit 73706cb (``make BUILD=build/area synth``, 2 min 6 s on three cores) gives 82,632 cells, 18,417 flip-flops, 8,475 inverters and 11,816 um2, with 19.3% SLVT cells. It gave the same count when it was repeated. Units whose RTL did not change between two commits still moved by up to 1.6% (``config_regs`` 6,514 cells at commit 967e325 and 6,616 at 73706cb), so a difference of a hundred cells in one unit is within that spread, and a unit alone can differ from the same unit in the full design.
 
 .. code-block:: text
 
    unit                        cells   flops   area um2  macros
    total                      108705   21102    14539.8      10     depth 4, before
-   total                       82983   18417    11857.1      10     commit 967e325
+   total                       82632   18417    11815.6      10     commit 73706cb
 
 .. list-table:: Cells per unit (build/area/synth_cells.txt)
    :header-rows: 1
@@ -160,7 +168,7 @@ The full synthesis of commit 967e325 (``make BUILD=build/area synth``, 2 min 11 
    * - Unit
      - Plan
      - Depth 4
-     - Depth 4, commit 967e325
+     - Depth 4, commit 73706cb
    * - ``alloc_scheduler``
      - 4,500
      - 10,898
@@ -168,7 +176,7 @@ The full synthesis of commit 967e325 (``make BUILD=build/area synth``, 2 min 11 
    * - ``fragmenter``
      - 4,500
      - 17,142
-     - 12,713
+     - 12,431
    * - ``status_tx``
      - 1,000
      - 16,730
@@ -176,15 +184,15 @@ The full synthesis of commit 967e325 (``make BUILD=build/area synth``, 2 min 11 
    * - ``word_gearbox``
      - 2,500
      - 12,773
-     - 9,008
+     - 8,887
    * - ``config_regs``
      - 2,500
      - 8,432
-     - 6,514
+     - 6,616
    * - ``read_packer``
      - 4,500
      - 8,291
-     - 7,935
+     - 7,842
    * - ``ingress_parser``
      - 2,800
      - 8,082
@@ -196,7 +204,7 @@ The full synthesis of commit 967e325 (``make BUILD=build/area synth``, 2 min 11 
    * - ``rs_encoder``
      - 9,000
      - 7,687
-     - 7,665
+     - 7,708
    * - ``packet_buffer``
      - 3,500
      - 5,581
@@ -216,9 +224,9 @@ The full synthesis of commit 967e325 (``make BUILD=build/area synth``, 2 min 11 
    * - total
      - 45,000
      - 108,705
-     - 82,983
+     - 82,632
 
-Some attempts gave nothing and were left out. ABC's area script (``ABC_AREA=1``) gave 85,371 cells against 84,697 with the speed script, both on the RTL of commit 3910b5c. Registers that feed a read multiplexer in their own module gained nothing from a stored complement (the status queue words) or from losing their reset (the status event entries and the scheduler's begin times). Synthesis already folds about half of those inverters into the multiplexer, 264 of the 528 in the status queue. A read-packer group queue of three groups passed the bench, but two failed the workload, so four are kept for margin.
+Some attempts gave nothing and were left out. ABC's area script (``ABC_AREA=1``) gave 85,371 cells against 84,697 with the speed script, both on the RTL of commit 3910b5c. Registers that feed a read multiplexer in their own module gained nothing from a stored complement (the status queue words) or from losing their reset (the status event entries and the scheduler's begin times). Synthesis already folds about half of those inverters into the multiplexer, 264 of the 528 in the status queue. The assembler's source and stream data without reset gave 2,838 to 2,642 cells with the unit alone but 2,567 to 2,741 in the full synthesis (82,900 in all), and the ingress port beat without reset gave 7,363 to 7,448 with the unit alone, so both keep their reset. A read-packer group queue of three groups passed the bench, but two failed the workload, so four are kept for margin.
 
 The design is still about 1.7 times the planned count, and placement has not been rerun on this netlist. What remains is mostly storage and arithmetic that the specification fixes: the 16-entry frame time table, the staged copies of the burst profiles, five PLOAM copies, the per-queue pointers and counts, and the configuration registers. These further savings were estimated but not made:
 

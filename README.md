@@ -17,11 +17,11 @@ The design is **not signed off**. It is at its trial netlist: the full RTL passe
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | packet buffer unit bench |
 | Read-to-output latency of an isolated burst | frozen at RTL freeze | 192 lanes (320 cycles) in XGS-PON mode | bench, `test=resets` report lines |
 | First beat against the computed start | frozen at RTL freeze | 0 beats, lane position as computed | every passing run |
-| Cells | about 48,000 placed | 82,983 at synthesis (`LOOKAHEAD_DEPTH` 4, commit 967e325), not placed yet; the earlier netlist of 108,705 cells gave 109,898 placed | runs/synthesis-depth.rst, runs/placement-trial.rst |
+| Cells | about 48,000 placed | 82,632 at synthesis (`LOOKAHEAD_DEPTH` 4, commit 73706cb), not placed yet; the earlier netlist of 108,705 cells gave 109,898 placed | runs/synthesis-depth.rst, runs/placement-trial.rst |
 | Utilization at the start | 53% | 53.0%; regions 47.7% to 51.5% after placement | same run |
 | Outline | rectangle, 1.6:1 | core 250.13 x 156.60 um (1.597:1), die 254.45 x 160.92 um | same run |
 | Reserved M7 tracks | a third | 4 bands, 33.4% of the die width, no block shape inside | `check_floorplan`, same run |
-| SLVT share | at most 28% of cells | 19.3% at synthesis | `make synth`, commit 967e325 |
+| SLVT share | at most 28% of cells | 19.3% at synthesis | `make synth`, commit 73706cb |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Setup, hold, DRC, LVS, antennas | sign-off | not run yet | |
 
