@@ -86,7 +86,7 @@ Area reduction at depth 4
 
 The depth-4 synthesis was read unit by unit from its statistics report (``synth_stat.txt``). Of its 108,705 cells, 21,101 were ``DFFHQNx1`` and 15,856 were inverters. ASAP7's usable flip-flops have only an inverted output, and hierarchical synthesis cannot fold that output's inverter into logic in another module, so every register that fed a module port or another register carried one. Each flip-flop also had a gate at its input for the synchronous reset, data registers included. The largest single structures were the 64-word status queue with its 64-to-1 read multiplexer, the 64-word gearbox FIFO and the fragmenter's shift queues.
 
-The changes below keep every function of the interface specification. Control registers (valid flags, states, pointers, counters and the registers behind control outputs) keep their reset. Each change was run through ``python3 tests/generate_cases.py --check``, ``signoff run signoff/redshank_utc.toml --only lock,design,bench`` and tests/xcheck/run.sh. Every run gave the same result as before each change: nine bench runs pass, ``resets`` stops at the same report with the same five mismatches, the workload gives 49,767 Mb/s, and the four-state check finds no unknown control output.
+The changes below keep every function of the interface specification, and only the status queue depth changes a size that it states. Control registers (valid flags, states, pointers, counters and the registers behind control outputs) keep their reset. Each change was run through ``python3 tests/generate_cases.py --check``, ``signoff run signoff/redshank_utc.toml --only lock,design,bench`` and tests/xcheck/run.sh. Every run gave the same result as before each change: nine bench runs pass, ``resets`` stops at the same report with the same five mismatches, the workload gives 49,767 Mb/s, and the four-state check finds no unknown control output.
 
 .. list-table:: Changes, with the cells of each unit synthesized alone in ORFS (the settings of flow/config.mk with the unit as top)
    :header-rows: 1
@@ -161,6 +161,8 @@ The full synthesis of commit 73706cb (``make BUILD=build/area synth``, 2 min 6 s
    unit                        cells   flops   area um2  macros
    total                      108705   21102    14539.8      10     depth 4, before
    total                       82632   18417    11815.6      10     commit 73706cb
+
+Because many data registers lost their reset, the netlist was also simulated from random starts with ``signoff run signoff/redshank_utc.toml --only gatesim -D build=build/area``. The part on the final netlist cannot run yet, since there is no final database. On the synthesized netlist every run but ``resets`` passes from all ones and from one of the three random starts, and the depth-4 netlist (commit 178414a, synthesized the same way) gives the same picture. Every other failure on either netlist is a status word that the testbench takes in cycle 0, before the reset has acted, from the random value of the output register (``49d96f6e`` in every run of seed 3 here), so the testbench, not the block, has to wait for the reset there.
 
 .. list-table:: Cells per unit (build/area/synth_cells.txt)
    :header-rows: 1
