@@ -71,19 +71,27 @@ module packet_buffer
     end
   end
 
-  gated_register #(.WIDTH(256)) u_holding_data (
-    .clk    (clk),
-    .reset  (reset),
-    .enable (holding_load),
-    .d      (write_data),
-    .q      (holding_data)
+  // Hold the data registers of the buffer without reset, because each one is
+  // read only behind a flag that the reset clears.
+  logic holding_clock;
+
+  clock_gate u_holding_gate (
+    .clk       (clk),
+    .enable    (holding_load),
+    .scan_en   (1'b0),
+    .gated_clk (holding_clock)
   );
+
+  always_ff @(posedge holding_clock) begin
+    holding_data <= write_data;
+  end
 
   // bank registers beside each macro (edge n+1)
   logic [HALVES-1:0][LANES-1:0]       bank_enable;
   logic [HALVES-1:0][LANES-1:0]       bank_write_enable;
   logic [HALVES-1:0][LANES-1:0][7:0]  bank_address;
   logic [HALVES-1:0][LANES-1:0][63:0] bank_data;
+  logic [HALVES-1:0][LANES-1:0][63:0] bank_complement;
   logic [HALVES-1:0][LANES-1:0][63:0] macro_data;
   logic [HALVES-1:0][LANES-1:0][63:0] capture_data;
   logic [HALVES-1:0]                  bank_read;
@@ -102,22 +110,35 @@ module packet_buffer
         .q     ({bank_enable[half][lane], bank_write_enable[half][lane], bank_address[half][lane]})
       );
 
-      gated_register #(.WIDTH(64)) u_bank_data (
-        .clk    (clk),
-        .reset  (reset),
-        .enable (bank_write[half]),
-        .d      (write_source_data[64*lane +: 64]),
-        .q      (bank_data[half][lane])
+      logic data_clock;
+      logic capture_clock;
+
+      clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (bank_write[half]),
+        .scan_en   (1'b0),
+        .gated_clk (data_clock)
       );
 
+      // Store the complement, so that the macro's write data comes straight
+      // from the inverted outputs of the flip-flops.
+      always_ff @(posedge data_clock) begin
+        bank_complement[half][lane] <= ~write_source_data[64*lane +: 64];
+      end
+
+      assign bank_data[half][lane] = ~bank_complement[half][lane];
+
       // capture registers (edge n+3)
-      gated_register #(.WIDTH(64)) u_capture (
-        .clk    (clk),
-        .reset  (reset),
-        .enable (sample_read[half]),
-        .d      (macro_data[half][lane]),
-        .q      (capture_data[half][lane])
+      clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (sample_read[half]),
+        .scan_en   (1'b0),
+        .gated_clk (capture_clock)
       );
+
+      always_ff @(posedge capture_clock) begin
+        capture_data[half][lane] <= macro_data[half][lane];
+      end
     end
   end
 

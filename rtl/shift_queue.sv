@@ -76,15 +76,11 @@ module shift_queue #(
     end
   end
 
-  // store the stages
+  // Store the stages without reset, because a stage is read only while its flag is set.
   for (genvar index = 0; index < DEPTH; index++) begin : g_stage
-    logic             stage_enable;
     logic [WIDTH-1:0] stage_next;
+    logic [WIDTH-1:0] stage_store;
     logic [WIDTH-1:0] stage_value;
-
-    assign stage_data[index] = stage_value;
-
-    assign stage_enable = reset || stage_load[index];
 
     if (index == DEPTH - 1) begin : g_tail
       assign stage_next = push_data;
@@ -92,29 +88,34 @@ module shift_queue #(
       assign stage_next = stage_data[index+1];
     end
 
+    // Store every other stage inverted, counting from the tail. The library's
+    // flip-flops have only an inverted output, so each stage then feeds the next
+    // one without an inverter between them.
+    if ((DEPTH - 1 - index) % 2 == 1) begin : g_inverted
+      assign stage_store = ~stage_next;
+      assign stage_data[index] = ~stage_value;
+    end else begin : g_true
+      assign stage_store = stage_next;
+      assign stage_data[index] = stage_value;
+    end
+
     if (WIDTH >= 32) begin : g_gated
       logic stage_clock;
 
       clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (stage_enable),
+        .enable    (stage_load[index]),
         .scan_en   (1'b0),
         .gated_clk (stage_clock)
       );
 
       always_ff @(posedge stage_clock) begin
-        if (reset) begin
-          stage_value <= '0;
-        end else begin
-          stage_value <= stage_next;
-        end
+        stage_value <= stage_store;
       end
     end else begin : g_plain
       always_ff @(posedge clk) begin
-        if (reset) begin
-          stage_value <= '0;
-        end else if (stage_enable) begin
-          stage_value <= stage_next;
+        if (stage_load[index]) begin
+          stage_value <= stage_store;
         end
       end
     end

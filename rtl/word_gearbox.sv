@@ -13,12 +13,11 @@ module word_gearbox
   input  logic [1:0] stream_words,
   input  logic stream_first,
   input  logic stream_last,
-  // The region marker repeats what the preamble length gives, and the
-  // Alloc-ID is not needed here
+  // The region marker repeats what the preamble length gives
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic stream_region,
-  input  burst_info_t stream_info,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  burst_info_t stream_info,
   output logic beat_valid,
   output logic [47:0] beat_data,
   output logic beat_first,
@@ -39,8 +38,8 @@ module word_gearbox
   output logic pipeline_empty
 );
 
-  // 64 words cover 42 cycles without input at the 50G-PON line rate
-  localparam int FIFO_WORDS = 64;
+  // 32 words cover 21 cycles without input at the 50G-PON line rate
+  localparam int FIFO_WORDS = 32;
   localparam int BANK_ROWS = FIFO_WORDS / 2;
   localparam int POINTER_BITS = $clog2(FIFO_WORDS);
   localparam int LANE_SLOTS = 10;
@@ -141,34 +140,24 @@ module word_gearbox
   assign accept = stream_valid & stream_ready;
   assign next_take = accept & stream_first;
 
-  // Next burst, held from its first stream beat until its first beat on the line
+  // Next burst, held from its first stream beat until its first beat on the line.
+  // Leave it without reset, because it is read only while next_valid is set.
   clock_gate u_next_gate (
     .clk       (clk),
-    .enable    (next_take | reset),
+    .enable    (next_take),
     .scan_en   (1'b0),
     .gated_clk (next_clock)
   );
 
   always_ff @(posedge next_clock) begin
-    if (reset) begin
-      next_start <= '0;
-      next_grant <= '0;
-      next_mode_50g <= 1'b0;
-      next_lead_limit <= '0;
-      next_lag <= '0;
-      next_preamble_words <= '0;
-      next_lanes <= '0;
-      next_seed <= '0;
-    end else begin
-      next_start <= stream_info.start;
-      next_grant <= stream_info.grant_words;
-      next_mode_50g <= stream_info.mode_50g;
-      next_lead_limit <= 6'd3 * (6'(stream_info.laser_lead) + 6'd1);
-      next_lag <= stream_info.laser_lag;
-      next_preamble_words <= stream_info.preamble_words;
-      next_lanes <= 18'(2 * (32'(stream_info.preamble_words) + 32'(stream_info.grant_words) + 2));
-      next_seed <= stream_info.seed;
-    end
+    next_start <= stream_info.start;
+    next_grant <= stream_info.grant_words;
+    next_mode_50g <= stream_info.mode_50g;
+    next_lead_limit <= 6'd3 * (6'(stream_info.laser_lead) + 6'd1);
+    next_lag <= stream_info.laser_lag;
+    next_preamble_words <= stream_info.preamble_words;
+    next_lanes <= 18'(2 * (32'(stream_info.preamble_words) + 32'(stream_info.grant_words) + 2));
+    next_seed <= stream_info.seed;
   end
 
   // FIFO of stream words in two banks, even and odd word addresses
@@ -201,12 +190,9 @@ module word_gearbox
   assign write_word_second = stream_data[31:0];
   assign fifo_push = accept ? (write_second ? 2'd2 : 2'd1) : 2'd0;
 
-  // Reset clears every row through the shared write data, with all rows enabled
+  // Steer the first word to the bank of the write pointer
   always_comb begin
-    if (reset) begin
-      bank_write_data[0] = '0;
-      bank_write_data[1] = '0;
-    end else if (write_pointer[0]) begin
+    if (write_pointer[0]) begin
       bank_write_data[0] = write_word_second;
       bank_write_data[1] = write_word_first;
     end else begin
@@ -244,18 +230,19 @@ module word_gearbox
 
     clock_gate u_even_gate (
       .clk       (clk),
-      .enable    (write_even | reset),
+      .enable    (write_even),
       .scan_en   (1'b0),
       .gated_clk (even_clock)
     );
 
     clock_gate u_odd_gate (
       .clk       (clk),
-      .enable    (write_odd | reset),
+      .enable    (write_odd),
       .scan_en   (1'b0),
       .gated_clk (odd_clock)
     );
 
+    // Rows hold no reset, because a row is read only while the count covers it.
     always_ff @(posedge even_clock) begin
       even_word <= bank_write_data[0];
     end
@@ -582,11 +569,14 @@ module word_gearbox
   always_ff @(posedge stage_clock) begin
     if (reset) begin
       stage_count <= '0;
-      stage_word <= '0;
     end else begin
       stage_count <= produced;
-      stage_word <= produced_word;
     end
+  end
+
+  // Leave the words without reset, because they are read only as far as the count goes.
+  always_ff @(posedge stage_clock) begin
+    stage_word <= produced_word;
   end
 
   // FIFO pointers and stream handshake
@@ -699,17 +689,14 @@ module word_gearbox
 
     clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (load | reset),
+      .enable    (load),
       .scan_en   (1'b0),
       .gated_clk (slot_clock)
     );
 
+    // Leave the slot without reset, because it is read only while the lane count covers it.
     always_ff @(posedge slot_clock) begin
-      if (reset) begin
-        slot_lane <= '0;
-      end else begin
-        slot_lane <= stage_lanes[distance[1:0]];
-      end
+      slot_lane <= stage_lanes[distance[1:0]];
     end
   end
 

@@ -19,11 +19,11 @@ The design is **not signed off**. It is at its trial netlist: the full RTL passe
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | packet buffer unit bench |
 | Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode, for S at lane 0 of its beat | bench report lines, commit 0013312 |
 | First beat against the computed start | frozen at RTL freeze | 0 beats, at the lane position of S in every burst | bench report lines, commit 0013312 |
-| Cells | about 48,000 placed | 108,705 at synthesis, 109,898 placed (`LOOKAHEAD_DEPTH` 4) | runs/synthesis-depth.rst, runs/placement-trial.rst |
+| Cells | about 48,000 placed | 82,632 at synthesis (`LOOKAHEAD_DEPTH` 4, commit 73706cb), not placed yet; the earlier netlist of 108,705 cells gave 109,898 placed | runs/synthesis-depth.rst, runs/placement-trial.rst |
 | Utilization at the start | 53% | 53.0%; regions 47.7% to 51.5% after placement | same run |
 | Outline | rectangle, 1.6:1 | core 250.13 x 156.60 um (1.597:1), die 254.45 x 160.92 um | same run |
 | Reserved M7 tracks | a third | 4 bands, 33.4% of the die width, no block shape inside | `check_floorplan`, same run |
-| SLVT share | at most 28% of cells | 20.3% at synthesis | `make synth` |
+| SLVT share | at most 28% of cells | 19.3% at synthesis | `make synth`, commit 73706cb |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Setup, hold, DRC, LVS, antennas | sign-off | not run yet | |
 
@@ -59,7 +59,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 - Four drawn mutants survive. None can be reached from the ports within what the specification fixes, and the run record on bench, mutants and coverage gives the reason for each.
 - One-beat packets offered back to back enter at about one every two cycles in a trial, since the ingress writes at most one descriptor every other cycle. The specification takes one beat a cycle but gives no bound on the descriptor write, so no run holds the block to a figure yet.
-- The cell count is about 2.3 times the planned 48,000 (runs/synthesis-depth.rst).
+- The cell count at synthesis is about 1.7 times the planned 48,000 (runs/synthesis-depth.rst).
 - `sts_tready` loads the status output registers without an input register of its own.
 - Bursts made of packets of 64 bytes or less can fall behind the line in 50G-PON mode, because the next head descriptor is read only after the previous packet's last buffer read.
 - Clock trees, routing, the full sign-off run, IR drop and the hand-off views are not done yet.
