@@ -31,7 +31,7 @@ SCAN_DB       := $(BUILD)/scan.odb
 GLOBAL_DB     := $(BUILD)/global_place.odb
 PLACED_DB     := $(BUILD)/placed.odb
 
-.PHONY: all macros synth floorplan power taps scan global_place place check_floorplan early clean_flow
+.PHONY: all macros synth floorplan power taps scan global_place place check_floorplan check_final early clean_flow
 
 all: place
 
@@ -91,6 +91,10 @@ $(PLACED_DB): $(GLOBAL_DB) flow/common.tcl flow/detail_place.tcl
 # Checks on the placed database
 check_floorplan: $(PLACED_DB)
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(PLACED_DB) $(SYNTH_NETLIST)
+
+# The same checks on the final layout, with its routed wires in the M7 bands
+check_final: $(BUILD)/final.odb
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $(BUILD)/final.odb $(SYNTH_NETLIST)
 
 early: $(PLACED_DB)
 	signoff run signoff/redshank_utc.toml --early $(PLACED_DB)

@@ -106,5 +106,6 @@ signoff: $(FINAL_DB) $(VIEWS)/.done
 	$(MAKE) --no-print-directory scan_test || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
+	$(MAKE) --no-print-directory check_final || status=1; \
 	tests/xcheck/run.sh || status=1; \
 	exit $$status

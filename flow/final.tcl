@@ -9,6 +9,19 @@ set ::clock_tree_built 1
 setup_timing
 global_connect
 
+# Rename any cell that has a net's name. A Verilog module has one name space for both, and the port clock delay
+# buffers of the tree stage took one such name in a trial (port_clock_delay12318), which stopped the netlist's reader.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+        $inst rename ${name}_cell
+        incr renamed
+    }
+}
+puts "final: $renamed cells renamed apart from nets"
+
 # Write the database and the DEF before extraction, which drops the router's patches
 write_db $build/$output_name.odb
 write_def $build/$output_name.def

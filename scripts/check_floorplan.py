@@ -20,6 +20,8 @@ CLOCK_LAYERS = (5, 6)
 BAND_SHARE = 1.0 / 3.0
 M7_TRACK_UM = 0.064
 NON_SCAN_FLOPS = {"DFFASRHQNx1_ASAP7_75t_L"}
+MAX_SLVT_SHARE = 0.28
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 
 # Edge, layers and port pattern of each interface
 INTERFACES = [
@@ -151,6 +153,12 @@ def main():
 
     # Keep-outs: no cell inside a macro's halo
     cells = [inst for inst in instances if not inst.getMaster().isBlock()]
+
+    # SLVT share of the logic cells, taps and fill aside
+    logic_cells = [inst for inst in cells if not inst.getMaster().getName().startswith(PHYSICAL_ONLY)]
+    slvt = sum(1 for inst in logic_cells if inst.getMaster().getName().endswith("_SL"))
+    share = slvt / max(1, len(logic_cells))
+    report("SLVT share", f"{100 * share:.1f}% of {len(logic_cells)} cells", share <= MAX_SLVT_SHARE)
     cell_boxes = [(inst, box_um(inst.getBBox())) for inst in cells]
     intruders = 0
     for inst in macros:
@@ -274,6 +282,18 @@ def main():
                     if wire.isVia() or wire.getTechLayer().getName() != "M7":
                         continue
                     shapes_in_bands += sum(1 for band in bands if overlap(box_um(wire), band) > 0)
+        for net in block.getNets():
+            if net.getWire() is None:
+                continue
+            decoder = odb.dbWireShapeItr()
+            decoder.begin(net.getWire())
+            while True:
+                shape = odb.dbShape()
+                if not decoder.next(shape):
+                    break
+                if shape.isVia() or shape.getTechLayer().getName() != "M7":
+                    continue
+                shapes_in_bands += sum(1 for band in bands if overlap(box_um(shape), band) > 0)
         for inst in macros:
             for shape in inst.getMaster().getObstructions():
                 if shape.getTechLayer() is not None and shape.getTechLayer().getName() == "M7":

@@ -74,7 +74,7 @@ reason = "reset handshake flags of the grant queue, each through a two-flop sync
 # Power on the sustained workload, fed as the chip feeds the block. The M9 straps are the block's supply pins, at a
 # pitch of 21.6 um with VSS and VDD alternating. The chip's bumps are taken as 16 um pads on a grid of 43.2 um by
 # 50 um for each rail, each over one strap of its rail, with a feed point at its centre and at 8 um above and below.
-# Six columns and three rows of bumps a rail cover the die of 254.45 by 160.92 um.
+# Three rows of bumps, in five columns for VDD and six for VSS, cover the die of 238.03 by 150.12 um.
 [power]
 workload = "test=workload"
 sources.VDD = [
@@ -83,7 +83,6 @@ sources.VDD = [
     ["M9", 115.36, 17.0], ["M9", 115.36, 25.0], ["M9", 115.36, 33.0], ["M9", 115.36, 67.0], ["M9", 115.36, 75.0], ["M9", 115.36, 83.0], ["M9", 115.36, 117.0], ["M9", 115.36, 125.0], ["M9", 115.36, 133.0],
     ["M9", 158.56, 17.0], ["M9", 158.56, 25.0], ["M9", 158.56, 33.0], ["M9", 158.56, 67.0], ["M9", 158.56, 75.0], ["M9", 158.56, 83.0], ["M9", 158.56, 117.0], ["M9", 158.56, 125.0], ["M9", 158.56, 133.0],
     ["M9", 201.76, 17.0], ["M9", 201.76, 25.0], ["M9", 201.76, 33.0], ["M9", 201.76, 67.0], ["M9", 201.76, 75.0], ["M9", 201.76, 83.0], ["M9", 201.76, 117.0], ["M9", 201.76, 125.0], ["M9", 201.76, 133.0],
-    ["M9", 244.96, 17.0], ["M9", 244.96, 25.0], ["M9", 244.96, 33.0], ["M9", 244.96, 67.0], ["M9", 244.96, 75.0], ["M9", 244.96, 83.0], ["M9", 244.96, 117.0], ["M9", 244.96, 125.0], ["M9", 244.96, 133.0],
 ]
 sources.VSS = [
     ["M9", 4.16, 17.0], ["M9", 4.16, 25.0], ["M9", 4.16, 33.0], ["M9", 4.16, 67.0], ["M9", 4.16, 75.0], ["M9", 4.16, 83.0], ["M9", 4.16, 117.0], ["M9", 4.16, 125.0], ["M9", 4.16, 133.0],
