@@ -51,10 +51,10 @@ set_input_delay {*}$ds_clock -min 0 $ds_inputs
 set_output_delay {*}$ds_clock -max 4000 $ds_outputs
 set_output_delay {*}$ds_clock -min 0 $ds_outputs
 
-# The resets stay asynchronous in shift and enter through reset synchronizers. Bound them to one clk_main period
-# and cut the hold check, as in functional operation.
-set_max_delay -ignore_clock_latency 964.5 -from [get_ports {rst_main_n rst_ds_n}]
-set_false_path -hold -from [get_ports {rst_main_n rst_ds_n}]
+# The tester holds both resets high through shift. A reset in shift would clear the chains, whose flops reset
+# synchronously, and the bound of one clk_main period that the resets carry in functional operation cannot be met
+# from the 4.0 ns that the shift budget leaves outside.
+set_case_analysis 1 [get_ports {rst_main_n rst_ds_n}]
 
 # Crossings between clk_main and clk_ds
 source constraints/crossings.sdc

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for placing Redshank-UTC in the chip. Figures come from the trial placement (runs/placement-trial.rst) and will be updated when the block is routed and its views are written.
+These notes are for placing Redshank-UTC in the chip. The outline, bands and pins are those of the frozen netlist (runs/rtl-freeze.rst), read from its floorplan log and the floorplan check.
 
 Outline and layers
 ------------------
@@ -12,9 +12,9 @@ Outline and layers
    * - Item
      - Value
    * - die
-     - 254.45 x 160.92 um, the core plus 2.16 um on every side
+     - 238.03 x 150.12 um (35,733 um2), the core plus 2.16 um on every side
    * - core
-     - 250.13 x 156.60 um
+     - 233.71 x 145.80 um
    * - signal layers
      - M2 to M7
    * - supply
@@ -29,19 +29,19 @@ Outline and layers
      - From
      - To
    * - 1
-     - 21.168
-     - 42.416
+     - 19.824
+     - 39.664
    * - 2
-     - 84.784
-     - 106.032
+     - 79.280
+     - 99.120
    * - 3
-     - 148.400
-     - 169.648
+     - 138.800
+     - 158.640
    * - 4
-     - 212.016
-     - 233.264
+     - 198.320
+     - 218.160
 
-The bands add up to 84.99 um, a third of the die width, so the chip's SerDes routing can take a third of the M7 tracks over the block.
+The bands add up to 79.36 um, a third of the die width, so the chip's SerDes routing can take a third of the M7 tracks over the block.
 
 Pins
 ----
@@ -58,4 +58,4 @@ The PHY sees the first beat of a frame 8 ``clk_main`` cycles after the cycle in 
 Resets and test
 ---------------
 
-Each reset must stay low for at least 12 cycles of ``clk_main`` and 12 of ``clk_ds``. The resets may be applied in any order and alone. ``phy_burst_en`` falls without a clock while ``rst_main_n`` is low or ``scan_mode`` is high, so hold ``scan_mode`` high through every scan shift and capture. The block has nine scan chains, ``scan_in[i]`` to ``scan_out[i]``, eight in ``clk_main`` and chain 8 in ``clk_ds``, shifted at 100 MHz with ``scan_en`` high.
+Each reset must stay low for at least 12 cycles of ``clk_main`` and 12 of ``clk_ds``. The resets may be applied in any order and alone. ``phy_burst_en`` falls without a clock while ``rst_main_n`` is low or ``scan_mode`` is high, so hold ``scan_mode`` high through every scan shift and capture. The block has nine scan chains, ``scan_in[i]`` to ``scan_out[i]``, eight in ``clk_main`` and chain 8 in ``clk_ds``, shifted at 100 MHz with ``scan_en`` high and both resets held high.

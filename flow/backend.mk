@@ -4,6 +4,7 @@ STITCHED_DB := $(BUILD)/stitched.odb
 CTS_DB      := $(BUILD)/cts.odb
 GROUTED_DB  := $(BUILD)/grouted.odb
 ROUTED_DB   := $(BUILD)/routed.odb
+ECO_DB      := $(BUILD)/eco.odb
 FINAL_DB    := $(BUILD)/final.odb
 VIEWS       := $(BUILD)/views
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
@@ -59,10 +60,18 @@ route: $(ROUTED_DB)
 $(ROUTED_DB): $(BUILD)/route.inputs
 	$(call BACKEND_STAGE,route)
 
+# Repair round on the routed database: macro clock buffers, clock trunk rule, slew, setup and hold
+$(BUILD)/eco.inputs: $(ROUTED_DB) FORCE
+	$(call STAGE_INPUTS,eco,$(ROUTED_DB) $(BACKEND_COMMON) flow/eco.tcl flow/extraction.tcl)
+
+eco: $(ECO_DB)
+$(ECO_DB): $(BUILD)/eco.inputs
+	$(call BACKEND_STAGE,eco)
+
 # Final database, DEF, GDS and picture
-$(BUILD)/final.inputs: $(ROUTED_DB) FORCE
-	$(call STAGE_INPUTS,final,$(ROUTED_DB) $(BACKEND_COMMON) flow/final.tcl flow/layout_picture.py \
-		scripts/clock_report.tcl)
+$(BUILD)/final.inputs: $(ECO_DB) FORCE
+	$(call STAGE_INPUTS,final,$(ECO_DB) $(BACKEND_COMMON) flow/final.tcl flow/extraction.tcl \
+		flow/layout_picture.py scripts/clock_report.tcl)
 
 final: $(FINAL_DB)
 $(FINAL_DB): $(BUILD)/final.inputs
@@ -70,7 +79,7 @@ $(FINAL_DB): $(BUILD)/final.inputs
 
 # Hand-off views: netlist, LEF, SPEF, SDC and pin order in one session, then Liberty in one session a corner
 $(BUILD)/views.inputs: $(FINAL_DB) FORCE
-	$(call STAGE_INPUTS,views,$(FINAL_DB) flow/common.tcl flow/views.tcl flow/timing_view.tcl \
+	$(call STAGE_INPUTS,views,$(FINAL_DB) flow/common.tcl flow/extraction.tcl flow/views.tcl flow/timing_view.tcl \
 		constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc)
 
 views: $(VIEWS)/.done
@@ -90,14 +99,6 @@ scan_test: $(VIEWS)/.done $(STITCHED_DB)
 # Clock skew, insertion delay and port registers on the final layout with its extracted parasitics
 clock_report: $(VIEWS)/.done
 	BUILD=$(BUILD) THREADS=$(THREADS) DATABASE=$(FINAL_DB) SPEF_DIR=$(VIEWS) $(OPENROAD) scripts/clock_report.tcl
-
-# Timing ECO round on the final database, run only while violations remain
-eco: $(FINAL_DB)
-	$(call BACKEND_STAGE,eco)
-	if [ -f $(BUILD)/eco.odb ]; then \
-		FINAL_SOURCE=eco FINAL_NAME=eco_final BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/final.tcl 2>&1 \
-			| tee $(BUILD)/logs/eco_final.log; \
-	fi
 
 # Sign-off and the project's own checks. Every check runs, and the target fails at the end if any failed.
 signoff: $(FINAL_DB) $(VIEWS)/.done

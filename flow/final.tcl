@@ -2,7 +2,8 @@
 
 source flow/common.tcl
 source flow/stage_report.tcl
-set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "routed"}]
+source flow/extraction.tcl
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "eco"}]
 set output_name [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "final"}]
 read_db $build/$source_stage.odb
 set ::clock_tree_built 1
@@ -28,9 +29,7 @@ write_def $build/$output_name.def
 
 # Report timing with extracted parasitics, the same file at both corners
 file mkdir $build/reports
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/$output_name.spef
+extract_with_vias $build/reports/$output_name.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/reports/$output_name.spef
 }

@@ -1,6 +1,7 @@
 # Hand-off views
 
 source flow/common.tcl
+source flow/extraction.tcl
 read_db $build/final.odb
 set block [ord::get_db_block]
 set views $build/views
@@ -21,11 +22,8 @@ write_verilog -remove_cells $physical_cells $views/redshank_utc.v
 write_abstract_lef -bloat_occupied_layers $views/redshank_utc.lef
 
 # Parasitics of each corner. The kit has one set of extraction rules, so both files hold the same extraction.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
-    write_spef $views/redshank_utc_$corner.spef
-}
+extract_with_vias $views/redshank_utc_slow.spef
+write_spef $views/redshank_utc_fast.spef
 
 # Constraints of each mode, with the crossings file that both source written in place, so that each stands alone
 set crossings [read [open constraints/crossings.sdc]]
