@@ -905,14 +905,18 @@ module redshank_utc_tb;
   function automatic void check_main(int cycle);
     bit in_reset = (!rst_main_n && main_low_cycles_main >= 3) || (rst_main_n && main_quiet < 2);
 
+    // Both resets are low from time 0, so the output flops hold their power-up state until the third edge
+    // that samples the pin low, which begins cycle 2. No output is judged and no transfer taken before that.
+    bit defined = cycle >= 2;
+
     // Take the transfers of the coming edge
-    ing_moved = ing_tvalid && ing_tready;
-    if (sts_tvalid && sts_tready) begin
+    ing_moved = defined && ing_tvalid && ing_tready;
+    if (defined && sts_tvalid && sts_tready) begin
       status_words.push_back({sts_tlast, sts_tdata});
       if (sts_tlast) check_status_record(cycle, 0);
     end
 
-    if (cycle >= 2) begin
+    if (defined) begin
       // Assert the port rules of the main reset
       if (in_reset && ing_tready) assertion_failed(cycle, "ing_tready high while the main side is in reset");
       if (in_reset && sts_tvalid) assertion_failed(cycle, "sts_tvalid high while the main side is in reset");
@@ -934,7 +938,7 @@ module redshank_utc_tb;
     end
 
     // Remember this cycle
-    previous_sts_tvalid = sts_tvalid;
+    previous_sts_tvalid = defined && sts_tvalid;
     previous_sts_tready = sts_tready;
     previous_sts_word = {sts_tlast, sts_tdata};
     previous_rst_main_n = rst_main_n;
@@ -945,8 +949,10 @@ module redshank_utc_tb;
 
   // Check the downstream-clock outputs at the end of a cycle
   function automatic void check_ds(int cycle);
-    gnt_moved = gnt_valid && gnt_ready;
-    if (cycle >= 2) begin
+    // Take no record before the downstream reset has acted, as on the main side
+    bit defined = cycle >= 2;
+    gnt_moved = defined && gnt_valid && gnt_ready;
+    if (defined) begin
       // The downstream reset stops the port after its synchronizer and the ready flop; the main reset
       // reaches it through the reset handshake, within 8 clk_ds cycles.
       ds_reset_reached = ds_reset_reached || ds_low_cycles >= 4 || main_low_cycles >= 9;
@@ -1148,6 +1154,10 @@ module redshank_utc_tb;
     ds_cycle = 0;
     ds_release_cycle = -1;
     ds_quiet = 0;
+    ds_low_cycles = 0;
+    main_low_cycles_main = 0;
+    main_low_cycles = 0;
+    ds_reset_reached = 0;
     gnt_moved = 0;
     line_valid = 0;
     line_time = 0;
