@@ -701,7 +701,11 @@ def run_errors(builder):
     builder.grant(2900, 504, overlap + 100, 200)
     builder.grant(2900, 1026, builder.lane_after(3800), 150, dbru=1)
     builder.grant(2900, 1027, builder.lane_after(4000), 150, dbru=1)
-    builder.end(4600)
+
+    # Send what the small ring windows kept, so that each queue's ring head is read back
+    for queue in ring_sizes:
+        builder.grant(3200, 1024 + queue, builder.lane_after(4200 + 200 * (queue - 4)), 150, dbru=1)
+    builder.end(5400)
 
 
 def run_wrap(builder):
@@ -946,9 +950,9 @@ def run_backtoback(builder):
     builder.status_ready(0, 1)
     cycle = builder.write(start + 8, rm.reg_preamble_words(1), 1)
     cycle = builder.write(cycle + 1, rm.reg_laser(1), 0x11)
-    builder.sync(302)
-    builder.sync(1802)
-    builder.sync(3302)
+    cycle = builder.write(cycle + 1, rm.reg_preamble_words(2), 255)
+    for sync_cycle in range(302, 6000, 1500):
+        builder.sync(sync_cycle)
 
     # XGS-PON: the shortest spacing, then one beat less. With LOOKAHEAD_DEPTH entries it is
     # ceil(L / (depth - 1)) cycles for L = 320 cycles, rounded up to whole beats.
@@ -956,14 +960,24 @@ def run_backtoback(builder):
     chain(builder, 400, 1000, 8, shortest, 11, 1)
     chain(builder, 1900, 2500, 8, shortest - 1, 11, 1)
 
+    # XGS-PON: the longest preamble, then three of the shortest bursts each in the beat after the one
+    # before, so that all four are released before the first burst's header is taken
+    begin = builder.lane_after(3900)
+    lanes = burst_lanes(11, 255)
+    builder.grant(3300, 77, begin, 11, profile=2)
+    for _ in range(3):
+        begin = 3 * ((begin + lanes - 1) // 3 + 1)
+        lanes = burst_lanes(11, 1)
+        builder.grant(3300, 77, begin, 11, profile=1)
+
     # 50G-PON: the same spacings, where every burst is at least 60 beats long
     shortest = -(-64 // (rm.LOOKAHEAD_DEPTH - 1))
-    builder.write(3500, rm.REG_MODE, 1)
-    builder.sync(4802)
+    builder.write(5300, rm.REG_MODE, 1)
     builder.sync(6302)
-    chain(builder, 4850, 5000, 16, shortest, 87, 1)
-    chain(builder, 5400, 5600, 16, shortest - 1, 87, 1)
-    builder.end(6200)
+    builder.sync(7802)
+    chain(builder, 6350, 6500, 16, shortest, 87, 1)
+    chain(builder, 6900, 7100, 16, shortest - 1, 87, 1)
+    builder.end(7700)
 
 
 def run_laser(builder):
