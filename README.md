@@ -2,7 +2,7 @@
 
 Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON ONU. It takes allocation records from the downstream framer on a 777.6 MHz clock, packets and configuration from the SoC queue manager over a 64-bit AXI4-Stream, and the frame timing from the PHY, and it sends each upstream burst to the PHY at the 16-bit lane that the OLT granted: 48 bits a cycle at 49.7664 Gb/s in 50G-PON mode, or one beat in five with RS(248,216) parity and the burst scrambler in XGS-PON mode. It is one flat ASAP7 block, `redshank_utc`, at 1.0368 GHz, with ten SRAM macros.
 
-The design is **not signed off**. It is at its trial netlist: the full RTL passes all ten testbench runs, which catch 26 of 30 drawn mutants, synthesizes and places on the planned floorplan, and the back end (clock trees, routing, views) is being brought up. The open items are listed in `signoff/pending` and below.
+The design is **not signed off**. It is at its trial netlist: the full RTL passes all ten testbench runs, which catch 27 of 30 drawn mutants, synthesizes and places on the planned floorplan, and the back end (clock trees, routing, views) is being brought up. The open items are listed in `signoff/pending` and below.
 
 ![Placed layout](runs/placed.png)
 
@@ -12,13 +12,13 @@ The design is **not signed off**. It is at its trial netlist: the full RTL passe
 |---|---|---|---|
 | Main clock | 1.0368 GHz (964.5 ps) at SS, 0.63 V, 100 C | +38.1 ps setup slack after placement, ideal clocks (estimate) | `make BUILD=build/trial place`, commit 49e4f64 |
 | Downstream clock | 777.6 MHz (1286 ps), asynchronous | +510.9 ps setup slack after placement (estimate) | same run |
-| Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,767 Mb/s | `signoff run ... --only bench`, run `test=workload`, commit 0013312 |
-| Bench runs | all pass | 10 of 10 | `signoff run ... --only lock,design,bench`, commit 0013312 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 20 of 20 | `signoff run ... --only mutants,coverage -j 4`, commit 0013312 |
-| Coverage over all runs | 90% of lines and of branches | 99.26% of lines, 98.40% of branches | same run |
+| Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,767 Mb/s | `signoff run ... --only bench`, run `test=workload`, commit 8100573 |
+| Bench runs | all pass | 10 of 10 | `signoff run ... --only lock,design,bench`, commit 8100573 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 20 of 20 | `signoff run signoff/redshank_utc.toml --only mutants,coverage -j 3 --out build/signoff/mutants`, commit 8100573 |
+| Coverage over all runs | 90% of lines and of branches | 99.21% of lines, 98.52% of branches | same run |
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | packet buffer unit bench |
-| Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode, for S at lane 0 of its beat | bench report lines, commit 0013312 |
-| First beat against the computed start | frozen at RTL freeze | 0 beats, at the lane position of S in every burst | bench report lines, commit 0013312 |
+| Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode, for S at lane 0 of its beat | bench report lines, commits 0013312 and 8100573 |
+| First beat against the computed start | frozen at RTL freeze | 0 beats, at the lane position of S in every burst | bench report lines, commits 0013312 and 8100573 |
 | Cells | about 48,000 placed | 82,632 at synthesis (`LOOKAHEAD_DEPTH` 4, commit 73706cb), not placed yet; the earlier netlist of 108,705 cells gave 109,898 placed | runs/synthesis-depth.rst, runs/placement-trial.rst |
 | Utilization at the start | 53% | 53.0%; regions 47.7% to 51.5% after placement | same run |
 | Outline | rectangle, 1.6:1 | core 250.13 x 156.60 um (1.597:1), die 254.45 x 160.92 um | same run |
@@ -57,7 +57,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 ## Open items
 
-- Four drawn mutants survive. None can be reached from the ports within what the specification fixes, and the run record on bench, mutants and coverage gives the reason for each.
+- Three drawn mutants survive. None can be reached from the ports within what the specification fixes, and the run record on bench, mutants and coverage gives the reason for each.
 - One-beat packets offered back to back enter at about one every two cycles in a trial, since the ingress writes at most one descriptor every other cycle. The specification takes one beat a cycle but gives no bound on the descriptor write, so no run holds the block to a figure yet.
 - The cell count at synthesis is about 1.7 times the planned 48,000 (runs/synthesis-depth.rst).
 - `sts_tready` loads the status output registers without an input register of its own.
