@@ -50,6 +50,17 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      -
      - 82,632
      - 11,816
+   * - merged RTL, for gate simulation (``make BUILD=build/gs synth``)
+     - dc742c7
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 82,801
+     - 11,836
 
 Records
 -------
@@ -57,4 +68,5 @@ Records
 - synthesis-depth.rst: the first synthesis, the cell count per unit, the choice of ``LOOKAHEAD_DEPTH`` and the area reduction at depth 4.
 - placement-trial.rst: the first placement of the full design on the planned floorplan.
 - bench-first.rst: the first top-level bench runs on the integrated RTL.
-- bench-mutants.rst: the resets run settled, the first mutant and coverage runs, the stricter burst report check and the RTL fix it led to.
+- bench-mutants.rst: the resets run settled, the first mutant and coverage runs, the stricter burst report check and the RTL fix it led to, and the mutants of the merged RTL.
+- gate-simulation.rst: the testbench on the synthesized netlist from random starts, and the power-on cycles it no longer judges.

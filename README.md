@@ -2,7 +2,7 @@
 
 Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON ONU. It takes allocation records from the downstream framer on a 777.6 MHz clock, packets and configuration from the SoC queue manager over a 64-bit AXI4-Stream, and the frame timing from the PHY, and it sends each upstream burst to the PHY at the 16-bit lane that the OLT granted: 48 bits a cycle at 49.7664 Gb/s in 50G-PON mode, or one beat in five with RS(248,216) parity and the burst scrambler in XGS-PON mode. It is one flat ASAP7 block, `redshank_utc`, at 1.0368 GHz, with ten SRAM macros.
 
-The design is **not signed off**. It is at its trial netlist: the full RTL passes all ten testbench runs, which catch 27 of 30 drawn mutants, synthesizes and places on the planned floorplan, and the back end (clock trees, routing, views) is being brought up. The open items are listed in `signoff/pending` and below.
+The design is **not signed off**. It is at its trial netlist: the full RTL passes all ten testbench runs, also on its synthesized netlist from random starts, and the runs catch 27 of 30 drawn mutants. It synthesizes and places on the planned floorplan, and the back end (clock trees, routing, views) is being brought up. The open items are listed in `signoff/pending` and below.
 
 ![Placed layout](runs/placed.png)
 
@@ -16,14 +16,15 @@ The design is **not signed off**. It is at its trial netlist: the full RTL passe
 | Bench runs | all pass | 10 of 10 | `signoff run ... --only lock,design,bench`, commit 8100573 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 20 of 20 | `signoff run signoff/redshank_utc.toml --only mutants,coverage -j 3 --out build/signoff/mutants`, commit 8100573 |
 | Coverage over all runs | 90% of lines and of branches | 99.21% of lines, 98.52% of branches | same run |
+| Gate simulation from three random starts and all ones | every run passes | 10 of 10 on the synthesized netlist, final netlist not built yet | `signoff run ... -D build=build/gs --only gatesim -j 3`, commit 8100573, runs/gate-simulation.rst |
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | packet buffer unit bench |
 | Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode, for S at lane 0 of its beat | bench report lines, commits 0013312 and 8100573 |
 | First beat against the computed start | frozen at RTL freeze | 0 beats, at the lane position of S in every burst | bench report lines, commits 0013312 and 8100573 |
-| Cells | about 48,000 placed | 82,632 at synthesis (`LOOKAHEAD_DEPTH` 4, commit 73706cb), not placed yet; the earlier netlist of 108,705 cells gave 109,898 placed | runs/synthesis-depth.rst, runs/placement-trial.rst |
+| Cells | about 48,000 placed | 82,801 at synthesis (`LOOKAHEAD_DEPTH` 4, merged RTL of commit dc742c7), not placed yet; the earlier netlist of 108,705 cells gave 109,898 placed | runs/gate-simulation.rst, runs/synthesis-depth.rst, runs/placement-trial.rst |
 | Utilization at the start | 53% | 53.0%; regions 47.7% to 51.5% after placement | same run |
 | Outline | rectangle, 1.6:1 | core 250.13 x 156.60 um (1.597:1), die 254.45 x 160.92 um | same run |
 | Reserved M7 tracks | a third | 4 bands, 33.4% of the die width, no block shape inside | `check_floorplan`, same run |
-| SLVT share | at most 28% of cells | 19.3% at synthesis | `make synth`, commit 73706cb |
+| SLVT share | at most 28% of cells | 18.7% at synthesis | `make BUILD=build/gs synth`, commit dc742c7 |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Setup, hold, DRC, LVS, antennas | sign-off | not run yet | |
 
