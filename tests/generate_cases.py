@@ -960,8 +960,8 @@ def run_backtoback(builder):
     chain(builder, 400, 1000, 8, shortest, 11, 1)
     chain(builder, 1900, 2500, 8, shortest - 1, 11, 1)
 
-    # XGS-PON: the longest preamble, then three of the shortest bursts each in the beat after the one
-    # before, so that all four are released before the first burst's header is taken
+    # XGS-PON: the longest preamble, then three bursts of the smallest grant, each in the beat after the
+    # one before. All four are staged early, so each is released before the first burst's header is taken.
     begin = builder.lane_after(3900)
     lanes = burst_lanes(11, 255)
     builder.grant(3300, 77, begin, 11, profile=2)
