@@ -70,3 +70,4 @@ Records
 - bench-first.rst: the first top-level bench runs on the integrated RTL.
 - bench-mutants.rst: the resets run settled, the first mutant and coverage runs, the stricter burst report check and the RTL fix it led to, and the mutants of the merged RTL.
 - gate-simulation.rst: the testbench on the synthesized netlist from random starts, and the power-on cycles it no longer judges.
+- own-checks.rst: each of the project's own checks seen to fail on a bad input.
