@@ -192,7 +192,7 @@ In XGS-PON mode the gearbox leaves 8 words after every 54 data words and after t
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 times as wide as it is tall, sized so that the standard cells and macros at synthesis fill 53% of the core. With the plan's estimate of 5,300 um2 of cells and 6,230 um2 of macros, the core is about 21,800 um2, near 187 um by 117 um. The first synthesis gives the real figures, and the outline is frozen at RTL freeze.
+The outline is a rectangle 1.6 times as wide as it is tall, sized so that the standard cells and macros at synthesis fill 53% of the core. With the plan's estimate of 5,300 um2 of cells and 6,230 um2 of macros, the core is about 21,800 um2, near 187 um by 117 um. The frozen netlist has 11,836 um2 of cells and 6,227 um2 of macros, which gives a core of 233.71 by 145.80 um (34,075 um2) and, with 2.16 um on every side, a die of 238.03 by 150.12 um (35,733 um2). That outline is frozen with the RTL (runs/rtl-freeze.rst).
 
 The eight buffer macros stand in two rows of four, flush with the west edge: the lower half along the south edge and the upper half along the north edge, so each lane is a column of two macros. Every macro pin lies on one side edge, so the lanes face each other in pairs. Lane 0 (mirrored, against the west edge) and lane 1 face channel A, and lane 2 (mirrored) and lane 3 face channel B. Each channel is 14 um wide and holds the address, write data and capture registers of its four macros, so the array is 4 x 16.72 + 2 x 14 = 94.9 um wide. The band between the rows, 117 - 84 = 33 um tall, holds the ingress, configuration and status logic at its west end, and the buffer control east of them. The packer sits just east of the array at mid-height, so the read buses run 80 to 140 um on M5 and M6. The fragmenter, assembler, gearbox, RS encoder, scrambler and PHY registers follow toward the east edge. The grant queue macro is flush with the north edge east of the array, above the scheduler, with the grant pins over it. The descriptor ring macro is flush with the south edge just east of the array.
 

@@ -4,16 +4,20 @@ source flow/common.tcl
 source flow/stage_report.tcl
 source flow/extraction.tcl
 read_db $build/routed.odb
-set ::clock_tree_built 1
-setup_timing
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# Time with extracted parasitics, vias included, the same file at both corners
+# Extract parasitics, vias included, the same file at both corners
 extract_with_vias $build/reports/eco_start.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/reports/eco_start.spef
 }
+
+# Read the constraints only now. The port budgets count from the mean clock arrival, which the constraints take
+# when they are read, and with the wires extracted it came out 55 ps later than with the earlier estimates in a
+# trial, as sign-off takes it.
+set ::clock_tree_built 1
+setup_timing
 report_stage eco_start
 
 # Note every cell's master and place, to find what the round changes
@@ -37,6 +41,15 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
         set name [$inst getName]/[[$iterm getMTerm] getName]
+
+        # Skip a pin that already has a net of its own
+        set loads 0
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 1} continue
         insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name] \
             -buffer_name macro_clock_buffer_$macro_buffers -net_name macro_clock_$macro_buffers
         set buffer ""
@@ -62,18 +75,21 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $macro_buffers macro clock pins buffered"
 
-# Take the doubled width off every clock trunk net that has an M6 wire, and route it again. The deck does not
-# allow an M6 wire whose width is an even multiple of the minimum (M6.W.3), which the doubled width is, and sign-off
-# of a trial found such wires on the trunks. The doubled spacing stays.
+# Take the doubled width off every net whose rule doubles it on M6 and that has an M6 wire, and route it again.
+# The deck does not allow an M6 wire whose width is an even multiple of the minimum (M6.W.3), and sign-off of a
+# trial found such wires on the clock trunks. The doubled spacing stays.
 create_ndr -name clock_trunk_spacing -spacing {M5:M6 *2}
 set spacing_rule [$block findNonDefaultRule clock_trunk_spacing]
 set paths [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
 set rerouted_trunks {}
+set m6 [[ord::get_db_tech] findLayer M6]
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [$net getWire] eq "NULL"} continue
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+    set m6_rule [$rule getLayerRule $m6]
+    if {$m6_rule eq "NULL" || [$m6_rule getWidth] <= [$m6 getWidth]} continue
     set on_m6 0
     $paths begin [$net getWire]
     while {[$paths getNextPath $path]} {

@@ -6,8 +6,6 @@ source flow/extraction.tcl
 set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "eco"}]
 set output_name [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "final"}]
 read_db $build/$source_stage.odb
-set ::clock_tree_built 1
-setup_timing
 global_connect
 
 # Rename any cell that has a net's name. A Verilog module has one name space for both, and the port clock delay
@@ -33,6 +31,11 @@ extract_with_vias $build/reports/$output_name.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/reports/$output_name.spef
 }
+
+# Read the constraints after the parasitics, so that the port budgets count from the mean arrival of the
+# extracted clock trees
+set ::clock_tree_built 1
+setup_timing
 report_stage $output_name
 source scripts/clock_report.tcl
 report_checks -path_delay max -corner slow -group_path_count 2 -fields {slew cap fanout} -digits 1

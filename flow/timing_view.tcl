@@ -28,9 +28,10 @@ if {[regsub -all -- [string map {[ \\[ ] \\]} $driver_line] $text \
 set file [open $views/view_$corner.sdc w]
 puts -nonewline $file $text
 close $file
+# Read the parasitics first, so that the port budgets count from the mean arrival of the extracted clock trees
+read_spef $views/redshank_utc_$corner.spef
 set ::clock_tree_built 1
 read_sdc $views/view_$corner.sdc
-read_spef $views/redshank_utc_$corner.spef
 
 # Write the model
 report_worst_slack -max -digits 1

@@ -55,7 +55,7 @@ python3 tests/scan/make_bench.py "$chains" "$netlist" "$build/cells.v" macros/*.
 # Build with four threads
 echo "scan: building with verilator"
 verilator --binary --timing -j 4 --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style -fno-inline \
-    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --output-split-cfuncs 2000 -CFLAGS -O1 --Mdir "$build/obj" -o scan_shift \
+    -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --output-split-cfuncs 2000 -CFLAGS -O0 --Mdir "$build/obj" -o scan_shift \
     "$build/cells.v" "$build/extra_cells.v" macros/*.sv "$netlist" "$build/scan_shift_tb.sv" \
     > "$build/build.log" 2>&1 || { tail -n 20 "$build/build.log"; fail "verilator failed, see $build/build.log"; }
 
