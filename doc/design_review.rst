@@ -86,7 +86,7 @@ The plan was read against the requirements, with each case worked through step b
      - Four lanes, two channels and a west strip do not fit in half the core.
      - serious
      - Array flush with the west edge, ingress logic in the band between the rows, density reported by region.
-     - floorplan check on the placed design
+     - floorplan check on the placed frozen netlist: west band 49.2%, channels 46.8% and 49.0%, east 49.4%, no miss (runs/rtl-freeze.rst)
    * - R16
      - M6 and M8 are both horizontal, so M8 straps never meet M6 without M7 straps.
      - serious
@@ -96,12 +96,12 @@ The plan was read against the requirements, with each case worked through step b
      - The north pins sat over lane 3, far from the grant queue.
      - minor
      - Grant pins and ``clk_ds`` over the grant queue macro.
-     - floorplan check: pin sides and spans
+     - floorplan check on the placed frozen netlist: every interface on its edge, grant pins over the grant queue macro from x 98.60 to 104.84 um, no miss
    * - R18
      - The RS encoder and the macro hold buffers exceed their cell budgets.
      - minor
      - Encoder budget 9,000 cells; total about 45,000 at synthesis.
-     - cell count per unit at the first synthesis
+     - cell count per unit at each synthesis (runs/synthesis-depth.rst): the encoder is 7,698 cells, within its budget, but the frozen netlist is 82,801 cells against about 45,000, an open item
    * - C1
      - Records held at the grant port by back-pressure across a sync, or waiting four frames, are tied to the wrong frame.
      - serious
@@ -132,3 +132,8 @@ The plan was read against the requirements, with each case worked through step b
      - serious
      - ``scan_mode``, high through shift and capture, holds the burst enable off.
      - ``laser``: ``scan_mode`` raised mid-burst; scan shift simulation
+   * - C7
+     - The area reduction cut the status queue from 64 to 16 words, so a stalled status stream fills it after three burst reports, while replies and credits are still due.
+     - minor
+     - A command waits for room for its reply, credits are summed per queue until they can be posted, and only burst reports and error events are dropped, counted in STATUS_DROPS.
+     - ``config``: the stream held low for 1,700 cycles with 36 register reads, bursts and credits due, then STATUS_DROPS read and cleared
