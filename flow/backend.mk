@@ -62,10 +62,11 @@ $(ROUTED_DB): $(BUILD)/route.inputs
 
 # Repair round on the routed database: macro clock buffers, clock trunk rule, slew, setup and hold
 $(BUILD)/eco.inputs: $(ROUTED_DB) FORCE
-	$(call STAGE_INPUTS,eco,$(ROUTED_DB) $(BACKEND_COMMON) flow/eco.tcl flow/extraction.tcl)
+	$(call STAGE_INPUTS,eco,$(ROUTED_DB) $(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl flow/extraction.tcl)
 
 eco: $(ECO_DB)
 $(ECO_DB): $(BUILD)/eco.inputs
+	$(call BACKEND_STAGE,extract)
 	$(call BACKEND_STAGE,eco)
 
 # Final database, DEF, GDS and picture

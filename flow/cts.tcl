@@ -58,11 +58,11 @@ proc tree_nets {port through_gates} {
     return $nets
 }
 
-# Route the trunk, the nets that feed only tree buffers and clock gates, at double width and spacing on M6 and
-# at double spacing on M5. The kit allows only rectangles on these layers, and a double-width M5 wire that meets a
-# via forms an L (Rect Only markers on M5 in a trial), so M5 keeps its width. The layers below keep the default
-# rule for the same reason at the pins.
-create_ndr -name clock_trunk -spacing {M5:M6 *2} -width {M6 *2}
+# Route the trunk, the nets that feed only tree buffers and clock gates, at double spacing on M5 and M6. The wires
+# keep their width: the kit allows only rectangles on these layers, a double-width M5 wire that meets a via forms an
+# L (Rect Only markers on M5 in a trial), and a double-width M6 wire breaks M6.W.3, whose width may not be an even
+# multiple of the minimum (sign-off of a trial).
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
 set trunk 0
 foreach port $clock_ports {
     foreach net [tree_nets $port 1] {
@@ -81,7 +81,7 @@ foreach port $clock_ports {
         }
     }
 }
-puts "cts: $trunk trunk nets at double width and spacing"
+puts "cts: $trunk trunk nets at double spacing"
 
 # Legalize the tree buffers
 detailed_placement

@@ -61,6 +61,28 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      -
      - 82,801
      - 11,836
+   * - first back-end pass, 108,705-cell netlist (build/trial_old)
+     - 5f260cd
+     - whole sign-off
+     - -19.9 ps (sign-off); +5.9 ps (flow)
+     - -26.8 ps
+     - +463.6 ps (flow)
+     - -0.4 ps at FF
+     - 0
+     - M6.W.3, 58 markers in 89 of 442 windows
+     - 122,109
+     - 18,036 (61.9%)
+   * - frozen netlist, routed (build/redshank_utc)
+     - 2596ab7
+     - whole sign-off
+     - +14.0 ps
+     - 0
+     - +423.8 ps (flow)
+     - -4.65 ps at FF, 29 endpoints
+     - 0
+     - M6.W.3, 39 markers in 77 of 384 windows
+     - 97,490
+     - 15,155 (62.8%)
 
 Records
 -------
@@ -71,3 +93,7 @@ Records
 - bench-mutants.rst: the resets run settled, the first mutant and coverage runs, the stricter burst report check and the RTL fix it led to, and the mutants of the merged RTL.
 - gate-simulation.rst: the testbench on the synthesized netlist from random starts, and the power-on cycles it no longer judges.
 - own-checks.rst: each of the project's own checks seen to fail on a bad input.
+- backend-first.rst: scan stitching, clock trees and routing of the 108,705-cell netlist, with the scan shift simulation.
+- signoff-first.rst: the first whole sign-off run and the cause of each class of failure.
+- rtl-freeze.rst: the frozen RTL, its outline at 53% and the testbench's frozen latency figures.
+- signoff-frozen.rst: the frozen netlist through the back end and the whole sign-off run, and the repair round.

@@ -48,6 +48,17 @@ def report(name, value, ok):
         misses.append(name)
 
 
+def wire_shapes(wire):
+    # Walk the shapes of a routed wire, path by path
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            yield path_shape.shape
+
+
 def stop(message):
     # Leave with the status directly, because openroad ignores the exit status of a Python script.
     print(f"check_floorplan: {message}")
@@ -249,12 +260,7 @@ def main():
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(net.getWire())
-        while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
-                break
+        for shape in wire_shapes(net.getWire()):
             if not shape.isVia() and layer_level.get(shape.getTechLayer().getName(), 0) > SIGNAL_LAYERS[1]:
                 high_wires += 1
     report("signal wires above M7", high_wires, high_wires == 0)
@@ -285,12 +291,7 @@ def main():
         for net in block.getNets():
             if net.getWire() is None:
                 continue
-            decoder = odb.dbWireShapeItr()
-            decoder.begin(net.getWire())
-            while True:
-                shape = odb.dbShape()
-                if not decoder.next(shape):
-                    break
+            for shape in wire_shapes(net.getWire()):
                 if shape.isVia() or shape.getTechLayer().getName() != "M7":
                     continue
                 shapes_in_bands += sum(1 for band in bands if overlap(box_um(shape), band) > 0)

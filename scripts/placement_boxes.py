@@ -22,7 +22,9 @@ for instance in block.getInsts():
     if master.isBlock():
         boxes["macro"].append(box)
     elif master.getType() == "CORE":
-        unit = instance.getName().split("/")[0] if "/" in instance.getName() else "top"
+        # Clock tree buffers carry a unit's name with an escaped slash, and join the top level
+        name = instance.getName()
+        unit = name.split("/")[0] if "/" in name and name.startswith("u_") else "top"
         boxes["units"].setdefault(unit, []).append(box)
 for blockage in block.getObstructions():
     boxes["band"].append(corners(blockage.getBBox()))

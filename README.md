@@ -2,31 +2,40 @@
 
 Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON ONU. It takes allocation records from the downstream framer on a 777.6 MHz clock, packets and configuration from the SoC queue manager over a 64-bit AXI4-Stream, and the frame timing from the PHY, and it sends each upstream burst to the PHY at the 16-bit lane that the OLT granted: 48 bits a cycle at 49.7664 Gb/s in 50G-PON mode, or one beat in five with RS(248,216) parity and the burst scrambler in XGS-PON mode. It is one flat ASAP7 block, `redshank_utc`, at 1.0368 GHz, with ten SRAM macros.
 
-The design is **not signed off**. It is at its trial netlist: the full RTL passes all ten testbench runs, also on its synthesized netlist from random starts, and the runs catch 27 of 30 drawn mutants. It synthesizes and places on the planned floorplan, and the back end (clock trees, routing, views) is being brought up. The open items are listed in `signoff/pending` and below.
+The design is **not signed off**. The RTL is frozen (commit dc742c7, runs/rtl-freeze.rst) and has been taken to a routed GDS and through one whole `signoff` run, which failed on hold at FF by 4.7 ps, signal and clock slew, one DRC rule and static IR drop on VDD. Every miss is listed in `signoff/pending` with its figure, and the run record gives the cause of each (runs/signoff-frozen.rst).
 
-![Placed layout](runs/placed.png)
+![Final layout, cells coloured by unit, macros in grey, M7 bands framed in red](runs/placed.png)
 
 ## Targets and measured results
 
+Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 1.0368 GHz (964.5 ps) at SS, 0.63 V, 100 C | +38.1 ps setup slack after placement, ideal clocks (estimate) | `make BUILD=build/trial place`, commit 49e4f64 |
-| Downstream clock | 777.6 MHz (1286 ps), asynchronous | +510.9 ps setup slack after placement (estimate) | same run |
-| Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,767 Mb/s | `signoff run ... --only bench`, run `test=workload`, commit 8100573 |
-| Bench runs | all pass | 10 of 10 | `signoff run ... --only lock,design,bench`, commit 8100573 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 20 of 20 | `signoff run signoff/redshank_utc.toml --only mutants,coverage -j 3 --out build/signoff/mutants`, commit 8100573 |
-| Coverage over all runs | 90% of lines and of branches | 99.21% of lines, 98.52% of branches | same run |
-| Gate simulation from three random starts and all ones | every run passes | 10 of 10 on the synthesized netlist, final netlist not built yet | `signoff run ... -D build=build/gs --only gatesim -j 3`, commit 8100573, runs/gate-simulation.rst |
-| Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | packet buffer unit bench |
-| Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode, for S at lane 0 of its beat | bench report lines, commits 0013312 and 8100573 |
-| First beat against the computed start | frozen at RTL freeze | 0 beats, at the lane position of S in every burst | bench report lines, commits 0013312 and 8100573 |
-| Cells | about 48,000 placed | 82,801 at synthesis (`LOOKAHEAD_DEPTH` 4, merged RTL of commit dc742c7), not placed yet; the earlier netlist of 108,705 cells gave 109,898 placed | runs/gate-simulation.rst, runs/synthesis-depth.rst, runs/placement-trial.rst |
-| Utilization at the start | 53% | 53.0%; regions 47.7% to 51.5% after placement | same run |
-| Outline | rectangle, 1.6:1 | core 250.13 x 156.60 um (1.597:1), die 254.45 x 160.92 um | same run |
-| Reserved M7 tracks | a third | 4 bands, 33.4% of the die width, no block shape inside | `check_floorplan`, same run |
-| SLVT share | at most 28% of cells | 18.7% at synthesis | `make BUILD=build/gs synth`, commit dc742c7 |
-| Static IR drop | within 3% per rail | not measured yet | |
-| Setup, hold, DRC, LVS, antennas | sign-off | not run yet | |
+| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF | whole `signoff run`, final layout of commit 2596ab7 |
+| Downstream clock | 777.6 MHz (1286 ps), asynchronous | setup met | same run |
+| Hold at SS and FF, uncertainty 8 ps | no negative slack | -4.65 ps at FF on 29 of 37,916 endpoints (miss) | same run |
+| Slew, capacitance, fanout | Liberty and SDC limits | 25 pins over the 320 ps slew limit at SS, worst 580 ps (miss) | same run |
+| Clock slew at registers | at most 60 ps at TT | 76.9 ps, 39 of 18,465 clock pins over (miss) | same run |
+| Port registers against the mean clock arrival | within 30 ps | sign-off passes at every corner; the project's clock report finds one `clk_main` port register 31.2 ps from the mean at SS (miss) | same run, scripts/clock_report.tcl in the final stage |
+| Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 3.76% (miss), VSS within 3% | same run, 66 mW on the sustained workload |
+| DRC | no class of error beyond a stock block's | M6.W.3, 39 markers in the 77 windows checked (miss) | same run |
+| LVS, routing, grid, placement, macros | pass | pass | same run |
+| Equivalence, structure, crossings | pass | pass | same run |
+| Gate simulation from three random starts and all ones | every run passes | 10 of 10 on the synthesized and the final netlist | same run |
+| Bench runs | all pass | 10 of 10 | same run |
+| Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,767 Mb/s | same run, run `test=workload` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | passes (27 of 30 on commit 8100573, runs/bench-mutants.rst) | same run |
+| Coverage over all runs | 90% of lines and of branches | passes (99.21% of lines, 98.52% of branches on commit 8100573) | same run |
+| Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | doc/plan.rst |
+| Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode, for a start at lane 0 of its beat | bench report lines, commit dc742c7 |
+| First beat against the computed start | frozen at RTL freeze | 0 beats, at the start's lane, in every burst | same runs |
+| Cells | about 48,000 placed | 82,801 at synthesis, 97,490 in the final layout (miss) | `make synth`, runs/rtl-freeze.rst |
+| Outline | rectangle, 1.6:1, 53% starting utilization | core 233.71 x 145.80 um (1.603:1), die 238.03 x 150.12 um, 53.0% | `make floorplan`, runs/rtl-freeze.rst |
+| Density by region after placement | near 53%, none above 70% | west band 49.2%, channels 46.8% and 49.0%, east 49.4% | `make check_floorplan` |
+| Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape inside | `make check_floorplan` |
+| SLVT share | at most 28% of cells | 18.7% at synthesis, 13.9% after placement | `make synth`, `make check_floorplan` |
+| Scan | full scan, nine chains | 18,464 scan flops in eight `clk_main` chains of 2,278 or 2,279 and one `clk_ds` chain of 237; the shift simulation passes on every chain | tests/scan/run.sh on the final netlist |
 
 ## Using the repository
 
@@ -42,9 +51,11 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 |---|---|
 | `make synth` | ORFS synthesis, cells per unit in build/redshank_utc/synth_cells.txt |
 | `make floorplan`, `power`, `taps`, `scan`, `global_place`, `place` | the project's own OpenROAD stages, a database after each |
-| `make check_floorplan` | utilization and density by region, keep-outs, pin sides, macro orientation, layers, M7 bands |
-| `make stitch`, `cts`, `global_route`, `route`, `final`, `views` | the back end and the hand-off views (flow/backend.mk) |
-| `make signoff` | the whole sign-off run |
+| `make check_floorplan`, `make check_final` | utilization and density by region, SLVT share, keep-outs, pin sides, macro orientation, layers, M7 bands, scan flops, on the placed and on the final layout |
+| `make stitch`, `cts`, `global_route`, `route`, `eco`, `final` | scan chains, clock trees, routing, the repair round and the final database, DEF and GDS (flow/backend.mk) |
+| `make views` | hand-off views in build/redshank_utc/views: netlist, abstract LEF, SPEF and Liberty timing model for each corner, SDC for each mode, pin order |
+| `make scan_test`, `make clock_report` | the scan shift simulation on the final netlist, and skew, insertion delay and port registers per clock and corner |
+| `make signoff` | the whole sign-off run and the project's own checks |
 
 `python3 tests/generate_cases.py` regenerates the testbench vectors from the reference model (model/redshank_model.py).
 
@@ -58,9 +69,11 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 ## Open items
 
-- Three drawn mutants survive. None can be reached from the ports within what the specification fixes, and the run record on bench, mutants and coverage gives the reason for each.
+- The misses of the whole sign-off run above, listed in `signoff/pending`. The repair round (flow/eco.tcl) that answers the hold, slew, clock slew and M6.W.3 misses was written from the first run's findings; its result is in runs/signoff-frozen.rst.
+- VDD drops 3.76% under the bump map taken for the chip, which gives VDD five columns of bumps on this die and VSS six. A denser M8 and M9 grid, or the chip's own bump map, is the next step.
+- The cell count is about 1.7 times the planned 48,000 at synthesis, and 2 times after the back end (runs/synthesis-depth.rst).
+- Three drawn mutants survive. None can be reached from the ports within what the specification fixes, and runs/bench-mutants.rst gives the reason for each.
 - One-beat packets offered back to back enter at about one every two cycles in a trial, since the ingress writes at most one descriptor every other cycle. The specification takes one beat a cycle but gives no bound on the descriptor write, so no run holds the block to a figure yet.
-- The cell count at synthesis is about 1.7 times the planned 48,000 (runs/synthesis-depth.rst).
 - `sts_tready` loads the status output registers without an input register of its own.
 - Bursts made of packets of 64 bytes or less can fall behind the line in 50G-PON mode, because the next head descriptor is read only after the previous packet's last buffer read.
-- Clock trees, routing, the full sign-off run, IR drop and the hand-off views are not done yet.
+- The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
