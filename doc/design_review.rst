@@ -91,7 +91,7 @@ The plan was read against the requirements, with each case worked through step b
      - M6 and M8 are both horizontal, so M8 straps never meet M6 without M7 straps.
      - serious
      - Vertical M7 straps between the reserved bands.
-     - power grid check, IR drop, M7 band check
+     - whole sign-off run of the frozen layout (runs/signoff-frozen.rst): the grid check passes, VSS drops within 3% and VDD 3.76%, an open item; the floorplan check on the final layout finds no block shape in the M7 bands
    * - R17
      - The north pins sat over lane 3, far from the grant queue.
      - minor

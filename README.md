@@ -32,9 +32,9 @@ Timing figures rest on the memories' typical views derated by 10%, so they are e
 | First beat against the computed start | frozen at RTL freeze | 0 beats, at the start's lane, in every burst | same runs |
 | Cells | about 48,000 placed | 82,801 at synthesis, 97,490 in the final layout (miss) | `make synth`, runs/rtl-freeze.rst |
 | Outline | rectangle, 1.6:1, 53% starting utilization | core 233.71 x 145.80 um (1.603:1), die 238.03 x 150.12 um, 53.0% | `make floorplan`, runs/rtl-freeze.rst |
-| Density by region after placement | near 53%, none above 70% | west band 49.2%, channels 46.8% and 49.0%, east 49.4% | `make check_floorplan` |
-| Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape inside | `make check_floorplan` |
-| SLVT share | at most 28% of cells | 18.7% at synthesis, 13.9% after placement | `make synth`, `make check_floorplan` |
+| Density by region | near 53% at placement, none above 70% | after placement: west band 49.2%, channels 46.8% and 49.0%, east 49.4%; final layout: 54.8%, 63.3% and 64.1%, 56.1% | `make check_floorplan`, `make check_final` |
+| Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape or routed wire inside | `make check_final` on the final layout |
+| SLVT share | at most 28% of cells | 18.7% at synthesis, 12.3% in the final layout | `make synth`, `make check_final` |
 | Scan | full scan, nine chains | 18,464 scan flops in eight `clk_main` chains of 2,278 or 2,279 and one `clk_ds` chain of 237; the shift simulation passes on every chain | tests/scan/run.sh on the final netlist |
 
 ## Using the repository
