@@ -154,8 +154,26 @@ puts "eco: [dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # Route, fill and check
+# The router can stop on a pin of an untouched net that has no access point left (DRT-1231), as it did on the
+# frozen layout after its second pass. Remove that net's wires too and route again, up to five times.
 set_thread_count $::env(THREADS)
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable messages {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1}} error]} {
+        break
+    }
+    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} {
+        fail "detailed routing of the repair round stopped: $error"
+    }
+    set blocked_pin [$block findITerm $pin_name]
+    if {$blocked_pin eq "NULL" || [$blocked_pin getNet] eq "NULL"} {
+        fail "detailed routing stopped on $pin_name, which is not a connected pin"
+    }
+    set blocked_net [$blocked_pin getNet]
+    if {[$blocked_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$blocked_net getWire]
+    }
+    puts "eco: $pin_name had no access point, so [$blocked_net getName] is routed again"
+}
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations violations after detailed routing, listed in $build/reports/eco_drc.rpt"
 if {![design_is_routed]} {

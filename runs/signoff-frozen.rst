@@ -66,4 +66,10 @@ The hold misses are between registers of the fragmenter's opening queue whose cl
 The repair round
 ----------------
 
-flow/eco.tcl answers the first four classes on the routed database: a buffer at each macro clock pin, a spacing-only rule for trunks with M6 wires, ``repair_design``, and setup and hold repair with a 5 ps margin, then detailed routing of the changed nets. Its first version extracted the parasitics in the same session, and in a trial on the first pass's layout the detailed router then met 1.49 million violations at 30% of its first pass and 2.4 million at 60%, using 26 GB, and was stopped. The same router without the extraction, on a one-buffer change, had one violation at 40% of that pass. The extraction now runs in a session of its own (flow/extract.tcl). The tree stage also doubles only the spacing from now on, which a rebuild has not run yet.
+flow/eco.tcl answers the first four classes on the routed database: a buffer at each macro clock pin, a spacing-only rule for trunks with M6 wires, ``repair_design``, and setup and hold repair with a 5 ps margin, then detailed routing of the changed nets. Its first version extracted the parasitics in the same session, and in a trial on the first pass's layout the detailed router then met 1.49 million violations at 30% of its first pass and 2.4 million at 60%, using 26 GB, and was stopped. The same router without the extraction, on a one-buffer change, had one violation at 40% of that pass. The extraction now runs in a session of its own (flow/extract.tcl).
+
+With that change the round ran on the frozen layout (``make final THREADS=8``, commit 99ef935's scripts less the retry below). It buffered the 11 macro clock pins, moved 557 trunk nets to the spacing-only rule, inserted 5 buffers for slew and 434 hold buffers, found no setup violation, and sent 1,451 nets back to the router. Detailed routing went from 1,990 violations after its first pass to 147 after the second, and then stopped::
+
+    [ERROR DRT-1231] Pin u_fragmenter/u_ploam_queue/g_stage\[3\].stage_next\[168\]$_DFF_P_/D does not have access point
+
+That pin's net was not among those sent back. The round now removes the wires of a net whose pin stops the router and routes again, up to five times. That retry has not been run, so the round's database, and sign-off of it, are the next run. The tree stage also doubles only the spacing from now on, which a rebuild has not run yet either.

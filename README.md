@@ -69,7 +69,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 ## Open items
 
-- The misses of the whole sign-off run above, listed in `signoff/pending`. The repair round (flow/eco.tcl) that answers the hold, slew, clock slew and M6.W.3 misses was written from the first run's findings; its result is in runs/signoff-frozen.rst.
+- The misses of the whole sign-off run above, listed in `signoff/pending`. The repair round (flow/eco.tcl) that answers the hold, slew, clock slew and M6.W.3 misses ran on the frozen layout but its detailed routing stopped on a pin without an access point (DRT-1231) with 147 violations left; the retry added for that case has not run yet (runs/signoff-frozen.rst).
 - VDD drops 3.76% under the bump map taken for the chip, which gives VDD five columns of bumps on this die and VSS six. A denser M8 and M9 grid, or the chip's own bump map, is the next step.
 - The cell count is about 1.7 times the planned 48,000 at synthesis, and 2 times after the back end (runs/synthesis-depth.rst).
 - Three drawn mutants survive. None can be reached from the ports within what the specification fixes, and runs/bench-mutants.rst gives the reason for each.
