@@ -35,20 +35,25 @@ PLACED_DB     := $(BUILD)/placed.odb
 
 all: place
 
-# Macro set
+# Macro set, rebuilt when the content of its script changes
 macros: build/macros/.done
-build/macros/.done: macros/setup.py
+build/macros/.inputs: FORCE
+	@mkdir -p build/macros
+	@sha256sum macros/setup.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+build/macros/.done: build/macros/.inputs
 	python3 macros/setup.py build/macros
 	touch $@
 
-# Synthesis reruns when the RTL or the settings change content
+# Synthesis reruns when the RTL, its file list or the settings change content
 $(BUILD)/synth.inputs: FORCE
 	@mkdir -p $(BUILD)
-	@sha256sum $(DESIGN_JSON) $(RTL_FILES) flow/config.mk macros/setup.py > $@.new
+	@{ python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"], *d["files"])' $(DESIGN_JSON); \
+		sha256sum $(RTL_FILES) flow/config.mk macros/setup.py; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(BUILD)/synth.inputs build/macros/.done
+$(SYNTH_NETLIST): $(BUILD)/synth.inputs | build/macros/.done
 	rm -rf $(ORFS_WORK)
 	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -57,35 +62,46 @@ $(SYNTH_NETLIST): $(BUILD)/synth.inputs build/macros/.done
 # Own OpenROAD stages, each from the previous database
 STAGE = mkdir -p $(BUILD)/logs && BUILD=$(BUILD) THREADS=$(THREADS) TIMING_DRIVEN=$(TIMING_DRIVEN) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
 
+# Each stage reruns when the content of one of its inputs changes, as recorded by STAGE_INPUTS (flow/backend.mk)
+FRONT_COMMON := flow/common.tcl constraints/flow.sdc constraints/func.sdc constraints/crossings.sdc
+
 floorplan: $(FLOORPLAN_DB)
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/common.tcl flow/floorplan.tcl constraints/flow.sdc constraints/func.sdc \
-		constraints/crossings.sdc
+$(BUILD)/floorplan.inputs: $(SYNTH_NETLIST) FORCE
+	$(call STAGE_INPUTS,floorplan,$(SYNTH_NETLIST) $(FRONT_COMMON) flow/floorplan.tcl)
+$(FLOORPLAN_DB): $(BUILD)/floorplan.inputs
 	$(call STAGE,floorplan)
 
 power: $(POWER_DB)
-$(POWER_DB): $(FLOORPLAN_DB) flow/common.tcl flow/power.tcl
+$(BUILD)/power.inputs: $(FLOORPLAN_DB) FORCE
+	$(call STAGE_INPUTS,power,$(FLOORPLAN_DB) flow/common.tcl flow/power.tcl)
+$(POWER_DB): $(BUILD)/power.inputs
 	$(call STAGE,power)
 
 taps: $(TAPS_DB)
-$(TAPS_DB): $(POWER_DB) flow/common.tcl flow/taps.tcl
+$(BUILD)/taps.inputs: $(POWER_DB) FORCE
+	$(call STAGE_INPUTS,taps,$(POWER_DB) flow/common.tcl flow/taps.tcl)
+$(TAPS_DB): $(BUILD)/taps.inputs
 	$(call STAGE,taps)
 
 scan: $(SCAN_DB)
-$(SCAN_DB): $(TAPS_DB) flow/common.tcl flow/scan.tcl
+$(BUILD)/scan.inputs: $(TAPS_DB) FORCE
+	$(call STAGE_INPUTS,scan,$(TAPS_DB) flow/common.tcl flow/scan.tcl)
+$(SCAN_DB): $(BUILD)/scan.inputs
 	$(call STAGE,scan)
 
-# Global placement reruns when TIMING_DRIVEN changes
-$(BUILD)/global_place.settings: FORCE
-	@mkdir -p $(BUILD)
-	@echo "TIMING_DRIVEN=$(TIMING_DRIVEN)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
+# Global placement also reruns when TIMING_DRIVEN changes
 global_place: $(GLOBAL_DB)
-$(GLOBAL_DB): $(SCAN_DB) flow/common.tcl flow/global_place.tcl $(BUILD)/global_place.settings
+$(BUILD)/global_place.inputs: $(SCAN_DB) FORCE
+	@mkdir -p $(BUILD)
+	@echo "TIMING_DRIVEN=$(TIMING_DRIVEN)" > $(BUILD)/global_place.settings
+	$(call STAGE_INPUTS,global_place,$(SCAN_DB) $(FRONT_COMMON) flow/global_place.tcl $(BUILD)/global_place.settings)
+$(GLOBAL_DB): $(BUILD)/global_place.inputs
 	$(call STAGE,global_place)
 
 place: $(PLACED_DB)
-$(PLACED_DB): $(GLOBAL_DB) flow/common.tcl flow/detail_place.tcl
+$(BUILD)/place.inputs: $(GLOBAL_DB) FORCE
+	$(call STAGE_INPUTS,place,$(GLOBAL_DB) $(FRONT_COMMON) flow/detail_place.tcl)
+$(PLACED_DB): $(BUILD)/place.inputs
 	$(call STAGE,detail_place)
 
 # Checks on the placed database
