@@ -23,19 +23,26 @@ foreach {corner process} {slow SS fast FF} {
     }
 }
 
-# Set up timing of a loaded design
-proc setup_timing {} {
+# Set up timing of a loaded design. The arguments, where given, are a command that loads the parasitics, such as
+# estimate_parasitics -placement. It runs before the constraints are read: once the tree is built, the port budgets
+# count from the mean clock arrival at the time the constraints are read, so they must see the stage's own wires, as
+# sign-off sees the extracted ones.
+proc setup_timing {args} {
     global platform
+
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal M2-M7 -clock M5-M6
+    if {[llength $args]} {
+        {*}$args
+    }
 
     # Stop on a name that matches nothing, or any other warning
     tee -variable messages {read_sdc constraints/flow.sdc}
     if {[regexp -nocase {warning|error} $messages]} {
         fail "the flow constraints do not read cleanly"
     }
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
-    set_routing_layers -signal M2-M7 -clock M5-M6
 }
 
 # Stop on an unconstrained endpoint or any other gap in the constraints. A scan input that is still open waits

@@ -29,10 +29,14 @@ if {[llength $detached] != 11} {
     fail "expected 11 macro clock pins on clk_main and clk_ds, found [llength $detached]"
 }
 
-# Build both trees. Clock wires are estimated on M5, where the trees are routed. The builder balances each clock
-# gate's branch against the free branches by its own latency balancing. Its level balancing is left off, because
-# on the full design it widened the spread of the gated registers' arrivals from 54 to 73 ps.
-clock_tree_synthesis -sink_clustering_enable -apply_ndr none -repair_clock_nets
+# Build both trees from SLVT buffers of x4 to x12 under an x24 root. With the builder's own choice every tree
+# buffer was a BUFx24 (2,263 of them), and clk_main spread over 102 ps at SS; these took the spread to 65 ps and
+# the mean insertion from 425 to 353 ps in a trial on the frozen placement, for about 2,900 more SLVT cells. Clock
+# wires are estimated on M5, where the trees are routed. The builder balances each clock gate's branch against the
+# free branches by its own latency balancing; its level balancing changes nothing with sink clustering on.
+clock_tree_synthesis -sink_clustering_enable -apply_ndr none -repair_clock_nets \
+    -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx24_ASAP7_75t_SL
 
 # Walk a tree from its port and collect its nets, below the clock gates too where asked
 proc tree_nets {port through_gates} {
@@ -89,8 +93,7 @@ check_placement -verbose
 
 # Time against the built tree. The SDC is read again so that the port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
-setup_timing
-estimate_parasitics -placement
+setup_timing estimate_parasitics -placement
 
 # Late arrival of a clock at a register clock pin, in ps, or nothing where another clock reaches it
 proc clock_arrival {pin clock} {
@@ -127,10 +130,59 @@ proc launching_registers {pin} {
     return $found
 }
 
-# Hang each macro clock pin on an ungated leaf net of its clock within 60 um. The one chosen brings the macro's
-# clock closest to 30 ps ahead of the registers that launch its inputs, counting about 0.4 ps for each micron
-# of wire from the leaf driver. The early clock takes most of the macro's 50 ps hold requirement, so that it needs
-# few hold buffers, and it costs the short paths into the macro little setup slack.
+# Give each macro clock pin a buffer of its own, fed from an ungated net of its clock within 60 um. A macro pin hung
+# straight on a register leaf loads it with the pin and a wire of up to 50 um, which slowed the clock edge at that
+# leaf's registers past 60 ps at the typical corner in the frozen run. The buffer stands beside the driver of the
+# chosen net, so the long wire is on its own net. The net chosen brings the macro's clock closest to 30 ps ahead
+# of the registers that launch its inputs, counting the buffer and about 0.4 ps for each micron of wire. The early
+# clock takes most of the macro's 50 ps hold requirement, so that it needs few hold buffers, and it costs the
+# short paths into the macro little setup slack.
+set macro_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
+# Choose the buffered net of a clock's tree within 60 um of a point whose driver, plus the buffer and its wire, comes
+# closest to a target arrival. Returns the net, its driver, the distance and the estimated arrival.
+proc closest_net {port x y target buffer_delay} {
+    set best {}
+    set best_cost 1e18
+    foreach net [tree_nets $port 0] {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || [string match macro_clock_buffer_* [[$driver getInst] getName]]} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        if {$distance > 60.0} continue
+        set driver_arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] $port]
+        if {$driver_arrival eq ""} continue
+        set estimate [expr {$driver_arrival + $buffer_delay + 0.4 * $distance}]
+        if {abs($estimate - $target) < $best_cost} {
+            set best [list $net $driver $distance $estimate]
+            set best_cost [expr {abs($estimate - $target)}]
+        }
+    }
+    if {![llength $best]} {
+        fail "no buffered net of $port within 60 um of ($x, $y)"
+    }
+    return $best
+}
+
+# Feed a macro clock buffer from a net and stand it beside that net's driver
+proc feed_buffer {buffer net driver} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    lassign [$driver getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Add the buffers, aiming with an estimate of 18 ps for the buffer
+set macro_buffers {}
 foreach entry $detached {
     lassign $entry iterm port
     set macro [$iterm getInst]
@@ -146,49 +198,46 @@ foreach entry $detached {
             }
         }
     }
-    set target ""
-    if {[llength $arrivals]} {
-        set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 30.0}]
+    if {![llength $arrivals]} {
+        fail "no launching register found for [$macro getName]"
     }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 30.0}]
 
-    # Choose among the leaf nets near the pin
-    set best ""
-    set best_cost 1e18
-    foreach net [tree_nets $port 0] {
-        set driver ""
-        set register_pin ""
-        foreach candidate [$net getITerms] {
-            set master [[[$candidate getInst] getMaster] getName]
-            if {[$candidate isOutputSignal] && [string match BUF* $master]} {
-                set driver $candidate
-            } elseif {[string match SDFH* $master] && [[$candidate getMTerm] getName] eq "CLK"} {
-                set register_pin $candidate
-            }
-        }
-        if {$driver eq "" || $register_pin eq ""} continue
-        lassign [$driver getAvgXY] found x y
-        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        if {$distance > 60.0 && $best ne ""} continue
-        set cost $distance
-        if {$target ne ""} {
-            set sinks [get_pins -of_objects [get_nets [$net getName]] -filter "is_register_clock == 1"]
-            set estimate [expr {[clock_arrival [lindex $sinks 0] $port] + 0.4 * $distance}]
-            set cost [expr {1000.0 * ($distance > 60.0) + abs($estimate - $target)}]
-        }
-        if {$cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        fail "no leaf net of $port for [$macro getName]"
-    }
-    $iterm connect $best
-    puts [format "cts: %s/%s on %s, %.1f um from its driver, %d launching registers" [$macro getName] \
-        [[$iterm getMTerm] getName] [$best getName] $best_distance [llength $arrivals]]
+    set index [llength $macro_buffers]
+    set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
+    set own_net [odb::dbNet_create $block macro_clock_$index]
+    $own_net setSigType CLOCK
+    [$buffer findITerm Y] connect $own_net
+    $iterm connect $own_net
+    lassign [closest_net $port $pin_x $pin_y $target 18.0] net driver distance estimate
+    feed_buffer $buffer $net $driver
+    lappend macro_buffers [list $iterm $port $buffer $target $estimate]
+    puts [format "cts: %s/%s buffered from %s, %.1f um away, target %.1f ps, %d launching registers" \
+        [$macro getName] [[$iterm getMTerm] getName] [$net getName] $distance $target [llength $arrivals]]
 }
+detailed_placement
 estimate_parasitics -placement
+
+# Aim again with each buffer's measured delay. The first estimate came out 30 to 60 ps early in a trial, since the
+# buffer drives up to 60 um of wire.
+foreach entry $macro_buffers {
+    lassign $entry iterm port buffer target estimate
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set actual [clock_arrival [get_pins $name] $port]
+    if {abs($actual - $target) <= 8.0} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set buffer_delay [expr {18.0 + $actual - $estimate}]
+    lassign [closest_net $port $pin_x $pin_y $target $buffer_delay] net driver distance estimate
+    feed_buffer $buffer $net $driver
+    puts [format "cts: %s at %.1f ps against %.1f, fed again from %s" $name $actual $target [$net getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+    lassign $entry iterm port buffer target
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "cts: %s clock at %.1f ps, target %.1f ps" $name [clock_arrival [get_pins $name] $port] $target]
+}
 
 # Registers at the far end of every port path of a clock, scan controls aside, which are constant in functional
 # operation
@@ -214,9 +263,10 @@ proc port_registers {clock} {
     return [dict values $found]
 }
 
-# Delay the clock of each port register that the tree clocks more than 20 ps ahead of its clock's mean by a
-# buffer of its own, so that the register lands within the 30 ps that the port budgets allow. The tree builder
-# has no per-pin latency target, so this is done after it.
+# Delay the clock of each port register that the tree clocks more than 15 ps ahead of its clock's mean by a
+# buffer of its own, so that the register lands within the 30 ps that the port budgets allow with room for the
+# routed clock wires, which moved one register by 6 ps in the frozen run. The tree builder has no per-pin latency
+# target, so this is done after it.
 foreach clock $clock_ports {
     set latencies {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -229,19 +279,22 @@ foreach clock $clock_ports {
     set delayed 0
     foreach pin [port_registers $clock] {
         set arrival [clock_arrival $pin $clock]
-        if {$arrival eq "" || $arrival >= $mean - 20.0} continue
+        if {$arrival eq "" || $arrival >= $mean - 15.0} continue
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name port_clock_delay \
             -net_name port_clock_delay
         incr delayed
     }
     puts [format "cts: %s mean arrival %.1f ps, %d early port registers delayed" $clock $mean $delayed]
 }
-estimate_parasitics -placement
+setup_timing estimate_parasitics -placement
 report_stage cts_built
 
 # Repair slew, capacitance and fanout, then setup at both corners, then hold at both corners with a margin.
-# The SRAMs' 50 ps hold requirement is in their Liberty, so their inputs are repaired with the rest.
-repair_design
+# The SRAMs' 50 ps hold requirement is in their Liberty, so their inputs are repaired with the rest. Slew and
+# capacitance keep a margin of 35%: extraction of the frozen layout gave 1.47 times the estimated wire
+# capacitance at the 99th percentile of nets, and up to 2.9 times on detoured nets of the descriptor ring, whose
+# INVx1 drivers then reached 580 ps of slew against 320 ps (runs/closure.rst).
+repair_design -slew_margin 35 -cap_margin 35
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 

@@ -112,13 +112,22 @@ repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 
-# Legalize only new and resized cells
+# Legalize only new and resized cells, each kept one site clear of its neighbours. In the round on the frozen
+# layout a cell legalized against a register of the fragmenter's message queue left that register's D pin without
+# an access point, and the detailed router stopped on it (DRT-1231).
+set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
         [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+    } elseif {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        lappend changed_cells $name
     }
+}
+puts "eco: [llength $changed_cells] new or resized cells to legalize"
+if {[llength $changed_cells]} {
+    set_placement_padding -instances [get_cells $changed_cells] -left 1 -right 1
 }
 detailed_placement
 foreach inst [$block getInsts] {

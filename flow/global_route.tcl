@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/stage_report.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
-setup_timing
+setup_timing estimate_parasitics -placement
 check_constraints
 file mkdir $build/reports
 
@@ -46,19 +46,21 @@ proc reroute_and_judge {report} {
     puts "global route: no overflow after rerouting"
 }
 
-# Report with global route parasitics
-estimate_parasitics -global_routing
+# Report with global route parasitics, the port budgets counted from the clock arrival over the routes
+setup_timing estimate_parasitics -global_routing
 report_stage global_route_initial
 
-# Repair slew, capacitance and timing with the routes, rerouting only the nets that moved. The design is not routed
+# Repair slew, capacitance and timing with the routes, rerouting only the nets that moved. Hold is repaired to a
+# margin of 10 ps: the frozen run lost 7 ps of hold at FF between the tree stage's estimate and extraction, and
+# sign-off wants 5 ps left for timing at the chip level (doc/plan.rst, clock tree). The design is not routed
 # again from scratch, because a second full route of the routed design detoured critical nets in a trial.
-repair_design
+repair_design -slew_margin 35 -cap_margin 35
 global_route -start_incremental
 detailed_placement
 reroute_and_judge congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 reroute_and_judge congestion_repair_timing.rpt

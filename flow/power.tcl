@@ -60,9 +60,11 @@ foreach gap $gaps {
     puts [format "power: %d M7 strap pairs in the gap from %.3f to %.3f um" $count $gap_left $gap_right]
 }
 
-# Add M8 and M9 straps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# Add M8 and M9 straps, VDD and VSS evenly interleaved at 5.4 um. At 1.6 um every 21.6 um, the frozen layout's
+# VDD drop ran to 3.76% midway between feed points. Straps of 1.8 um, within the 2.0 um maximum width, at a pitch of
+# 10.8 um give each rail 2.25 times the sheet conductance on both layers.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 2.0
 
 # Connect the layers
 # V6 and V8 arrays get wider cut pitches than pdngen's default, which break the cut spacing rules.

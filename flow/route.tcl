@@ -41,4 +41,7 @@ write_spef $build/reports/route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/reports/route.spef
 }
+
+# Read the constraints again, so that the port budgets count from the extracted clock arrival
+setup_timing
 report_stage route

@@ -7,18 +7,26 @@ if {$standalone} {
     source flow/common.tcl
     read_db $::env(DATABASE)
     set ::clock_tree_built 1
-    setup_timing
+
+    # Load the parasitics ahead of the constraints, whose port budgets count from the mean clock arrival
     if {[info exists ::env(SPEF_DIR)]} {
         foreach corner {slow fast} {
             read_spef -corner $corner $::env(SPEF_DIR)/redshank_utc_$corner.spef
         }
+        setup_timing
     } else {
-        estimate_parasitics -placement
+        setup_timing estimate_parasitics -placement
     }
 }
 
 # Registers on port paths must arrive within this much of the tree's mean, in ps
 set port_limit 30.0
+
+# Skew and insertion delay targets of each clock at each corner, in ps (doc/plan.rst, clock trees)
+set targets {
+    clk_main {slow {skew 77 insertion 400} fast {skew 50 insertion 300}}
+    clk_ds {slow {skew 103 insertion 400} fast {skew 50 insertion 300}}
+}
 report_worst_slack -max -digits 1
 
 # Rising-edge arrival of a clock at a pin, early and late, for each corner and clock: {clock {corner {early late}}}
@@ -101,6 +109,23 @@ dict for {clock corners} $latencies {
         set high [tcl::mathfunc::max {*}$values]
         puts [format "clock report: %s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
             $clock $corner [llength $values] $low $high $mean [expr {$high - $low}]]
+        if {![dict exists $targets $clock $corner]} {
+            puts "clock report: MISS, no target for $clock at $corner"
+            incr misses
+        } else {
+            set skew_target [dict get $targets $clock $corner skew]
+            set insertion_target [dict get $targets $clock $corner insertion]
+            if {$high - $low > $skew_target} {
+                puts [format "clock report: MISS, %s %s skew %.1f ps over %d ps" $clock $corner [expr {$high - $low}] \
+                    $skew_target]
+                incr misses
+            }
+            if {$high > $insertion_target} {
+                puts [format "clock report: MISS, %s %s insertion %.1f ps over %d ps" $clock $corner $high \
+                    $insertion_target]
+                incr misses
+            }
+        }
 
         foreach pin $macro_pins {
             set arrivals [clock_arrivals $pin]
@@ -133,9 +158,10 @@ dict for {clock corners} $latencies {
 }
 
 if {$misses} {
-    puts "clock report: MISS, $misses port registers beyond $port_limit ps of the mean"
+    puts "clock report: MISS, $misses misses of the skew, insertion and port register targets"
 } else {
-    puts "clock report: every port register within $port_limit ps of the mean"
+    puts "clock report: every clock within its skew and insertion targets, every port register within\
+        $port_limit ps of the mean"
 }
 if {$standalone} {
     exit [expr {$misses ? 1 : 0}]

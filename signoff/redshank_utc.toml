@@ -71,24 +71,27 @@ from = ["u_grant_queue.write_flag", "u_grant_queue.write_ack", "u_grant_queue.re
 gated_by = ["u_reset_sync_main.reset", "u_reset_sync_ds.reset"]
 reason = "reset handshake flags of the grant queue, each through a two-flop synchronizer cleared by its own domain's reset"
 
-# Power on the sustained workload, fed as the chip feeds the block. The M9 straps are the block's supply pins, at a
-# pitch of 21.6 um with VSS and VDD alternating. The chip's bumps are taken as 16 um pads on a grid of 43.2 um by
-# 50 um for each rail, each over one strap of its rail, with a feed point at its centre and at 8 um above and below.
-# Three rows of bumps, in five columns for VDD and six for VSS, cover the die of 238.03 by 150.12 um.
+# Power on the sustained workload, fed as the chip feeds the block. The M9 straps are the block's supply pins, VSS
+# and VDD interleaved 5.4 um apart at a pitch of 10.8 um. The chip's bumps are taken as 16 um pads on a lattice of
+# 21.6 um by 50 um, VDD and VSS alternating along each row and between rows, each over one strap of its rail, with a
+# feed point at its centre and at 8 um above and below (doc/integration.rst). The lists are printed by
+# scripts/bump_map.py.
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 28.96, 17.0], ["M9", 28.96, 25.0], ["M9", 28.96, 33.0], ["M9", 28.96, 67.0], ["M9", 28.96, 75.0], ["M9", 28.96, 83.0], ["M9", 28.96, 117.0], ["M9", 28.96, 125.0], ["M9", 28.96, 133.0],
-    ["M9", 72.16, 17.0], ["M9", 72.16, 25.0], ["M9", 72.16, 33.0], ["M9", 72.16, 67.0], ["M9", 72.16, 75.0], ["M9", 72.16, 83.0], ["M9", 72.16, 117.0], ["M9", 72.16, 125.0], ["M9", 72.16, 133.0],
-    ["M9", 115.36, 17.0], ["M9", 115.36, 25.0], ["M9", 115.36, 33.0], ["M9", 115.36, 67.0], ["M9", 115.36, 75.0], ["M9", 115.36, 83.0], ["M9", 115.36, 117.0], ["M9", 115.36, 125.0], ["M9", 115.36, 133.0],
-    ["M9", 158.56, 17.0], ["M9", 158.56, 25.0], ["M9", 158.56, 33.0], ["M9", 158.56, 67.0], ["M9", 158.56, 75.0], ["M9", 158.56, 83.0], ["M9", 158.56, 117.0], ["M9", 158.56, 125.0], ["M9", 158.56, 133.0],
-    ["M9", 201.76, 17.0], ["M9", 201.76, 25.0], ["M9", 201.76, 33.0], ["M9", 201.76, 67.0], ["M9", 201.76, 75.0], ["M9", 201.76, 83.0], ["M9", 201.76, 117.0], ["M9", 201.76, 125.0], ["M9", 201.76, 133.0],
+    ["M9", 31.16, 17.0], ["M9", 31.16, 25.0], ["M9", 31.16, 33.0], ["M9", 74.36, 17.0], ["M9", 74.36, 25.0], ["M9", 74.36, 33.0], ["M9", 117.56, 17.0], ["M9", 117.56, 25.0], ["M9", 117.56, 33.0],
+    ["M9", 160.76, 17.0], ["M9", 160.76, 25.0], ["M9", 160.76, 33.0], ["M9", 203.96, 17.0], ["M9", 203.96, 25.0], ["M9", 203.96, 33.0], ["M9", 9.56, 67.0], ["M9", 9.56, 75.0], ["M9", 9.56, 83.0],
+    ["M9", 52.76, 67.0], ["M9", 52.76, 75.0], ["M9", 52.76, 83.0], ["M9", 95.96, 67.0], ["M9", 95.96, 75.0], ["M9", 95.96, 83.0], ["M9", 139.16, 67.0], ["M9", 139.16, 75.0], ["M9", 139.16, 83.0],
+    ["M9", 182.36, 67.0], ["M9", 182.36, 75.0], ["M9", 182.36, 83.0], ["M9", 225.56, 67.0], ["M9", 225.56, 75.0], ["M9", 225.56, 83.0], ["M9", 31.16, 117.0], ["M9", 31.16, 125.0], ["M9", 31.16, 133.0],
+    ["M9", 74.36, 117.0], ["M9", 74.36, 125.0], ["M9", 74.36, 133.0], ["M9", 117.56, 117.0], ["M9", 117.56, 125.0], ["M9", 117.56, 133.0], ["M9", 160.76, 117.0], ["M9", 160.76, 125.0], ["M9", 160.76, 133.0],
+    ["M9", 203.96, 117.0], ["M9", 203.96, 125.0], ["M9", 203.96, 133.0],
 ]
 sources.VSS = [
-    ["M9", 4.16, 17.0], ["M9", 4.16, 25.0], ["M9", 4.16, 33.0], ["M9", 4.16, 67.0], ["M9", 4.16, 75.0], ["M9", 4.16, 83.0], ["M9", 4.16, 117.0], ["M9", 4.16, 125.0], ["M9", 4.16, 133.0],
-    ["M9", 47.36, 17.0], ["M9", 47.36, 25.0], ["M9", 47.36, 33.0], ["M9", 47.36, 67.0], ["M9", 47.36, 75.0], ["M9", 47.36, 83.0], ["M9", 47.36, 117.0], ["M9", 47.36, 125.0], ["M9", 47.36, 133.0],
-    ["M9", 90.56, 17.0], ["M9", 90.56, 25.0], ["M9", 90.56, 33.0], ["M9", 90.56, 67.0], ["M9", 90.56, 75.0], ["M9", 90.56, 83.0], ["M9", 90.56, 117.0], ["M9", 90.56, 125.0], ["M9", 90.56, 133.0],
-    ["M9", 133.76, 17.0], ["M9", 133.76, 25.0], ["M9", 133.76, 33.0], ["M9", 133.76, 67.0], ["M9", 133.76, 75.0], ["M9", 133.76, 83.0], ["M9", 133.76, 117.0], ["M9", 133.76, 125.0], ["M9", 133.76, 133.0],
-    ["M9", 176.96, 17.0], ["M9", 176.96, 25.0], ["M9", 176.96, 33.0], ["M9", 176.96, 67.0], ["M9", 176.96, 75.0], ["M9", 176.96, 83.0], ["M9", 176.96, 117.0], ["M9", 176.96, 125.0], ["M9", 176.96, 133.0],
-    ["M9", 220.16, 17.0], ["M9", 220.16, 25.0], ["M9", 220.16, 33.0], ["M9", 220.16, 67.0], ["M9", 220.16, 75.0], ["M9", 220.16, 83.0], ["M9", 220.16, 117.0], ["M9", 220.16, 125.0], ["M9", 220.16, 133.0],
+    ["M9", 4.16, 17.0], ["M9", 4.16, 25.0], ["M9", 4.16, 33.0], ["M9", 47.36, 17.0], ["M9", 47.36, 25.0], ["M9", 47.36, 33.0], ["M9", 90.56, 17.0], ["M9", 90.56, 25.0], ["M9", 90.56, 33.0],
+    ["M9", 133.76, 17.0], ["M9", 133.76, 25.0], ["M9", 133.76, 33.0], ["M9", 176.96, 17.0], ["M9", 176.96, 25.0], ["M9", 176.96, 33.0], ["M9", 220.16, 17.0], ["M9", 220.16, 25.0], ["M9", 220.16, 33.0],
+    ["M9", 25.76, 67.0], ["M9", 25.76, 75.0], ["M9", 25.76, 83.0], ["M9", 68.96, 67.0], ["M9", 68.96, 75.0], ["M9", 68.96, 83.0], ["M9", 112.16, 67.0], ["M9", 112.16, 75.0], ["M9", 112.16, 83.0],
+    ["M9", 155.36, 67.0], ["M9", 155.36, 75.0], ["M9", 155.36, 83.0], ["M9", 198.56, 67.0], ["M9", 198.56, 75.0], ["M9", 198.56, 83.0], ["M9", 4.16, 117.0], ["M9", 4.16, 125.0], ["M9", 4.16, 133.0],
+    ["M9", 47.36, 117.0], ["M9", 47.36, 125.0], ["M9", 47.36, 133.0], ["M9", 90.56, 117.0], ["M9", 90.56, 125.0], ["M9", 90.56, 133.0], ["M9", 133.76, 117.0], ["M9", 133.76, 125.0], ["M9", 133.76, 133.0],
+    ["M9", 176.96, 117.0], ["M9", 176.96, 125.0], ["M9", 176.96, 133.0], ["M9", 220.16, 117.0], ["M9", 220.16, 125.0], ["M9", 220.16, 133.0],
 ]
+
