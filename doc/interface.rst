@@ -520,7 +520,7 @@ Every record is one or more words, the last with ``sts_tlast``. Bits 31:28 of th
      - word 0: status (27:24: 0 done, 1 bad address or value, 2 refused, 3 bad opcode), tag (23:16), address (15:0); word 1: the register's value after the command
    * - 2, burst report
      - 5
-     - word 0: Alloc-ID (27:14), XGEM frames sent, idle frames included (13:0); word 1: start S (23:0); word 2: line time of the burst's first buffer read (23:0), which comes in a later cycle than the release, or of its release where it reads nothing; word 3: first-lane position of S in its beat (25:24), line time of the first beat (23:0); word 4: beats from the first to the last beat of the burst, both counted (15:0)
+     - word 0: Alloc-ID (27:14), XGEM frames sent, idle frames included (13:0); word 1: start S (23:0); word 2: line time of the burst's first buffer read (23:0), which comes in a later cycle than the release, or of its release where it reads nothing, at a fixed distance before the first beat (plan, section Frozen architecture figures); word 3: first-lane position of S in its beat (25:24), line time of the first beat (23:0); word 4: beats from the first to the last beat of the burst, both counted (15:0)
    * - 3, error event
      - 1
      - code (27:24), information (15:0)

@@ -206,3 +206,38 @@ Verification
 ------------
 
 The testbench reads the block only at its ports and compares them with the reference model's predictions for each run. Every burst produces a status report with its Alloc-ID, start, the line time of its first buffer read and of its first beat, and its beat count, so the testbench reports the read-to-output latency and the first beat against the computed start for every burst. The sustained workload runs 50G-PON mode with every queue kept full and back-to-back allocations of at least 512 beats, and prints ``FIGURE throughput_mbps``: 48 bits for every granted beat that carried burst content or a planned LDPC gap, over the granted time. Idle XGEM fill does not count. The goal is at least 49,000 Mb/s of the 49,766 of the line.
+
+Frozen architecture figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first beat of every burst is the beat that holds its start S, with S at its lane position in that beat. The time from the first buffer read to that beat is fixed by the pipeline behind the release. An allocation is released at S - 192 lanes when S lies at lane 0 of a beat. When S lies at lane 1 or 2, the release comes one beat later, because it waits for the first beat cycle in which S - L - T is zero or negative. In 50G-PON mode the first read follows the release by 17 cycles, and in XGS-PON mode it falls in the third beat after the release. A burst that carries idle frames only reads nothing, and its report gives the release in place of the read. These figures were frozen with the RTL and must hold for every burst in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst
+     - Lane position of S
+     - 50G-PON mode
+     - XGS-PON mode
+   * - first beat against S
+     - 0, 1 or 2
+     - 0 beats
+     - 0 beats
+   * - first read to first beat, burst that reads the buffer
+     - 0
+     - 141 lanes (47 cycles)
+     - 183 lanes (61 beats, 305 cycles)
+   * - first read to first beat, burst that reads the buffer
+     - 1 or 2
+     - 138 lanes (46 cycles)
+     - 180 lanes (60 beats, 300 cycles)
+   * - release to first beat, burst of idle frames only
+     - 0
+     - 192 lanes (64 cycles)
+     - 192 lanes (64 beats, 320 cycles)
+   * - release to first beat, burst of idle frames only
+     - 1 or 2
+     - 189 lanes (63 cycles)
+     - 189 lanes (63 beats, 315 cycles)
+
+The testbench takes the mode of a burst from the line at its first beat, and whether it reads the buffer from the reference model's report. It fails a run on any other figure. A burst whose report is dropped because the status stream is stalled, or that a reset cuts short, has its first beat checked but no latency, because the report is the only view of the read time at the ports.

@@ -13,6 +13,14 @@ module redshank_utc_tb;
   localparam int THROUGHPUT_GOAL = 49000;
   localparam int LINE_MASK = 32'h00FF_FFFF;
 
+  // Frozen read-to-output figures in lanes, for a start at lane position 0 and at 1 or 2
+  localparam int READ_LATENCY_50G_LANE0 = 141;
+  localparam int READ_LATENCY_50G_LANE12 = 138;
+  localparam int READ_LATENCY_XGS_LANE0 = 183;
+  localparam int READ_LATENCY_XGS_LANE12 = 180;
+  localparam int RELEASE_LATENCY_LANE0 = 192;
+  localparam int RELEASE_LATENCY_LANE12 = 189;
+
   // Stimulus kinds
   localparam logic [7:0] STIM_MAIN_RESET = 8'h01;
   localparam logic [7:0] STIM_DS_RESET = 8'h02;
@@ -185,6 +193,10 @@ module redshank_utc_tb;
   // Checking state
   byte burst_decision [int];
   bit  burst_seen [int];
+  int  burst_at_first_beat [int];
+  bit  mode_at_first_beat [int];
+  bit  latency_judged [int];
+  int  bursts_judged;
   int  active_enables [$];
   logic [32:0] status_words [$];
   longint credit_seen [8];
@@ -461,6 +473,10 @@ module redshank_utc_tb;
     if (!rst_main_n && cycle == main_release_cycle) begin
       rst_main_n = 1'b1;
       say($sformatf("cycle %0d: rst_main_n released", cycle));
+
+      // Forget the bursts before the reset, since the line time starts again
+      burst_at_first_beat.delete();
+      mode_at_first_beat.delete();
     end
 
     // Apply timed events
@@ -597,8 +613,15 @@ module redshank_utc_tb;
     return -1;
   endfunction
 
-  // Print the latency and start figures of a burst report
-  function automatic void print_burst_report(int cycle);
+  // Frozen read-to-output figure of a burst
+  function automatic int frozen_latency(bit mode, bit reads, int lane_position);
+    if (!reads) return lane_position == 0 ? RELEASE_LATENCY_LANE0 : RELEASE_LATENCY_LANE12;
+    if (mode) return lane_position == 0 ? READ_LATENCY_50G_LANE0 : READ_LATENCY_50G_LANE12;
+    return lane_position == 0 ? READ_LATENCY_XGS_LANE0 : READ_LATENCY_XGS_LANE12;
+  endfunction
+
+  // Print and judge the latency and start figures of a burst report
+  function automatic void check_burst_report(int cycle, int reads);
     int alloc_id = int'(status_words[0][27:14]);
     int start = int'(status_words[1][23:0]);
     int read_time = int'(status_words[2][23:0]);
@@ -607,11 +630,38 @@ module redshank_utc_tb;
     int offset = signed24(start - first_beat);
     int offset_beats = floor_divide(offset, 3);
     int latency = signed24(first_beat - read_time);
-    int latency_cycles = floor_divide(latency, 3) * (line_mode ? 1 : 5);
+    bit known = mode_at_first_beat.exists(first_beat);
+    bit mode = known ? mode_at_first_beat[first_beat] : line_mode;
+    int latency_cycles = floor_divide(latency, 3) * (mode ? 1 : 5);
+    int frozen;
     bursts_reported++;
     say($sformatf("burst report alloc %0d: start %0d, first beat %0d, start - first beat = %0d beats %0d lanes (lane position %0d), first read %0d, read to output %0d lanes = %0d cycles",
                   alloc_id, start, first_beat, offset_beats, offset - 3 * offset_beats, lane_position,
                   read_time, latency, latency_cycles));
+
+    // Hold the first beat to the start and its lane
+    if (offset != lane_position || lane_position > 2) begin
+      mismatch(cycle, -1, $sformatf("burst report alloc %0d: first beat %0d beats %0d lanes from the start %0d, lane position %0d",
+                                    alloc_id, offset_beats, offset - 3 * offset_beats, start, lane_position));
+    end
+    if (!known) begin
+      mismatch(cycle, -1, $sformatf("burst report alloc %0d: no burst began at line time %0d", alloc_id, first_beat));
+      return;
+    end
+
+    // Hold the latency to the frozen figure
+    if (reads < 0) begin
+      say($sformatf("burst report alloc %0d: latency not judged, the report matched no expected one", alloc_id));
+      return;
+    end
+    frozen = frozen_latency(mode, reads != 0, lane_position);
+    if (latency != frozen) begin
+      mismatch(cycle, -1, $sformatf("burst report alloc %0d: read to output %0d lanes, frozen figure %0d (%s, %s, lane position %0d)",
+                                    alloc_id, latency, frozen, mode ? "50G-PON" : "XGS-PON",
+                                    reads != 0 ? "reads the buffer" : "idle frames only", lane_position));
+    end
+    if (!latency_judged.exists(burst_at_first_beat[first_beat])) bursts_judged++;
+    latency_judged[burst_at_first_beat[first_beat]] = 1;
   endfunction
 
   function automatic void check_status_record(int cycle, bit partial);
@@ -654,7 +704,19 @@ module redshank_utc_tb;
         status_candidates[kind] = matched;
       end
       status_records_checked[kind]++;
-      if (kind == KIND_REPORT && status_words.size() == 5) print_burst_report(cycle);
+
+      // Take from the expected report whether the burst reads the buffer
+      if (kind == KIND_REPORT && status_words.size() == 5) begin
+        int reads = -1;
+        foreach (matched[candidate]) begin
+          int flag = int'(expectation[status_start[matched[candidate] - 1] + 2][34]);
+          if (reads >= 0 && flag != reads) begin
+            mismatch(cycle, -1, $sformatf("burst report%s matches reports of bursts that read and that do not", seen_status_text()));
+          end
+          reads = flag;
+        end
+        check_burst_report(cycle, reads);
+      end
     end else begin
       mismatch(cycle, -1, $sformatf("status record of unknown kind %0d:%s", kind, seen_status_text()));
     end
@@ -814,6 +876,8 @@ module redshank_utc_tb;
     // Report the first beat against the computed start
     if (!burst_seen.exists(burst)) begin
       burst_seen[burst] = 1;
+      burst_at_first_beat[line] = burst;
+      mode_at_first_beat[line] = mode;
       if (figure_record.exists(burst)) begin
         logic [191:0] figures = expectation[figure_record[burst]];
         int start = int'(figures[23:0]);
@@ -821,6 +885,10 @@ module redshank_utc_tb;
         int offset_beats = floor_divide(offset, 3);
         say($sformatf("burst %0d: first beat at line time %0d (cycle %0d), computed start %0d, start - first beat = %0d beats %0d lanes",
                       burst, line, cycle, start, offset_beats, offset - 3 * offset_beats));
+        if (offset_beats != 0) begin
+          mismatch(cycle, line, $sformatf("burst %0d first beat is not the beat of the computed start %0d (start - first beat = %0d lanes)",
+                                          burst, start, offset));
+        end
         if (int'(figures[47:24]) != line) begin
           mismatch(cycle, line, $sformatf("burst %0d first beat expected at line time %0d", burst, figures[47:24]));
         end
@@ -1111,7 +1179,8 @@ module redshank_utc_tb;
         if (throughput < THROUGHPUT_GOAL) mismatch(end_cycle, -1, $sformatf("throughput %0d Mb/s is below %0d", throughput, THROUGHPUT_GOAL));
       end
     end
-    say($sformatf("%0d burst reports printed", bursts_reported));
+    say($sformatf("%0d burst reports printed, latency held to the frozen figure on %0d of %0d bursts sent",
+                  bursts_reported, bursts_judged, burst_seen.num()));
     stop(mismatches == 0);
   endfunction
 
@@ -1180,6 +1249,7 @@ module redshank_utc_tb;
     beats_checked = 0;
     burst_beats_checked = 0;
     bursts_reported = 0;
+    bursts_judged = 0;
     burst_now = -1;
     burst_beats = 0;
     region_state = 0;
