@@ -31,7 +31,7 @@ SCAN_DB       := $(BUILD)/scan.odb
 GLOBAL_DB     := $(BUILD)/global_place.odb
 PLACED_DB     := $(BUILD)/placed.odb
 
-.PHONY: all macros synth floorplan power taps scan global_place place check_floorplan check_final early clean_flow
+.PHONY: all macros synth floorplan power taps scan global_place place check_floorplan check_final early mutant_proofs clean_flow
 
 all: place
 
@@ -98,6 +98,10 @@ check_final: $(BUILD)/final.odb
 
 early: $(PLACED_DB)
 	signoff run signoff/redshank_utc.toml --early $(PLACED_DB)
+
+# Proofs that the surviving mutants change no output
+mutant_proofs:
+	python3 tests/mutants/prove.py
 
 clean_flow:
 	rm -rf $(BUILD)
