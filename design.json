@@ -77,7 +77,8 @@
       "+test=config",
       "+test=frames",
       "+test=backtoback",
-      "+test=laser"
+      "+test=laser",
+      "+test=small_packets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -220,6 +220,8 @@ module redshank_utc_tb;
   int      bursts_measured;
   int      bursts_in_xgs_mode;
   int      regions_malformed;
+  longint  fill_granted_beats;
+  longint  fill_counted_beats;
 
   // Print unless the verdict is already out
   function automatic void say(string text);
@@ -785,6 +787,12 @@ module redshank_utc_tb;
     for (int beat = region_first_beat; beat < burst_beats; beat++) counted += int'(beat_counted[beat]);
     granted_beats += longint'(burst_beats);
     counted_beats += longint'(region_first_beat + counted);
+
+    // Keep the first 50G-PON burst apart for the fill figure
+    if (bursts_measured == 0) begin
+      fill_granted_beats = longint'(burst_beats);
+      fill_counted_beats = longint'(region_first_beat + counted);
+    end
     bursts_measured++;
   endfunction
 
@@ -1179,6 +1187,18 @@ module redshank_utc_tb;
         if (throughput < THROUGHPUT_GOAL) mismatch(end_cycle, -1, $sformatf("throughput %0d Mb/s is below %0d", throughput, THROUGHPUT_GOAL));
       end
     end
+    // Measure the fill of the burst of 64-byte packets
+    if (test_name == "small_packets") begin
+      if (fill_granted_beats == 0) begin
+        mismatch(end_cycle, -1, "no complete 50G-PON burst to measure the fill on");
+      end else begin
+        say($sformatf("fill: %0d of %0d granted beats of the first 50G-PON burst carried content or LDPC gaps",
+                      fill_counted_beats, fill_granted_beats));
+        say($sformatf("FIGURE small_packet_fill_percent %0d",
+                      int'($rtoi(100.0 * real'(fill_counted_beats) / real'(fill_granted_beats) + 0.5))));
+        if (regions_malformed > 0) mismatch(end_cycle, -1, $sformatf("%0d coded regions could not be parsed", regions_malformed));
+      end
+    end
     say($sformatf("%0d burst reports printed, latency held to the frozen figure on %0d of %0d bursts sent",
                   bursts_reported, bursts_judged, burst_seen.num()));
     stop(mismatches == 0);
@@ -1260,6 +1280,8 @@ module redshank_utc_tb;
     bursts_measured = 0;
     bursts_in_xgs_mode = 0;
     regions_malformed = 0;
+    fill_granted_beats = 0;
+    fill_counted_beats = 0;
 
     // Read the run settings
     if (!$value$plusargs("test=%s", test_name)) test_name = "";

@@ -1016,6 +1016,45 @@ def run_laser(builder):
     builder.scan_mode(moment, 1)
     builder.end(fifth_cycle + 700)
 
+
+def run_small_packets(builder):
+    start = builder.reset(main_length=MIN_MAIN_RESET, ds_length=DS_RESET)
+    builder.status_ready(0, 1)
+
+    # Windows of 256 and 128 buffer words for queues 0 and 1, 16 for the others
+    cycle = start + 8
+    for queue in range(8):
+        base, size = [(0, 256), (256, 128)][queue] if queue < 2 else (384 + 16 * (queue - 2), 16)
+        ring_base, ring_size = [(0, 128), (128, 64)][queue] if queue < 2 else (192 + 8 * (queue - 2), 8)
+        cycle = builder.write(cycle + 1, rm.reg_buffer_window(queue), size << 16 | base)
+        cycle = builder.write(cycle + 1, rm.reg_ring_window(queue), ring_size << 16 | ring_base)
+    builder.sync(298)
+    builder.sync(2298)
+
+    # XGS-PON: one-beat packets back to back, all sent by a release 20 cycles after one every two cycles
+    first = max(cycle + 60, 400)
+    count = 60
+    for _ in range(count):
+        builder.packet(first, 1, 8)
+    release = first + 2 * count + 20
+    builder.grant(320, 1025, builder.lane_after(release + 320), 300)
+    builder.grant(320, 77, builder.lane_after(release + 1450, position=2), 40)
+
+    # 50G-PON: a burst of 64-byte packets, then one of 45-byte packets, the shortest that keep the line
+    builder.write(2600, rm.REG_MODE, 1)
+    for sync_cycle in range(4298, 12000, 2000):
+        builder.sync(sync_cycle)
+    for _ in range(90):
+        builder.packet(2450, 0, 64)
+    for _ in range(36):
+        builder.packet(2450, 0, 45)
+    builder.grant(4400, 1024, builder.lane_after(4700), 1800)
+    builder.grant(4400, 1024, builder.lane_after(6800), 1000)
+
+    # 50G-PON: idle frames only, from lane 2 of a beat
+    builder.grant(4400, 77, builder.lane_after(7900, position=2), 100)
+    builder.end(9000)
+
 RUNS = {
     "xgs_basic": run_xgs_basic,
     "g50_basic": run_g50_basic,
@@ -1027,6 +1066,7 @@ RUNS = {
     "frames": run_frames,
     "backtoback": run_backtoback,
     "laser": run_laser,
+    "small_packets": run_small_packets,
 }
 
 
