@@ -893,8 +893,29 @@ def run_resets(builder):
         start = builder.reset(moment, main_length=MIN_MAIN_RESET, ds_length=MIN_DS_RESET if offset % 3 == 0 else 0)
         cycle = start + 300
         builder.sync(cycle)
+
+    # rst_main_n alone, then both resets, at their minimum length from each clk_main cycle of a record's
+    # transfer, with an access on every port in the first cycle after each reset ends
+    for both in (False, True):
+        for offset in range(0 if both else 3, 20):
+            cycle += 150
+            offer = rm.ds_cycle_at(cycle)
+            builder.grant(0, idle, builder.lane_after(cycle + 600), 20, ds_cycle=offer)
+            moment = rm.ds_edge_cycle(offer + 1) + offset
+            start = builder.reset(moment, main_length=MIN_MAIN_RESET, ds_length=MIN_DS_RESET if both else 0)
+            first_access(builder, start, idle)
+            cycle = start + 100
+            builder.sync(cycle)
     builder.grant(cycle + 100, idle, builder.lane_after(cycle + 700), 40, dbru=1)
     builder.end(cycle + 1200)
+
+
+def first_access(builder, start, alloc_id):
+    # The main reset pin rises in cycle start - 2 and the logic leaves reset at start. The records wait at
+    # their ports until they are taken, and the grant names a frame that no sync gives before the next reset,
+    # so that it ends as error event 3 whenever it is staged.
+    builder.read(start - 2, rm.REG_ID)
+    raw_grant(builder, start - 2, rm.make_record(alloc_id, (builder.frame_number + 8) % 16, 500, 20))
 
 
 def run_frames(builder):
@@ -1018,7 +1039,7 @@ def run_laser(builder):
 
 
 def run_small_packets(builder):
-    start = builder.reset(main_length=MIN_MAIN_RESET, ds_length=DS_RESET)
+    start = builder.reset(main_length=MIN_MAIN_RESET, ds_length=MIN_DS_RESET)
     builder.status_ready(0, 1)
 
     # Windows of 256 and 128 buffer words for queues 0 and 1, 16 for the others
