@@ -137,3 +137,51 @@ The plan was read against the requirements, with each case worked through step b
      - minor
      - A command waits for room for its reply, credits are summed per queue until they can be posted, and only burst reports and error events are dropped, counted in STATUS_DROPS.
      - ``config``: the stream held low for 1,700 cycles with 36 register reads, bursts and credits due, then STATUS_DROPS read and cleared
+   * - C8
+     - In 50G-PON mode a run of packets shorter than 45 bytes is fetched more slowly than the line sends it. The fragment decisions are already made, so the burst gets zero lanes and overruns its grant with the laser on, instead of idle XGEM fill.
+     - serious
+     - None in the frozen RTL. The specification states the bound and the integration notes tell the queue manager to keep such packets out of 50G-PON queues or pad them.
+     - ``small_packets``: bursts of 64-byte and 45-byte packets keep the line, fill figure 100%; packets of 44 bytes and less fall behind in trials, which are not kept as runs because they fail
+
+Reset cases
+-----------
+
+Each reset case of the specification is covered by a section of a testbench run. The testbench asserts at every cycle that no port takes a transfer while the logic behind it is in reset (``ing_tready``, ``sts_tvalid`` and ``gnt_ready`` low), that ``phy_burst_en`` falls at once, and that no control output is unknown, and it compares every beat, burst enable and status record with the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Case
+     - Run and section
+     - What is checked
+   * - ``rst_ds_n`` alone
+     - ``resets``, first section
+     - eight allocations staged and four queued survive or are discarded as specified, the record offered two ``clk_ds`` cycles after the release is taken
+   * - ``rst_main_n`` alone
+     - ``resets``, second section
+     - a burst in flight is cut, staged and queued allocations and held packets are cleared, a record moving during the reset is discarded
+   * - each reset in mid-traffic
+     - ``resets``, first and second sections, and the sections that start a reset in each cycle of a transfer
+     - as above, with the grant port moving records; a packet part-way into the ingress and a status record part-way out at a main reset are not covered, because the reference model cannot yet predict them
+   * - an access in the first cycle after each reset ends
+     - ``resets``: after ``rst_main_n`` alone (register read and packet), after ``rst_ds_n`` alone (record), and in every iteration of the last section (register read and a record offered from the cycle the pin rises)
+     - ``ing_tready`` low in the first cycle and high in the second cycle after the main reset, the reply, the record taken once ``gnt_ready`` rises and ended by error event 3
+   * - each reset at its minimum length, alone
+     - ``resets``: minimum-length section (``rst_ds_n`` for 12 ``clk_ds`` cycles, ``rst_main_n`` for 16 ``clk_main`` cycles), and the transfer sections
+     - the block clears what the specification lists and works normally afterwards
+   * - both resets together at their minimum length
+     - ``resets``: minimum-length section and the last section; ``small_packets`` powers on with both at their minimum
+     - as above
+   * - from a random start state
+     - every run at power-on: the RTL bench starts from random values (Verilator, unique X initialization), and the sign-off gate simulation runs every run on the synthesized and final netlists from three random starts and from all ones
+     - every output judged from cycle 2 on; ``small_packets`` does this with both resets at their minimum, the other runs with 20 ``clk_main`` and 15 ``clk_ds`` cycles
+   * - ``rst_ds_n`` in each cycle of a transfer between the clocks
+     - ``resets``: a record offered, with ``rst_ds_n`` falling in each of 20 ``clk_ds`` cycles from the offer
+     - the record either crosses or is discarded, as the crossing allows
+   * - ``rst_main_n`` alone in each cycle of a transfer
+     - ``resets``: ``clk_main`` cycles -2, -1 and 1 to 19 from the record's write edge
+     - as above; cycle 0 is not covered, because with about 250 cycles between resets the reference model gives error event 3 for the record at cycles 0 to 2, where the block discards it without an event as the specification requires; this is an open fault of the model
+   * - both resets in each cycle of a transfer
+     - ``resets``: ``clk_main`` cycles 0 to 19 from the record's write edge
+     - as above; cycles -2 and -1 are not covered for the same reason

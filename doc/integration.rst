@@ -59,3 +59,8 @@ Resets and test
 ---------------
 
 Each reset must stay low for at least 12 cycles of ``clk_main`` and 12 of ``clk_ds``. The resets may be applied in any order and alone. ``phy_burst_en`` falls without a clock while ``rst_main_n`` is low or ``scan_mode`` is high, so hold ``scan_mode`` high through every scan shift and capture. The block has nine scan chains, ``scan_in[i]`` to ``scan_out[i]``, eight in ``clk_main`` and chain 8 in ``clk_ds``, shifted at 100 MHz with ``scan_en`` high and both resets held high.
+
+Known limitations
+-----------------
+
+In 50G-PON mode a run of packets shorter than 45 bytes can fall behind the line. The block then inserts zero lanes into the burst and runs past the end of the grant with ``phy_burst_en`` high, instead of sending idle XGEM fill, so keep such packets out of the queues that serve 50G-PON allocations or pad them to 45 bytes (interface specification, section Packet rates). A burst of 64-byte packets keeps the line, and the ``small_packets`` run reports its fill as ``FIGURE small_packet_fill_percent`` (100). One-beat packets enter at one every two cycles at most.

@@ -357,6 +357,13 @@ The ingress takes one beat a cycle while the write holding register is free. A p
 
 A dropped packet never stops the ingress, and the next packet is taken normally. The descriptor is written only after the packet's last buffer word is in the buffer, so a burst never reads a word that is not yet written.
 
+Packet rates
+~~~~~~~~~~~~
+
+A packet of one beat is taken at most every second cycle, because the ingress writes one descriptor every other cycle. A packet of n beats takes n cycles or more.
+
+The fragment decisions of a burst are made at its release, and the read path must then fetch each packet in time for the line. In XGS-PON mode it always does, since the shortest XGEM frame (3 words) lasts two beats. In 50G-PON mode a burst keeps the line when every packet that it carries is 45 bytes or longer. A run of shorter packets can fall behind, and the block then sends no idle XGEM fill in their place. It inserts zero lanes into the burst, sends the rest of the burst late and runs past the end of the grant with ``phy_burst_en`` high, so the queue manager must keep packets shorter than 45 bytes out of the queues that serve 50G-PON allocations, or pad them to 45 bytes.
+
 Buffer occupancy
 ~~~~~~~~~~~~~~~~
 

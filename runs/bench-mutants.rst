@@ -219,6 +219,125 @@ The bench prints, for every burst report, the first beat against the computed st
      - 189 lanes (315 cycles)
      - xgs_basic
 
+Frozen figures as a check
+-------------------------
+
+The bench printed each burst's read-to-output latency and first beat but judged only a range. From commit 902428a it fails a run on any burst whose first beat is not the beat that holds its computed start, whose report gives a first beat other than that beat at the start's lane position, or whose latency differs from the frozen figure for its mode, lane position and kind (plan, section Frozen architecture figures). The mode is the line's at the burst's first beat, and whether the burst reads the buffer comes from the model's expected report. Lane position 2 of a burst of idle frames only had not been seen in any run, so the ``small_packets`` run now sends one in each mode, and both give 189 lanes as the release rule predicts.
+
+To see the check fail, a scratch copy of the RTL under build/packer_stage gets one more register stage on the packer's read request (``buffer_read_valid``, the address, ``read_started`` and the pop) and ``READ_STAGES`` of 5. The bench was built on it with the signoff command line (``verilator --binary ... build/packer_stage/rtl/*.sv tb/redshank_utc_tb.sv``) and run with ``+test=NAME``. With the bench of commit 371f505 all ten runs pass on that copy. With the new bench, every run that reads the buffer in 50G-PON mode fails, for example::
+
+    MISMATCH test=g50_basic cycle 2211 line time none: burst report alloc 1024: read to output 138 lanes, frozen figure 141 (50G-PON, reads the buffer, lane position 0)
+    MISMATCH test=g50_basic cycle 2610 line time none: burst report alloc 1027: read to output 135 lanes, frozen figure 138 (50G-PON, reads the buffer, lane position 1)
+    MISMATCH test=workload cycle 4027 line time none: burst report alloc 1024: read to output 138 lanes, frozen figure 141 (50G-PON, reads the buffer, lane position 0)
+
+g50_basic, workload, errors, wrap, config and frames fail. In XGS-PON mode the extra cycle stays inside the five-cycle beat of the read, so xgs_basic, resets and laser pass, as does backtoback, whose 50G-PON bursts carry idle frames only. The first-beat check was seen to fail on a copy of the g50_basic vectors with the computed start of burst 0 moved by one beat::
+
+    MISMATCH test=g50_basic cycle 1710 line time 4800: burst 0 first beat is not the beat of the computed start 4803 (start - first beat = 3 lanes)
+
+The check lives in the bench, which the sign-off ``gatesim`` check runs on ``files.synth`` and on the final netlist (``signoff help function``). No gate simulation was run for this record.
+
+A burst whose report is dropped, because the status stream is stalled, or that a reset cuts short has its first beat checked but no latency: 6 of 8 bursts in ``config`` and 25 of 26 in ``resets`` are held to the figure, and every burst of the other runs.
+
+Survivors answered
+------------------
+
+tests/mutants/prove.py (``make mutant_proofs``) makes each mutation on a scratch copy under build/mutants and runs the proof. It fails on any proof that is not decided, on a time-out (600 s by default), on a missing tool and on a mutated line that it cannot find.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+     - Method
+   * - 12, ``beat_remaining[0]`` stuck at 0 in ``beat_remaining >= 2``
+     - equivalent: 5,160 of 5,160 equivalence points proved in 4 s
+     - yosys ``equiv_make``, ``equiv_simple``, ``equiv_induct`` of ``read_packer`` against its mutated copy, with the clock gate cells as logic so that gated clocks compare as signals
+   * - 7, bit 3 of the scheduler's event count sum stuck at 0
+     - equivalent: the sum ``event_count + stage_discard + overlap_discard`` stays below 8 in every state reached after a reset, proved by abc pdr in 75 s
+     - sby on ``alloc_scheduler`` alone with a bound checker (tests/mutants/scheduler_event_check.sv); flip-flops behind clock gates and those wider than four bits are cut to free values, which only adds behaviour. Since the bit is always 0 in the design, forcing it to 0 changes nothing
+   * - 5, the buffer's holding register loads on every write
+     - survives
+     - see below
+
+Each proof was seen to fail once on a bad input. With ``beat_remaining[1]`` cleared instead (``--mutated``), the equivalence leaves ``beat_two`` unproven. On a scratch RTL copy whose scheduler takes records while ``occupancy + events`` is below 9 instead of 4 (``--rtl build/mutants_bad/rtl``), pdr finds a counterexample at step 13. With ``--timeout 20`` the scheduler proof is reported undecided and fails.
+
+Mutant 5 is not equivalent. A probe of the ports and of the descriptor write on the RTL and on a mutated copy, with one-beat packets and 40-byte packets to one queue, gave the same ``ing_tready`` in every cycle and every descriptor one cycle later with the mutation. The specification leaves the descriptor write open (the model allows 2 to 24 cycles), so no run can hold the block to that cycle. A run that could catch it needs the specification to fix the descriptor write after the last beat, and the model to use that figure.
+
+Packet rates
+------------
+
+One-beat packets to one queue are taken every second cycle, and each descriptor is written 10 cycles after its beat (a probe of the testbench on a scratch version of the ``small_packets`` run, not kept). The ``small_packets`` run offers 60 of them back to back in XGS-PON mode and releases an allocation 20 cycles after one every two cycles would have taken them all, so a block slower than about 2.3 cycles a packet fails it. A burst of them in 50G-PON mode cannot be used, because of the next figure.
+
+Trial runs of 120 packets of one size in one 50G-PON burst of 2,400 words (a scratch version of the run, not kept) show where the read path falls behind the line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet sizes, bytes
+     - Result
+   * - 64, 60, 56, 52, 48, 45
+     - every beat as the model gives
+   * - 24 and 64 alternating, 32 and 60 alternating
+     - every beat as the model gives
+   * - 44, 40, 36, 32, 16, 8, 4, 1, and 44 with 48 or 45 alternating
+     - falls behind
+
+When it falls behind, the block inserts zero lanes and sends the rest of the burst late. With 36-byte packets::
+
+    MISMATCH test=small_packets cycle 2117 line time 5589: phy_data expected 2cc91c4a74e2 seen 2cc900000000
+    MISMATCH test=small_packets cycle 2118 line time 5592: phy_data expected 44e80c9b1dc3 seen 1c4a74e244e8
+    MISMATCH test=small_packets cycle 3811 line time 10671: phy_burst_en expected 0 seen 1
+    MISMATCH test=small_packets cycle 3822 line time none: status kind 2 expected 21000079 0000148e 000013d1(at least) 0000148e 00000644 seen 21000079 0000148e 00001401 0000148e 00000713
+
+The burst ran 1,811 beats against its grant of 1,604, with the laser on, and no idle XGEM fill was sent. The specification now gives the bound (interface specification, section Packet rates) and the design review lists the fault as C8. The ``small_packets`` run sends a 1,800-word 50G-PON burst of 64-byte packets and a 1,000-word burst that ends in 45-byte packets, and prints ``FIGURE small_packet_fill_percent 100`` for the first: every granted beat carries packet frames or LDPC gaps. Signoff takes it as the figure ``bench_small_packet_fill_percent``, and no goal is set for it.
+
+Reset stimulus
+--------------
+
+The ``resets`` run gains a section that starts ``rst_main_n`` alone in ``clk_main`` cycles 3 to 19 of a record's transfer, and both resets in cycles 0 to 19, each at its minimum length, with a register read and a record offered from the cycle the pin rises. The design review's table of reset cases (section Reset cases) maps every case to its run. Two attempts found a fault of the model: with 250 cycles between resets, ``rst_main_n`` alone at cycles 0 to 2 and both resets at cycles -2 and -1 make every model corner post error event 3 for the record, while the block discards it without an event as the specification requires::
+
+    MISMATCH test=resets cycle 28522 line time none: 2 status records of kind 3 not seen, the first 3300004d
+
+Those offsets are left out of the new section. The earlier section still covers ``rst_main_n`` alone at cycles -2, -1, 1 and 2 and both resets at cycles 0 and 3, with 300 cycles between resets. Power-on with both resets at their minimum is in ``small_packets``. A packet part-way into the ingress and a status record part-way out at a main reset are still not covered, because the model stops on both as a hazard.
+
+Results of commit 883f36a
+-------------------------
+
+Both runs were repeated on commit 883f36a, which carries the bench check, the ``small_packets`` run and the new reset section::
+
+    signoff run signoff/redshank_utc.toml --only lock,design,bench --out build/signoff/bench
+    signoff run signoff/redshank_utc.toml --only mutants,coverage -j 4 --out build/signoff/mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Commit 8100573
+     - Commit 883f36a
+   * - bench runs passing
+     - 10 of 10
+     - 11 of 11
+   * - mutants caught, all modules (sign-off's count)
+     - 27 of 30
+     - 27 of 30, and 29 of 30 with the two proofs
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - lines covered
+     - 99.21%
+     - 99.21%
+   * - branches covered
+     - 98.52%
+     - 98.52%
+   * - ``FIGURE throughput_mbps``
+     - 49,767
+     - 49,767
+   * - ``FIGURE small_packet_fill_percent``
+     -
+     - 100
+
+The bench check took 18 s and the mutant run 167 s, coverage 36 s. The eleven runs took 5.2 s of simulation wall time together, run side by side by the signoff command (``resets`` 1.0 s and ``workload`` 1.2 s the longest). The draw is unchanged, and sign-off's own equivalence attempt still lists mutants 7 and 12 as survivors, because its proof of the whole design does not finish in its minute. The lock check fails on commit 883f36a as on its parent 371f505, because the locked copy of the limits adds the frozen outline goal (``die_area_um2`` at most 35,734), which signoff/redshank_utc.limits.toml does not yet carry.
+
 Open
 ----
 

@@ -72,8 +72,8 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 - The misses of the whole sign-off run above, listed in `signoff/pending`. The repair round (flow/eco.tcl) that answers the hold, slew, clock slew and M6.W.3 misses ran on the frozen layout but its detailed routing stopped on a pin without an access point (DRT-1231) with 147 violations left; the retry added for that case has not run yet (runs/signoff-frozen.rst).
 - VDD drops 3.76% under the bump map taken for the chip, which gives VDD five columns of bumps on this die and VSS six. A denser M8 and M9 grid, or the chip's own bump map, is the next step.
 - The cell count is about 1.7 times the planned 48,000 at synthesis, and 2 times after the back end (runs/synthesis-depth.rst).
-- Three drawn mutants survive. None can be reached from the ports within what the specification fixes, and runs/bench-mutants.rst gives the reason for each.
-- One-beat packets offered back to back enter at about one every two cycles in a trial, since the ingress writes at most one descriptor every other cycle. The specification takes one beat a cycle but gives no bound on the descriptor write, so no run holds the block to a figure yet.
+- Of the three drawn mutants that survive, two are proved to change no output (tests/mutants/prove.py). The third, mutant 5, delays each descriptor write by one cycle, which no port check can see while the specification leaves that delay open (runs/bench-mutants.rst).
+- One-beat packets enter at one every two cycles at most, as the specification now states, and the `small_packets` run holds the block to that within 20 cycles over 60 packets. The descriptor write itself has no bound in the specification, which leaves mutant 5 alive (runs/bench-mutants.rst).
 - `sts_tready` loads the status output registers without an input register of its own.
-- Bursts made of packets of 64 bytes or less can fall behind the line in 50G-PON mode, because the next head descriptor is read only after the previous packet's last buffer read.
+- Known limitation: in 50G-PON mode a run of packets shorter than 45 bytes falls behind the line, and the burst then carries zero lanes and overruns its grant instead of idle XGEM fill (doc/interface.rst, Packet rates). A burst of 64-byte packets keeps the line, with `FIGURE small_packet_fill_percent` at 100 in the `small_packets` run.
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
