@@ -198,9 +198,44 @@ The eight buffer macros stand in two rows of four, flush with the west edge: the
 
 Signal pins lie on M4 on the west and east edges (M6 over the macros) and on M5 on the north edge, each interface grouped in bit order. Signals route on M2 to M7. A third of the M7 tracks are kept free for the chip's SerDes routing, as vertical M7 routing blockages in bands of equal width spread evenly over the block. No M7 shape of the block lies inside a band.
 
-The power grid has M1 and M2 rails, vertical M5 and horizontal M6 straps, vertical M7 straps in the gaps between the bands, horizontal M8 and vertical M9 straps. M6 and M8 are both horizontal, so the M7 straps join them, and their tracks count against the two thirds of M7 left to the block. The M9 straps are the block's supply pins. The macros' M4 supply pins are joined from M5 straps above them. Static IR drop must stay within 3% of the supply on each rail at the workload's power, with 1.2 mW for each 256x64 macro and 0.8 mW for each other macro. The block is flat, so the whole 3% is its own.
+The power grid has M1 and M2 rails, vertical M5 and horizontal M6 straps, vertical M7 straps in the gaps between the bands, horizontal M8 and vertical M9 straps. M6 and M8 are both horizontal, so the M7 straps join them, and their tracks count against the two thirds of M7 left to the block. The M9 straps are the block's supply pins. The macros' M4 supply pins are joined from M5 straps above them. The M8 and M9 straps are 1.8 um wide, VSS and VDD interleaved 5.4 um apart at a pitch of 10.8 um, so each rail has a sixth of both layers. The chip is taken to feed the block from bumps on a lattice of 21.6 by 50 um, VDD and VSS alternating along each row and between rows (doc/integration.rst). Static IR drop must stay within 3% of the supply on each rail at the workload's power, with 1.2 mW for each 256x64 macro and 0.8 mW for each other macro. The block is flat, so the whole 3% is its own.
 
-``clk_main`` enters on the east edge and ``clk_ds`` on the north edge beside the grant pins. The macros' clock pins are balanced with the register tree. Clock wires use M5 and M6, with a non-default rule on the trunk.
+``clk_main`` enters on the east edge and ``clk_ds`` on the north edge beside the grant pins. Clock wires use M5 and M6, with double spacing on the trunk.
+
+Size
+~~~~
+
+The first estimate of about 48,000 placed cells was corrected by the first synthesis. The frozen RTL has 82,801 cells and 18,465 flip-flops at synthesis, and the frozen run's routed layout had 97,490 cells. The estimate counted the logic of each unit but not the storage that the specification fixes, and every ASAP7 flip-flop has only an inverted output, so stored values cost inverters. The fragmenter (12,139 cells, 4,903 flip-flops) keeps a copy of each released allocation and of the PLOAM messages, the scheduler (10,559) the staged allocations and four frame times, the gearbox (9,041) its 32-word FIFO, and the status unit (5,896) its 16-word queue. The block is neither padded nor cut to approach the estimate, and the cell ceiling of 96,000 at synthesis stands.
+
+Clock trees
+~~~~~~~~~~~
+
+Each tree is built from SLVT buffers of x4 to x12 drive under an x24 root, with the registers clustered by location. Each macro clock pin gets a buffer of its own beside a tree buffer within 60 um, so that its wire does not load a register leaf, and is aimed 30 ps ahead of the mean arrival at the registers that launch the macro's inputs. The early clock takes most of the macros' 50 ps hold time. A port register that the tree clocks more than 15 ps ahead of the mean gets a delay buffer, so that every port register stays within the 30 ps that the port budgets allow. The project's clock report (``make clock_report``) holds every tree to the targets below, with the macros left out of the skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Skew at SS
+     - Insertion at SS
+     - Skew at FF
+     - Insertion at FF
+   * - ``clk_main``
+     - 77 ps
+     - 400 ps
+     - 50 ps
+     - 300 ps
+   * - ``clk_ds``
+     - 103 ps
+     - 400 ps
+     - 50 ps
+     - 300 ps
+
+Skew at SS is held to 8% of the period. With the setup uncertainty of 3% and the 5% OCV on the unshared part of the launch and capture trees (at most 10% of the insertion delay, 40 ps or 4% of the period at 400 ps), 85% of the period is left to the logic. Insertion at FF is about 0.7 of that at SS. Skew at FF is held to 50 ps, the smallest clock-to-output of a scan flop at FF (about 36 ps) plus one BUFx2 hold buffer (10 to 14 ps), so that a direct path from the earliest to the latest branch needs at most one hold buffer.
+
+Hold is signed off with 8 ps of uncertainty and no negative slack. The flow repairs hold to a margin of 5 ps after the tree is built, on estimated wires, and to 10 ps after global routing, because the frozen run lost 7 ps of hold at FF between the estimates and extraction. The repair round on the routed layout repairs to 5 ps on the extracted wires, which is left for timing at the chip level, where flat timing of a block has read 4 to 6 ps worse hold than the block alone.
+
+Slew and capacitance are repaired before routing with a margin of 35%. Extraction of the frozen layout gave 1.47 times the estimated wire capacitance at the 99th percentile of sampled nets (scripts/wire_estimate.tcl, runs/closure.rst).
 
 Verification
 ------------
