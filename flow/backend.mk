@@ -110,4 +110,5 @@ signoff: $(FINAL_DB) $(VIEWS)/.done
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
 	$(MAKE) --no-print-directory check_final || status=1; \
 	tests/xcheck/run.sh || status=1; \
+	$(MAKE) --no-print-directory known_faults || status=1; \
 	exit $$status

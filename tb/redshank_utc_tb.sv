@@ -130,6 +130,7 @@ module redshank_utc_tb;
   int    end_cycle;
   bit    finished;
   int    mismatches;
+  int    mismatch_limit;
 
   // Vectors
   logic [191:0] stimulus [RECORD_LIMIT];
@@ -261,7 +262,7 @@ module redshank_utc_tb;
     if (finished) return;
     mismatches++;
     $display("MISMATCH test=%s cycle %0d line time %s: %s", test_name, cycle, line_text(line), what);
-    if (mismatches >= MISMATCH_LIMIT) begin
+    if (mismatches >= mismatch_limit) begin
       $display("stopping after %0d mismatches", mismatches);
       stop(0);
     end
@@ -1288,6 +1289,7 @@ module redshank_utc_tb;
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     if (!$value$plusargs("period_ns=%f", main_period)) main_period = 0.9645;
     if (!$value$plusargs("ds_period_ns=%f", ds_period)) ds_period = 1.286;
+    if (!$value$plusargs("mismatch_limit=%d", mismatch_limit)) mismatch_limit = MISMATCH_LIMIT;
     if (test_name == "") begin
       say("error: no +test=<name> given");
       stop(0);

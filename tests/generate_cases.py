@@ -1076,6 +1076,28 @@ def run_small_packets(builder):
     builder.grant(4400, 77, builder.lane_after(7900, position=2), 100)
     builder.end(9000)
 
+
+def run_short_packets_overrun(builder):
+    start = builder.reset()
+    builder.status_ready(0, 1)
+    cycle = builder.write(start + 8, rm.REG_MODE, 1)
+
+    # Windows of 256 buffer words and 128 descriptors for queue 0
+    for queue in range(8):
+        base, size = [(0, 256), (256, 128)][queue] if queue < 2 else (384 + 16 * (queue - 2), 16)
+        ring_base, ring_size = [(0, 128), (128, 64)][queue] if queue < 2 else (192 + 8 * (queue - 2), 8)
+        cycle = builder.write(cycle + 1, rm.reg_buffer_window(queue), size << 16 | base)
+        cycle = builder.write(cycle + 1, rm.reg_ring_window(queue), ring_size << 16 | ring_base)
+    builder.sync(302)
+    builder.sync(2302)
+
+    # One burst of 44-byte packets, one byte below the shortest that keeps the line in 50G-PON mode.
+    # The block falls behind here, so this run fails on the frozen RTL and is kept out of the bench list.
+    for _ in range(120):
+        builder.packet(cycle + 1, 0, 44)
+    builder.grant(400, 1024, builder.lane_after(1200), 2400)
+    builder.end(4200)
+
 RUNS = {
     "xgs_basic": run_xgs_basic,
     "g50_basic": run_g50_basic,
@@ -1088,6 +1110,7 @@ RUNS = {
     "backtoback": run_backtoback,
     "laser": run_laser,
     "small_packets": run_small_packets,
+    "short_packets_overrun": run_short_packets_overrun,
 }
 
 
