@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements, with each case worked through step by step, before the RTL was written. Each row gives the failing case, its severity, the fix that the plan and the interface specification now carry, and the testbench run (``+test=NAME``) or flow run that covers it. Every run named here passes, as the run records of the bench show.
+The plan was read against the requirements, with each case worked through step by step, before the RTL was written. Each row gives the failing case, its severity, the fix that the plan and the interface specification now carry, and the testbench run (``+test=NAME``) or flow run that covers it. Every run named here passes, as the run records of the bench show, except ``short_packets_overrun`` of row C8, which is kept as a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ The plan was read against the requirements, with each case worked through step b
      - In 50G-PON mode a run of packets shorter than 45 bytes is fetched more slowly than the line sends it. The fragment decisions are already made, so the burst gets zero lanes and overruns its grant with the laser on, instead of idle XGEM fill.
      - serious
      - None in the frozen RTL. The specification states the bound and the integration notes tell the queue manager to keep such packets out of 50G-PON queues or pad them.
-     - ``small_packets``: bursts of 64-byte and 45-byte packets keep the line, fill figure 100%; packets of 44 bytes and less fall behind in trials, which are not kept as runs because they fail
+     - ``small_packets``: bursts of 64-byte and 45-byte packets keep the line, fill figure 100%. ``short_packets_overrun`` in tests/faults/run.sh: a burst of 44-byte packets runs 1,652 beats against a 1,604-beat grant, a listed miss that fails until the fault is fixed
 
 Reset cases
 -----------

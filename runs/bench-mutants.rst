@@ -291,6 +291,16 @@ When it falls behind, the block inserts zero lanes and sends the rest of the bur
 
 The burst ran 1,811 beats against its grant of 1,604, with the laser on, and no idle XGEM fill was sent. The specification now gives the bound (interface specification, section Packet rates) and the design review lists the fault as C8. The ``small_packets`` run sends a 1,800-word 50G-PON burst of 64-byte packets and a 1,000-word burst that ends in 45-byte packets, and prints ``FIGURE small_packet_fill_percent 100`` for the first: every granted beat carries packet frames or LDPC gaps. Signoff takes it as the figure ``bench_small_packet_fill_percent``, and no goal is set for it.
 
+The fault is kept as a listed miss. The ``short_packets_overrun`` run is generated with the others but left out of the bench list, so that sign-off's bench and mutant checks still pass. It sends one 50G-PON burst of 120 packets of 44 bytes on a 2,400-word grant. ``tests/faults/run.sh`` builds the testbench in Verilator, runs it to the end of the burst with ``+mismatch_limit=100000`` (a plusarg that the testbench gained for this, which keeps its stop after 5 mismatches by default) and fails while the burst overruns its grant. ``make known_faults`` runs it, and ``make signoff`` counts it among its own checks. On commit 4dea850 it fails as expected, after about 20 s with the build::
+
+    MISMATCH test=short_packets_overrun cycle 1413 line time 3477: phy_data expected 0100000032ec seen 010000000000
+    MISMATCH test=short_packets_overrun cycle 2814 line time 7680: phy_burst_en expected 0 seen 1
+    MISMATCH test=short_packets_overrun cycle 2863 line time none: status kind 2 expected 21000079 00000b2e 00000a71(at least) 00000b2e 00000644 seen 21000079 00000b2e 00000aa1 00000b2e 00000674
+    faults: 1031 MISMATCH lines in build/faults/short_packets_overrun.log
+    faults: burst of Alloc-ID 1024 ran 1652 beats against its grant of 1604 beats
+
+The first zero lanes come 205 beats into the burst, and the laser stays on for 48 beats past the grant. The overrun is shorter than in the trial with 36-byte packets, because a 44-byte packet is only just below the bound. The script passes ``g50_basic`` (exit 0), and it fails on a missing stimulus, on a compile error in a scratch copy of the testbench and on a time-out of 0.05 s (``FAULTS_TIMEOUT``).
+
 Reset stimulus
 --------------
 
