@@ -18,11 +18,60 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_cells $views/redshank_utc.v
 
+# Link the layout that the final stage streamed
+if {![file exists $build/final.gds]} {
+    fail "no layout in $build/final.gds"
+}
+file link -symbolic $views/redshank_utc.gds ../final.gds
+
 # Abstract LEF, every layer that the block uses blocked over its area
 write_abstract_lef -bloat_occupied_layers $views/redshank_utc.lef
 
-# Parasitics of each corner. The kit has one set of extraction rules, so both files hold the same extraction.
+# Find the reserved M7 bands
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+        lappend bands [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    }
+}
+if {![llength $bands]} {
+    fail "the database has no M7 band"
+}
+set bands [lsort -real -index 0 $bands]
+
+# Block M7 only between the bands. The tool blocks every layer that the block uses over its whole area, which
+# would keep the chip's SerDes routing out of the bands too.
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set gaps {}
+set left 0.0
+foreach band $bands {
+    lassign $band band_left band_right
+    if {$band_left > $left} {
+        lappend gaps [format "     RECT  %.3f 0 %.3f %.3f ;" $left $band_left $die_height]
+    }
+    set left $band_right
+}
+if {$left < $die_width} {
+    lappend gaps [format "     RECT  %.3f 0 %.3f %.3f ;" $left $die_width $die_height]
+}
+set file [open $views/redshank_utc.lef]
+set lef [read $file]
+close $file
+set whole_m7 [format {(?n)^(\s+LAYER M7 ;\n)\s+RECT\s+0 0 %s %s ;$} [format %g $die_width] [format %g $die_height]]
+if {[regsub $whole_m7 $lef "\\1[join $gaps \n]" lef] != 1} {
+    fail "the abstract LEF has no M7 blockage over the whole block"
+}
+set file [open $views/redshank_utc.lef w]
+puts -nonewline $file $lef
+close $file
+puts "views: M7 blocked in [llength $gaps] strips beside [llength $bands] bands"
+
+# Parasitics of each corner. The kit has one set of extraction rules, so every file holds the same extraction.
 extract_with_vias $views/redshank_utc_slow.spef
+write_spef $views/redshank_utc_typical.spef
 write_spef $views/redshank_utc_fast.spef
 
 # Constraints of each mode, with the crossings file that both source written in place, so that each stands alone
@@ -87,4 +136,4 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "views: [dict size $written] pins in $views/redshank_utc.pins"
-puts "views: netlist, LEF, SPEF and SDC in $views"
+puts "views: GDS, netlist, LEF, SPEF and SDC in $views"
