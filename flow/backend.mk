@@ -7,9 +7,10 @@ ROUTED_DB   := $(BUILD)/routed.odb
 ECO_DB      := $(BUILD)/eco.odb
 FINAL_DB    := $(BUILD)/final.odb
 VIEWS       := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
 
-.PHONY: stitch cts global_route route final views signoff scan_test clock_report eco
+.PHONY: stitch cts global_route route final views check_views signoff scan_test clock_report eco
 
 # Run a stage script, keep its log and time it
 BACKEND_STAGE = mkdir -p $(BUILD)/logs && start=$$(date +%s) && \
@@ -78,7 +79,8 @@ final: $(FINAL_DB)
 $(FINAL_DB): $(BUILD)/final.inputs
 	$(call BACKEND_STAGE,final)
 
-# Hand-off views: netlist, LEF, SPEF, SDC and pin order in one session, then Liberty in one session a corner
+# Hand-off views: GDS link, netlist, LEF, SPEF, SDC and pin order in one session, then the Liberty of each corner
+# from a session that measures the input slews and one that writes the model
 $(BUILD)/views.inputs: $(FINAL_DB) FORCE
 	$(call STAGE_INPUTS,views,$(FINAL_DB) flow/common.tcl flow/extraction.tcl flow/views.tcl flow/timing_view.tcl \
 		constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc)
@@ -87,11 +89,20 @@ views: $(VIEWS)/.done
 $(VIEWS)/.done: $(BUILD)/views.inputs
 	rm -rf $(VIEWS)
 	$(call BACKEND_STAGE,views)
-	for corner in slow fast; do \
-		VIEW_CORNER=$$corner BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/timing_view.tcl 2>&1 \
-			| tee $(BUILD)/logs/timing_view_$$corner.log; \
+	for corner in $(VIEW_CORNERS); do \
+		start=$$(date +%s); \
+		for step in slews model; do \
+			VIEW_STEP=$$step VIEW_CORNER=$$corner BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/timing_view.tcl \
+				2>&1 | tee -a $(BUILD)/logs/timing_view_$$corner.log; \
+		done; \
+		echo "timing_view $$corner: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/timing_view_$$corner.log; \
 	done
 	touch $@
+
+# Check the views against the RTL, the plan's pin edges and bands, and the layout's own port timing
+check_views: $(VIEWS)/.done
+	python3 scripts/check_views.py --views $(VIEWS) --database $(FINAL_DB) --corners "$(VIEW_CORNERS)" \
+		--threads $(THREADS) 2>&1 | tee $(BUILD)/logs/check_views.log
 
 # Scan shift simulation on the final netlist
 scan_test: $(VIEWS)/.done $(STITCHED_DB)
@@ -109,5 +120,6 @@ signoff: $(FINAL_DB) $(VIEWS)/.done
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
 	$(MAKE) --no-print-directory check_final || status=1; \
+	$(MAKE) --no-print-directory check_views || status=1; \
 	tests/xcheck/run.sh || status=1; \
 	exit $$status
