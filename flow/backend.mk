@@ -91,6 +91,7 @@ $(VIEWS)/.done: $(BUILD)/views.inputs
 	$(call BACKEND_STAGE,views)
 	for corner in $(VIEW_CORNERS); do \
 		start=$$(date +%s); \
+		: > $(BUILD)/logs/timing_view_$$corner.log; \
 		for step in slews model; do \
 			VIEW_STEP=$$step VIEW_CORNER=$$corner BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/timing_view.tcl \
 				2>&1 | tee -a $(BUILD)/logs/timing_view_$$corner.log; \

@@ -155,7 +155,7 @@ def read_netlist_ports(path):
 
 
 def read_lef(path):
-    # Read the macro's size, pins and blockages; every line must be a known statement
+    # Read the macro's size, pins and blockages, and stop at any unknown statement
     macro = {"size": None, "pins": {}, "obstructions": []}
     pin = None
     layer = None
@@ -262,7 +262,18 @@ def read_liberty(path):
             if child["type"] == "bus":
                 collect(child)
             elif child["type"] == "pin":
-                arcs = [timing["attributes"] for timing in child["groups"] if timing["type"] == "timing"]
+                arcs = []
+                for timing in child["groups"]:
+                    if timing["type"] != "timing":
+                        continue
+                    arc = dict(timing["attributes"])
+                    for table in timing["groups"]:
+                        arc[table["type"]] = [float(value) for value in
+                                              re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?",
+                                                         table["attributes"].get("values", ""))]
+                        if not arc[table["type"]]:
+                            stop(f"{path}: no values in {table['type']} of pin {child['name']}")
+                    arcs.append(arc)
                 pins[child["name"]] = {"direction": child["attributes"].get("direction"), "arcs": arcs}
 
     collect(cells[0])
@@ -534,8 +545,12 @@ def main():
            bool(bands) and band_width >= BAND_SHARE * die_width - M7_TRACK_UM)
     m7_shapes = [("OBS", box) for layer, box in lef["obstructions"] if layer == "M7"]
     m7_shapes += [(name, box) for name, pin in lef["pins"].items() for layer, box in pin["shapes"] if layer == "M7"]
-    inside = [f"{owner} {box[0]:.3f}-{box[2]:.3f}" for owner, box in m7_shapes for band in bands
-              if box[0] < band[2] and box[2] > band[0] and box[1] < band[3] and box[3] > band[1]]
+    inside = []
+    for owner, box in m7_shapes:
+        crossed = [str(number + 1) for number, band in enumerate(bands)
+                   if box[0] < band[2] and box[2] > band[0] and box[1] < band[3] and box[3] > band[1]]
+        if crossed:
+            inside.append(f"{owner} {box[0]:.3f} to {box[2]:.3f} um across band {' '.join(crossed)}")
     report("LEF M7 shapes inside a band", f"{len(inside)} of {len(m7_shapes)}" +
            ("" if not inside else ": " + ", ".join(inside[:6])), not inside and bool(m7_shapes))
 
