@@ -1,33 +1,64 @@
 Integration notes
 =================
 
-These notes are for placing Redshank-UTC in the chip. The outline, bands and pins are those of the frozen netlist (runs/rtl-freeze.rst), read from its floorplan log and the floorplan check.
+Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The block is not signed off (see the README), and the limitations at the end apply to every view.
 
-Outline and layers
-------------------
+The figures come from two sources, which are named in each table. Sign-off figures are those of the whole sign-off run of the frozen netlist (run record "Whole sign-off run of the frozen netlist", layout of commit 2596ab7, written from the routed database). View and model figures come from ``make views``, ``make check_views`` and ``make clock_report`` run on a copy of that same final database, with the view scripts of commit 52809c5 and 4 threads. IR drop, power, insertion delay, the model's arcs and the margins below all change with the next layout, so the run that makes the repaired database will replace them.
+
+Views
+-----
+
+``make views`` writes every view from the final database into ``build/redshank_utc/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``redshank_utc.gds``
+     - the layout, a link to the GDS that the final stage streams
+   * - ``redshank_utc.lef``
+     - abstract with the size, the signal pins, the VDD and VSS straps on M9, and every layer blocked over the block except M7 inside the reserved bands
+   * - ``redshank_utc.v``
+     - netlist without the tap, filler and decap cells
+   * - ``redshank_utc_{slow,typical,fast}.spef``
+     - parasitics, the same extraction in all three files because the kit has one set of extraction rules
+   * - ``redshank_utc_{slow,typical,fast}.lib``
+     - timing model of the functional mode at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``redshank_utc_func.sdc``, ``redshank_utc_shift.sdc``
+     - the block's constraints of each mode, with the crossings written in place
+   * - ``redshank_utc.pins``
+     - pin order, with the name, edge, layer and centre of each pin, along each edge from its south or west end
+   * - ``view_{slow,typical,fast}.sdc``
+     - the constraints that each model was written from
+
+``make views`` took 5 min 23 s: 62 s for the netlist, LEF, SPEF, SDC and pin order, and 82 s, 87 s and 92 s for the SS, TT and FF models. ``make check_views`` took 2 min 55 s and passed.
+
+Outline and M7 bands
+--------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - die
-     - 238.03 x 150.12 um (35,733 um2), the core plus 2.16 um on every side
+   * - die (LEF size)
+     - 238.032 x 150.120 um
    * - core
-     - 233.71 x 145.80 um
+     - 233.71 x 145.80 um, 2.16 um inside the die on every side
    * - signal layers
      - M2 to M7
-   * - supply
-     - VDD and VSS as vertical M9 straps of 1.6 um at a 21.6 um pitch, which are the block's supply pins
-   * - reserved M7 tracks
-     - four vertical bands over the full height, in which the block draws no M7 shape
+   * - power layers
+     - M8 horizontal and M9 vertical straps, blocked over the whole block
 
-.. list-table:: Reserved M7 bands, x in um from the die's west edge
+A third of the M7 tracks over the block is kept for the chip's SerDes routing, as four vertical bands over the full height. The block draws no M7 shape inside a band, and the LEF blocks M7 only in the five strips between them.
+
+.. list-table:: Reserved M7 bands, x from the die's west edge
    :header-rows: 1
 
    * - Band
-     - From
-     - To
+     - From (um)
+     - To (um)
    * - 1
      - 19.824
      - 39.664
@@ -41,21 +72,263 @@ Outline and layers
      - 198.320
      - 218.160
 
-The bands add up to 79.36 um, a third of the die width, so the chip's SerDes routing can take a third of the M7 tracks over the block.
+The bands add up to 79.36 um of the 238.03 um width.
 
 Pins
 ----
 
-Ingress, status, scan and ``rst_main_n`` are on the west edge on M4, grouped per interface in bit order at mid-height. The grant port, ``clk_ds`` and ``rst_ds_n`` are on the north edge on M5 over the grant queue macro (x from 98.6 to 104.8 um). The PHY port, ``phy_frame_sync``, ``phy_frame_num`` and ``clk_main`` are on the east edge on M4. The pin order file is written with the hand-off views.
+Every interface is grouped in bit order, at a pitch of 0.144 um on M4 and 0.096 um on M5. The pin order file gives each pin's centre.
 
-Timing at the ports
--------------------
+.. list-table::
+   :header-rows: 1
 
-Every input is registered at the port and every output comes from a flip-flop. The budgets outside the block are 340 ps on the west edge, 580 ps on the north edge and 480 ps on the east edge, counted from the mean clock arrival at the block's registers.
+   * - Edge
+     - Layer
+     - Pins, in order from the south or west end
+     - Span (um)
+   * - west
+     - M4
+     - ``ing_tdata[0:63]``, ``ing_tkeep``, ``ing_tlast``, ``ing_tdest``, ``ing_tuser``, ``ing_tvalid``, ``ing_tready``
+     - y 62.700 to 76.236
+   * - west
+     - M4
+     - ``sts_tdata[0:31]``, ``sts_tlast``, ``sts_tvalid``, ``sts_tready``
+     - y 77.388 to 82.284
+   * - west
+     - M4
+     - ``rst_main_n``, ``scan_en``, ``scan_mode``, ``scan_in[0:8]``, ``scan_out[0:8]``
+     - y 83.436 to 86.316
+   * - north
+     - M5
+     - ``rst_ds_n``, ``gnt_data[0:63]``, ``gnt_valid``, ``gnt_ready``, then ``clk_ds``
+     - x 98.508 to 105.420
+   * - east
+     - M4
+     - ``phy_data[0:47]``, ``phy_valid``, ``phy_first``, ``phy_first_lane``, ``phy_last``, ``phy_last_lane``, ``phy_burst_en``, ``clk_main``, ``phy_frame_sync``, ``phy_frame_num``
+     - y 70.620 to 79.404
 
-The PHY sees the first beat of a frame 8 ``clk_main`` cycles after the cycle in which it raised ``phy_frame_sync``, and every burst at the same fixed offset from its granted lane. In XGS-PON mode ``phy_valid`` carries the five-cycle beat phase, which restarts at each sync.
+The south edge has no pins.
 
-Resets and test
----------------
+Supplies and power
+------------------
 
-Each reset must stay low for at least 12 cycles of ``clk_main`` and 12 of ``clk_ds``. The resets may be applied in any order and alone. ``phy_burst_en`` falls without a clock while ``rst_main_n`` is low or ``scan_mode`` is high, so hold ``scan_mode`` high through every scan shift and capture. The block has nine scan chains, ``scan_in[i]`` to ``scan_out[i]``, eight in ``clk_main`` and chain 8 in ``clk_ds``, shifted at 100 MHz with ``scan_en`` high and both resets held high.
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Pins
+   * - VDD
+     - 11 vertical M9 straps of 1.6 um, the first from x = 6.56 um, at a pitch of 21.6 um, from y = 2.151 to 147.969 um
+   * - VSS
+     - 11 vertical M9 straps of 1.6 um, the first from x = 3.36 um, at a pitch of 21.6 um, over the same height
+
+The IR figure assumes that the chip feeds the block from 16 um bumps on a grid of 43.2 um by 50 um for each rail, each bump over one strap of its rail. There are three rows, at y = 25, 75 and 125 um, each fed at its centre and 8 um above and below. VDD has five columns (x = 28.96, 72.16, 115.36, 158.56 and 201.76 um) and VSS six (x = 4.16, 47.36, 90.56, 133.76, 176.96 and 220.16 um).
+
+.. list-table:: Sign-off figures of the frozen netlist
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power on the sustained 50G-PON workload
+     - 61.5 mW
+   * - static drop on VDD
+     - 3.76% (26.3 mV) at (57.51, 46.17) um, among the ``clk_main`` delay buffers midway between two VDD columns, against the 3% limit (miss)
+   * - static drop on VSS
+     - within 3%
+
+The block takes the whole 3% of the specification for itself, so the chip's own drop adds to these figures.
+
+Clocks
+------
+
+Both clocks enter at one pin each and are asynchronous to each other. Every port register is clocked from the pin's tree. In the chip, drive each clock pin from your tree, and balance the launching and capturing registers outside against the insertion delay below.
+
+.. list-table:: Insertion delay, with the 5% OCV of sign-off (``make clock_report`` on the frozen layout)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Range (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Port registers, worst from the mean (ps)
+   * - ``clk_main``
+     - SS
+     - 18,238
+     - 347.7 to 437.8
+     - 394.8
+     - 90.0
+     - 31.2 (216 registers, one beyond the 30 ps target)
+   * - ``clk_main``
+     - FF
+     - 18,238
+     - 216.3 to 283.2
+     - 248.0
+     - 66.9
+     - 23.3
+   * - ``clk_ds``
+     - SS
+     - 237
+     - 149.1 to 181.2
+     - 170.8
+     - 32.1
+     - 18.8 (69 registers)
+   * - ``clk_ds``
+     - FF
+     - 237
+     - 92.7 to 115.4
+     - 104.7
+     - 22.6
+     - 10.7
+
+The clock report does not cover TT. Without derates, the TT model gives 219.4 to 299.7 ps for ``clk_main`` and 86.6 to 111.2 ps for ``clk_ds`` (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins).
+
+Port timing
+-----------
+
+Every input is registered at the port, and every output comes straight from a flip-flop. The block's sign-off holds its inside share of each port path against these budgets, counted from the mean clock arrival at its registers, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside share
+   * - ingress and status (west)
+     - ``clk_main``
+     - 340 ps
+   * - grants (north)
+     - ``clk_ds``
+     - 580 ps
+   * - PHY (east)
+     - ``clk_main``
+     - 480 ps
+   * - scan (west), in ``shift``
+     - 100 MHz on both clock pins
+     - 4.0 ns
+
+In the model the same paths are counted from the clock edge at the block's pin. The table gives the worst setup and hold value of each group's inputs and the range of its clock-to-output delays at 5 fF, without derates.
+
+.. list-table:: Port registers in the models (ps, from the clock pin)
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - TT
+     - FF
+   * - west inputs, setup / hold
+     - 65.8 / 210.0
+     - 26.7 / 178.5
+     - 10.2 / 161.4
+   * - west outputs, clock to output
+     - 464.8 to 569.5
+     - 357.4 to 421.7
+     - 294.8 to 339.1
+   * - north inputs, setup / hold
+     - 73.8 / 51.1
+     - 37.6 / 52.6
+     - 18.4 / 55.8
+   * - ``gnt_ready``, clock to output
+     - 300.8 to 305.9
+     - 221.7 to 222.7
+     - 175.0 to 175.2
+   * - east inputs, setup / hold
+     - -184.1 / 233.9
+     - -154.0 / 191.2
+     - -135.4 / 168.2
+   * - east outputs, clock to output
+     - 431.9 to 472.3
+     - 328.7 to 354.8
+     - 268.1 to 292.1
+   * - ``scan_in``, setup / hold
+     - -33.2 / 228.9
+     - -33.6 / 190.0
+     - -34.6 / 165.8
+   * - ``scan_out``, clock to output
+     - 367.3 to 646.0
+     - 271.8 to 490.0
+     - 217.1 to 400.2
+
+Note the hold values. Because the registers see the clock 150 to 440 ps after the pin, an input must stay stable for up to 234 ps (SS) after the clock edge at the pin, so your clock to the launching registers outside must be delayed by about the block's insertion delay.
+
+Using the timing abstract
+-------------------------
+
+Read the model of each corner with the cell libraries of that corner, instantiate ``redshank_utc`` and let the chip's tree propagate the clocks to its clock pins. Drive the inputs and load the outputs as they are in the chip. Each model holds, for the functional mode:
+
+- a setup and a hold value at every data input, each a single number taken at the input slew that the ``BUFx4_ASAP7_75t_L`` of the block's constraints gives at that pin, with the pin's capacitance
+- a clock-to-output table over the output load for every output
+- the insertion delay of each clock pin
+
+The arcs are the block's nominal timing. ``write_timing_model`` leaves out the timing derates, and it writes the latest clock-to-output only. So do not derate the model's arcs, and count a port path as met when its slack with the model is at least the margin of its corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup margin
+     - Hold margin
+   * - SS
+     - 40 ps
+     - 65 ps
+   * - TT
+     - 30 ps
+     - 50 ps
+   * - FF
+     - 25 ps
+     - 40 ps
+
+The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the frozen layout it is largest at ``sts_tready`` (35.5 ps at SS, 26.7 ps at TT and 21.9 ps at FF). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (61.6 ps at SS, 45.6 ps at TT and 37.1 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
+
+The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and move by up to 5.2 ps at SS. Every other port agrees within 0.9 ps. The check found at most 5.22 ps at SS, 4.04 ps at TT and 3.11 ps at FF, all at ``gnt_data[11]``, over 898 slacks at each corner.
+
+These ports are not in the comparison, for the reason given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Reason
+   * - ``clk_main``, ``clk_ds``
+     - the clocks of the arcs
+   * - ``rst_main_n``, ``rst_ds_n``
+     - asynchronous, timed in the block only by ``set_max_delay -ignore_clock_latency`` of 964.5 ps to the reset synchronizers and the burst enable's set, which no Liberty arc carries, so time them in the chip as asynchronous resets
+   * - ``scan_en``, ``scan_mode``
+     - held at 0 in the functional mode, the only mode of the model
+
+Resets
+------
+
+``rst_main_n`` and ``rst_ds_n`` are active low and asynchronous at the pins, and each goes to a two-flop synchronizer in its own domain. Either may be applied alone, in any order. Each must stay low for at least 12 cycles of ``clk_main`` and 12 of ``clk_ds``, so both clocks must run during a reset. ``phy_burst_en`` falls at once, without a clock, while ``rst_main_n`` is low or ``scan_mode`` is high. ``ing_tready`` rises in the second cycle after the main reset ends, and ``gnt_ready`` stays low until the grant queue's reset handshake has finished in both domains. The interface specification (section Resets) gives what each reset clears.
+
+Test
+----
+
+The block has full scan with nine chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+   * - 0 to 7
+     - ``clk_main``
+     - 2,278 or 2,279
+   * - 8
+     - ``clk_ds``
+     - 237
+
+Shift at 100 MHz on both clock pins with ``scan_en`` high, hold ``scan_mode`` high through shift and capture so that the laser stays off, and hold both resets high. ``redshank_utc_shift.sdc`` gives the shift timing, which the model does not carry.
+
+Known limitations
+-----------------
+
+- The block is not signed off. Hold at FF misses by 4.65 ps on 29 endpoints inside the block, and slew, clock slew, M6.W.3 and the VDD drop miss too (the pending list of the sign-off configuration).
+- The SRAM macros have only a typical timing view, derated by 10% in the block's constraints, so every timing figure here is an estimate.
+- The models carry neither OCV nor the earliest clock-to-output, which the margins above cover, nor the scan shift mode.
+- An arc that moves by less than 6 ps would pass the model comparison.
+- The SPEF files of the three corners hold one extraction.
+- Both mode SDC files source ``/opt/signoff/sdc.tcl`` to count the port budgets from the mean clock arrival, so they run only where that file is installed.
+- The GDS has empty cells for the SRAM macros, whose layouts the kit does not ship.
