@@ -3,7 +3,7 @@ Integration notes
 
 Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The block is not signed off (see the README), and the limitations at the end apply to every view.
 
-The figures come from two sources, which are named in each table. Sign-off figures are those of the whole sign-off run of the frozen netlist (run record "Whole sign-off run of the frozen netlist", layout of commit 2596ab7, written from the routed database). View and model figures come from ``make views``, ``make check_views`` and ``make clock_report`` run on a copy of that same final database, with the view scripts of commit 52809c5 and 4 threads. IR drop, power, insertion delay, the model's arcs and the margins below all change with the next layout, so the run that makes the repaired database will replace them.
+The figures come from two sources, which are named in each table. Sign-off figures are those of the whole sign-off run of the frozen netlist (run record "Whole sign-off run of the frozen netlist", layout of commit 2596ab7, written from the routed database). View and model figures come from ``make views``, ``make check_views`` and ``make clock_report`` run on a copy of that same final database, with the scripts of commit 730ff3b and 4 threads. IR drop, power, insertion delay, the model's arcs and the margins below all change with the next layout, so the run that makes the repaired database will replace them.
 
 Views
 -----
@@ -32,7 +32,7 @@ Views
    * - ``view_{slow,typical,fast}.sdc``
      - the constraints that each model was written from
 
-``make views`` took 5 min 23 s: 62 s for the netlist, LEF, SPEF, SDC and pin order, and 82 s, 87 s and 92 s for the SS, TT and FF models. ``make check_views`` took 2 min 55 s and passed.
+``make views`` took 6 min 11 s on a machine shared with other jobs: 71 s for the netlist, LEF, SPEF, SDC and pin order, and 106 s, 92 s and 101 s for the SS, TT and FF models. ``make check_views`` took 3 min 20 s and passed.
 
 Outline and M7 bands
 --------------------

@@ -26,6 +26,10 @@ Every check that the project wrote must be seen to fail once on a bad input. No 
      - a copy of the chain list with two neighbouring flops of chain 3 swapped
      - SCAN PASS, 0 misses
      - SCAN FAIL, 12 flop misses
+   * - ``scripts/check_views.py``
+     - six copies of the views, each with one fault (below)
+     - check_views: PASS, 0 misses
+     - FAIL on every copy, exit status 1
 
 Vector check
 ------------
@@ -87,3 +91,37 @@ The check was run as ``SCAN_BUILD=build/scan_bad tests/scan/run.sh NETLIST CHAIN
     SCAN FAIL
 
 The swap shows at 6 of the 16 snapshots and never at the scan outputs, since both flops still pass every bit on. The compiler's memory for that one file at ``-O1`` is a risk for the check on a shared machine, and it is still open.
+
+Views check
+-----------
+
+The true views are those that ``make views`` wrote from a copy of the frozen run's final database at commit 730ff3b. On them ``make check_views`` printed ``check_views: PASS`` at all three corners, and a run at the slow corner alone, as for the copies, printed ``check_views: 0 misses in 67 s``. Each bad copy is a folder of links to the true views with one file replaced, and the check was run as ``python3 scripts/check_views.py --views build/bad/CASE/views --corners slow`` (all three corners for the missing file).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fault
+     - Lines that changed
+   * - port removed
+     - the ``PIN phy_valid`` group deleted from the LEF
+     - ``MISS ports of LEF: 280 ports, missing phy_valid``
+   * - pin on the wrong edge
+     - ``gnt_data[5]`` moved in the pin order file from ``north M5 99.084 150.020`` to ``east M5 238.032 75.000``
+     - ``MISS pins on their interface's edge: 280 of 281, gnt_data[5] (grants on north: pin order east M5 238.032 75.0, LEF north)`` and ``MISS pin order along each edge and bit order: out of order: east edge``
+   * - arc changed
+     - the setup rise value of ``ing_tdata[5]`` in the SS model raised by 20 ps, from -153.13109 to -133.13109
+     - ``MISS slow model against the layout without derates: 898 slacks, worst -20.22 ps at ing_tdata[5] setup rise, ... 1 beyond 6.0 ps``
+   * - M7 blocked in the bands
+     - the LEF of the views written before this change, with M7 blocked over the whole block
+     - ``MISS LEF M7 shapes inside a band: 1 of 1: OBS 0.000 to 238.032 um across band 1 2 3 4``
+   * - missing file
+     - the TT SPEF link removed
+     - ``MISS view redshank_utc_typical.spef: missing or empty``, then ``check_views: FAIL, the check could not finish``
+   * - unparsed line
+     - a line ``phy_valid east`` inserted after line 100 of the pin order file
+     - ``MISS build/bad/unparsed/views/redshank_utc.pins line 101: unparsed line 'phy_valid east'``, then the same stop
+
+Every copy ended in ``check_views: FAIL`` with exit status 1, and no other line changed. Each run at the slow corner took 66 s to 74 s, almost all of it in the layout's timing session.
+
+The model comparison has a tolerance of 6 ps (integration notes, section Using the timing abstract), so an arc of any port that moved by less than that would pass. Outside the grant inputs the model agrees within 0.9 ps, so a tighter limit for those ports would catch smaller faults. That is not done and stays open.
