@@ -49,8 +49,20 @@ proc clock_arrivals {pin} {
     return $found
 }
 
-# Clock pins of the registers, and of the macros, at which a propagated clock arrives
-set register_pins [all_registers -clock_pins]
+# Clock pins of the registers, and of the macros, at which a propagated clock arrives. The macros are clocked
+# ahead of the registers on purpose, so they are reported apart and left out of the skew.
+set macro_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_cells [$inst getName] 1
+    }
+}
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {![dict exists $macro_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend register_pins $pin
+    }
+}
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
