@@ -75,6 +75,45 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $macro_buffers macro clock pins buffered"
 
+# Move each clock leaf buffer of four registers or more that stands more than 20 um from their centre to that
+# centre. The tree
+# builder left the leaf of the grant queue's port registers 45 um away, beside the grant macro that they sit on,
+# and its wire slowed their clock edge to 77 ps at TT against 60 ps (sign-off of the routed layout).
+set moved_leaves 0
+foreach net [$block getNets] {
+    set driver ""
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+        } else {
+            incr others
+        }
+    }
+    if {$driver eq "" || $others || [llength $sinks] < 4 || \
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    set leaf [$driver getInst]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {abs($centre_x - $leaf_x) + abs($centre_y - $leaf_y) <= [ord::microns_to_dbu 20.0]} continue
+    $leaf setLocation $centre_x $centre_y
+    incr moved_leaves
+    puts [format "eco: %s moved %.1f um to its %d registers" [$leaf getName] \
+        [ord::dbu_to_microns [expr {abs($centre_x - $leaf_x) + abs($centre_y - $leaf_y)}]] [llength $sinks]]
+}
+puts "eco: $moved_leaves clock leaf buffers moved"
+
 # Take the doubled width off every net whose rule doubles it on M6 and that has an M6 wire, and route it again.
 # The deck does not allow an M6 wire whose width is an even multiple of the minimum (M6.W.3), and sign-off of a
 # trial found such wires on the clock trunks. The doubled spacing stays.
@@ -118,8 +157,8 @@ repair_timing -hold -hold_margin 5
 set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && \
-        [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     } elseif {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
         lappend changed_cells $name
@@ -165,9 +204,10 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # Route, fill and check
 # The router can stop on a pin of an untouched net that has no access point left (DRT-1231), as it did on the
 # frozen layout after its second pass. Remove that net's wires too and route again, up to five times.
+# A layout that needs no repair is not routed again.
 set_thread_count $::env(THREADS)
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable messages {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1}} error]} {
+for {set attempt 1} {[dict size $changed_nets] > 0} {incr attempt} {
+    if {![catch {tee -variable messages [list detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1]} error]} {
         break
     }
     if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} {
@@ -183,8 +223,12 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "eco: $pin_name had no access point, so [$blocked_net getName] is routed again"
 }
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations violations after detailed routing, listed in $build/reports/eco_drc.rpt"
+if {[dict size $changed_nets]} {
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco: $violations violations after detailed routing, listed in $build/reports/eco_drc.rpt"
+} else {
+    puts "eco: nothing to repair, so the routes stand"
+}
 if {![design_is_routed]} {
     fail "some nets are not routed after the repair round"
 }

@@ -83,6 +83,17 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - M6.W.3, 39 markers in 77 of 384 windows
      - 97,490
      - 15,155 (62.8%)
+   * - closure rebuild, routed (build/redshank_utc, final from the routed database)
+     - 9cca72f
+     - whole sign-off
+     - +3.1 ps
+     - 0
+     - +466.5 ps (flow)
+     - +2.3 ps at FF
+     - 0
+     - none beyond a stock block's
+     - 94,824
+     - 14,823 (62.1%)
 
 Records
 -------
@@ -97,3 +108,4 @@ Records
 - signoff-first.rst: the first whole sign-off run and the cause of each class of failure.
 - rtl-freeze.rst: the frozen RTL, its outline at 53% and the testbench's frozen latency figures.
 - signoff-frozen.rst: the frozen netlist through the back end and the whole sign-off run, and the repair round.
+- closure.rst: the cause and fix of each sign-off miss of the frozen run, the trials behind them, the rebuild and its sign-off.

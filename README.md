@@ -2,7 +2,7 @@
 
 Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON ONU. It takes allocation records from the downstream framer on a 777.6 MHz clock, packets and configuration from the SoC queue manager over a 64-bit AXI4-Stream, and the frame timing from the PHY, and it sends each upstream burst to the PHY at the 16-bit lane that the OLT granted: 48 bits a cycle at 49.7664 Gb/s in 50G-PON mode, or one beat in five with RS(248,216) parity and the burst scrambler in XGS-PON mode. It is one flat ASAP7 block, `redshank_utc`, at 1.0368 GHz, with ten SRAM macros.
 
-The design is **not signed off**. The RTL is frozen (commit dc742c7, runs/rtl-freeze.rst) and has been taken to a routed GDS and through one whole `signoff` run, which failed on hold at FF by 4.7 ps, signal and clock slew, one DRC rule and static IR drop on VDD. Every miss is listed in `signoff/pending` with its figure, and the run record gives the cause of each (runs/signoff-frozen.rst).
+The design is **not signed off**. The RTL is frozen (commit dc742c7, runs/rtl-freeze.rst). After the closure changes of runs/closure.rst the routed layout passes setup, hold, DRC, LVS and IR drop in sign-off, and misses clock slew at the grant port registers (76.8 ps against 60 ps), signal slew on one scan net at SS, the record of the frozen run's figures, and the plan's 50 ps clock skew target at FF (54.5 ps). The repair round that moves the grant leaf buffer and buffers the scan net has run, but its layout has not been signed off. One design fault is open: a run of packets under 45 bytes in 50G-PON mode overruns its grant (tests/faults/run.sh). Every miss is listed in `signoff/pending` with its figure and cause.
 
 ![Final layout, cells coloured by unit, macros in grey, M7 bands framed in red](runs/placed.png)
 
@@ -12,14 +12,15 @@ Timing figures rest on the memories' typical views derated by 10%, so they are e
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF | whole `signoff run`, final layout of commit 2596ab7 |
+| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF (+3.1 ps at SS) | whole `signoff run` of the routed layout of commit 9cca72f (runs/closure.rst) |
 | Downstream clock | 777.6 MHz (1286 ps), asynchronous | setup met | same run |
-| Hold at SS and FF, uncertainty 8 ps | no negative slack | -4.65 ps at FF on 29 of 37,916 endpoints (miss) | same run |
-| Slew, capacitance, fanout | Liberty and SDC limits | 25 pins over the 320 ps slew limit at SS, worst 580 ps (miss) | same run |
-| Clock slew at registers | at most 60 ps at TT | 76.9 ps, 39 of 18,465 clock pins over (miss) | same run |
-| Port registers against the mean clock arrival | within 30 ps | sign-off passes at every corner; the project's clock report finds one `clk_main` port register 31.2 ps from the mean at SS (miss) | same run, scripts/clock_report.tcl in the final stage |
-| Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 3.76% (miss), VSS within 3% | same run, 66 mW on the sustained workload |
-| DRC | no class of error beyond a stock block's | M6.W.3, 39 markers in the 77 windows checked (miss) | same run |
+| Hold at SS and FF, uncertainty 8 ps | no negative slack | +2.3 ps at FF, +22.6 ps at SS | same run |
+| Slew, capacitance, fanout | Liberty and SDC limits | 6 pins on one scan net over the 320 ps slew limit at SS, worst 435.5 ps (miss) | same run |
+| Clock slew at registers | at most 60 ps at TT | 76.8 ps, 24 of 18,465 clock pins over (miss) | same run |
+| Port registers against the mean clock arrival | within 30 ps | sign-off passes at every corner; the project's clock report gives 29.5 ps at SS | same run, scripts/clock_report.tcl in the final stage |
+| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF | 73.6 ps at SS, 54.5 ps at FF (miss) | same run, scripts/clock_report.tcl |
+| Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 2.76%, VSS 1.86% | same run, 61.9 mW on the sustained workload |
+| DRC | no class of error beyond a stock block's | none | same run |
 | LVS, routing, grid, placement, macros | pass | pass | same run |
 | Equivalence, structure, crossings | pass | pass | same run |
 | Gate simulation from three random starts and all ones | every run passes | 10 of 10 on the synthesized and the final netlist | same run |
@@ -30,7 +31,7 @@ Timing figures rest on the memories' typical views derated by 10%, so they are e
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | doc/plan.rst |
 | Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode, for a start at lane 0 of its beat | bench report lines, commit dc742c7 |
 | First beat against the computed start | frozen at RTL freeze | 0 beats, at the start's lane, in every burst | same runs |
-| Cells | about 48,000 placed | 82,801 at synthesis, 97,490 in the final layout (miss) | `make synth`, runs/rtl-freeze.rst |
+| Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 82,801 at synthesis, 94,824 in the routed layout | `make synth`, same run |
 | Outline | rectangle, 1.6:1, 53% starting utilization | core 233.71 x 145.80 um (1.603:1), die 238.03 x 150.12 um, 53.0% | `make floorplan`, runs/rtl-freeze.rst |
 | Density by region | near 53% at placement, none above 70% | after placement: west band 49.2%, channels 46.8% and 49.0%, east 49.4%; final layout: 54.8%, 63.3% and 64.1%, 56.1% | `make check_floorplan`, `make check_final` |
 | Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape or routed wire inside | `make check_final` on the final layout |
@@ -55,6 +56,8 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 | `make stitch`, `cts`, `global_route`, `route`, `eco`, `final` | scan chains, clock trees, routing, the repair round and the final database, DEF and GDS (flow/backend.mk) |
 | `make views` | hand-off views in build/redshank_utc/views: netlist, abstract LEF, SPEF and Liberty timing model for each corner, SDC for each mode, pin order |
 | `make scan_test`, `make clock_report` | the scan shift simulation on the final netlist, and skew, insertion delay and port registers per clock and corner |
+| `make check_views` | port lists, pin edges, M7 bands and Liberty port timing of the views against the layout |
+| `make mutant_proofs`, `make known_faults` | proofs of the surviving mutants, and the listed design fault's failing run |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
 `python3 tests/generate_cases.py` regenerates the testbench vectors from the reference model (model/redshank_model.py).
