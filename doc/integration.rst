@@ -118,23 +118,23 @@ Supplies and power
    * - Supply
      - Pins
    * - VDD
-     - 11 vertical M9 straps of 1.6 um, the first from x = 6.56 um, at a pitch of 21.6 um, from y = 2.151 to 147.969 um
+     - 21 vertical M9 straps of 1.8 um, centred from x = 9.56 um to 225.56 um at a pitch of 10.8 um, over the height of the core
    * - VSS
-     - 11 vertical M9 straps of 1.6 um, the first from x = 3.36 um, at a pitch of 21.6 um, over the same height
+     - 22 vertical M9 straps of 1.8 um, centred from x = 4.16 um to 230.96 um at a pitch of 10.8 um, over the same height
 
-The IR figure assumes that the chip feeds the block from 16 um bumps on a grid of 43.2 um by 50 um for each rail, each bump over one strap of its rail. There are three rows, at y = 25, 75 and 125 um, each fed at its centre and 8 um above and below. VDD has five columns (x = 28.96, 72.16, 115.36, 158.56 and 201.76 um) and VSS six (x = 4.16, 47.36, 90.56, 133.76, 176.96 and 220.16 um).
+The IR figure assumes that the chip feeds the block from 16 um bumps on a lattice of 21.6 um by 50 um, VDD and VSS alternating along each row and between rows, each bump over one strap of its rail. There are three rows, at y = 25, 75 and 125 um, each bump fed at its centre and 8 um above and below. VDD has 16 bumps and VSS 17 (scripts/bump_map.py prints them). That is one bump of each rail per 2,160 um2, the density that the frozen run assumed for the chip's micro-bump array, with the rails now fed alike.
 
-.. list-table:: Sign-off figures of the frozen netlist
+.. list-table:: Sign-off figures of the routed closure rebuild (runs/closure.rst)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained 50G-PON workload
-     - 61.5 mW
+     - 61.9 mW
    * - static drop on VDD
-     - 3.76% (26.3 mV) at (57.51, 46.17) um, among the ``clk_main`` delay buffers midway between two VDD columns, against the 3% limit (miss)
+     - 2.76% (19.3 mV) at (62.96, 46.17) um, on a ``clk_main`` delay buffer
    * - static drop on VSS
-     - within 3%
+     - 1.86% (13 mV) at (101.72, 134.04) um, on the grant queue macro
 
 The block takes the whole 3% of the specification for itself, so the chip's own drop adds to these figures.
 
@@ -325,7 +325,7 @@ Shift at 100 MHz on both clock pins with ``scan_en`` high, hold ``scan_mode`` hi
 Known limitations
 -----------------
 
-- The block is not signed off. Hold at FF misses by 4.65 ps on 29 endpoints inside the block, and slew, clock slew, M6.W.3 and the VDD drop miss too (the pending list of the sign-off configuration).
+- The block is not signed off. In the routed closure rebuild, clock slew at the grant port registers and signal slew on one scan net miss (the pending list of the sign-off configuration), and the views and insertion delays in these notes still come from the frozen layout.
 - The SRAM macros have only a typical timing view, derated by 10% in the block's constraints, so every timing figure here is an estimate.
 - The models carry neither OCV nor the earliest clock-to-output, which the margins above cover, nor the scan shift mode.
 - An arc that moves by less than 6 ps would pass the model comparison.
