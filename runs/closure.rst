@@ -152,7 +152,7 @@ Some lines of the run::
 
 The remaining slew misses are one scan hop of 53 um from a burst assembler register to a configuration register, whose wire extracted at 2.4 times the estimate. The clock slew misses are the 23 grant port registers and one other, whose leaf buffer the tree builder left 72 um away beside the grant macro. The VDD peak now sits on a single BUFx24 that the builder used as a delay buffer. At FF, the register skew of 54.5 ps misses the plan's 50 ps.
 
-The repair round on the rebuilt layout moved 14 tree leaf buffers of four registers or more that stood more than 20 um from their registers, repaired one slew, one setup and five hold endpoints, and rerouted 40 nets. Its final database, views and sign-off were not reached in this session, so the pending list gives the figures of the routed rebuild above.
+The repair round on the rebuilt layout moved 14 tree leaf buffers of four registers or more that stood more than 20 um from their registers, repaired one slew, one setup and five hold endpoints, and rerouted 40 nets. Its detailed routing ended with no violation, and the round took 1,718 s (``make final THREADS=10``). Its final database, views and sign-off were not reached in this session, so the pending list gives the figures of the routed rebuild above.
 
 What was not checked
 --------------------
