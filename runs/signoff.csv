@@ -1,15 +1,16 @@
 name,figure,value
+redshank_utc,bench_small_packet_fill_percent,100
 redshank_utc,bench_throughput_mbps,49767
-redshank_utc,cell_area_um2,15155.5
+redshank_utc,cell_area_um2,14823.2
 redshank_utc,core_area_um2,34075.2
 redshank_utc,die_area_um2,35733.4
 redshank_utc,excepted_endpoints,78
 redshank_utc,exceptions,11
-redshank_utc,hold_slack_ns,-0.00465
+redshank_utc,hold_slack_ns,0.002884
 redshank_utc,max_delays_ns,0.9645
 redshank_utc,period_ns,0.9645
-redshank_utc,power_mw,61.4763
-redshank_utc,setup_slack_ns,0.013995
+redshank_utc,power_mw,61.8851
+redshank_utc,setup_slack_ns,0.000225
 redshank_utc,synth_cells,82801
 redshank_utc,timed_endpoints,76037
-redshank_utc,wire_length_um,667394
+redshank_utc,wire_length_um,646632
