@@ -10,6 +10,7 @@ BUILD        := build/redshank_utc
 THREADS      ?= 8
 TIMING_DRIVEN ?= 1
 OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
+PYTHON_EXE   ?= python3
 
 # RTL list from the design description
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))

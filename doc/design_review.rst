@@ -146,42 +146,42 @@ The plan was read against the requirements, with each case worked through step b
      - Gated clock branches sit a buffer level apart, and the builder's BUFx24 tree spread ``clk_main`` over 102 ps at SS and 75 ps at FF, so short paths between gated registers missed hold by 4.65 ps at FF.
      - serious
      - SLVT tree buffers of x4 to x12 under an x24 root, skew and insertion targets per clock in the plan, hold repaired to 10 ps at global route and 5 ps on extracted wires.
-     - runs/closure.rst: hold +2.3 ps at FF in sign-off of the routed rebuild; skew 73.6 ps at SS and 54.5 ps at FF (FF target missed, listed)
+     - runs/closure.rst, sign-off of the repair round's layout: hold +2.9 ps at FF and +22.9 ps at SS in both modes; skew 74.0 ps at SS and 54.4 ps at FF (FF target missed at the ingress parser's lane clock gates, listed)
    * - C10
      - A macro clock pin hung on a register leaf loads it with up to 53 um of wire, and the leaf's registers see a 77 ps clock edge at TT.
      - serious
      - Each macro clock pin has a buffer of its own beside a tree buffer, aimed in two passes.
-     - runs/closure.rst: no macro leaf among the clock slew misses; 24 pins still miss at a grant leaf buffer 72 um from its registers, which the repair round moves (not yet signed off)
+     - runs/closure.rst, sign-off of the repair round's layout: clock slew 52.2 ps at worst at TT, no pin over 60 ps, after the round moved 14 distant leaf buffers
    * - C11
      - Long nets with small drivers extract at up to 2.9 times their estimated wire capacitance, and their slew reaches 580 ps against 320 ps.
      - serious
      - Slew and capacitance repaired with 35% margin before routing (the 99th percentile of the extracted-to-estimated ratio is 1.47), and again on extracted wires in the repair round.
-     - runs/closure.rst: 6 pins on one scan hop at SS in the routed rebuild, against 25
+     - runs/closure.rst, sign-off of the repair round's layout: no pin over 320 ps at any corner, worst 298.9 ps at SS
    * - C12
      - A clock trunk rule that doubles the M6 width breaks M6.W.3.
      - minor
      - The trunk rule doubles the spacing only.
-     - runs/closure.rst: no DRC marker beyond a stock block's in the routed rebuild
+     - runs/closure.rst: no DRC marker beyond a stock block's in the routed rebuild and after the repair round
    * - C13
      - M8 and M9 straps of 1.6 um every 21.6 um, and five VDD feed columns against six for VSS, let VDD drop 3.76%.
      - serious
      - 1.8 um straps every 10.8 um on both layers and a bump lattice that alternates the rails, at the same bump density.
-     - runs/closure.rst: VDD 2.76%, VSS 1.86% in the routed rebuild
+     - runs/closure.rst: VDD 2.77%, VSS 1.86% after the repair round
    * - C14
      - A port register 31.2 ps from the mean clock arrival breaks the 30 ps of the port budgets.
      - minor
      - Port registers more than 15 ps early get a delay buffer in the tree stage.
-     - runs/closure.rst: worst 29.5 ps at SS in the routed rebuild; sign-off's port skew passes
+     - runs/closure.rst: worst 29.8 ps at SS in the project's clock report after the repair round; sign-off's port skew passes at every corner
    * - C15
      - The repair round's detailed router stops on a register pin without an access point (DRT-1231).
      - serious
      - Legalized cells keep one site clear, a blocked pin's net is routed again, and a layout that needs no repair is not routed again. The cause is not settled.
-     - runs/closure.rst: trial on the frozen layout stopped twice; the round on the rebuilt layout routed its 40 nets to no violation
+     - runs/closure.rst: trial on the frozen layout stopped twice; the round on the rebuilt layout routed its 40 nets to no violation without meeting DRT-1231; the cause stays open
    * - C16
      - Stages read the constraints before the parasitics, so port budgets counted from a mean clock arrival 55 ps early.
      - minor
      - setup_timing loads the parasitics before the constraints in every stage.
-     - runs/closure.rst: sign-off's port skew and the flow's port timing agree in the routed rebuild
+     - runs/closure.rst: sign-off's port skew and the flow's port timing agree in the routed rebuild and after the repair round
 
 Reset cases
 -----------

@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The block is not signed off (see the README), and the limitations at the end apply to every view.
+Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The README gives the block's sign-off state, and the limitations at the end apply to every view.
 
-The figures come from two sources, which are named in each table. Sign-off figures are those of the whole sign-off run of the frozen netlist (run record "Whole sign-off run of the frozen netlist", layout of commit 2596ab7, written from the routed database). View and model figures come from ``make views``, ``make check_views`` and ``make clock_report`` run on a copy of that same final database, with the scripts of commit 730ff3b and 4 threads. IR drop, power, insertion delay, the model's arcs and the margins below all change with the next layout, so the run that makes the repaired database will replace them.
+Every figure in these notes comes from the layout after the repair round, the final database of the closure rebuild (runs/closure.rst, section "Sign-off of the repair round's layout"). Sign-off figures are those of its whole sign-off run (``signoff run signoff/redshank_utc.toml --record``, SIGNOFF PASS). View and model figures come from ``make views``, ``make check_views`` and ``make clock_report`` on the same database with the scripts of commit 4a7a0aa and 6 threads, and the model table from ``python3 scripts/model_summary.py build/redshank_utc/views``. A new layout changes them all.
 
 Views
 -----
@@ -124,7 +124,7 @@ Supplies and power
 
 The IR figure assumes that the chip feeds the block from 16 um bumps on a lattice of 21.6 um by 50 um, VDD and VSS alternating along each row and between rows, each bump over one strap of its rail. There are three rows, at y = 25, 75 and 125 um, each bump fed at its centre and 8 um above and below. VDD has 16 bumps and VSS 17 (scripts/bump_map.py prints them). That is one bump of each rail per 2,160 um2, the density that the frozen run assumed for the chip's micro-bump array, with the rails now fed alike.
 
-.. list-table:: Sign-off figures of the routed closure rebuild (runs/closure.rst)
+.. list-table:: Sign-off figures of the layout after the repair round (runs/closure.rst)
    :header-rows: 1
 
    * - Figure
@@ -132,7 +132,7 @@ The IR figure assumes that the chip feeds the block from 16 um bumps on a lattic
    * - power on the sustained 50G-PON workload
      - 61.9 mW
    * - static drop on VDD
-     - 2.76% (19.3 mV) at (62.96, 46.17) um, on a ``clk_main`` delay buffer
+     - 2.77% (19.4 mV) at (62.96, 46.17) um, on a ``clk_main`` delay buffer
    * - static drop on VSS
      - 1.86% (13 mV) at (101.72, 134.04) um, on the grant queue macro
 
@@ -143,7 +143,7 @@ Clocks
 
 Both clocks enter at one pin each and are asynchronous to each other. Every port register is clocked from the pin's tree. In the chip, drive each clock pin from your tree, and balance the launching and capturing registers outside against the insertion delay below.
 
-.. list-table:: Insertion delay, with the 5% OCV of sign-off (``make clock_report`` on the frozen layout)
+.. list-table:: Insertion delay, with the 5% OCV of sign-off (``make clock_report`` on the layout after the repair round)
    :header-rows: 1
 
    * - Clock
@@ -155,34 +155,34 @@ Both clocks enter at one pin each and are asynchronous to each other. Every port
      - Port registers, worst from the mean (ps)
    * - ``clk_main``
      - SS
-     - 18,238
-     - 347.7 to 437.8
-     - 394.8
-     - 90.0
-     - 31.2 (216 registers, one beyond the 30 ps target)
+     - 18,228
+     - 289.6 to 363.6
+     - 322.5
+     - 74.0
+     - 29.8 (216 registers)
    * - ``clk_main``
      - FF
-     - 18,238
-     - 216.3 to 283.2
-     - 248.0
-     - 66.9
-     - 23.3
+     - 18,228
+     - 190.8 to 245.2
+     - 211.5
+     - 54.4 (the plan's target is 50)
+     - 23.8
    * - ``clk_ds``
      - SS
      - 237
-     - 149.1 to 181.2
-     - 170.8
-     - 32.1
-     - 18.8 (69 registers)
+     - 124.3 to 161.0
+     - 149.0
+     - 36.7
+     - 17.9 (69 registers)
    * - ``clk_ds``
      - FF
      - 237
-     - 92.7 to 115.4
-     - 104.7
-     - 22.6
-     - 10.7
+     - 82.1 to 105.7
+     - 96.0
+     - 23.6
+     - 9.7
 
-The clock report does not cover TT. Without derates, the TT model gives 219.4 to 299.7 ps for ``clk_main`` and 86.6 to 111.2 ps for ``clk_ds`` (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins).
+The macros' clock pins are clocked ahead of the registers on purpose and are left out of these rows: at SS they arrive 0 to 58.6 ps before the ``clk_main`` mean, and the grant macro's write clock 49.9 ps before the ``clk_ds`` mean. The clock report does not cover TT. Without derates, the TT model gives 168.6 to 267.7 ps for ``clk_main`` and 73.0 to 109.0 ps for ``clk_ds``, macros included (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins).
 
 Port timing
 -----------
@@ -218,39 +218,39 @@ In the model the same paths are counted from the clock edge at the block's pin. 
      - TT
      - FF
    * - west inputs, setup / hold
-     - 65.8 / 210.0
-     - 26.7 / 178.5
-     - 10.2 / 161.4
+     - 124.6 / 173.1
+     - 69.7 / 151.4
+     - 41.6 / 144.5
    * - west outputs, clock to output
-     - 464.8 to 569.5
-     - 357.4 to 421.7
-     - 294.8 to 339.1
+     - 387.8 to 457.1
+     - 301.0 to 345.2
+     - 253.7 to 285.2
    * - north inputs, setup / hold
-     - 73.8 / 51.1
-     - 37.6 / 52.6
-     - 18.4 / 55.8
+     - 70.3 / 55.2
+     - 36.5 / 50.1
+     - 17.3 / 52.1
    * - ``gnt_ready``, clock to output
-     - 300.8 to 305.9
-     - 221.7 to 222.7
-     - 175.0 to 175.2
+     - 293.8 to 300.1
+     - 218.0 to 219.3
+     - 174.1 to 174.7
    * - east inputs, setup / hold
-     - -184.1 / 233.9
-     - -154.0 / 191.2
-     - -135.4 / 168.2
+     - -123.3 / 179.3
+     - -114.1 / 153.4
+     - -110.4 / 143.8
    * - east outputs, clock to output
-     - 431.9 to 472.3
-     - 328.7 to 354.8
-     - 268.1 to 292.1
+     - 359.5 to 399.2
+     - 275.7 to 302.5
+     - 229.2 to 254.1
    * - ``scan_in``, setup / hold
-     - -33.2 / 228.9
-     - -33.6 / 190.0
-     - -34.6 / 165.8
+     - -22.7 / 184.1
+     - -28.5 / 155.9
+     - -32.3 / 141.2
    * - ``scan_out``, clock to output
-     - 367.3 to 646.0
-     - 271.8 to 490.0
-     - 217.1 to 400.2
+     - 364.3 to 627.0
+     - 268.3 to 473.2
+     - 214.8 to 387.1
 
-Note the hold values. Because the registers see the clock 150 to 440 ps after the pin, an input must stay stable for up to 234 ps (SS) after the clock edge at the pin, so your clock to the launching registers outside must be delayed by about the block's insertion delay.
+Note the hold values. Because the registers see the clock 120 to 370 ps after the pin, an input must stay stable for up to 184 ps (SS) after the clock edge at the pin, so your clock to the launching registers outside must be delayed by about the block's insertion delay.
 
 Using the timing abstract
 -------------------------
@@ -279,9 +279,9 @@ The arcs are the block's nominal timing. ``write_timing_model`` leaves out the t
      - 25 ps
      - 40 ps
 
-The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the frozen layout it is largest at ``sts_tready`` (35.5 ps at SS, 26.7 ps at TT and 21.9 ps at FF). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (61.6 ps at SS, 45.6 ps at TT and 37.1 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
+The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the layout after the repair round it is largest at ``sts_tready`` (31.7 ps at SS, 24.1 ps at TT and 20.2 ps at FF). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (56.3 ps at SS, 42.1 ps at TT and 34.0 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
 
-The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and move by up to 5.2 ps at SS. Every other port agrees within 0.9 ps. The check found at most 5.22 ps at SS, 4.04 ps at TT and 3.11 ps at FF, all at ``gnt_data[11]``, over 898 slacks at each corner.
+The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. After the repair round the check found at most 4.02 ps at SS, 3.70 ps at TT and 2.98 ps at FF, all at ``gnt_data[11]`` (hold, falling), over 898 slacks at each corner.
 
 These ports are not in the comparison, for the reason given:
 
@@ -325,7 +325,7 @@ Shift at 100 MHz on both clock pins with ``scan_en`` high, hold ``scan_mode`` hi
 Known limitations
 -----------------
 
-- The block is not signed off. In the routed closure rebuild, clock slew at the grant port registers and signal slew on one scan net miss (the pending list of the sign-off configuration), and the views and insertion delays in these notes still come from the frozen layout.
+- The layout after the repair round passes the whole sign-off run, with 0.2 ps of setup slack at SS and 2.9 ps of hold slack at FF inside the block. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist. The register skew of ``clk_main`` at FF, 54.4 ps, misses the plan's 50 ps.
 - The SRAM macros have only a typical timing view, derated by 10% in the block's constraints, so every timing figure here is an estimate.
 - The models carry neither OCV nor the earliest clock-to-output, which the margins above cover, nor the scan shift mode.
 - An arc that moves by less than 6 ps would pass the model comparison.

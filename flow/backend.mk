@@ -10,7 +10,7 @@ VIEWS       := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
 
-.PHONY: stitch cts global_route route final views check_views signoff scan_test clock_report eco
+.PHONY: stitch cts global_route route final views check_views signoff scan_test clock_report eco picture
 
 # Run a stage script, keep its log and time it
 BACKEND_STAGE = mkdir -p $(BUILD)/logs && start=$$(date +%s) && \
@@ -78,6 +78,11 @@ $(BUILD)/final.inputs: $(ECO_DB) FORCE
 final: $(FINAL_DB)
 $(FINAL_DB): $(BUILD)/final.inputs
 	$(call BACKEND_STAGE,final)
+
+# Picture of the final layout, one colour per unit, with a legend (runs/placed.png is a copy)
+picture: $(FINAL_DB)
+	openroad -no_init -no_splash -exit -python scripts/placement_boxes.py $(FINAL_DB) $(BUILD)/final_boxes.json
+	$(PYTHON_EXE) scripts/placement_picture.py $(BUILD)/final_boxes.json $(BUILD)/final_units.png
 
 # Hand-off views: GDS link, netlist, LEF, SPEF, SDC and pin order in one session, then the Liberty of each corner
 # from a session that measures the input slews and one that writes the model

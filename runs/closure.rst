@@ -152,9 +152,61 @@ Some lines of the run::
 
 The remaining slew misses are one scan hop of 53 um from a burst assembler register to a configuration register, whose wire extracted at 2.4 times the estimate. The clock slew misses are the 23 grant port registers and one other, whose leaf buffer the tree builder left 72 um away beside the grant macro. The VDD peak now sits on a single BUFx24 that the builder used as a delay buffer. At FF, the register skew of 54.5 ps misses the plan's 50 ps.
 
-The repair round on the rebuilt layout moved 14 tree leaf buffers of four registers or more that stood more than 20 um from their registers, repaired one slew, one setup and five hold endpoints, and rerouted 40 nets. Its detailed routing ended with no violation, and the round took 1,718 s (``make final THREADS=10``). Its final database, views and sign-off were not reached in this session, so the pending list gives the figures of the routed rebuild above.
+The repair round on the rebuilt layout moved 14 tree leaf buffers of four registers or more that stood more than 20 um from their registers, repaired one slew, one setup and five hold endpoints, and rerouted 40 nets. Its detailed routing ended with no violation and no DRT-1231 stop, and the round took 1,718 s (``make final THREADS=10``).
+
+Sign-off of the repair round's layout
+-------------------------------------
+
+``make views THREADS=6`` built the views from that final database, and ``make signoff THREADS=6`` judged it with the scripts of commit 4a7a0aa. Its sign-off run failed only on the pending rows of slew, clock slew and the record that no longer failed, so those rows left the list, and ``signoff run signoff/redshank_utc.toml --record -j 6`` on the same layout gave SIGNOFF PASS with 28 checks passed and renewed runs/signoff.csv (commit 9d94ba9). The project's own checks in the same ``make signoff``: the scan shift simulation passed on all nine chains, the floorplan check on the placed and the final layout and the views check passed with no miss, the four-state simulation passed, the clock report missed the plan's 50 ps ``clk_main`` skew at FF (54.4 ps), and the listed fault's run failed as expected.
+
+.. list-table:: Routed rebuild and the layout after the repair round
+   :header-rows: 1
+
+   * - Item
+     - Routed rebuild
+     - After the repair round
+   * - setup, worst at SS
+     - +3.1 ps
+     - +0.2 ps, a clock gate enable in the ingress parser (u_ingress_parser/u_command/u_clock_gate)
+   * - hold, worst at FF and SS
+     - +2.3 ps, +22.6 ps
+     - +2.9 ps, +22.9 ps
+   * - signal slew at SS
+     - 6 pins over 320 ps, worst 435.5 ps
+     - none over, worst 298.9 ps
+   * - clock slew at TT
+     - 24 pins over 60 ps, 76.8 ps
+     - none over, worst 52.2 ps
+   * - port registers from the mean at SS (sign-off)
+     - pass
+     - 27.9 ps against 48.2 ps for ``clk_main``, 15.9 ps against 64.3 ps for ``clk_ds``
+   * - IR drop VDD, VSS
+     - 2.76%, 1.86%
+     - 2.77% (19.4 mV at delaybuf_45_clk_main, (62.96, 46.17) um), 1.86% (13 mV at the grant macro)
+   * - power on the workload
+     - 61.9 mW
+     - 61.9 mW
+   * - cells, cell area
+     - 94,824, 14,823 um2
+     - 94,830, 14,823 um2
+   * - register clock skew at SS, FF (project's clock report)
+     - 73.6 ps, 54.5 ps
+     - 74.0 ps, 54.4 ps
+
+Some lines of the run::
+
+    PASS  electrical   13 of 13 items passed, 702 s
+    PASS  slack        39 of 39 items passed, 704 s
+    PASS  ir           2 of 2 items passed, 924 s
+    PASS  clocks       16 of 16 items passed, 1273 s
+    PASS  drc          3 of 3 items passed, 1636 s
+    SIGNOFF PASS redshank_utc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The repair round's setup repair read +9.5 ps at the clock gate enable after a pin swap, on the extracted wires of the routed layout, and extraction of the rerouted layout gave +0.2 ps. The round does not extract again after its own routing, so a change that its routing costs is seen only by the final stage.
+
+The 54.4 ps of register skew at FF comes from both ends of the tree: the registers behind the ingress parser's three lane clock gates arrive last (243.8 to 245.2 ps at FF, 362 to 364 ps at SS), and those on the packet buffer's holding-clock leaves first (191 ps). The 100 registers at either end make 4.5 ps of the skew. Closing it means balancing those gated branches in the tree stage and a rebuild from there; hold passes at FF, which is what the target serves. The registers' arrivals were read from the final database with both extracted corners loaded, by a script that was not committed.
 
 What was not checked
 --------------------
 
-The repair round's layout has not been signed off, and ``make signoff`` has not run from a fresh clone with these scripts. The scan shift simulation, the views check and the floorplan check on the final layout ran on the frozen layout only. The DRT-1231 cause in the repair round is not settled.
+The DRT-1231 cause is not settled: the round on the rebuilt layout did not meet it, so its padding and rerouting were not tried against it. Setup after the repair round has 0.2 ps in hand, which leaves no room for a change in the round's routing.
