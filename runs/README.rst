@@ -94,6 +94,17 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - none beyond a stock block's
      - 94,824
      - 14,823 (62.1%)
+   * - closure rebuild after the repair round (build/redshank_utc, ``make final``, ``make signoff``)
+     - 4a7a0aa
+     - whole sign-off, SIGNOFF PASS
+     - +0.2 ps
+     - 0
+     - +452.2 ps (flow)
+     - +2.9 ps at FF
+     - 0
+     - none beyond a stock block's
+     - 94,830
+     - 14,823 (61.8%)
 
 Records
 -------
@@ -108,4 +119,4 @@ Records
 - signoff-first.rst: the first whole sign-off run and the cause of each class of failure.
 - rtl-freeze.rst: the frozen RTL, its outline at 53% and the testbench's frozen latency figures.
 - signoff-frozen.rst: the frozen netlist through the back end and the whole sign-off run, and the repair round.
-- closure.rst: the cause and fix of each sign-off miss of the frozen run, the trials behind them, the rebuild and its sign-off.
+- closure.rst: the cause and fix of each sign-off miss of the frozen run, the trials behind them, the rebuild, the repair round and their sign-off.
