@@ -176,7 +176,7 @@ The plan was read against the requirements, with each case worked through step b
      - The repair round's detailed router stops on a register pin without an access point (DRT-1231).
      - serious
      - Legalized cells keep one site clear, a blocked pin's net is routed again, and a layout that needs no repair is not routed again. The cause is not settled.
-     - runs/closure.rst: trial on the frozen layout stopped twice; the round on the rebuilt layout routed its 40 nets to no violation without meeting DRT-1231; the cause stays open
+     - runs/closure.rst: trial on the frozen layout stopped twice; the round on the rebuilt layout routed its 40 nets to no violation without meeting DRT-1231. runs/release-1.0.rst: the release run met DRT-1231 at a scan enable pin of the message queue, and its retry in the same session left 77 violations of the router's check, because the router keeps the stopped run's state; open (signoff/pending, repair_route)
    * - C16
      - Stages read the constraints before the parasitics, so port budgets counted from a mean clock arrival 55 ps early.
      - minor

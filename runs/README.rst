@@ -105,6 +105,17 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - none beyond a stock block's
      - 94,830
      - 14,823 (61.8%)
+   * - release 1.0: fresh clone, ``make signoff THREADS=8`` (runs/release-1.0.rst)
+     - 9d94ba9
+     - whole sign-off, SIGNOFF PASS; 77 violations of the router's own check left by the repair round
+     - +9.1 ps
+     - 0
+     - +450.8 ps (flow)
+     - +3.1 ps at FF
+     - 0
+     - none beyond a stock block's on 77 of 384 windows
+     - 94,830
+     - 14,823 (61.8%)
 
 Records
 -------
@@ -120,3 +131,4 @@ Records
 - rtl-freeze.rst: the frozen RTL, its outline at 53% and the testbench's frozen latency figures.
 - signoff-frozen.rst: the frozen netlist through the back end and the whole sign-off run, and the repair round.
 - closure.rst: the cause and fix of each sign-off miss of the frozen run, the trials behind them, the rebuild, the repair round and their sign-off.
+- release-1.0.rst: one ``make signoff`` from a fresh clone at the release commit, with the worst paths of each clock in release-1.0-paths.txt.

@@ -2,41 +2,44 @@
 
 Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON ONU. It takes allocation records from the downstream framer on a 777.6 MHz clock, packets and configuration from the SoC queue manager over a 64-bit AXI4-Stream, and the frame timing from the PHY, and it sends each upstream burst to the PHY at the 16-bit lane that the OLT granted: 48 bits a cycle at 49.7664 Gb/s in 50G-PON mode, or one beat in five with RS(248,216) parity and the burst scrambler in XGS-PON mode. It is one flat ASAP7 block, `redshank_utc`, at 1.0368 GHz, with ten SRAM macros.
 
-The design is **not signed off**. The RTL is frozen (commit dc742c7, runs/rtl-freeze.rst). After the closure changes of runs/closure.rst the routed layout passes setup, hold, DRC, LVS and IR drop in sign-off, and misses clock slew at the grant port registers (76.8 ps against 60 ps), signal slew on one scan net at SS, the record of the frozen run's figures, and the plan's 50 ps clock skew target at FF (54.5 ps). The repair round that moves the grant leaf buffer and buffers the scan net has run, but its layout has not been signed off. One design fault is open: a run of packets under 45 bytes in 50G-PON mode overruns its grant (tests/faults/run.sh). Every miss is listed in `signoff/pending` with its figure and cause.
+**Release 1.0** (tag `v1.0`, commit 9d94ba9). One `make signoff` from a fresh clone with build/ empty, at that commit, gave **SIGNOFF PASS** on `redshank_utc` in 217 minutes: 28 checks passed, and lock, frozen, antenna, rebuilt, levels and faults had nothing to judge (runs/release-1.0.rst). Setup is met with +9.1 ps at SS and hold with +3.1 ps at FF.
 
-![Final layout, cells coloured by unit, macros in grey, M7 bands framed in red](runs/placed.png)
+**The block is not closed.** The repair round of that run left 77 violations of the detailed router's own check (38 of them shorts) after the router stopped on a pin without an access point and routed again in the same session. Sign-off's DRC, which runs on 77 of the die's 384 windows, and its LVS passed, but that does not settle them. Of the project's own checks in the same run, the scan shift simulation, the floorplan check on the placed and the final layout, the views check and the four-state simulation pass. Two fail: the clock report misses the plan's 50 ps `clk_main` skew target at FF (54.1 ps), and the run of the listed design fault fails as it should (packets under 45 bytes in 50G-PON mode overrun their grant). Each is listed in `signoff/pending`. The RTL is frozen (commit dc742c7, runs/rtl-freeze.rst).
+
+![Final layout, cells coloured by unit (legend at the right), macros in dark grey, M7 bands framed in red](runs/placed.png)
 
 ## Targets and measured results
 
-Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
+Every figure is from the release run unless the row names another. Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF (+3.1 ps at SS) | whole `signoff run` of the routed layout of commit 9cca72f (runs/closure.rst) |
-| Downstream clock | 777.6 MHz (1286 ps), asynchronous | setup met | same run |
-| Hold at SS and FF, uncertainty 8 ps | no negative slack | +2.3 ps at FF, +22.6 ps at SS | same run |
-| Slew, capacitance, fanout | Liberty and SDC limits | 6 pins on one scan net over the 320 ps slew limit at SS, worst 435.5 ps (miss) | same run |
-| Clock slew at registers | at most 60 ps at TT | 76.8 ps, 24 of 18,465 clock pins over (miss) | same run |
-| Port registers against the mean clock arrival | within 30 ps | sign-off passes at every corner; the project's clock report gives 29.5 ps at SS | same run, scripts/clock_report.tcl in the final stage |
-| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF | 73.6 ps at SS, 54.5 ps at FF (miss) | same run, scripts/clock_report.tcl |
-| Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 2.76%, VSS 1.86% | same run, 61.9 mW on the sustained workload |
-| DRC | no class of error beyond a stock block's | none | same run |
-| LVS, routing, grid, placement, macros | pass | pass | same run |
-| Equivalence, structure, crossings | pass | pass | same run |
-| Gate simulation from three random starts and all ones | every run passes | 10 of 10 on the synthesized and the final netlist | same run |
-| Bench runs | all pass | 10 of 10 | same run |
-| Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,767 Mb/s | same run, run `test=workload` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | passes (27 of 30 on commit 8100573, runs/bench-mutants.rst) | same run |
-| Coverage over all runs | 90% of lines and of branches | passes (99.21% of lines, 98.52% of branches on commit 8100573) | same run |
+| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF, +9.1 ps at SS (a clock gate enable in the ingress parser) | release run, `signoff` |
+| Downstream clock | 777.6 MHz (1286 ps), asynchronous | setup met, +450.8 ps at SS in the final stage | release run |
+| Hold at SS and FF, uncertainty 8 ps | no negative slack | +3.1 ps at FF, +23.6 ps at SS | release run |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 298.1 ps at SS against 320 ps | release run |
+| Clock slew at registers | at most 60 ps at TT | 52.9 ps | release run |
+| Port registers against the mean clock arrival | within 30 ps (the plan), 5% of the period (sign-off) | 29.8 ps at SS in the project's clock report; sign-off's port skew passes at every corner | release run |
+| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | 73.6 ps at SS, 54.1 ps at FF (miss, listed); insertion 289.3 to 362.9 ps at SS | release run, `make clock_report` |
+| Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 2.76% (19.3 mV), VSS 1.86% (13 mV) | release run, 61.9 mW on the sustained workload |
+| DRC | no class of error beyond a stock block's | none on 77 of 384 windows; the router's own check reports 77 violations after the repair round (open) | release run |
+| LVS, routing, grid, placement, macros | pass | pass | release run |
+| Equivalence, structure, crossings | pass | pass | release run |
+| Gate simulation from three random starts and all ones | every run passes | passes on the synthesized and the final netlist | release run |
+| Bench runs | all pass | pass | release run |
+| Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,767 Mb/s | release run, run `test=workload` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | passes | release run |
+| Coverage over all runs | 90% of lines and of branches | passes | release run |
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | doc/plan.rst |
-| Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode, for a start at lane 0 of its beat | bench report lines, commit dc742c7 |
-| First beat against the computed start | frozen at RTL freeze | 0 beats, at the start's lane, in every burst | same runs |
-| Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 82,801 at synthesis, 94,824 in the routed layout | `make synth`, same run |
-| Outline | rectangle, 1.6:1, 53% starting utilization | core 233.71 x 145.80 um (1.603:1), die 238.03 x 150.12 um, 53.0% | `make floorplan`, runs/rtl-freeze.rst |
-| Density by region | near 53% at placement, none above 70% | after placement: west band 49.2%, channels 46.8% and 49.0%, east 49.4%; final layout: 54.8%, 63.3% and 64.1%, 56.1% | `make check_floorplan`, `make check_final` |
-| Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape or routed wire inside | `make check_final` on the final layout |
-| SLVT share | at most 28% of cells | 18.7% at synthesis, 12.3% in the final layout | `make synth`, `make check_final` |
-| Scan | full scan, nine chains | 18,464 scan flops in eight `clk_main` chains of 2,278 or 2,279 and one `clk_ds` chain of 237; the shift simulation passes on every chain | tests/scan/run.sh on the final netlist |
+| Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode for a start at lane 0 of its beat, 138 and 180 at lanes 1 and 2; every burst of every run is held to them | bench, release run |
+| First beat against the computed start | frozen at RTL freeze | at the start's lane in every burst | bench, release run |
+| Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 82,801 at synthesis, 94,830 in the final layout | release run |
+| Outline | rectangle, 1.6:1, 53% starting utilization; die at most 35,734 um2 | core 233.71 x 145.80 um (1.603:1), die 238.03 x 150.12 um (35,733 um2), 53.0% | release run |
+| Density by region | near 53% at placement, none above 70% | placed: west band 49.2%, channels 46.8% and 49.0%, east 49.4%; final: 54.7%, 56.1% and 58.3%, 55.6% | release run, `make check_floorplan`, `make check_final` |
+| Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape or routed wire inside | release run, `make check_final` |
+| SLVT share | at most 28% of cells | 13.9% placed, 16.1% in the final layout | release run, `make check_final` |
+| Scan | full scan, nine chains | 18,464 scan flops in eight `clk_main` chains and one `clk_ds` chain of 237; the shift simulation passes on every chain | release run, `make scan_test` |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order | built, and `make check_views` passes (model within 4.00 ps at SS against 6 ps of the layout) | release run |
 
 ## Using the repository
 
@@ -57,6 +60,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 | `make views` | hand-off views in build/redshank_utc/views: netlist, abstract LEF, SPEF and Liberty timing model for each corner, SDC for each mode, pin order |
 | `make scan_test`, `make clock_report` | the scan shift simulation on the final netlist, and skew, insertion delay and port registers per clock and corner |
 | `make check_views` | port lists, pin edges, M7 bands and Liberty port timing of the views against the layout |
+| `make picture` | the final layout picture by unit with a legend, build/redshank_utc/final_units.png (runs/placed.png is a copy); `python3 scripts/model_summary.py build/redshank_utc/views` prints the model table of the integration notes |
 | `make mutant_proofs`, `make known_faults` | proofs of the surviving mutants, and the listed design fault's failing run |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
@@ -72,11 +76,23 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 ## Open items
 
-- The misses of the whole sign-off run above, listed in `signoff/pending`. The repair round (flow/eco.tcl) that answers the hold, slew, clock slew and M6.W.3 misses ran on the frozen layout but its detailed routing stopped on a pin without an access point (DRT-1231) with 147 violations left; the retry added for that case has not run yet (runs/signoff-frozen.rst).
-- VDD drops 3.76% under the bump map taken for the chip, which gives VDD five columns of bumps on this die and VSS six. A denser M8 and M9 grid, or the chip's own bump map, is the next step.
-- The cell count is about 1.7 times the planned 48,000 at synthesis, and 2 times after the back end (runs/synthesis-depth.rst).
+Each item is listed in `signoff/pending` where a check judges it.
+
+- `repair_route`: in the release run the repair round's detailed router stopped on DRT-1231 at a scan enable pin of the fragmenter's message queue (u_fragmenter/u_ploam_queue/g_stage[1].stage_next[308]), as in the trial on the frozen layout. Its retry in the same session ended with 77 violations of its own check. A second run on a copy of the routed database, with every net of the round stripped again, began its retry with the same 77, so the router keeps the stopped run's state in the session. A retry in a fresh session, with the round's guides rebuilt, is not written yet. The working build of the same scripts met no DRT-1231 and routed its round clean, because detailed routing does not repeat from run to run (runs/release-1.0.rst, runs/closure.rst).
+- `clock_report`: the `clk_main` register skew at FF is 54.1 ps in the release run (54.4 ps in the working build) against the plan's 50 ps target. The registers behind the ingress parser's three lane clock gates arrive last (243.8 to 245.2 ps at FF) and those on the packet buffer's holding-clock leaves first (191 ps); the 100 registers at either end make 4.5 ps of it. Balancing those gated branches is a change to the tree stage and a rebuild from it. Hold passes at FF, which the target serves (runs/closure.rst).
+- `short_packet_overrun`, a design fault and known limitation: in 50G-PON mode a run of packets shorter than 45 bytes falls behind the line, and the burst then carries zero lanes and runs past its grant with `phy_burst_en` high instead of sending idle XGEM fill (design review, row C8; doc/interface.rst, Packet rates). A 50G-PON burst of 120 packets of 44 bytes runs 1,652 beats against its grant of 1,604 (`make known_faults`, which fails on it). A burst of 64-byte packets keeps the line, with `FIGURE small_packet_fill_percent` at 100 in the `small_packets` run. The RTL is frozen.
+- Setup at SS is +9.1 ps in the release run, and was +0.2 ps in the working build, whose repair round repaired the worst endpoint to +9.5 ps on the extracted wires of the routed layout and lost it in its own routing. The round does not extract again after routing, so what its routing costs is seen only by the final stage.
+- Why the message queue's scan enable pins lose their access points in the repair round is not settled.
+- The VDD peak (2.76%, 19.3 mV) sits on a `clk_main` BUFx24 delay buffer; the chip's own drop adds to the block's.
+- The cell count is about 1.7 times the planned 48,000 at synthesis (82,801), and 2 times in the final layout (94,830) (runs/synthesis-depth.rst, doc/plan.rst).
 - Of the three drawn mutants that survive, two are proved to change no output (tests/mutants/prove.py). The third, mutant 5, delays each descriptor write by one cycle, which no port check can see while the specification leaves that delay open (runs/bench-mutants.rst).
-- One-beat packets enter at one every two cycles at most, as the specification now states, and the `small_packets` run holds the block to that within 20 cycles over 60 packets. The descriptor write itself has no bound in the specification, which leaves mutant 5 alive (runs/bench-mutants.rst).
+- One-beat packets enter at one every two cycles at most, as the specification now states, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
+- Two reset cases are not covered by a run: a packet part-way into the ingress and a status record part-way out at a main reset, because the reference model cannot yet predict them (doc/design_review.rst, Reset cases).
 - `sts_tready` loads the status output registers without an input register of its own.
-- Known limitation: in 50G-PON mode a run of packets shorter than 45 bytes falls behind the line, and the burst then carries zero lanes and overruns its grant instead of idle XGEM fill (doc/interface.rst, Packet rates). A burst of 64-byte packets keeps the line, with `FIGURE small_packet_fill_percent` at 100 in the `small_packets` run.
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
+
+## Release 1.0
+
+Release 1.0 is commit 9d94ba9, tag `v1.0`. Its record is runs/release-1.0.rst: one `make signoff THREADS=8` from a fresh clone with build/ empty, 217 minutes, 20.1 GB peak memory, SIGNOFF PASS with 28 checks, and the project's own checks as above. The worst setup and hold path of each clock are in runs/release-1.0-paths.txt, and the layout picture above is of its final layout (`make picture`).
+
+Closed: setup and hold at every corner and mode, signal and clock slew, port register skew, IR drop on both rails, power, LVS, equivalence, gate simulation, the bench, mutants and coverage, the views and their check, the floorplan, bands and scan. Open: the 77 router violations of the repair round, the `clk_main` skew target at FF, the short-packet fault, and the other items of Open items above.
