@@ -1,7 +1,7 @@
 Release 1.0: one ``make signoff`` from a fresh clone
 ====================================================
 
-Commit 9d94ba9 was cloned into an empty folder outside the working tree (no build/ folder, so every stage ran from synthesis), and ``make signoff THREADS=8`` ran once under ``/usr/bin/time -v``. It started at 16:58 and ended after 217 minutes (3:37:13 wall clock, 20.1 GB peak resident memory). Tag ``v1.0`` marks that commit. The commits after it change only documents and records, and two scripts that no stage reads (scripts/worst_paths.py and scripts/model_summary.py).
+Commit 9d94ba9 was cloned into an empty folder outside the working tree (no build/ folder, so every stage ran from synthesis), and ``make signoff THREADS=8`` ran once under ``/usr/bin/time -v``. It started at 16:58 and ended after 217 minutes (3:37:13 wall clock, 20.1 GB peak resident memory). Tag ``v1.0`` marks that commit. The commits after it change documents and records, add a project row to signoff/pending that sign-off does not read, and add a picture target (``make picture``, scripts/placement_picture.py) and two scripts (scripts/model_summary.py, scripts/worst_paths.py), none of which a stage of the flow reads.
 
 Verdict
 -------
