@@ -3,7 +3,7 @@ Integration notes
 
 Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The README gives the block's sign-off state, and the limitations at the end apply to every view.
 
-Every figure in these notes comes from the layout after the repair round, the final database of the closure rebuild (runs/closure.rst, section "Sign-off of the repair round's layout"). Sign-off figures are those of its whole sign-off run (``signoff run signoff/redshank_utc.toml --record``, SIGNOFF PASS). View and model figures come from ``make views``, ``make check_views`` and ``make clock_report`` on the same database with the scripts of commit 4a7a0aa and 6 threads, and the model table from ``python3 scripts/model_summary.py build/redshank_utc/views``. A new layout changes them all.
+Every figure in these notes comes from the release run of version 1.0 (runs/release-1.0.rst): one ``make signoff`` from a fresh clone of the release commit, whose sign-off run gave SIGNOFF PASS and whose ``make views``, ``make check_views`` and ``make clock_report`` made and checked the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
 
 Views
 -----
@@ -124,7 +124,7 @@ Supplies and power
 
 The IR figure assumes that the chip feeds the block from 16 um bumps on a lattice of 21.6 um by 50 um, VDD and VSS alternating along each row and between rows, each bump over one strap of its rail. There are three rows, at y = 25, 75 and 125 um, each bump fed at its centre and 8 um above and below. VDD has 16 bumps and VSS 17 (scripts/bump_map.py prints them). That is one bump of each rail per 2,160 um2, the density that the frozen run assumed for the chip's micro-bump array, with the rails now fed alike.
 
-.. list-table:: Sign-off figures of the layout after the repair round (runs/closure.rst)
+.. list-table:: Sign-off figures of the release run (runs/release-1.0.rst)
    :header-rows: 1
 
    * - Figure
@@ -132,7 +132,7 @@ The IR figure assumes that the chip feeds the block from 16 um bumps on a lattic
    * - power on the sustained 50G-PON workload
      - 61.9 mW
    * - static drop on VDD
-     - 2.77% (19.4 mV) at (62.96, 46.17) um, on a ``clk_main`` delay buffer
+     - 2.76% (19.3 mV) at (62.96, 46.17) um, on a ``clk_main`` delay buffer
    * - static drop on VSS
      - 1.86% (13 mV) at (101.72, 134.04) um, on the grant queue macro
 
@@ -143,7 +143,7 @@ Clocks
 
 Both clocks enter at one pin each and are asynchronous to each other. Every port register is clocked from the pin's tree. In the chip, drive each clock pin from your tree, and balance the launching and capturing registers outside against the insertion delay below.
 
-.. list-table:: Insertion delay, with the 5% OCV of sign-off (``make clock_report`` on the layout after the repair round)
+.. list-table:: Insertion delay, with the 5% OCV of sign-off (``make clock_report`` in the release run)
    :header-rows: 1
 
    * - Clock
@@ -156,33 +156,33 @@ Both clocks enter at one pin each and are asynchronous to each other. Every port
    * - ``clk_main``
      - SS
      - 18,228
-     - 289.6 to 363.6
-     - 322.5
-     - 74.0
+     - 289.3 to 362.9
+     - 322.4
+     - 73.6
      - 29.8 (216 registers)
    * - ``clk_main``
      - FF
      - 18,228
-     - 190.8 to 245.2
+     - 190.5 to 244.7
      - 211.5
-     - 54.4 (the plan's target is 50)
-     - 23.8
+     - 54.1 (the plan's target is 50)
+     - 23.7
    * - ``clk_ds``
      - SS
      - 237
-     - 124.3 to 161.0
-     - 149.0
-     - 36.7
-     - 17.9 (69 registers)
+     - 124.3 to 161.3
+     - 149.1
+     - 37.0
+     - 17.8 (69 registers)
    * - ``clk_ds``
      - FF
      - 237
-     - 82.1 to 105.7
-     - 96.0
-     - 23.6
-     - 9.7
+     - 82.1 to 105.5
+     - 96.1
+     - 23.4
+     - 9.4
 
-The macros' clock pins are clocked ahead of the registers on purpose and are left out of these rows: at SS they arrive 0 to 58.6 ps before the ``clk_main`` mean, and the grant macro's write clock 49.9 ps before the ``clk_ds`` mean. The clock report does not cover TT. Without derates, the TT model gives 168.6 to 267.7 ps for ``clk_main`` and 73.0 to 109.0 ps for ``clk_ds``, macros included (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins).
+The macros' clock pins are clocked ahead of the registers on purpose and are left out of these rows: at SS they arrive 1.1 to 58.7 ps before the ``clk_main`` mean, and the grant macro's write clock 50.1 ps before the ``clk_ds`` mean. The clock report does not cover TT. Without derates, the TT model gives 168.5 to 267.2 ps for ``clk_main`` and 73.0 to 108.7 ps for ``clk_ds``, macros included (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins).
 
 Port timing
 -----------
@@ -218,39 +218,39 @@ In the model the same paths are counted from the clock edge at the block's pin. 
      - TT
      - FF
    * - west inputs, setup / hold
-     - 124.6 / 173.1
-     - 69.7 / 151.4
-     - 41.6 / 144.5
+     - 125.8 / 174.0
+     - 70.5 / 152.1
+     - 42.3 / 144.6
    * - west outputs, clock to output
-     - 387.8 to 457.1
-     - 301.0 to 345.2
-     - 253.7 to 285.2
+     - 387.8 to 459.1
+     - 301.0 to 346.6
+     - 253.6 to 286.4
    * - north inputs, setup / hold
-     - 70.3 / 55.2
-     - 36.5 / 50.1
-     - 17.3 / 52.1
+     - 71.0 / 55.1
+     - 37.1 / 49.9
+     - 17.8 / 51.8
    * - ``gnt_ready``, clock to output
-     - 293.8 to 300.1
-     - 218.0 to 219.3
-     - 174.1 to 174.7
+     - 293.9 to 300.2
+     - 218.1 to 219.5
+     - 174.2 to 174.8
    * - east inputs, setup / hold
-     - -123.3 / 179.3
-     - -114.1 / 153.4
-     - -110.4 / 143.8
+     - -127.0 / 180.0
+     - -116.4 / 153.2
+     - -112.0 / 143.5
    * - east outputs, clock to output
-     - 359.5 to 399.2
-     - 275.7 to 302.5
-     - 229.2 to 254.1
+     - 359.5 to 398.0
+     - 275.7 to 303.4
+     - 229.1 to 254.6
    * - ``scan_in``, setup / hold
-     - -22.7 / 184.1
-     - -28.5 / 155.9
-     - -32.3 / 141.2
+     - -22.1 / 182.8
+     - -28.1 / 154.9
+     - -32.1 / 140.4
    * - ``scan_out``, clock to output
-     - 364.3 to 627.0
-     - 268.3 to 473.2
-     - 214.8 to 387.1
+     - 361.6 to 626.9
+     - 266.4 to 473.0
+     - 213.5 to 386.9
 
-Note the hold values. Because the registers see the clock 120 to 370 ps after the pin, an input must stay stable for up to 184 ps (SS) after the clock edge at the pin, so your clock to the launching registers outside must be delayed by about the block's insertion delay.
+Note the hold values. Because the registers see the clock 120 to 370 ps after the pin, an input must stay stable for up to 183 ps (SS) after the clock edge at the pin, so your clock to the launching registers outside must be delayed by about the block's insertion delay.
 
 Using the timing abstract
 -------------------------
@@ -279,9 +279,9 @@ The arcs are the block's nominal timing. ``write_timing_model`` leaves out the t
      - 25 ps
      - 40 ps
 
-The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the layout after the repair round it is largest at ``sts_tready`` (31.7 ps at SS, 24.1 ps at TT and 20.2 ps at FF). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (56.3 ps at SS, 42.1 ps at TT and 34.0 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
+The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the release run it is largest at ``sts_tready`` (31.7 ps at SS, 24.2 ps at TT and 20.2 ps at FF). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (56.5 ps at SS, 42.2 ps at TT and 34.1 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
 
-The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. After the repair round the check found at most 4.02 ps at SS, 3.70 ps at TT and 2.98 ps at FF, all at ``gnt_data[11]`` (hold, falling), over 898 slacks at each corner.
+The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. In the release run the check found at most 4.00 ps at SS, 3.70 ps at TT and 2.97 ps at FF, all at ``gnt_data[11]`` (hold, falling), over 898 slacks at each corner.
 
 These ports are not in the comparison, for the reason given:
 
@@ -325,7 +325,7 @@ Shift at 100 MHz on both clock pins with ``scan_en`` high, hold ``scan_mode`` hi
 Known limitations
 -----------------
 
-- The layout after the repair round passes the whole sign-off run, with 0.2 ps of setup slack at SS and 2.9 ps of hold slack at FF inside the block. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist. The register skew of ``clk_main`` at FF, 54.4 ps, misses the plan's 50 ps.
+- The release layout passes the whole sign-off run, with 9.1 ps of setup slack at SS and 3.1 ps of hold slack at FF inside the block, but its repair round left 77 violations of the detailed router's own check (38 shorts) that sign-off's sampled DRC and its LVS did not settle (README, Open items). Check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist. The register skew of ``clk_main`` at FF, 54.1 ps, misses the plan's 50 ps.
 - The SRAM macros have only a typical timing view, derated by 10% in the block's constraints, so every timing figure here is an estimate.
 - The models carry neither OCV nor the earliest clock-to-output, which the margins above cover, nor the scan shift mode.
 - An arc that moves by less than 6 ps would pass the model comparison.
