@@ -63,12 +63,26 @@ $(ROUTED_DB): $(BUILD)/route.inputs
 
 # Repair round on the routed database: macro clock buffers, clock trunk rule, slew, setup and hold
 $(BUILD)/eco.inputs: $(ROUTED_DB) FORCE
-	$(call STAGE_INPUTS,eco,$(ROUTED_DB) $(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl flow/extraction.tcl)
+	$(call STAGE_INPUTS,eco,$(ROUTED_DB) $(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
+		flow/extraction.tcl)
 
+# Detailed routing of the round runs one attempt a session: an attempt that stops on a pin without an access point
+# exits with status 3 and leaves the database for the next (flow/eco_route.tcl)
 eco: $(ECO_DB)
 $(ECO_DB): $(BUILD)/eco.inputs
 	$(call BACKEND_STAGE,extract)
 	$(call BACKEND_STAGE,eco)
+	rm -f $(BUILD)/eco_retry.odb $(BUILD)/logs/eco_route_*.log
+	for attempt in 1 2 3 4 5; do \
+		start=$$(date +%s); status=0; \
+		ECO_ATTEMPT=$$attempt BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/eco_route.tcl 2>&1 \
+			| tee $(BUILD)/logs/eco_route_$$attempt.log || status=$$?; \
+		echo "eco_route attempt $$attempt: $$(( $$(date +%s) - start )) s, status $$status" \
+			| tee -a $(BUILD)/logs/eco_route_$$attempt.log; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	test -f $(ECO_DB) -a $(ECO_DB) -nt $(BUILD)/eco_placed.odb
 
 # Final database, DEF, GDS and picture
 $(BUILD)/final.inputs: $(ECO_DB) FORCE

@@ -114,6 +114,91 @@ foreach net [$block getNets] {
 }
 puts "eco: $moved_leaves clock leaf buffers moved"
 
+# Give a clock tree load a driver of its own where the wire to it is the slow part of its branch. The tree builder
+# stands a latency-balancing delay buffer beside its parent, and in the closure rebuild one such buffer drove four
+# leaf buffers up to 66 um apart on one net: the wires to two of them took 24 and 23 ps at FF, as much as at SS, since
+# wire delay does not scale with the corner. Their branches, the ingress parser's lane clock gates and the packet
+# buffer's first capture gates, were then the latest registers at FF, and made the clock's FF skew 54 ps against
+# 50. The balanced tree nets' own wires reach 17 ps at most. A load whose wire takes more than 20 ps at FF gets a
+# copy of its driver, fed from the same net and stood beside it, so that the long wire carries that load alone.
+proc fast_clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ fast \S+ \S+ \^ \(clock prop\)} [$path tag]]} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+sta::worst_slack_cmd max
+set splits {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set tree_loads 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set tree_loads 0
+            }
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || !$tree_loads || \
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set driver_arrival [fast_clock_arrival [iterm_pin $driver]]
+    if {$driver_arrival eq ""} continue
+    set slow_loads {}
+    foreach load $loads {
+        set arrival [fast_clock_arrival [iterm_pin $load]]
+        if {$arrival ne "" && $arrival - $driver_arrival > 20.0} {
+            lappend slow_loads [list $load [expr {$arrival - $driver_arrival}]]
+        }
+    }
+    if {[llength $slow_loads] == [llength $loads]} {
+        set slow_loads [lrange $slow_loads 1 end]
+    }
+    foreach entry $slow_loads {
+        lappend splits [list $net $driver {*}$entry]
+    }
+}
+set split_nets {}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach entry $splits {
+    lassign $entry net driver load wire
+    set index [llength $split_nets]
+    set original [$driver getInst]
+    set copy [odb::dbInst_create $block [$original getMaster] clock_split_$index]
+    set copy_net [odb::dbNet_create $block clock_split_$index]
+    $copy_net setSigType CLOCK
+    if {$trunk_rule ne "NULL"} {
+        $copy_net setNonDefaultRule $trunk_rule
+    }
+    [$copy findITerm A] connect [[$original findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    $load disconnect
+    $load connect $copy_net
+    lassign [$original getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend split_nets $net
+    puts [format "eco: %s/%s driven by a copy of %s, whose wire to it took %.1f ps at FF" \
+        [[$load getInst] getName] [[$load getMTerm] getName] [$original getName] $wire]
+}
+puts "eco: [llength $split_nets] clock tree loads given a driver of their own"
+
 # Take the doubled width off every net whose rule doubles it on M6 and that has an M6 wire, and route it again.
 # The deck does not allow an M6 wire whose width is an even multiple of the minimum (M6.W.3), and sign-off of a
 # trial found such wires on the clock trunks. The doubled spacing stays.
@@ -176,10 +261,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Remove the wires of every net on a new, resized or moved cell, and of the trunk nets above, so that they are
-# routed again
+# Remove the wires of every net on a new, resized or moved cell, of the trunk nets above and of the nets that lost a
+# load to a driver's copy, so that they are routed again
 set changed_nets [dict create]
-foreach net $rerouted_trunks {
+foreach net [concat $rerouted_trunks $split_nets] {
     dict set changed_nets [$net getName] $net
 }
 foreach inst [$block getInsts] {
@@ -201,41 +286,10 @@ dict for {name net} $changed_nets {
 puts "eco: [dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-# Route, fill and check
-# The router can stop on a pin of an untouched net that has no access point left (DRT-1231), as it did on the
-# frozen layout after its second pass. Remove that net's wires too and route again, up to five times.
-# A layout that needs no repair is not routed again.
-set_thread_count $::env(THREADS)
-for {set attempt 1} {[dict size $changed_nets] > 0} {incr attempt} {
-    if {![catch {tee -variable messages [list detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1]} error]} {
-        break
-    }
-    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} {
-        fail "detailed routing of the repair round stopped: $error"
-    }
-    set blocked_pin [$block findITerm $pin_name]
-    if {$blocked_pin eq "NULL" || [$blocked_pin getNet] eq "NULL"} {
-        fail "detailed routing stopped on $pin_name, which is not a connected pin"
-    }
-    set blocked_net [$blocked_pin getNet]
-    if {[$blocked_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$blocked_net getWire]
-    }
-    puts "eco: $pin_name had no access point, so [$blocked_net getName] is routed again"
-}
-if {[dict size $changed_nets]} {
-    set violations [drt::detailed_route_num_drvs]
-    puts "eco: $violations violations after detailed routing, listed in $build/reports/eco_drc.rpt"
-} else {
-    puts "eco: nothing to repair, so the routes stand"
-}
-if {![design_is_routed]} {
-    fail "some nets are not routed after the repair round"
-}
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-check_supplies
-write_db $build/eco.odb
-
-# The final stage reports timing with the new routes extracted
+# Save the stage. Detailed routing runs in sessions of its own (flow/eco_route.tcl): in the release run the
+# router stopped here on DRT-1231, and a second attempt in the same session began with the stopped attempt's state
+# and left 77 of its violations.
+set file [open $build/eco_nets.txt w]
+puts $file [dict size $changed_nets]
+close $file
+write_db $build/eco_placed.odb
