@@ -210,7 +210,7 @@ The first estimate of about 48,000 placed cells was corrected by the first synth
 Clock trees
 ~~~~~~~~~~~
 
-Each tree is built from SLVT buffers of x4 to x12 drive under an x24 root, with the registers clustered by location. Each macro clock pin gets a buffer of its own beside a tree buffer within 60 um, so that its wire does not load a register leaf, and is aimed 30 ps ahead of the mean arrival at the registers that launch the macro's inputs. The early clock takes most of the macros' 50 ps hold time. A port register that the tree clocks more than 15 ps ahead of the mean gets a delay buffer, so that every port register stays within the 30 ps that the port budgets allow. The project's clock report (``make clock_report``) holds every tree to the targets below, with the macros left out of the skew.
+Each tree is built from SLVT buffers of x4 to x12 drive under an x24 root, with the registers clustered by location. Each macro clock pin gets a buffer of its own beside a tree buffer within 60 um, so that its wire does not load a register leaf, and is aimed 30 ps ahead of the mean arrival at the registers that launch the macro's inputs. The early clock takes most of the macros' 50 ps hold time. A port register that the tree clocks more than 15 ps ahead of the mean gets a delay buffer, so that every port register stays within the 30 ps that the port budgets allow. The repair round on the routed layout gives a tree load a copy of its driver where the extracted wire to it takes more than 20 ps at FF, as much as the balanced tree nets' own wires (17 ps at most) and a margin: a wire's delay does not shrink at FF as the buffers' delays do, so such a wire makes its branch the latest at FF. The project's clock report (``make clock_report``) holds every tree to the targets below, with the macros left out of the skew.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +233,7 @@ Each tree is built from SLVT buffers of x4 to x12 drive under an x24 root, with 
 
 Skew at SS is held to 8% of the period. With the setup uncertainty of 3% and the 5% OCV on the unshared part of the launch and capture trees (at most 10% of the insertion delay, 40 ps or 4% of the period at 400 ps), 85% of the period is left to the logic. Insertion at FF is about 0.7 of that at SS. Skew at FF is held to 50 ps, the smallest clock-to-output of a scan flop at FF (about 36 ps) plus one BUFx2 hold buffer (10 to 14 ps), so that a direct path from the earliest to the latest branch needs at most one hold buffer.
 
-Hold is signed off with 8 ps of uncertainty and no negative slack. The flow repairs hold to a margin of 5 ps after the tree is built, on estimated wires, and to 10 ps after global routing, because the frozen run lost 7 ps of hold at FF between the estimates and extraction. The repair round on the routed layout repairs to 5 ps on the extracted wires, which is left for timing at the chip level, where flat timing of a block has read 4 to 6 ps worse hold than the block alone.
+Hold is signed off with 8 ps of uncertainty and no negative slack. The flow repairs hold to a margin of 5 ps after the tree is built, on estimated wires, and to 10 ps after global routing, because the frozen run lost 7 ps of hold at FF between the estimates and extraction. The repair round on the routed layout repairs to 5 ps on the extracted wires, which is left for timing at the chip level, where flat timing of a block has read 4 to 6 ps worse hold than the block alone. Its detailed routing runs one attempt a session: an attempt that stops on a pin without an access point (DRT-1231) removes that pin's net's wires and leaves its database to a new session.
 
 Slew and capacitance are repaired before routing with a margin of 35%. Extraction of the frozen layout gave 1.47 times the estimated wire capacitance at the 99th percentile of sampled nets (scripts/wire_estimate.tcl, runs/closure.rst).
 

@@ -61,28 +61,40 @@ route: $(ROUTED_DB)
 $(ROUTED_DB): $(BUILD)/route.inputs
 	$(call BACKEND_STAGE,route)
 
-# Repair round on the routed database: macro clock buffers, clock trunk rule, slew, setup and hold
+# Repair round on the routed database: macro clock buffers, clock tree loads on long wires, clock trunk rule, slew,
+# setup and hold, in two passes (flow/eco.tcl): the first on the routed database, the second on the first's routed
+# result, each after its own extraction
 $(BUILD)/eco.inputs: $(ROUTED_DB) FORCE
 	$(call STAGE_INPUTS,eco,$(ROUTED_DB) $(BACKEND_COMMON) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
 		flow/extraction.tcl)
 
-# Detailed routing of the round runs one attempt a session: an attempt that stops on a pin without an access point
-# exits with status 3 and leaves the database for the next (flow/eco_route.tcl)
-eco: $(ECO_DB)
-$(ECO_DB): $(BUILD)/eco.inputs
-	$(call BACKEND_STAGE,extract)
-	$(call BACKEND_STAGE,eco)
-	rm -f $(BUILD)/eco_retry.odb $(BUILD)/logs/eco_route_*.log
+# One pass: extraction of $(1), the repairs, then detailed routing into $(2), one attempt a session. An attempt that
+# stops on a pin without an access point exits with status 3 and leaves the database for the next
+# (flow/eco_route.tcl).
+define ECO_PASS
+	mkdir -p $(BUILD)/logs
+	ECO_SOURCE=$(1) BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/extract.tcl 2>&1 \
+		| tee $(BUILD)/logs/extract_$(1).log
+	start=$$(date +%s); ECO_SOURCE=$(1) BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl 2>&1 \
+		| tee $(BUILD)/logs/eco_$(1).log; \
+		echo "eco on $(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/eco_$(1).log
+	rm -f $(BUILD)/eco_retry.odb $(BUILD)/logs/eco_route_$(2)_*.log
 	for attempt in 1 2 3 4 5; do \
 		start=$$(date +%s); status=0; \
-		ECO_ATTEMPT=$$attempt BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/eco_route.tcl 2>&1 \
-			| tee $(BUILD)/logs/eco_route_$$attempt.log || status=$$?; \
-		echo "eco_route attempt $$attempt: $$(( $$(date +%s) - start )) s, status $$status" \
-			| tee -a $(BUILD)/logs/eco_route_$$attempt.log; \
+		ECO_ATTEMPT=$$attempt ECO_OUTPUT=$(2) BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/eco_route.tcl \
+			2>&1 | tee $(BUILD)/logs/eco_route_$(2)_$$attempt.log || status=$$?; \
+		echo "eco route into $(2), attempt $$attempt: $$(( $$(date +%s) - start )) s, status $$status" \
+			| tee -a $(BUILD)/logs/eco_route_$(2)_$$attempt.log; \
 		if [ $$status -eq 0 ]; then break; fi; \
 		if [ $$status -ne 3 ]; then exit $$status; fi; \
-	done; \
-	test -f $(ECO_DB) -a $(ECO_DB) -nt $(BUILD)/eco_placed.odb
+	done
+	test $(BUILD)/$(2).odb -nt $(BUILD)/eco_placed.odb
+endef
+
+eco: $(ECO_DB)
+$(ECO_DB): $(BUILD)/eco.inputs
+	$(call ECO_PASS,routed,eco_first)
+	$(call ECO_PASS,eco_first,eco)
 
 # Final database, DEF, GDS and picture
 $(BUILD)/final.inputs: $(ECO_DB) FORCE

@@ -1,8 +1,14 @@
-# Repair round on the routed database
+# A pass of the repair round on a routed database
 
+# The round runs twice. The first pass (ECO_SOURCE=routed) reads the routed database, and the second
+# (ECO_SOURCE=eco_first) the first pass's routed result, each with its own extraction. The clock edits below find
+# nothing left to do in the second pass, which repairs what the first pass's edits and routing changed: in the
+# closure rebuild, the driver copies of the first pass moved the launching clock of registers into a packet buffer
+# macro, which the first pass could not see before its own routing was extracted, and hold at FF read -1.5 ps.
 source flow/common.tcl
 source flow/stage_report.tcl
-read_db $build/routed.odb
+set source_stage $::env(ECO_SOURCE)
+read_db $build/$source_stage.odb
 set block [ord::get_db_block]
 file mkdir $build/reports
 
@@ -10,7 +16,7 @@ file mkdir $build/reports
 # runs in a session of its own: in a trial that extracted in this session, the detailed router met 2.4 million
 # violations in its first pass, and without the extraction one at 40% of that pass.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/reports/routed.spef
+    read_spef -corner $corner $build/reports/$source_stage.spef
 }
 
 # Read the constraints only now. The port budgets count from the mean clock arrival, which the constraints take
@@ -18,7 +24,7 @@ foreach corner {slow fast} {
 # trial, as sign-off takes it.
 set ::clock_tree_built 1
 setup_timing
-report_stage eco_start
+report_stage eco_start_$source_stage
 
 # Note every cell's master and place, to find what the round changes
 set before [dict create]
@@ -284,7 +290,7 @@ dict for {name net} $changed_nets {
     }
 }
 puts "eco: [dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_${source_stage}_eco.rpt
 
 # Save the stage. Detailed routing runs in sessions of its own (flow/eco_route.tcl): in the release run the
 # router stopped here on DRT-1231, and a second attempt in the same session began with the stopped attempt's state

@@ -9,6 +9,7 @@
 source flow/common.tcl
 source flow/stage_report.tcl
 set attempt $::env(ECO_ATTEMPT)
+set output_stage $::env(ECO_OUTPUT)
 read_db [expr {$attempt == 1 ? "$build/eco_placed.odb" : "$build/eco_retry.odb"}]
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -19,8 +20,8 @@ set nets_to_route [string trim [read $file]]
 close $file
 if {$nets_to_route > 0} {
     set_thread_count $::env(THREADS)
-    if {[catch {tee -variable messages [list detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1]} \
-            error]} {
+    set command [list detailed_route -output_drc $build/reports/${output_stage}_drc.rpt -verbose 1]
+    if {[catch {tee -variable messages $command} error]} {
         if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} {
             fail "detailed routing of the repair round stopped in attempt $attempt: $error"
         }
@@ -39,7 +40,7 @@ if {$nets_to_route > 0} {
     }
     set violations [drt::detailed_route_num_drvs]
     puts "eco route: attempt $attempt, $violations violations after detailed routing, listed in\
-        $build/reports/eco_drc.rpt"
+        $build/reports/${output_stage}_drc.rpt"
 } else {
     puts "eco route: nothing to repair, so the routes stand"
 }
@@ -50,6 +51,6 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 check_supplies
-write_db $build/eco.odb
+write_db $build/$output_stage.odb
 
 # The final stage reports timing with the new routes extracted
