@@ -182,9 +182,12 @@ foreach net [$block getNets] {
 }
 set split_nets {}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
+set index 0
 foreach entry $splits {
     lassign $entry net driver load wire
-    set index [llength $split_nets]
+    while {[$block findInst clock_split_$index] ne "NULL" || [$block findNet clock_split_$index] ne "NULL"} {
+        incr index
+    }
     set original [$driver getInst]
     set copy [odb::dbInst_create $block [$original getMaster] clock_split_$index]
     set copy_net [odb::dbNet_create $block clock_split_$index]
@@ -208,7 +211,9 @@ puts "eco: [llength $split_nets] clock tree loads given a driver of their own"
 # Take the doubled width off every net whose rule doubles it on M6 and that has an M6 wire, and route it again.
 # The deck does not allow an M6 wire whose width is an even multiple of the minimum (M6.W.3), and sign-off of a
 # trial found such wires on the clock trunks. The doubled spacing stays.
-create_ndr -name clock_trunk_spacing -spacing {M5:M6 *2}
+if {[$block findNonDefaultRule clock_trunk_spacing] eq "NULL"} {
+    create_ndr -name clock_trunk_spacing -spacing {M5:M6 *2}
+}
 set spacing_rule [$block findNonDefaultRule clock_trunk_spacing]
 set paths [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
