@@ -116,6 +116,28 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - none beyond a stock block's on 77 of 384 windows
      - 94,830
      - 14,823 (61.8%)
+   * - release run's routed layout, repair round again with each routing attempt in a session of its own (a copy, scripts of c727253, 6 threads; runs/closure.rst)
+     - c727253
+     - repair round's detailed routing: DRT-1231 in the first attempt, 0 violations of the router's check in the second
+     -
+     -
+     -
+     -
+     -
+     - router's check clean
+     -
+     -
+   * - working build, two-pass repair round with driver copies (``make signoff THREADS=5``; runs/closure.rst)
+     - dea8be5
+     - whole sign-off, SIGNOFF PASS; clock report meets every target (``clk_main`` skew 42.5 ps at FF)
+     - +2.6 ps
+     - 0
+     - +452.0 ps (flow)
+     - +5.1 ps at FF
+     - 0
+     - none beyond a stock block's; router's check clean
+     - 95,011
+     - 14,837 (61.8%)
 
 Records
 -------
@@ -132,3 +154,4 @@ Records
 - signoff-frozen.rst: the frozen netlist through the back end and the whole sign-off run, and the repair round.
 - closure.rst: the cause and fix of each sign-off miss of the frozen run, the trials behind them, the rebuild, the repair round and their sign-off.
 - release-1.0.rst: one ``make signoff`` from a fresh clone at the release commit, with the worst paths of each clock in release-1.0-paths.txt.
+- closure-two-pass-paths.txt: the worst setup and hold path of each clock in the working build's layout after the two-pass repair round (runs/closure.rst).

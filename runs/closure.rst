@@ -206,7 +206,74 @@ The repair round's setup repair read +9.5 ps at the clock gate enable after a pi
 
 The 54.4 ps of register skew at FF comes from both ends of the tree: the registers behind the ingress parser's three lane clock gates arrive last (243.8 to 245.2 ps at FF, 362 to 364 ps at SS), and those on the packet buffer's holding-clock leaves first (191 ps). The 100 registers at either end make 4.5 ps of the skew. Closing it means balancing those gated branches in the tree stage and a rebuild from there; hold passes at FF, which is what the target serves. The registers' arrivals were read from the final database with both extracted corners loaded, by a script that was not committed.
 
+Register skew at FF and the repair round's routing
+--------------------------------------------------
+
+Cause of the skew. The arrival of every ``clk_main`` register clock pin at FF, and the wire delay from each clock tree driver to each of its loads (the late arrival at the load less that at the driver), were read from the working build's final layout with both extracted corners loaded, by scripts that were not committed. The latest registers were those behind the ingress parser's three lane clock gates (243.3 to 245.2 ps) and, next, behind the packet buffer's first capture gates (238 to 239 ps). Both branches pass through one tree net: the tree builder stood a latency-balancing buffer, ``delaybuf_45_clk_main`` (BUFx24), beside its parent, and it drove four leaf buffers up to 66 um away. The wire to ``clkbuf_leaf_1_clk_main`` (43 um, the lane gates and the second-entry gate) took 24.4 ps at FF and the wire to ``clkbuf_leaf_69_clk_main`` (66 um, the packet buffer's first capture and data gates) 22.8 ps, about as much as at SS, since a wire's delay does not shrink at FF as the buffers' delays do. No other tree load's wire took more than 17.3 ps. Without those two branches the latest register arrived at 233.2 ps, 42.4 ps after the earliest.
+
+Fix. The repair round gives a tree load whose wire takes more than 20 ps at FF a copy of its driver, fed from the driver's input net and standing beside it, so that the long wire carries that load alone (flow/eco.tcl). In the working build the first pass gave exactly those two loads a copy (22.6 and 24.2 ps measured there), and the clock report of its final stage read 42.5 ps of skew at FF. Its hold repair could not see how the copies moved the clock of the other two loads of the split net, whose registers launch into a packet buffer macro, until its routing was extracted: the final stage then read hold at FF of -1.5 ps on 13 endpoints at ``u_packet_buffer/u_lower_lane2/u_macro`` (from ``bank_complement`` registers through four hold buffers). So the round now runs twice, the second pass on the first pass's routed result with its own extraction; the clock edits find nothing more to do there.
+
+DRT-1231. In the release run's repair round the router stopped on the scan enable pin of ``u_fragmenter/u_ploam_queue/g_stage[1].stage_next[308]``. Within 3 um of that register the round had added, resized or moved no cell: the release run's routed and repaired databases differ there only in filler cells, which the round takes out before routing. The pin's net, ``scan_enable_523``, was not among the round's nets. The route stage had joined the pin at its east end on M2, while the one access point stored for the pin in the routed database is on M1 at its west end. Why the router found no access point for that pin in the round is not settled. Detailed routing of the round now runs one attempt a session (flow/eco_route.tcl): an attempt that stops on DRT-1231 removes the wires of the stopped pin's net, writes its database and exits, and the next attempt starts from that database in a new session. On a copy of the release run's routed database and extraction, with the scripts of commit c727253 and 6 threads, the first attempt stopped on the same pin after 837 s and the second, in a new session, routed to 0 violations of the router's check in 2,294 s, where the release run's retry in the same session had left 77.
+
+The working build ran the round on its routed layout in these steps: the first pass with the scripts of commit c727253 (``make final THREADS=7``, 7 threads), whose result stood as the first pass's database, then the second pass and the final stage with those of commit dea8be5 (5 threads; the same commands as ``make eco``, run by hand because the first pass already existed). The first pass repaired one slew, one setup endpoint and 70 hold endpoints (119 hold buffers), rerouted 272 nets and ended with 0 violations of the router's check, without DRT-1231. The second pass found no clock edit to make, repaired 65 hold endpoints (65 buffers), rerouted 130 nets and ended with 0 violations in 2,422 s.
+
+.. list-table:: Working build, before and after the two-pass repair round (final stage, extracted, and the project's clock report)
+   :header-rows: 1
+
+   * - Item
+     - One pass, commit 4a7a0aa (above)
+     - First pass with driver copies
+     - Both passes
+   * - setup, worst at SS
+     - +0.2 ps
+     - +1.6 ps
+     - +2.6 ps
+   * - hold, worst at FF and SS
+     - +2.9 ps, +22.9 ps
+     - -1.5 ps (13 endpoints), +22.9 ps
+     - +5.0 ps, +24.2 ps
+   * - ``clk_main`` register skew at SS, FF
+     - 74.0 ps, 54.4 ps
+     - 62.5 ps, 42.5 ps
+     - 62.5 ps, 42.5 ps
+   * - ``clk_main`` insertion at SS, FF
+     - 289.6 to 363.6 ps, 190.8 to 245.2 ps
+     - 289.6 to 352.1 ps, 190.8 to 233.3 ps
+     - 289.6 to 352.1 ps, 190.8 to 233.3 ps
+   * - port registers from the mean, worst at SS, FF
+     - 29.8 ps, 23.8 ps
+     - 19.3 ps, 14.3 ps
+     - 19.3 ps, 14.3 ps
+   * - router's check after the round
+     - 0
+     - 0
+     - 0
+   * - cells
+     - 94,830
+     - 94,946
+     - 95,011
+
+Lines of the final stage after both passes::
+
+    figures: final slow clk_main     setup wns 2.6 tns 0.0 (0) hold wns 25.4 tns 0.0 (0)
+    figures: final fast clk_main     setup wns 334.0 tns 0.0 (0) hold wns 5.0 tns 0.0 (0)
+    clock report: clk_main slow: 18228 registers, insertion 289.6 to 352.1 ps, mean 321.7 ps, skew 62.5 ps
+    clock report: clk_main fast: 18228 registers, insertion 190.8 to 233.3 ps, mean 210.8 ps, skew 42.5 ps
+
+Sign-off of the two-pass round's layout. ``make signoff THREADS=5`` in the working build, with the scripts of commit dea8be5, rebuilt the final stage and the views from that layout and gave **SIGNOFF PASS**: 29 checks passed, lock among them, and frozen, antenna, rebuilt, levels and faults had nothing to judge. Its figures: setup +2.6 ps at SS, +219.9 ps at TT and +286.9 ps at FF; hold +24.2 ps at SS, +12.7 ps at TT and +5.1 ps at FF; signal slew 298.9 ps at worst at SS against 320 ps; clock slew 52.2 ps at TT against 60 ps; port registers 18.1 ps from the mean at SS for ``clk_main`` (limit 48.2 ps) and 16.1 ps for ``clk_ds`` (limit 64.3 ps); static IR drop VDD 2.55% (17.9 mV at clkbuf_2_0__f_u_ingress_parser/u_descriptor/gated_clk, (52.97, 46.17) um) and VSS 1.86% (13 mV at the grant macro); 61.9 mW on the sustained workload; 0 violations of the router's check; 95,011 cells, 14,837 um2 of cells and 647,669 um of wire. The VDD peak left ``delaybuf_45_clk_main``, which now drives two loads. The project's own checks in the same run: the scan shift simulation passed on all nine chains (0 output and 0 flop misses), the clock report met every target (``clk_main`` skew 62.5 ps at SS and 42.5 ps at FF, worst port register 19.3 ps from the mean at SS), the floorplan check passed with no miss on the placed and on the final layout, the views check passed with no miss (the models within 4.02 ps at SS, 3.70 ps at TT and 2.98 ps at FF of the layout, tolerance 6 ps), the four-state simulation passed, and the listed fault's run failed as it should, so ``make signoff`` exited with status 2.
+
+Lines of the run::
+
+    PASS  drc          3 of 3 items passed, 809 s
+    PASS  clocks       16 of 16 items passed, 1019 s
+    PASS  ir           2 of 2 items passed, 1069 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS redshank_utc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clock report: every clock within its skew and insertion targets, every port register within 30.0 ps of the mean
+
+The worst setup and hold path of each clock, as the final stage of that run reported them, are in runs/closure-two-pass-paths.txt (scripts/worst_paths.py).
+
 What was not checked
 --------------------
 
-The DRT-1231 cause is not settled: the round on the rebuilt layout did not meet it, so its padding and rerouting were not tried against it. Setup after the repair round has 0.2 ps in hand, which leaves no room for a change in the round's routing.
+Why the router found no access point for the message queue's scan enable pin is not settled; the retry in a new session was tried on a copy of the release run's layout, and the working build's round did not meet DRT-1231 in either pass. The 20 ps threshold of the driver copies rests on one layout, where two loads exceeded it and the next stood at 17.3 ps. The second pass repairs what the first changed, but its own routing is not extracted before the final stage, which reads its result. The wire delays and register arrivals behind the cause were read by scripts that were not committed; the round itself prints each wire delay that it acts on.

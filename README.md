@@ -4,7 +4,9 @@ Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON 
 
 **Release 1.0** (tag `v1.0`, commit 9d94ba9). One `make signoff` from a fresh clone with build/ empty, at that commit, gave **SIGNOFF PASS** on `redshank_utc` in 217 minutes: 28 checks passed, and lock, frozen, antenna, rebuilt, levels and faults had nothing to judge (runs/release-1.0.rst). Setup is met with +9.1 ps at SS and hold with +3.1 ps at FF.
 
-**The block is not closed.** The repair round of that run left 77 violations of the detailed router's own check (38 of them shorts) after the router stopped on a pin without an access point and routed again in the same session. Sign-off's DRC, which runs on 77 of the die's 384 windows, and its LVS passed, but that does not settle them. Of the project's own checks in the same run, the scan shift simulation, the floorplan check on the placed and the final layout, the views check and the four-state simulation pass. Two fail: the clock report misses the plan's 50 ps `clk_main` skew target at FF (54.1 ps), and the run of the listed design fault fails as it should (packets under 45 bytes in 50G-PON mode overrun their grant). Each is listed in `signoff/pending`. The RTL is frozen (commit dc742c7, runs/rtl-freeze.rst).
+**Since the release.** The repair round on the routed layout was changed at commits c727253 to dea8be5, and no fresh-clone run of those commits has been recorded yet. The round now gives a clock tree load whose wire takes more than 20 ps at FF a copy of its driver, which removes the cause of the `clk_main` skew miss at FF: one latency buffer drove the ingress parser's lane clock gates and the packet buffer's first capture gates over 43 and 66 um of wire. The round now runs twice, each pass after its own extraction, and each detailed routing attempt runs in a session of its own, so an attempt that stops on a pin without an access point (DRT-1231) leaves no state behind. In the working build of those scripts the final stage reads `clk_main` skew 42.5 ps at FF and 62.5 ps at SS, hold +5.0 ps at FF and setup +2.6 ps at SS, and the router's check is clean after both passes; on a copy of the release run's routed layout the round stopped on DRT-1231 at the same pin as in the release run and the next attempt, in a new session, routed to 0 violations (runs/closure.rst). `make signoff THREADS=5` of those scripts on the working build's layout gave **SIGNOFF PASS** with 29 checks (setup +2.6 ps at SS, hold +5.1 ps at FF, VDD drop 2.55%), and every own check passed but the listed fault's run, which fails as it should. That is the working build, not a fresh clone: the block is not yet signed off from a clean checkout at one commit.
+
+The listed design fault stays open: packets under 45 bytes in 50G-PON mode overrun their grant, and its run fails as it should (`signoff/pending`). The RTL is frozen (commit dc742c7, runs/rtl-freeze.rst).
 
 ![Final layout, cells coloured by unit (legend at the right), macros in dark grey, M7 bands framed in red](runs/placed.png)
 
@@ -20,9 +22,9 @@ Every figure is from the release run unless the row names another. Timing figure
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 298.1 ps at SS against 320 ps | release run |
 | Clock slew at registers | at most 60 ps at TT | 52.9 ps | release run |
 | Port registers against the mean clock arrival | within 30 ps (the plan), 5% of the period (sign-off) | 29.8 ps at SS in the project's clock report; sign-off's port skew passes at every corner | release run |
-| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | 73.6 ps at SS, 54.1 ps at FF (miss, listed); insertion 289.3 to 362.9 ps at SS | release run, `make clock_report` |
+| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | 73.6 ps at SS, 54.1 ps at FF (miss); insertion 289.3 to 362.9 ps at SS. Working build of the two-pass round: 62.5 ps at SS, 42.5 ps at FF, insertion 289.6 to 352.1 ps at SS | release run, `make clock_report`; working build, dea8be5 (runs/closure.rst) |
 | Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 2.76% (19.3 mV), VSS 1.86% (13 mV) | release run, 61.9 mW on the sustained workload |
-| DRC | no class of error beyond a stock block's | none on 77 of 384 windows; the router's own check reports 77 violations after the repair round (open) | release run |
+| DRC | no class of error beyond a stock block's | none on 77 of 384 windows; the router's own check reports 77 violations after the repair round. Working build of the two-pass round: the router's check clean after both passes | release run; working build, dea8be5 |
 | LVS, routing, grid, placement, macros | pass | pass | release run |
 | Equivalence, structure, crossings | pass | pass | release run |
 | Gate simulation from three random starts and all ones | every run passes | passes on the synthesized and the final netlist | release run |
@@ -78,12 +80,12 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 Each item is listed in `signoff/pending` where a check judges it.
 
-- `repair_route`: in the release run the repair round's detailed router stopped on DRT-1231 at a scan enable pin of the fragmenter's message queue (u_fragmenter/u_ploam_queue/g_stage[1].stage_next[308]), as in the trial on the frozen layout. Its retry in the same session ended with 77 violations of its own check. A second run on a copy of the routed database, with every net of the round stripped again, began its retry with the same 77, so the router keeps the stopped run's state in the session. A retry in a fresh session, with the round's guides rebuilt, is not written yet. The working build of the same scripts met no DRT-1231 and routed its round clean, because detailed routing does not repeat from run to run (runs/release-1.0.rst, runs/closure.rst).
-- `clock_report`: the `clk_main` register skew at FF is 54.1 ps in the release run (54.4 ps in the working build) against the plan's 50 ps target. The registers behind the ingress parser's three lane clock gates arrive last (243.8 to 245.2 ps at FF) and those on the packet buffer's holding-clock leaves first (191 ps); the 100 registers at either end make 4.5 ps of it. Balancing those gated branches is a change to the tree stage and a rebuild from it. Hold passes at FF, which the target serves (runs/closure.rst).
 - `short_packet_overrun`, a design fault and known limitation: in 50G-PON mode a run of packets shorter than 45 bytes falls behind the line, and the burst then carries zero lanes and runs past its grant with `phy_burst_en` high instead of sending idle XGEM fill (design review, row C8; doc/interface.rst, Packet rates). A 50G-PON burst of 120 packets of 44 bytes runs 1,652 beats against its grant of 1,604 (`make known_faults`, which fails on it). A burst of 64-byte packets keeps the line, with `FIGURE small_packet_fill_percent` at 100 in the `small_packets` run. The RTL is frozen.
-- Setup at SS is +9.1 ps in the release run, and was +0.2 ps in the working build, whose repair round repaired the worst endpoint to +9.5 ps on the extracted wires of the routed layout and lost it in its own routing. The round does not extract again after routing, so what its routing costs is seen only by the final stage.
-- Why the message queue's scan enable pins lose their access points in the repair round is not settled.
-- The VDD peak (2.76%, 19.3 mV) sits on a `clk_main` BUFx24 delay buffer; the chip's own drop adds to the block's.
+- The release run's layout is the one of tag `v1.0`: its repair round left 77 violations of the detailed router's own check after DRT-1231, and its `clk_main` skew at FF is 54.1 ps against the plan's 50 ps. The scripts that close both (see Since the release) have not yet run from a fresh clone.
+- Setup at SS is +9.1 ps in the release run and +2.6 ps in the working build of the two-pass round. The second pass's own routing is not extracted before the final stage, so what that routing costs is seen only there.
+- Why the router finds no access point for the message queue's scan enable pin in the repair round is not settled; the round routes past it in a new session.
+- The driver copies' threshold of 20 ps rests on one layout, where two tree loads exceeded it and the next stood at 17.3 ps.
+- The VDD peak (2.76%, 19.3 mV in the release run) sits on a `clk_main` BUFx24 delay buffer, and in the working build of the two-pass round (2.55%, 17.9 mV) on a leaf buffer of the ingress parser's descriptor clock; the chip's own drop adds to the block's.
 - The cell count is about 1.7 times the planned 48,000 at synthesis (82,801), and 2 times in the final layout (94,830) (runs/synthesis-depth.rst, doc/plan.rst).
 - Of the three drawn mutants that survive, two are proved to change no output (tests/mutants/prove.py). The third, mutant 5, delays each descriptor write by one cycle, which no port check can see while the specification leaves that delay open (runs/bench-mutants.rst).
 - One-beat packets enter at one every two cycles at most, as the specification now states, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
