@@ -78,13 +78,13 @@ define ECO_PASS
 	start=$$(date +%s); ECO_SOURCE=$(1) BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl 2>&1 \
 		| tee $(BUILD)/logs/eco_$(1).log; \
 		echo "eco on $(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/eco_$(1).log
-	rm -f $(BUILD)/eco_retry.odb $(BUILD)/logs/eco_route_$(2)_*.log
+	rm -f $(BUILD)/eco_retry.odb $(BUILD)/logs/eco_route_$(2)_attempt*.log
 	for attempt in 1 2 3 4 5; do \
 		start=$$(date +%s); status=0; \
 		ECO_ATTEMPT=$$attempt ECO_OUTPUT=$(2) BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/eco_route.tcl \
-			2>&1 | tee $(BUILD)/logs/eco_route_$(2)_$$attempt.log || status=$$?; \
+			2>&1 | tee $(BUILD)/logs/eco_route_$(2)_attempt$$attempt.log || status=$$?; \
 		echo "eco route into $(2), attempt $$attempt: $$(( $$(date +%s) - start )) s, status $$status" \
-			| tee -a $(BUILD)/logs/eco_route_$(2)_$$attempt.log; \
+			| tee -a $(BUILD)/logs/eco_route_$(2)_attempt$$attempt.log; \
 		if [ $$status -eq 0 ]; then break; fi; \
 		if [ $$status -ne 3 ]; then exit $$status; fi; \
 	done
