@@ -325,7 +325,7 @@ Shift at 100 MHz on both clock pins with ``scan_en`` high, hold ``scan_mode`` hi
 Known limitations
 -----------------
 
-- The release layout passes the whole sign-off run, with 9.1 ps of setup slack at SS and 3.1 ps of hold slack at FF inside the block, but its repair round left 77 violations of the detailed router's own check (38 shorts) that sign-off's sampled DRC and its LVS did not settle (README, Open items). Check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist. The register skew of ``clk_main`` at FF, 54.1 ps, misses the plan's 50 ps. The repair round of later scripts removes the cause of both, a latency buffer on long clock wires and a routing retry within one session (runs/closure.rst); their layout has not yet been built from a fresh clone, and the figures of these notes are the release run's.
+- The release layout passes the whole sign-off run, with 9.1 ps of setup slack at SS and 3.1 ps of hold slack at FF inside the block, but its repair round left 77 violations of the detailed router's own check (38 shorts) that sign-off's sampled DRC and its LVS did not settle (README, Open items). Check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist. The register skew of ``clk_main`` at FF, 54.1 ps, misses the plan's 50 ps. The repair round of later scripts removes the cause of both, a latency buffer on long clock wires and a routing retry within one session (runs/closure.rst); a fresh-clone run of them passed sign-off with 42.4 ps of skew at FF and a clean router check (runs/closure-fresh-clone.rst), but the figures and views of these notes are still the release run's.
 - The SRAM macros have only a typical timing view, derated by 10% in the block's constraints, so every timing figure here is an estimate.
 - The models carry neither OCV nor the earliest clock-to-output, which the margins above cover, nor the scan shift mode.
 - An arc that moves by less than 6 ps would pass the model comparison.

@@ -4,7 +4,9 @@ Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON 
 
 **Release 1.0** (tag `v1.0`, commit 9d94ba9). One `make signoff` from a fresh clone with build/ empty, at that commit, gave **SIGNOFF PASS** on `redshank_utc` in 217 minutes: 28 checks passed, and lock, frozen, antenna, rebuilt, levels and faults had nothing to judge (runs/release-1.0.rst). Setup is met with +9.1 ps at SS and hold with +3.1 ps at FF.
 
-**Since the release.** The repair round on the routed layout was changed at commits c727253 to dea8be5, and no fresh-clone run of those commits has been recorded yet. The round now gives a clock tree load whose wire takes more than 20 ps at FF a copy of its driver, which removes the cause of the `clk_main` skew miss at FF: one latency buffer drove the ingress parser's lane clock gates and the packet buffer's first capture gates over 43 and 66 um of wire. The round now runs twice, each pass after its own extraction, and each detailed routing attempt runs in a session of its own, so an attempt that stops on a pin without an access point (DRT-1231) leaves no state behind. In the working build of those scripts the final stage reads `clk_main` skew 42.5 ps at FF and 62.5 ps at SS, hold +5.0 ps at FF and setup +2.6 ps at SS, and the router's check is clean after both passes; on a copy of the release run's routed layout the round stopped on DRT-1231 at the same pin as in the release run and the next attempt, in a new session, routed to 0 violations (runs/closure.rst). `make signoff THREADS=5` of those scripts on the working build's layout gave **SIGNOFF PASS** with 29 checks (setup +2.6 ps at SS, hold +5.1 ps at FF, VDD drop 2.55%), and every own check passed but the listed fault's run, which fails as it should. That is the working build, not a fresh clone: the block is not yet signed off from a clean checkout at one commit.
+**Closure run** (commit dea8be5, runs/closure-fresh-clone.rst). One `make signoff THREADS=10` from a fresh clone with build/ empty, at that commit, gave **SIGNOFF PASS** on `redshank_utc`: 29 checks passed, lock among them, and frozen, antenna, rebuilt, levels and faults had nothing to judge. Setup is met with +10.9 ps at SS and hold with +5.0 ps at FF. The project's clock report meets every target (`clk_main` skew 42.4 ps at FF and 62.5 ps at SS). The repair round's router stopped once on a pin without an access point (DRT-1231), as in the release run, and its next attempt, in a new session, routed to 0 violations of its own check. Every own check passes (scan shift, clock report, floorplan on the placed and final layout, views, four-state) except the listed design fault's run, which fails as it should; the run took 232 minutes.
+
+Since release 1.0 the repair round gives a clock tree load whose wire takes more than 20 ps at FF a copy of its driver. This removes the cause of the release's `clk_main` skew miss at FF: one latency buffer drove the ingress parser's lane clock gates and the packet buffer's first capture gates over 43 and 66 um of wire. The round now runs twice, each pass after its own extraction, and runs each detailed routing attempt in a session of its own (runs/closure.rst). The working build of the same scripts also gave SIGNOFF PASS with 29 checks.
 
 The listed design fault stays open: packets under 45 bytes in 50G-PON mode overrun their grant, and its run fails as it should (`signoff/pending`). The RTL is frozen (commit dc742c7, runs/rtl-freeze.rst).
 
@@ -12,30 +14,30 @@ The listed design fault stays open: packets under 45 bytes in 50G-PON mode overr
 
 ## Targets and measured results
 
-Every figure is from the release run unless the row names another. Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
+Every figure is from the closure run (fresh clone of dea8be5, runs/closure-fresh-clone.rst) where the row names it, and from the release run (runs/release-1.0.rst) where the row names that. Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF, +9.1 ps at SS (a clock gate enable in the ingress parser) | release run, `signoff` |
-| Downstream clock | 777.6 MHz (1286 ps), asynchronous | setup met, +450.8 ps at SS in the final stage | release run |
-| Hold at SS and FF, uncertainty 8 ps | no negative slack | +3.1 ps at FF, +23.6 ps at SS | release run |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 298.1 ps at SS against 320 ps | release run |
-| Clock slew at registers | at most 60 ps at TT | 52.9 ps | release run |
-| Port registers against the mean clock arrival | within 30 ps (the plan), 5% of the period (sign-off) | 29.8 ps at SS in the project's clock report; sign-off's port skew passes at every corner | release run |
-| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | 73.6 ps at SS, 54.1 ps at FF (miss); insertion 289.3 to 362.9 ps at SS. Working build of the two-pass round: 62.5 ps at SS, 42.5 ps at FF, insertion 289.6 to 352.1 ps at SS | release run, `make clock_report`; working build, dea8be5 (runs/closure.rst) |
-| Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 2.76% (19.3 mV), VSS 1.86% (13 mV) | release run, 61.9 mW on the sustained workload |
-| DRC | no class of error beyond a stock block's | none on 77 of 384 windows; the router's own check reports 77 violations after the repair round. Working build of the two-pass round: the router's check clean after both passes | release run; working build, dea8be5 |
-| LVS, routing, grid, placement, macros | pass | pass | release run |
-| Equivalence, structure, crossings | pass | pass | release run |
-| Gate simulation from three random starts and all ones | every run passes | passes on the synthesized and the final netlist | release run |
-| Bench runs | all pass | pass | release run |
+| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF, +10.9 ps at SS (a clock gate enable in the ingress parser) | closure run, `signoff` |
+| Downstream clock | 777.6 MHz (1286 ps), asynchronous | setup met, +450.6 ps at SS in the final stage | closure run |
+| Hold at SS and FF, uncertainty 8 ps | no negative slack | +5.0 ps at FF, +24.1 ps at SS | closure run |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 298.1 ps at SS against 320 ps | closure run |
+| Clock slew at registers | at most 60 ps at TT | 52.9 ps | closure run |
+| Port registers against the mean clock arrival | within 30 ps (the plan), 5% of the period (sign-off) | 19.5 ps at SS in the project's clock report; sign-off's port skew passes at every corner | closure run |
+| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | 62.5 ps at SS, 42.4 ps at FF; insertion 289.3 to 351.8 ps at SS (the release run missed at FF with 54.1 ps) | closure run, `make clock_report` |
+| Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 2.55% (17.9 mV), VSS 1.86% (13 mV) | closure run, 61.9 mW on the sustained workload |
+| DRC | no class of error beyond a stock block's | none on 77 of 384 windows; the router's own check clean after both passes of the repair round (the release run's round left 77) | closure run |
+| LVS, routing, grid, placement, macros | pass | pass | closure run |
+| Equivalence, structure, crossings | pass | pass | closure run |
+| Gate simulation from three random starts and all ones | every run passes | passes on the synthesized and the final netlist | closure run |
+| Bench runs | all pass | pass | closure run |
 | Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,767 Mb/s | release run, run `test=workload` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | passes | release run |
-| Coverage over all runs | 90% of lines and of branches | passes | release run |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | passes | closure run |
+| Coverage over all runs | 90% of lines and of branches | passes | closure run |
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | doc/plan.rst |
 | Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode for a start at lane 0 of its beat, 138 and 180 at lanes 1 and 2; every burst of every run is held to them | bench, release run |
 | First beat against the computed start | frozen at RTL freeze | at the start's lane in every burst | bench, release run |
-| Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 82,801 at synthesis, 94,830 in the final layout | release run |
+| Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 82,801 at synthesis, 95,002 in the final layout | closure run |
 | Outline | rectangle, 1.6:1, 53% starting utilization; die at most 35,734 um2 | core 233.71 x 145.80 um (1.603:1), die 238.03 x 150.12 um (35,733 um2), 53.0% | release run |
 | Density by region | near 53% at placement, none above 70% | placed: west band 49.2%, channels 46.8% and 49.0%, east 49.4%; final: 54.7%, 56.1% and 58.3%, 55.6% | release run, `make check_floorplan`, `make check_final` |
 | Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape or routed wire inside | release run, `make check_final` |
@@ -81,8 +83,8 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 Each item is listed in `signoff/pending` where a check judges it.
 
 - `short_packet_overrun`, a design fault and known limitation: in 50G-PON mode a run of packets shorter than 45 bytes falls behind the line, and the burst then carries zero lanes and runs past its grant with `phy_burst_en` high instead of sending idle XGEM fill (design review, row C8; doc/interface.rst, Packet rates). A 50G-PON burst of 120 packets of 44 bytes runs 1,652 beats against its grant of 1,604 (`make known_faults`, which fails on it). A burst of 64-byte packets keeps the line, with `FIGURE small_packet_fill_percent` at 100 in the `small_packets` run. The RTL is frozen.
-- The release run's layout is the one of tag `v1.0`: its repair round left 77 violations of the detailed router's own check after DRT-1231, and its `clk_main` skew at FF is 54.1 ps against the plan's 50 ps. The scripts that close both (see Since the release) have not yet run from a fresh clone.
-- Setup at SS is +9.1 ps in the release run and +2.6 ps in the working build of the two-pass round. The second pass's own routing is not extracted before the final stage, so what that routing costs is seen only there.
+- The release run's layout, of tag `v1.0`, keeps its 77 violations of the router's own check and its `clk_main` skew of 54.1 ps at FF; the closure run's layout has neither. The hand-off views and the figures of doc/integration.rst are still the release run's.
+- Setup at SS is +10.9 ps in the closure run, +9.1 ps in the release run and +2.6 ps in the working build of the two-pass round, because detailed routing does not repeat from run to run. The second pass's own routing is not extracted before the final stage, so what that routing costs is seen only there.
 - Why the router finds no access point for the message queue's scan enable pin in the repair round is not settled; the round routes past it in a new session.
 - The driver copies' threshold of 20 ps rests on one layout, where two tree loads exceeded it and the next stood at 17.3 ps.
 - The VDD peak (2.76%, 19.3 mV in the release run) sits on a `clk_main` BUFx24 delay buffer, and in the working build of the two-pass round (2.55%, 17.9 mV) on a leaf buffer of the ingress parser's descriptor clock; the chip's own drop adds to the block's.
