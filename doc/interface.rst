@@ -309,7 +309,7 @@ The fragmenter fills X words in this order, with R the remaining bytes of the he
 2. While X >= 2: an idle frame with PLI = 4 min(X - 2, 4095), Port-ID 0xFFFF, LF = 1 and zero payload.
 3. If X = 1: the pad word.
 
-A packet is eligible for an allocation if its descriptor was written before the allocation's release. An allocation with no matching queue carries idle frames only.
+A packet is eligible for an allocation if its descriptor was written before the allocation's release (see Packet rates for when that is). An allocation with no matching queue carries idle frames only.
 
 DBRu and trailer
 ~~~~~~~~~~~~~~~~
@@ -361,6 +361,8 @@ Packet rates
 ~~~~~~~~~~~~
 
 A packet of one beat is taken at most every second cycle, because the ingress writes one descriptor every other cycle. A packet of n beats takes n cycles or more.
+
+No packet is eligible for an allocation released in the cycle in which its last beat is taken or earlier. The ingress is quiet when it has taken no beat in the 32 cycles before and no burst is in progress, counting a burst from its release, in the same cycle included, to 16 cycles after its last beat leaves the PHY port. A packet of one beat offered to a quiet ingress is taken in the cycle in which it is offered, and its descriptor is written before the first release of a burst in a later cycle, even the next cycle: the packet is eligible for that allocation and every later one, and its words count in the written count that the allocation takes (see Buffer occupancy). Outside those conditions the delay from the last beat to the descriptor write is left open; the reference model takes 2 to 24 cycles.
 
 The fragment decisions of a burst are made at its release, and the read path must then fetch each packet in time for the line. In XGS-PON mode it always does, since the shortest XGEM frame (3 words) lasts two beats. In 50G-PON mode a burst keeps the line when every packet that it carries is 45 bytes or longer. A run of shorter packets can fall behind, and the block then sends no idle XGEM fill in their place. It inserts zero lanes into the burst, sends the rest of the burst late and runs past the end of the grant with ``phy_burst_en`` high, so the queue manager must keep packets shorter than 45 bytes out of the queues that serve 50G-PON allocations, or pad them to 45 bytes.
 

@@ -276,3 +276,5 @@ The first beat of every burst is the beat that holds its start S, with S at its 
      - 189 lanes (63 beats, 315 cycles)
 
 The testbench takes the mode of a burst from the line at its first beat, and whether it reads the buffer from the reference model's report. It fails a run on any other figure. A burst whose report is dropped because the status stream is stalled, or that a reset cuts short, has its first beat checked but no latency, because the report is the only view of the read time at the ports.
+
+One more figure was frozen from the RTL after it, for the descriptor write: a one-beat packet offered to a quiet ingress is taken in the cycle in which it is offered, and it is eligible for the first burst released in a later cycle, even the next cycle, in both modes (interface specification, section Packet rates). The reference model applies it, and the ``xgs_basic`` and ``small_packets`` runs offer such a packet in the cycle before a release, which must carry it and report its words in the DBRu, and another in the cycle of a release, which must not.

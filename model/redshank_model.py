@@ -337,6 +337,14 @@ DELAYS = {
 }
 
 
+# A one-beat packet offered to a quiet ingress is taken in the cycle it is offered, and its descriptor is
+# written before the first release of a burst in a later cycle (interface specification, section Packet
+# rates). The ingress is quiet when it has taken no beat in the QUIET_INGRESS cycles before and no burst
+# is in progress, from its release to QUIET_READ cycles after its last beat leaves the PHY port.
+QUIET_INGRESS = 32
+QUIET_READ = 16
+
+
 class Timing:
     """Pipeline delays that the ports leave open, drawn per corner."""
 
@@ -410,6 +418,8 @@ class Packet:
         self.left = None
         self.words = ceil_div(len(data), 32)
         self.fate = "offered"
+        self.quiet = False
+        self.taken = None
 
 
 class Allocation:
@@ -546,6 +556,9 @@ class Model:
         self.sent = [0] * 8
         self.last_stage = -1
         self.status_drops = 0
+        self.last_ingress_beat = None
+        self.read_busy_until = None
+        self.last_burst_release = None
 
     def step(self, cycle):
         self._main_events(cycle)
@@ -848,7 +861,14 @@ class Model:
             allocation.free_at = cycle + self.timing.delay("overlap_free")
             self.post_error(cycle, ERROR_OVERLAP, record.alloc_id, ("grant", record.index))
             return
+        # A quiet packet's descriptor is written by the first burst release after the packet was taken
+        for queue in self.queues:
+            for packet in queue:
+                if (packet.quiet and packet.descriptor is None and packet.taken < cycle
+                        and (self.last_burst_release is None or self.last_burst_release < packet.taken)):
+                    self._descriptor(packet.taken, packet)
         record.fate = "sent"
+        self.last_burst_release = cycle
 
         # Copies taken at release
         registers = self.registers
@@ -913,6 +933,7 @@ class Model:
         burst.first_cycle = segment.cycle_of(first_beat) + PHY_LATENCY
         burst.last_beat_cycle = segment.cycle_of(last_beat)
         port_end = burst.last_beat_cycle + PHY_LATENCY
+        self.read_busy_until = max(self.read_busy_until or 0, port_end + QUIET_READ)
         lead = allocation.profile["laser"] & 0xF
         lag = allocation.profile["laser"] >> 4 & 0xF
         if first_beat - lead < segment.beat:
@@ -972,13 +993,18 @@ class Model:
             return
         if not self.ingress_offers or self.ingress_offers[0][0] > cycle:
             return
-        if self.timing.ingress_stall(cycle):
+        # The stall is drawn in every cycle, so that a quiet ingress leaves the random corners' draws as
+        # they were
+        quiet = self._ingress_quiet(cycle)
+        if self.timing.ingress_stall(cycle) and not quiet:
             return
         offer, payload, index = self.ingress_offers.popleft()
+        self.last_ingress_beat = cycle
         data, keep, last, dest, user = split_beat(payload)
         current = self.current
         if current is None:
             current = self._packet_start(cycle, dest, user, index)
+            current["quiet"] = quiet
             self.current = current
         current["beats"] += 1
         current["last_index"] = index
@@ -993,6 +1019,11 @@ class Model:
             if current["kind"] == "data" and not current["dropped"]:
                 self._packet_accept(cycle, current)
             self.current = None
+
+    def _ingress_quiet(self, cycle):
+        return (self.current is None
+                and (self.last_ingress_beat is None or cycle - self.last_ingress_beat > QUIET_INGRESS)
+                and (self.read_busy_until is None or cycle > self.read_busy_until))
 
     def _packet_start(self, cycle, dest, user, index):
         packet = {"kind": "data", "dest": dest, "port": user, "data": bytearray(), "dropped": False,
@@ -1042,9 +1073,14 @@ class Model:
         record.fate = "queued"
         self.packets.append(record)
         self.queues[record.queue].append(record)
+        if packet.get("quiet") and packet["beats"] == 1:
+            record.quiet = True
+            record.taken = cycle
         self.schedule(cycle + self.timing.delay("descriptor"), self._descriptor, record)
 
     def _descriptor(self, cycle, packet):
+        if packet.descriptor is not None:
+            return
         packet.descriptor = cycle
         self.written[packet.queue] = (self.written[packet.queue] + ceil_div(len(packet.data), 4)) & MASK24
 

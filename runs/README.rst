@@ -156,7 +156,7 @@ Records
 - synthesis-depth.rst: the first synthesis, the cell count per unit, the choice of ``LOOKAHEAD_DEPTH`` and the area reduction at depth 4.
 - placement-trial.rst: the first placement of the full design on the planned floorplan.
 - bench-first.rst: the first top-level bench runs on the integrated RTL.
-- bench-mutants.rst: the resets run settled, the first mutant and coverage runs, the stricter burst report check and the RTL fix it led to, and the mutants of the merged RTL.
+- bench-mutants.rst: the resets run settled, the first mutant and coverage runs, the stricter burst report check and the RTL fix it led to, the mutants of the merged RTL, and mutant 5 caught once the descriptor write of a quiet ingress was frozen into the specification.
 - gate-simulation.rst: the testbench on the synthesized netlist from random starts, and the power-on cycles it no longer judges.
 - own-checks.rst: each of the project's own checks seen to fail on a bad input.
 - backend-first.rst: scan stitching, clock trees and routing of the 108,705-cell netlist, with the scan shift simulation.

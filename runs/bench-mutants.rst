@@ -263,6 +263,64 @@ Each proof was seen to fail once on a bad input. With ``beat_remaining[1]`` clea
 
 Mutant 5 is not equivalent. A probe of the ports and of the descriptor write on the RTL and on a mutated copy, with one-beat packets and 40-byte packets to one queue, gave the same ``ing_tready`` in every cycle and every descriptor one cycle later with the mutation. The specification leaves the descriptor write open (the model allows 2 to 24 cycles), so no run can hold the block to that cycle. A run that could catch it needs the specification to fix the descriptor write after the last beat, and the model to use that figure.
 
+Mutant 5 answered
+-----------------
+
+A probe on the RTL and on a mutated copy (build/probe, not kept) located the difference at the ports. Each probe offered one 8-byte packet to each of six queues, each alone, to an ingress that had taken no beat for hundreds of cycles, with a release of an allocation of that queue 0 to 12 cycles after the packet, and no other burst in progress. The bench was built on each copy of the RTL with the sign-off command line and run with ``+mismatch_limit=100000``. In both modes the RTL sends a packet taken in the cycle before the release in that burst and holds one taken in the release cycle for a later burst. With the mutation the packet must be taken two cycles before the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet taken, cycles before the release
+     - RTL, 50G-PON
+     - Mutant 5, 50G-PON
+     - RTL, XGS-PON
+     - Mutant 5, XGS-PON
+   * - 12 to 2
+     - in the burst
+     - in the burst
+     - in the burst (5 to 2 tried)
+     - in the burst (5 to 2 tried)
+   * - 1
+     - in the burst
+     - not in the burst
+     - in the burst
+     - not in the burst
+   * - 0 to -5
+     - not in the burst
+     - not in the burst
+     - not in the burst (0 tried)
+     - not in the burst (0 tried)
+
+The figure was frozen from the RTL into the specification (interface specification, section Packet rates; plan, section Frozen architecture figures): a one-beat packet offered to a quiet ingress is taken in the cycle in which it is offered, and it is eligible for the first burst released in a later cycle, even the next cycle. The ingress is quiet when it has taken no beat in the 32 cycles before and no burst is in progress, from its release, in the same cycle included, to 16 cycles after its last beat leaves the PHY port. Elsewhere the descriptor write stays open, and no packet is eligible for an allocation released in the cycle in which its last beat is taken.
+
+The reference model applies the rule: a quiet one-beat packet's descriptor counts as written at the first burst release after it, so the packet is eligible and its words count in that burst's DBRu. Otherwise the descriptor still comes after 2 to 24 cycles, drawn per corner. The model draws the ingress stall in every cycle as before and ignores it while the ingress is quiet, so that the random corners of the other runs draw as they did. Of the other runs, only the ``resets`` expectation changed: the five words of one burst report moved to an earlier place in the file among the beat records, while the status records keep their order and every record keeps its words.
+
+``quiet_eligibility`` in tests/generate_cases.py adds three allocations of one queue to a run. A packet offered in the cycle before the first release must go in the first burst. A packet offered in the cycle of the second release must go in the third. ``xgs_basic`` runs it on queue 3 with releases 1,400 cycles apart from cycle 6002, and ``small_packets`` on queue 2 in 50G-PON mode with releases 400 cycles apart from cycle 9600. The generator stops when a packet is not taken by a quiet ingress where the run needs it, or goes in another burst. That check was seen to fail once on a bad input. A scratch model that never marked the ingress quiet stopped ``small_packets`` with::
+
+    the packet offered in cycle 9599 is not taken by a quiet ingress in that cycle
+
+With the new vectors, all eleven bench runs pass on the RTL. On the mutated copy, ``xgs_basic`` and ``small_packets`` fail at the DBRu of the first burst, which lacks the packet's 2 words, and then at its frame::
+
+    MISMATCH test=small_packets cycle 9677 line time 18681: phy_data expected 0f130000020e seen 0f1300000000
+    MISMATCH test=small_packets cycle 9678 line time 18684: phy_data expected 002001020000 seen 06e0ffff0000
+    MISMATCH test=xgs_basic cycle 6355 line time 3795: phy_data expected e41afffbf5f1 seen e41afffbf7ff
+
+The sign-off runs on the working copy of this change (same RTL and draw as commit 883f36a)::
+
+    signoff run signoff/redshank_utc.toml --only lock,design,bench --out build/signoff/bench
+    signoff run signoff/redshank_utc.toml --only mutants,coverage -j 4 --out build/signoff/mutants
+
+gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 24 s
+    PASS  bench        15 of 15 items passed, 36 s
+    PASS  coverage     3 of 3 items passed, 58 s
+    PASS  mutants      2 of 2 items passed, 174 s
+
+The mutant count is 28 of 30 (93.3%), with mutant 5 caught by ``test=small_packets``, and 20 of 20 in control logic. Coverage stays at 99.21% of lines (2,259 of 2,277) and 98.52% of branches (865 of 878). The two survivors are mutants 7 and 12, which tests/mutants/prove.py proves equivalent, so every drawn mutant is now caught or proved.
+
 Packet rates
 ------------
 

@@ -40,6 +40,7 @@ class Builder:
         self.end_cycle = None
         self.cosim = rm.Model(rm.Timing("slow")) if cosim else None
         self.notes = []
+        self.eligibility = []
 
     def add(self, kind, time, payload=0):
         self.events.append((kind, time, payload))
@@ -487,6 +488,42 @@ def ploam_message(builder, cycle, seed):
     return cycle
 
 
+def quiet_eligibility(builder, first_release, spacing, queue):
+    """Three allocations of one queue, each released in a chosen cycle (its start is 192 lanes after the
+    line time of that cycle's beat). A one-beat packet taken by a quiet ingress in the cycle before the
+    first release must go in the first burst (interface specification, section Packet rates), and one
+    taken in the cycle of the second release must wait for the third."""
+    releases = [builder.aligned(first_release)]
+    for _ in range(2):
+        releases.append(builder.aligned(releases[-1] + spacing))
+    for taken, carried_by, quiet in ((releases[0] - 1, releases[0], True), (releases[1], releases[2], False)):
+        assert builder.ingress_busy + rm.QUIET_INGRESS < taken, "the ingress is not quiet"
+        data = builder.packet(taken, queue, 8)
+        builder.eligibility.append((data, queue, taken, carried_by, quiet))
+    for release in releases:
+        builder.grant(release - 300, 1024 + queue, builder.line_time(release) + rm.PREPARATION_LANES, 200, dbru=1)
+    return releases[-1]
+
+
+def check_eligibility(builder, model):
+    """Each packet of quiet_eligibility must be taken as the run intends and go in the burst that it names."""
+    for data, queue, taken, wanted, quiet in builder.eligibility:
+        packets = [p for p in model.packets if p.data == data and p.queue == queue]
+        if len(packets) != 1:
+            raise SystemExit("the packet offered in cycle %d is not found once" % taken)
+        packet = packets[0]
+        if packet.quiet != quiet or (quiet and packet.taken != taken):
+            raise SystemExit("the packet offered in cycle %d is %s taken by a quiet ingress in that cycle"
+                             % (taken, "not" if quiet else "unexpectedly"))
+        releases = sorted(b.release_cycle for b in model.bursts.values()
+                          if any(f.packet is packet for f in b.frames))
+        if releases != [wanted]:
+            raise SystemExit("the packet offered in cycle %d went in bursts released in cycles %s, the run needs %d"
+                             % (taken, releases, wanted))
+        print("  packet offered in cycle %d%s: sent in the burst released in cycle %d"
+              % (taken, " to a quiet ingress" if quiet else "", wanted))
+
+
 # Runs
 def run_xgs_basic(builder):
     start = builder.reset()
@@ -515,7 +552,10 @@ def run_xgs_basic(builder):
     builder.grant(300, 77, 2200, 67, dbru=1, frame=0)
     builder.grant(300, 1025, 2400, 12, frame=0)
     builder.grant(3200, 1024, 3000, 150, ploamu=1, dbru=1, frame=1)
-    builder.end(5600)
+
+    # Eligibility of one-beat packets offered to a quiet ingress
+    last = quiet_eligibility(builder, 6000, 1400, 3)
+    builder.end(last + 1400)
 
 
 def run_g50_basic(builder):
@@ -1074,7 +1114,10 @@ def run_small_packets(builder):
 
     # 50G-PON: idle frames only, from lane 2 of a beat
     builder.grant(4400, 77, builder.lane_after(7900, position=2), 100)
-    builder.end(9000)
+
+    # 50G-PON: eligibility of one-beat packets offered to a quiet ingress
+    last = quiet_eligibility(builder, 9600, 400, 2)
+    builder.end(last + 400)
 
 
 def run_short_packets_overrun(builder):
@@ -1134,6 +1177,7 @@ def main():
         self_check(builder, merged, model)
         if name == "workload":
             check_workload(builder, merged, model)
+        check_eligibility(builder, model)
         if arguments.check:
             if not run_matches(builder, merged):
                 stale.append(name)

@@ -89,7 +89,7 @@ Each item is listed in `signoff/pending` where a check judges it.
 - The driver copies' threshold of 20 ps rests on one layout, where two tree loads exceeded it and the next stood at 17.3 ps.
 - The VDD peak (2.76%, 19.3 mV in the release run) sits on a `clk_main` BUFx24 delay buffer, and in the working build of the two-pass round (2.55%, 17.9 mV) on a leaf buffer of the ingress parser's descriptor clock; the chip's own drop adds to the block's.
 - The cell count is about 1.7 times the planned 48,000 at synthesis (82,801), and 2 times in the final layout (94,830) (runs/synthesis-depth.rst, doc/plan.rst).
-- Of the three drawn mutants that survive, two are proved to change no output (tests/mutants/prove.py). The third, mutant 5, delays each descriptor write by one cycle, which no port check can see while the specification leaves that delay open (runs/bench-mutants.rst).
+- Sign-off's mutant check catches 28 of 30 drawn mutants. The two survivors, mutants 7 and 12, are proved to change no output (tests/mutants/prove.py). Mutant 5, which delays each descriptor write by one cycle, is caught since the specification fixed the descriptor write of a one-beat packet offered to a quiet ingress (runs/bench-mutants.rst, section Mutant 5 answered). Outside that case the descriptor write is still left open.
 - One-beat packets enter at one every two cycles at most, as the specification now states, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
 - Two reset cases are not covered by a run: a packet part-way into the ingress and a status record part-way out at a main reset, because the reference model cannot yet predict them (doc/design_review.rst, Reset cases).
 - `sts_tready` loads the status output registers without an input register of its own.
