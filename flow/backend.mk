@@ -10,7 +10,7 @@ VIEWS       := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
 
-.PHONY: stitch cts global_route route final views check_views signoff scan_test clock_report eco picture
+.PHONY: stitch cts global_route route final views check_views signoff scan_test clock_report clock_wires eco picture
 
 # Run a stage script, keep its log and time it
 BACKEND_STAGE = mkdir -p $(BUILD)/logs && start=$$(date +%s) && \
@@ -143,6 +143,10 @@ scan_test: $(VIEWS)/.done $(STITCHED_DB)
 # Clock skew, insertion delay and port registers on the final layout with its extracted parasitics
 clock_report: $(VIEWS)/.done
 	BUILD=$(BUILD) THREADS=$(THREADS) DATABASE=$(FINAL_DB) SPEF_DIR=$(VIEWS) $(OPENROAD) scripts/clock_report.tcl
+
+# Wire delay at FF from each clock tree buffer to its tree loads, against the repair round's 20 ps rule (a report)
+clock_wires: $(VIEWS)/.done
+	BUILD=$(BUILD) THREADS=$(THREADS) DATABASE=$(FINAL_DB) SPEF_DIR=$(VIEWS) $(OPENROAD) scripts/clock_wire_report.tcl
 
 # Sign-off and the project's own checks. Every check runs, and the target fails at the end if any failed.
 signoff: $(FINAL_DB) $(VIEWS)/.done

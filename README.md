@@ -62,7 +62,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 | `make check_floorplan`, `make check_final` | utilization and density by region, SLVT share, keep-outs, pin sides, macro orientation, layers, M7 bands, scan flops, on the placed and on the final layout |
 | `make stitch`, `cts`, `global_route`, `route`, `eco`, `final` | scan chains, clock trees, routing, the repair round and the final database, DEF and GDS (flow/backend.mk) |
 | `make views` | hand-off views in build/redshank_utc/views: netlist, abstract LEF, SPEF and Liberty timing model for each corner, SDC for each mode, pin order |
-| `make scan_test`, `make clock_report` | the scan shift simulation on the final netlist, and skew, insertion delay and port registers per clock and corner |
+| `make scan_test`, `make clock_report`, `make clock_wires` | the scan shift simulation on the final netlist; skew, insertion delay and port registers per clock and corner; and the wire delay at FF from each clock tree buffer to its tree loads, largest first (a report) |
 | `make check_views` | port lists, pin edges, M7 bands and Liberty port timing of the views against the layout |
 | `make picture` | the final layout picture by unit with a legend, build/redshank_utc/final_units.png (runs/placed.png is a copy); `python3 scripts/model_summary.py build/redshank_utc/views` prints the model table of the integration notes |
 | `make mutant_proofs`, `make known_faults` | proofs of the surviving mutants, and the listed design fault's failing run |
