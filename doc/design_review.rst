@@ -203,7 +203,7 @@ Each reset case of the specification is covered by a section of a testbench run.
      - a burst in flight is cut, staged and queued allocations and held packets are cleared, a record moving during the reset is discarded
    * - each reset in mid-traffic
      - ``resets``, first and second sections, and the sections that start a reset in each cycle of a transfer
-     - as above, with the grant port moving records; a packet part-way into the ingress and a status record part-way out at a main reset are not covered, because the reference model cannot yet predict them
+     - as above, with the grant port moving records; ``resets``, last section: ``rst_main_n`` falls 0, 2, 4 and 5 cycles into a packet of eight beats at a quiet ingress, the packet is lost with the beats of the three cycles from the fall, and the 5, 3, 1 and no beats offered after the reset go out as a new packet; a status record part-way out at a main reset is not covered, because the reference model cannot yet predict which record is on the port
    * - an access in the first cycle after each reset ends
      - ``resets``: after ``rst_main_n`` alone (register read and packet), after ``rst_ds_n`` alone (record), and in every iteration of the last section (register read and a record offered from the cycle the pin rises)
      - ``ing_tready`` low in the first cycle and high in the second cycle after the main reset, the reply, the record taken once ``gnt_ready`` rises and ended by error event 3

@@ -161,7 +161,7 @@ Both resets are active low and asynchronous at the pins. Each is synchronized in
 
 ``scan_mode`` high also turns ``phy_burst_en`` off at once, without a clock.
 
-While its logic is in reset, no port accepts a transfer: ``gnt_ready``, ``ing_tready`` and ``sts_tvalid`` are low from the next rising edge on (the third that samples the pin low), since they come from flip-flops. A transfer in the cycles before that is taken as if the reset had come later. The PHY outputs other than ``phy_burst_en`` clear at the same edge, and their values in the cycles between the fall of ``rst_main_n`` and that edge are not defined. The main reset reaches the grant port through the grant queue's reset handshake, so ``gnt_ready`` falls within 8 ``clk_ds`` cycles after ``rst_main_n`` falls, and a record that moves in those cycles is discarded. After a reset of either side, ``gnt_ready`` stays low until the handshake has finished in both domains. A record offered in the first ``clk_ds`` cycle after ``rst_ds_n`` ends is not taken until ``gnt_ready`` rises, and is then taken normally. A record that moved into the grant queue before the reset of either side began, but was not yet staged, is discarded without an error event. ``ing_tready`` rises in the second cycle after the main reset ends.
+While its logic is in reset, no port accepts a transfer: ``gnt_ready``, ``ing_tready`` and ``sts_tvalid`` are low from the next rising edge on (the third that samples the pin low), since they come from flip-flops. A transfer in the cycles before that is taken as if the reset had come later. The PHY outputs other than ``phy_burst_en`` clear at the same edge, and their values in the cycles between the fall of ``rst_main_n`` and that edge are not defined. The main reset reaches the grant port through the grant queue's reset handshake, so ``gnt_ready`` falls within 8 ``clk_ds`` cycles after ``rst_main_n`` falls, and a record that moves in those cycles is discarded. After a reset of either side, ``gnt_ready`` stays low until the handshake has finished in both domains. A record offered in the first ``clk_ds`` cycle after ``rst_ds_n`` ends is not taken until ``gnt_ready`` rises, and is then taken normally. A record that moved into the grant queue before the reset of either side began, but was not yet staged, is discarded without an error event. ``ing_tready`` rises in the second cycle after the main reset ends. A packet part-way into the ingress when the main reset reaches it is lost with every beat taken up to then, the three cycles from the fall of ``rst_main_n`` included, and posts no event. The ingress takes the next beat offered after the reset as the first beat of a new packet, so the source must start a packet there.
 
 Line time and frames
 --------------------
@@ -362,7 +362,7 @@ Packet rates
 
 A packet of one beat is taken at most every second cycle, because the ingress writes one descriptor every other cycle. A packet of n beats takes n cycles or more.
 
-No packet is eligible for an allocation released in the cycle in which its last beat is taken or earlier. The ingress is quiet when it has taken no beat in the 32 cycles before and no burst is in progress, counting a burst from its release, in the same cycle included, to 16 cycles after its last beat leaves the PHY port. A packet of one beat offered to a quiet ingress is taken in the cycle in which it is offered, and its descriptor is written before the first release of a burst in a later cycle, even the next cycle: the packet is eligible for that allocation and every later one, and its words count in the written count that the allocation takes (see Buffer occupancy). Outside those conditions the delay from the last beat to the descriptor write is left open; the reference model takes 2 to 24 cycles.
+No packet is eligible for an allocation released in the cycle in which its last beat is taken or earlier. The ingress is quiet when it has taken no beat in the 32 cycles before and no burst is in progress, counting a burst from its release, in the same cycle included, to 16 cycles after its last beat leaves the PHY port. A packet of one beat offered to a quiet ingress is taken in the cycle in which it is offered, and its descriptor is written before the first release of a burst in a later cycle, even the next cycle: the packet is eligible for that allocation and every later one, and its words count in the written count that the allocation takes (see Buffer occupancy). A longer packet that begins at a quiet ingress is taken one beat a cycle from the cycle in which it is offered, as long as its beats are offered back to back and no burst is in progress. Outside those conditions the delay from the last beat to the descriptor write is left open; the reference model takes 2 to 24 cycles.
 
 The fragment decisions of a burst are made at its release, and the read path must then fetch each packet in time for the line. In XGS-PON mode it always does, since the shortest XGEM frame (3 words) lasts two beats. In 50G-PON mode a burst keeps the line when every packet that it carries is 45 bytes or longer. A run of shorter packets can fall behind, and the block then sends no idle XGEM fill in their place. It inserts zero lanes into the burst, sends the rest of the burst late and runs past the end of the grant with ``phy_burst_en`` high, so the queue manager must keep packets shorter than 45 bytes out of the queues that serve 50G-PON allocations, or pad them to 45 bytes.
 

@@ -344,6 +344,11 @@ DELAYS = {
 QUIET_INGRESS = 32
 QUIET_READ = 16
 
+# The ingress takes beats in the cycle in which rst_main_n falls and in the next RESET_INGRESS_CYCLES - 1
+# cycles, until the reset reaches its registered ready through the two-flop synchronizer, and drops them
+# (interface specification, section Resets).
+RESET_INGRESS_CYCLES = 3
+
 
 class Timing:
     """Pipeline delays that the ports leave open, drawn per corner."""
@@ -486,6 +491,7 @@ class Model:
         self.ingress_offers = deque()
         self.ingress_index = 0
         self.ingress_ready_from = None
+        self.ingress_drain_until = None
         self.packets = []
         self.current = None
         self.commands = deque()
@@ -567,6 +573,7 @@ class Model:
         # one that moves before gnt_ready falls is discarded
         self._grant_port(cycle)
         if self.main_in_reset:
+            self._ingress_drain(cycle)
             return
         beat = None
         if self.segment is not None and self.segment.is_beat_cycle(cycle):
@@ -616,9 +623,9 @@ class Model:
         self.grant_seen_count = 0
         for allocation in self.table:
             allocation.record.fate = "reset"
-        if self.current is not None and self.current.get("beats", 0):
-            self.hazard(cycle, "a packet is part-way into the ingress at a main reset")
+        # A packet part-way into the ingress is lost, and so are the beats taken until the reset reaches it
         self.current = None
+        self.ingress_drain_until = cycle + RESET_INGRESS_CYCLES
         self.commands.clear()
         self.command_waiting = False
         if self.pending_credit or any(record.kind == STATUS_CREDIT for record in self.status_queue):
@@ -1020,10 +1027,19 @@ class Model:
                 self._packet_accept(cycle, current)
             self.current = None
 
+    def _ingress_drain(self, cycle):
+        if self.ingress_drain_until is None or cycle >= self.ingress_drain_until:
+            return
+        if self.ingress_offers and self.ingress_offers[0][0] <= cycle:
+            self.ingress_offers.popleft()
+
     def _ingress_quiet(self, cycle):
-        return (self.current is None
-                and (self.last_ingress_beat is None or cycle - self.last_ingress_beat > QUIET_INGRESS)
-                and (self.read_busy_until is None or cycle > self.read_busy_until))
+        # A packet that began at a quiet ingress goes on one beat a cycle while no burst reads the buffer
+        if self.read_busy_until is not None and cycle <= self.read_busy_until:
+            return False
+        if self.current is not None:
+            return bool(self.current.get("quiet"))
+        return self.last_ingress_beat is None or cycle - self.last_ingress_beat > QUIET_INGRESS
 
     def _packet_start(self, cycle, dest, user, index):
         packet = {"kind": "data", "dest": dest, "port": user, "data": bytearray(), "dropped": False,

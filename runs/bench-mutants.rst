@@ -321,6 +321,23 @@ gave::
 
 The mutant count is 28 of 30 (93.3%), with mutant 5 caught by ``test=small_packets``, and 20 of 20 in control logic. Coverage stays at 99.21% of lines (2,259 of 2,277) and 98.52% of branches (865 of 878). The two survivors are mutants 7 and 12, which tests/mutants/prove.py proves equivalent, so every drawn mutant is now caught or proved.
 
+Main reset with a packet part-way in
+------------------------------------
+
+The model stopped on a packet part-way into the ingress at a main reset as a hazard, so no run covered the case. The specification already took a transfer in the cycles before the reset reaches a port as if the reset had come later, and ``ing_tready`` comes from a flip-flop behind the two-flop synchronizer. It now states the outcome (interface specification, section Resets): the packet is lost with every beat taken up to then, the three cycles from the fall of ``rst_main_n`` included, no event is posted, and the next beat offered after the reset starts a new packet. A longer packet that begins at a quiet ingress is taken one beat a cycle while its beats come back to back and no burst is in progress (section Packet rates), so the beats taken before the reset do not depend on the model's stall draws.
+
+The model drops the packet at the reset and takes one offered beat in each of the three cycles from the fall (``RESET_INGRESS_CYCLES``), and it no longer stops on the case. The ``resets`` run gains a last section: a packet of eight beats goes into a quiet ingress, and ``rst_main_n`` falls at its minimum length 0, 2, 4 and 5 cycles after the first beat, so that 5, 3, 1 and no beats are left for after the reset. After each reset a sync and an allocation of queue 0 follow, and the burst must carry the new packet of 40, 24 and 8 bytes, or idle frames only. The other runs' vectors did not change.
+
+The first version failed on the RTL with 525 ``phy_burst_en`` mismatches in three bursts, each expected low. The testbench takes an expected burst enable from its queue when the line time reaches the enable's first line time, without the cycle, and every section's burst started at the same line time after its reset, so the first burst took all four records. Each burst of the section now starts at a line time that no earlier part of the section reached. This is a limit of the testbench, which stays: two expected enables with the same first line time in different reset epochs need a line time between them that the later one's start exceeds.
+
+With ``RESET_INGRESS_CYCLES`` at 3 every run passes on the RTL. The figure was seen to be exact on the RTL: vectors made with 2 and with 4 fail ``resets`` at the first new packet's frame, for example with 2::
+
+    MISMATCH test=resets cycle 27025 line time 435: phy_data expected f0acfffbfbdb seen f0acfffbfdc9
+
+A status record part-way out at a main reset is still not covered: which record is on the port when the reset comes depends on delays that the model draws per corner.
+
+The same two sign-off runs on the working copy with this section gave ``PASS`` for lock, design and bench (46 s for the bench check), coverage (68 s) and mutants (224 s, ``-j 3``), with 28 of 30 mutants caught, 20 of 20 in control logic, and coverage still at 99.21% of lines and 98.52% of branches.
+
 Packet rates
 ------------
 

@@ -946,6 +946,24 @@ def run_resets(builder):
             first_access(builder, start, idle)
             cycle = start + 100
             builder.sync(cycle)
+
+    # rst_main_n falling while a packet of eight beats goes into a quiet ingress, 0, 2, 4 and 5 cycles after
+    # its first beat. The beats taken until the reset reaches the ingress are lost, the rest are taken after
+    # it as a new packet of 5, 3, 1 and no beats, and an allocation of queue 0 then sends what was taken.
+    # The testbench finds an expected burst enable by its first line time alone, and each reset starts the
+    # line time again, so each burst starts at a line time that no earlier part of the section reached.
+    first_line = 0
+    for cut in (0, 2, 4, 5):
+        cycle += 300
+        assert builder.ingress_busy + rm.QUIET_INGRESS < cycle, "the ingress is not quiet"
+        builder.packet(cycle, 0, 64)
+        first_line = max(first_line, builder.line_time(cycle + cut) + 150)
+        start = builder.reset(cycle + cut, main_length=MIN_MAIN_RESET, ds_length=0)
+        cycle = start + 100
+        builder.sync(cycle)
+        begin = max(cycle + 600, builder.lane_cycle(first_line, cycle))
+        builder.grant(cycle, 1024, builder.lane_after(begin), 40, dbru=1)
+        cycle = begin + 400
     builder.grant(cycle + 100, idle, builder.lane_after(cycle + 700), 40, dbru=1)
     builder.end(cycle + 1200)
 
