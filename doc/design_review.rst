@@ -203,7 +203,7 @@ Each reset case of the specification is covered by a section of a testbench run.
      - a burst in flight is cut, staged and queued allocations and held packets are cleared, a record moving during the reset is discarded
    * - each reset in mid-traffic
      - ``resets``, first and second sections, and the sections that start a reset in each cycle of a transfer
-     - as above, with the grant port moving records; ``resets``, last section: ``rst_main_n`` falls 0, 2, 4 and 5 cycles into a packet of eight beats at a quiet ingress, the packet is lost with the beats of the three cycles from the fall, and the 5, 3, 1 and no beats offered after the reset go out as a new packet; a status record part-way out at a main reset is not covered, because the reference model cannot yet predict which record is on the port
+     - as above, with the grant port moving records; ``resets``, last section: ``rst_main_n`` falls 0, 2, 4 and 5 cycles into a packet of eight beats at a quiet ingress, the packet is lost with the beats of the three cycles from the fall, and the 5, 3, 1 and no beats offered after the reset go out as a new packet; ``resets``, last section: a burst report waits on a stalled status stream, the stream takes 1, 2 and 4 of its words, and ``rst_main_n`` falls, after which the report is cut and the next record, a register reply, comes whole
    * - an access in the first cycle after each reset ends
      - ``resets``: after ``rst_main_n`` alone (register read and packet), after ``rst_ds_n`` alone (record), and in every iteration of the last section (register read and a record offered from the cycle the pin rises)
      - ``ing_tready`` low in the first cycle and high in the second cycle after the main reset, the reply, the record taken once ``gnt_ready`` rises and ended by error event 3
@@ -220,8 +220,8 @@ Each reset case of the specification is covered by a section of a testbench run.
      - ``resets``: a record offered, with ``rst_ds_n`` falling in each of 20 ``clk_ds`` cycles from the offer
      - the record either crosses or is discarded, as the crossing allows
    * - ``rst_main_n`` alone in each cycle of a transfer
-     - ``resets``: ``clk_main`` cycles -2, -1 and 1 to 19 from the record's write edge
-     - as above; cycle 0 is not covered, because with about 250 cycles between resets the reference model gives error event 3 for the record at cycles 0 to 2, where the block discards it without an event as the specification requires; this is an open fault of the model
+     - ``resets``: ``clk_main`` cycles -2 to 19 from the record's write edge
+     - as above; cycles 0 to 2 joined the run once the model's fault there was fixed (runs/bench-mutants.rst, section Reset offsets of the model)
    * - both resets in each cycle of a transfer
-     - ``resets``: ``clk_main`` cycles 0 to 19 from the record's write edge
-     - as above; cycles -2 and -1 are not covered for the same reason
+     - ``resets``: ``clk_main`` cycles -2 to 19 from the record's write edge
+     - as above

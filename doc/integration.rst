@@ -300,7 +300,7 @@ These ports are not in the comparison, for the reason given:
 Resets
 ------
 
-``rst_main_n`` and ``rst_ds_n`` are active low and asynchronous at the pins, and each goes to a two-flop synchronizer in its own domain. Either may be applied alone, in any order. Each must stay low for at least 12 cycles of ``clk_main`` and 12 of ``clk_ds``, so both clocks must run during a reset. ``phy_burst_en`` falls at once, without a clock, while ``rst_main_n`` is low or ``scan_mode`` is high. ``ing_tready`` rises in the second cycle after the main reset ends, and ``gnt_ready`` stays low until the grant queue's reset handshake has finished in both domains. A packet part-way into the ingress at a main reset is lost, with the beats that the ingress takes in the three cycles from the fall of ``rst_main_n``, and the next beat after the reset starts a new packet, so reset the queue manager's stream with the block or let it finish the packet first. The interface specification (section Resets) gives what each reset clears.
+``rst_main_n`` and ``rst_ds_n`` are active low and asynchronous at the pins, and each goes to a two-flop synchronizer in its own domain. Either may be applied alone, in any order. Each must stay low for at least 12 cycles of ``clk_main`` and 12 of ``clk_ds``, so both clocks must run during a reset. ``phy_burst_en`` falls at once, without a clock, while ``rst_main_n`` is low or ``scan_mode`` is high. ``ing_tready`` rises in the second cycle after the main reset ends, and ``gnt_ready`` stays low until the grant queue's reset handshake has finished in both domains. A packet part-way into the ingress at a main reset is lost, with the beats that the ingress takes in the three cycles from the fall of ``rst_main_n``, and the next beat after the reset starts a new packet, so reset the queue manager's stream with the block or let it finish the packet first. A status record part-way out at a main reset is cut, and the next word after the reset starts a new record, so drop a record whose last word has not come when you reset the block. The interface specification (section Resets) gives what each reset clears.
 
 Test
 ----

@@ -161,7 +161,7 @@ Both resets are active low and asynchronous at the pins. Each is synchronized in
 
 ``scan_mode`` high also turns ``phy_burst_en`` off at once, without a clock.
 
-While its logic is in reset, no port accepts a transfer: ``gnt_ready``, ``ing_tready`` and ``sts_tvalid`` are low from the next rising edge on (the third that samples the pin low), since they come from flip-flops. A transfer in the cycles before that is taken as if the reset had come later. The PHY outputs other than ``phy_burst_en`` clear at the same edge, and their values in the cycles between the fall of ``rst_main_n`` and that edge are not defined. The main reset reaches the grant port through the grant queue's reset handshake, so ``gnt_ready`` falls within 8 ``clk_ds`` cycles after ``rst_main_n`` falls, and a record that moves in those cycles is discarded. After a reset of either side, ``gnt_ready`` stays low until the handshake has finished in both domains. A record offered in the first ``clk_ds`` cycle after ``rst_ds_n`` ends is not taken until ``gnt_ready`` rises, and is then taken normally. A record that moved into the grant queue before the reset of either side began, but was not yet staged, is discarded without an error event. ``ing_tready`` rises in the second cycle after the main reset ends. A packet part-way into the ingress when the main reset reaches it is lost with every beat taken up to then, the three cycles from the fall of ``rst_main_n`` included, and posts no event. The ingress takes the next beat offered after the reset as the first beat of a new packet, so the source must start a packet there.
+While its logic is in reset, no port accepts a transfer: ``gnt_ready``, ``ing_tready`` and ``sts_tvalid`` are low from the next rising edge on (the third that samples the pin low), since they come from flip-flops. A transfer in the cycles before that is taken as if the reset had come later. The PHY outputs other than ``phy_burst_en`` clear at the same edge, and their values in the cycles between the fall of ``rst_main_n`` and that edge are not defined. The main reset reaches the grant port through the grant queue's reset handshake, so ``gnt_ready`` falls within 8 ``clk_ds`` cycles after ``rst_main_n`` falls, and a record that moves in those cycles is discarded. After a reset of either side, ``gnt_ready`` stays low until the handshake has finished in both domains. A record offered in the first ``clk_ds`` cycle after ``rst_ds_n`` ends is not taken until ``gnt_ready`` rises, and is then taken normally. A record that moved into the grant queue before the reset of either side began, but was not yet staged, is discarded without an error event. ``ing_tready`` rises in the second cycle after the main reset ends. A packet part-way into the ingress when the main reset reaches it is lost with every beat taken up to then, the three cycles from the fall of ``rst_main_n`` included, and posts no event. The ingress takes the next beat offered after the reset as the first beat of a new packet, so the source must start a packet there. A status record part-way out when the main reset reaches the port is cut: its other words are never sent, ``sts_tvalid`` falls with the reset, and the first word after the reset starts a new record, so the receiver drops the words of a record whose last word it has not seen when the main reset comes.
 
 Line time and frames
 --------------------

@@ -630,10 +630,8 @@ class Model:
         self.command_waiting = False
         if self.pending_credit or any(record.kind == STATUS_CREDIT for record in self.status_queue):
             self.hazard(cycle, "a credit is still queued at a main reset")
-        for record in self.status_queue:
-            if record.out:
-                self.hazard(cycle, "a main reset cuts a status record part-way out")
-            record.out = []
+        # A record part-way out is cut (interface specification, section Resets): the words sent so far are
+        # not a record, and the outcome leaves it out as it leaves out every record that did not go out whole
         self.status_queue.clear()
         self.status_words = 0
         self.pending_credit = {}
@@ -646,7 +644,10 @@ class Model:
         self.main_reset_end = cycle + length + 2
         self.ingress_ready_from = None
         fall = ds_cycle_at(cycle) + self.timing.between(0, 8)
-        self.grant_discard = (ds_cycle_at(cycle), fall)
+        # A record taken at the clk_ds edge of the reset's own cycle moved before the reset began, but this step
+        # handles it after the reset has cleared the grant queue, so the window opens one clk_ds cycle earlier
+        # and it is discarded as the queue's records are (interface specification, section Resets)
+        self.grant_discard = (ds_cycle_at(cycle) - 1, fall)
         self.grant_blocks.append([fall, None])
 
     def _main_reset_end(self, cycle):

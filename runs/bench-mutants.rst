@@ -334,7 +334,27 @@ With ``RESET_INGRESS_CYCLES`` at 3 every run passes on the RTL. The figure was s
 
     MISMATCH test=resets cycle 27025 line time 435: phy_data expected f0acfffbfbdb seen f0acfffbfdc9
 
-A status record part-way out at a main reset is still not covered: which record is on the port when the reset comes depends on delays that the model draws per corner.
+A status record part-way out at a main reset is covered in a second step. When the record goes out depends on delays that the model draws per corner, but a record that waits on a stalled stream does not: the stream takes one word in each cycle of ``sts_tready``. The specification now states that a record part-way out when the main reset reaches the port is cut, and that the first word after the reset starts a new record. The model leaves the cut record out of its outcome, as it leaves out every record that did not go out whole, instead of stopping. The testbench drops the words taken so far when the reset reaches the port, prints each cut record and their count, and compares the next record whole. The ``resets`` run stalls the stream before a burst, lets it take 1, 2 and 4 words of the waiting burst report, and drops ``rst_main_n`` while it is stalled again; a register read follows each reset, and each burst again starts at a line time that no earlier part of the section reached. The run passes on the RTL::
+
+    cycle 38671: the main reset cut a status record after 1 words: 20134001
+    cycle 44606: the main reset cut a status record after 2 words: 20134001 00000cea
+    cycle 51198: the main reset cut a status record after 4 words: 20134001 00000e73 00000db3 00000e73
+    status records cut by a main reset: 3
+
+A scratch copy of the testbench that keeps the cut words fails the run on the first reply after each cut::
+
+    MISMATCH test=resets cycle 38695 line time none: status kind 2 expected 20134001 00000ffc 00000f3c 00000ffc 0000001f seen 20134001 10260000 52534855
+
+The ``resets`` run now takes 1.9 s of simulation, against 1.0 s before both sections.
+
+With the status section, the sign-off runs on the working copy gave ``PASS`` for lock, design and bench (40 s for the bench check), and again after the fix below (35 s).
+
+Reset offsets of the model
+--------------------------
+
+The fault of the model found with the reset stimulus (section Reset stimulus) had one cause. A main reset clears the grant queue in the model's step before that step moves records at the ``clk_ds`` edges of the same ``clk_main`` cycle, and its discard window began at the first of those edges. A record taken at that edge had moved before the reset began, so the specification discards it with the grant queue, but the model kept it, staged it after the reset and posted error event 3 for its unknown frame. The window now opens one ``clk_ds`` cycle earlier. The last section of ``resets`` now starts ``rst_main_n`` alone in ``clk_main`` cycles 0 to 19 of a record's transfer (3 to 19 before) and both resets in cycles -2 to 19 (0 to 19 before), and the run passes on the RTL. Opening the window two cycles earlier gives the same vectors, since no record moves at that edge in any run; only the ``resets`` vectors changed, by the one error event that is no longer expected.
+
+On the working copy with all three changes, ``signoff run signoff/redshank_utc.toml --only lock,design,bench --out build/signoff/bench`` and ``--only mutants,coverage -j 3 --out build/signoff/mutants`` gave ``PASS`` for every check: 28 of 30 mutants caught, 20 of 20 in control logic, the survivors mutants 7 and 12, coverage 99.21% of lines and 98.52% of branches.
 
 The same two sign-off runs on the working copy with this section gave ``PASS`` for lock, design and bench (46 s for the bench check), coverage (68 s) and mutants (224 s, ``-j 3``), with 28 of 30 mutants caught, 20 of 20 in control logic, and coverage still at 99.21% of lines and 98.52% of branches.
 

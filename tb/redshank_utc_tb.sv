@@ -200,6 +200,7 @@ module redshank_utc_tb;
   int  bursts_judged;
   int  active_enables [$];
   logic [32:0] status_words [$];
+  int          status_records_cut;
   longint credit_seen [8];
   int  beats_checked;
   int  burst_beats_checked;
@@ -248,6 +249,7 @@ module redshank_utc_tb;
   // Stop with the verdict
   function automatic void stop(bit pass);
     if (finished) return;
+    if (status_records_cut > 0) $display("status records cut by a main reset: %0d", status_records_cut);
     $display("summary: %0d beats checked (%0d in bursts), status records %0d replies, %0d burst reports, %0d error events, %0d credits, %0d mismatches",
              beats_checked, burst_beats_checked, status_records_checked[KIND_REPLY], status_records_checked[KIND_REPORT],
              status_records_checked[KIND_ERROR], status_records_checked[KIND_CREDIT], mismatches);
@@ -985,6 +987,16 @@ module redshank_utc_tb;
     // Both resets are low from time 0, so the output flops hold their power-up state until the third edge
     // that samples the pin low, which begins cycle 2. No output is judged and no transfer taken before that.
     bit defined = cycle >= 2;
+
+    // A status record part-way out when the main reset reaches the port is cut, and the next word after
+    // the reset starts a new record (interface specification, section Resets), so the words taken so far
+    // are dropped
+    if (defined && in_reset && status_words.size() > 0) begin
+      say($sformatf("cycle %0d: the main reset cut a status record after %0d words:%s", cycle, status_words.size(),
+                    seen_status_text()));
+      status_records_cut++;
+      status_words.delete();
+    end
 
     // Take the transfers of the coming edge
     ing_moved = defined && ing_tvalid && ing_tready;

@@ -937,7 +937,7 @@ def run_resets(builder):
     # rst_main_n alone, then both resets, at their minimum length from each clk_main cycle of a record's
     # transfer, with an access on every port in the first cycle after each reset ends
     for both in (False, True):
-        for offset in range(0 if both else 3, 20):
+        for offset in range(-2 if both else 0, 20):
             cycle += 150
             offer = rm.ds_cycle_at(cycle)
             builder.grant(0, idle, builder.lane_after(cycle + 600), 20, ds_cycle=offer)
@@ -964,8 +964,29 @@ def run_resets(builder):
         begin = max(cycle + 600, builder.lane_cycle(first_line, cycle))
         builder.grant(cycle, 1024, builder.lane_after(begin), 40, dbru=1)
         cycle = begin + 400
-    builder.grant(cycle + 100, idle, builder.lane_after(cycle + 700), 40, dbru=1)
-    builder.end(cycle + 1200)
+
+    # rst_main_n with a burst report part-way out on the status stream. The status stream is stalled from
+    # before the burst, so that its report waits on the port; it is then ready for 1, 2 and 4 cycles, and
+    # the reset falls while it is stalled again. Each report is cut, and the stream starts again with the
+    # next record, the reply to a register read after the reset.
+    # Each burst again starts at a line time that no earlier part of the section reached.
+    for words in (1, 2, 4):
+        cycle += 300
+        builder.status_ready(cycle, 0)
+        begin = max(cycle + 600, builder.lane_cycle(first_line, cycle))
+        builder.grant(cycle, idle, builder.lane_after(begin), 20)
+        ready = begin + 400
+        builder.status_ready(ready, 1)
+        builder.status_ready(ready + words, 0)
+        first_line = max(first_line, builder.line_time(ready + words + 5) + 150)
+        start = builder.reset(ready + words + 5, main_length=MIN_MAIN_RESET, ds_length=0)
+        builder.status_ready(start, 1)
+        builder.read(start, rm.REG_ID)
+        cycle = start + 100
+        builder.sync(cycle)
+    begin = max(cycle + 700, builder.lane_cycle(first_line, cycle))
+    builder.grant(cycle + 100, idle, builder.lane_after(begin), 40, dbru=1)
+    builder.end(begin + 500)
 
 
 def first_access(builder, start, alloc_id):

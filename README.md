@@ -91,7 +91,7 @@ Each item is listed in `signoff/pending` where a check judges it.
 - The cell count is about 1.7 times the planned 48,000 at synthesis (82,801), and 2 times in the final layout (94,830) (runs/synthesis-depth.rst, doc/plan.rst).
 - Sign-off's mutant check catches 28 of 30 drawn mutants. The two survivors, mutants 7 and 12, are proved to change no output (tests/mutants/prove.py). Mutant 5, which delays each descriptor write by one cycle, is caught since the specification fixed the descriptor write of a one-beat packet offered to a quiet ingress (runs/bench-mutants.rst, section Mutant 5 answered). Outside that case the descriptor write is still left open.
 - One-beat packets enter at one every two cycles at most, as the specification now states, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
-- One reset case is not covered by a run: a status record part-way out at a main reset, because the reference model cannot yet predict which record is on the port (doc/design_review.rst, Reset cases). A packet part-way into the ingress at a main reset is now covered by the `resets` run (runs/bench-mutants.rst, section Main reset with a packet part-way in).
+- A packet part-way into the ingress and a status record part-way out at a main reset are covered by the `resets` run (runs/bench-mutants.rst, section Main reset with a packet part-way in); the testbench finds an expected burst enable by its first line time alone, so a run must give bursts in later reset epochs first line times that earlier epochs did not reach.
 - `sts_tready` loads the status output registers without an input register of its own.
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
 
