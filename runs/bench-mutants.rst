@@ -334,6 +334,8 @@ With ``RESET_INGRESS_CYCLES`` at 3 every run passes on the RTL. The figure was s
 
     MISMATCH test=resets cycle 27025 line time 435: phy_data expected f0acfffbfbdb seen f0acfffbfdc9
 
+The same two sign-off runs on the working copy with this section (commit 54ba4f2) gave ``PASS`` for lock, design and bench (46 s for the bench check), coverage (68 s) and mutants (224 s, ``-j 3``), with 28 of 30 mutants caught, 20 of 20 in control logic, and coverage still at 99.21% of lines and 98.52% of branches.
+
 A status record part-way out at a main reset is covered in a second step. When the record goes out depends on delays that the model draws per corner, but a record that waits on a stalled stream does not: the stream takes one word in each cycle of ``sts_tready``. The specification now states that a record part-way out when the main reset reaches the port is cut, and that the first word after the reset starts a new record. The model leaves the cut record out of its outcome, as it leaves out every record that did not go out whole, instead of stopping. The testbench drops the words taken so far when the reset reaches the port, prints each cut record and their count, and compares the next record whole. The ``resets`` run stalls the stream before a burst, lets it take 1, 2 and 4 words of the waiting burst report, and drops ``rst_main_n`` while it is stalled again; a register read follows each reset, and each burst again starts at a line time that no earlier part of the section reached. The run passes on the RTL::
 
     cycle 38671: the main reset cut a status record after 1 words: 20134001
@@ -356,7 +358,7 @@ The fault of the model found with the reset stimulus (section Reset stimulus) ha
 
 On the working copy with all three changes, ``signoff run signoff/redshank_utc.toml --only lock,design,bench --out build/signoff/bench`` and ``--only mutants,coverage -j 3 --out build/signoff/mutants`` gave ``PASS`` for every check: 28 of 30 mutants caught, 20 of 20 in control logic, the survivors mutants 7 and 12, coverage 99.21% of lines and 98.52% of branches.
 
-The same two sign-off runs on the working copy with this section gave ``PASS`` for lock, design and bench (46 s for the bench check), coverage (68 s) and mutants (224 s, ``-j 3``), with 28 of 30 mutants caught, 20 of 20 in control logic, and coverage still at 99.21% of lines and 98.52% of branches.
+The gate simulation of the same vectors, ``signoff run signoff/redshank_utc.toml --only gatesim -j 2 --out build/signoff/gatesim`` on the working build's synthesized and final netlists (the layout of the scripts of commit dea8be5, whose RTL is the same), gave ``PASS  gatesim      22 of 22 items passed, 934 s``.
 
 Packet rates
 ------------
