@@ -3,7 +3,7 @@ Integration notes
 
 Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The README gives the block's sign-off state, and the limitations at the end apply to every view.
 
-Every figure in these notes comes from the release run of version 1.0 (runs/release-1.0.rst): one ``make signoff`` from a fresh clone of the release commit, whose sign-off run gave SIGNOFF PASS and whose ``make views``, ``make check_views`` and ``make clock_report`` made and checked the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
+Every figure in these notes comes from the release run of version 1.1 (runs/release-1.1.rst): one ``make signoff`` from a fresh clone of the release commit, whose sign-off run gave SIGNOFF PASS and whose ``make views``, ``make check_views`` and ``make clock_report`` made and checked the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
 
 Views
 -----
@@ -32,7 +32,7 @@ Views
    * - ``view_{slow,typical,fast}.sdc``
      - the constraints that each model was written from
 
-``make views`` took 6 min 11 s on a machine shared with other jobs: 71 s for the netlist, LEF, SPEF, SDC and pin order, and 106 s, 92 s and 101 s for the SS, TT and FF models. ``make check_views`` took 3 min 20 s and passed.
+In the release run ``make views`` took 64 s for the netlist, LEF, SPEF, SDC and pin order, and 91 s, 85 s and 86 s for the SS, TT and FF models, each in a session of its own. ``make check_views`` passed after 171 s of comparison.
 
 Outline and M7 bands
 --------------------
@@ -124,7 +124,7 @@ Supplies and power
 
 The IR figure assumes that the chip feeds the block from 16 um bumps on a lattice of 21.6 um by 50 um, VDD and VSS alternating along each row and between rows, each bump over one strap of its rail. There are three rows, at y = 25, 75 and 125 um, each bump fed at its centre and 8 um above and below. VDD has 16 bumps and VSS 17 (scripts/bump_map.py prints them). That is one bump of each rail per 2,160 um2, the density that the frozen run assumed for the chip's micro-bump array, with the rails now fed alike.
 
-.. list-table:: Sign-off figures of the release run (runs/release-1.0.rst)
+.. list-table:: Sign-off figures of the release run (runs/release-1.1.rst)
    :header-rows: 1
 
    * - Figure
@@ -132,7 +132,7 @@ The IR figure assumes that the chip feeds the block from 16 um bumps on a lattic
    * - power on the sustained 50G-PON workload
      - 61.9 mW
    * - static drop on VDD
-     - 2.76% (19.3 mV) at (62.96, 46.17) um, on a ``clk_main`` delay buffer
+     - 2.55% (17.9 mV) at (52.97, 46.17) um, on a leaf buffer of the ingress parser's descriptor clock (``clkbuf_2_0__f_u_ingress_parser/u_descriptor/gated_clk``)
    * - static drop on VSS
      - 1.86% (13 mV) at (101.72, 134.04) um, on the grant queue macro
 
@@ -156,24 +156,24 @@ Both clocks enter at one pin each and are asynchronous to each other. Every port
    * - ``clk_main``
      - SS
      - 18,228
-     - 289.3 to 362.9
-     - 322.4
-     - 73.6
-     - 29.8 (216 registers)
+     - 289.3 to 351.8
+     - 321.6
+     - 62.5
+     - 19.5 (216 registers)
    * - ``clk_main``
      - FF
      - 18,228
-     - 190.5 to 244.7
-     - 211.5
-     - 54.1 (the plan's target is 50)
-     - 23.7
+     - 190.5 to 232.9
+     - 210.8
+     - 42.4
+     - 15.3
    * - ``clk_ds``
      - SS
      - 237
      - 124.3 to 161.3
      - 149.1
      - 37.0
-     - 17.8 (69 registers)
+     - 18.1 (69 registers)
    * - ``clk_ds``
      - FF
      - 237
@@ -182,7 +182,7 @@ Both clocks enter at one pin each and are asynchronous to each other. Every port
      - 23.4
      - 9.4
 
-The macros' clock pins are clocked ahead of the registers on purpose and are left out of these rows: at SS they arrive 1.1 to 58.7 ps before the ``clk_main`` mean, and the grant macro's write clock 50.1 ps before the ``clk_ds`` mean. The clock report does not cover TT. Without derates, the TT model gives 168.5 to 267.2 ps for ``clk_main`` and 73.0 to 108.7 ps for ``clk_ds``, macros included (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins).
+The macros' clock pins are clocked ahead of the registers on purpose and are left out of these rows: at SS they arrive 0.3 to 57.9 ps before the ``clk_main`` mean, and the grant macro's write clock 50.1 ps before the ``clk_ds`` mean. The clock report does not cover TT. Without derates, the TT model gives 168.5 to 252.7 ps for ``clk_main`` and 73.0 to 108.7 ps for ``clk_ds``, macros included (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins).
 
 Port timing
 -----------
@@ -218,25 +218,25 @@ In the model the same paths are counted from the clock edge at the block's pin. 
      - TT
      - FF
    * - west inputs, setup / hold
-     - 125.8 / 174.0
-     - 70.5 / 152.1
-     - 42.3 / 144.6
+     - 125.8 / 173.7
+     - 70.5 / 150.3
+     - 42.3 / 143.6
    * - west outputs, clock to output
      - 387.8 to 459.1
-     - 301.0 to 346.6
-     - 253.6 to 286.4
+     - 301.0 to 346.7
+     - 253.7 to 286.5
    * - north inputs, setup / hold
      - 71.0 / 55.1
-     - 37.1 / 49.9
+     - 37.0 / 49.9
      - 17.8 / 51.8
    * - ``gnt_ready``, clock to output
      - 293.9 to 300.2
      - 218.1 to 219.5
      - 174.2 to 174.8
    * - east inputs, setup / hold
-     - -127.0 / 180.0
-     - -116.4 / 153.2
-     - -112.0 / 143.5
+     - -123.0 / 178.6
+     - -113.6 / 152.1
+     - -110.0 / 142.7
    * - east outputs, clock to output
      - 359.5 to 398.0
      - 275.7 to 303.4
@@ -325,7 +325,7 @@ Shift at 100 MHz on both clock pins with ``scan_en`` high, hold ``scan_mode`` hi
 Known limitations
 -----------------
 
-- The release layout passes the whole sign-off run, with 9.1 ps of setup slack at SS and 3.1 ps of hold slack at FF inside the block, but its repair round left 77 violations of the detailed router's own check (38 shorts) that sign-off's sampled DRC and its LVS did not settle (README, Open items). Check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist. The register skew of ``clk_main`` at FF, 54.1 ps, misses the plan's 50 ps. The repair round of later scripts removes the cause of both, a latency buffer on long clock wires and a routing retry within one session (runs/closure.rst); a fresh-clone run of them passed sign-off with 42.4 ps of skew at FF and a clean router check (runs/closure-fresh-clone.rst), but the figures and views of these notes are still the release run's.
+- The release layout passes the whole sign-off run, with 10.9 ps of setup slack at SS and 5.0 ps of hold slack at FF inside the block, and its repair round ended with 0 violations of the detailed router's own check. Its first routing attempt stopped on a pin without an access point (DRT-1231) and the next attempt, in a new session, routed past it (README, Open items). Sign-off's DRC samples 384 windows and found nothing beyond what stock blocks break on 77 of them, so check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist.
 - The SRAM macros have only a typical timing view, derated by 10% in the block's constraints, so every timing figure here is an estimate.
 - The models carry neither OCV nor the earliest clock-to-output, which the margins above cover, nor the scan shift mode.
 - An arc that moves by less than 6 ps would pass the model comparison.

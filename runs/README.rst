@@ -149,6 +149,17 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - none beyond a stock block's on 77 of 384 windows; router's check clean
      - 95,002
      - 14,836 (61.8%)
+   * - release 1.1: fresh clone, ``make signoff THREADS=12`` (runs/release-1.1.rst)
+     - 54ba4f2 (tag ``v1.1``)
+     - whole sign-off, SIGNOFF PASS with 29 checks; final DEF byte-identical to the closure run's; router's check clean after DRT-1231 and a new-session attempt
+     - +10.9 ps
+     - 0
+     - +450.6 ps (flow)
+     - +5.0 ps at FF
+     - 0
+     - none beyond a stock block's on 77 of 384 windows; router's check clean
+     - 95,002
+     - 14,836 (61.8%)
 
 Records
 -------
@@ -166,4 +177,5 @@ Records
 - closure.rst: the cause and fix of each sign-off miss of the frozen run, the trials behind them, the rebuild, the repair round and their sign-off.
 - release-1.0.rst: one ``make signoff`` from a fresh clone at the release commit, with the worst paths of each clock in release-1.0-paths.txt.
 - closure-fresh-clone.rst: one ``make signoff`` from a fresh clone at commit dea8be5, the scripts of the two-pass repair round, with the worst paths of each clock in closure-fresh-clone-paths.txt.
+- release-1.1.rst: one ``make signoff`` from a fresh clone at the commit of release 1.1, with the worst paths of each clock in release-1.1-paths.txt.
 - closure-two-pass-paths.txt: the worst setup and hold path of each clock in the working build's layout after the two-pass repair round (runs/closure.rst).
