@@ -146,7 +146,7 @@ The plan was read against the requirements, with each case worked through step b
      - Gated clock branches sit a buffer level apart, and the builder's BUFx24 tree spread ``clk_main`` over 102 ps at SS and 75 ps at FF, so short paths between gated registers missed hold by 4.65 ps at FF.
      - serious
      - SLVT tree buffers of x4 to x12 under an x24 root, skew and insertion targets per clock in the plan, hold repaired to 10 ps at global route and 5 ps on extracted wires.
-     - runs/closure.rst, sign-off of the repair round's layout: hold +2.9 ps at FF and +22.9 ps at SS in both modes; skew 74.0 ps at SS and 54.4 ps at FF, the FF target missed because one latency buffer drove the ingress parser's lane clock gates and the packet buffer's first capture gates over 43 and 66 um of wire. runs/closure.rst, register skew at FF and the repair round's routing: the round gives such a load a copy of its driver and runs twice; the working build's final stage reads skew 62.5 ps at SS and 42.5 ps at FF, hold +5.0 ps at FF. runs/closure-fresh-clone.rst: the fresh-clone run of the same scripts gives SIGNOFF PASS, skew 62.5 ps at SS and 42.4 ps at FF, hold +5.0 ps at FF
+     - runs/closure.rst, sign-off of the repair round's layout: hold +2.9 ps at FF and +22.9 ps at SS in both modes; skew 74.0 ps at SS and 54.4 ps at FF, the FF target missed because one latency buffer drove the ingress parser's lane clock gates and the packet buffer's first capture gates over 43 and 66 um of wire. runs/closure.rst, register skew at FF and the repair round's routing: the round gives such a load a copy of its driver and runs twice; the working build's final stage reads skew 62.5 ps at SS and 42.5 ps at FF, hold +5.0 ps at FF. runs/closure-fresh-clone.rst: the fresh-clone run of the same scripts gives SIGNOFF PASS, skew 62.5 ps at SS and 42.4 ps at FF, hold +5.0 ps at FF. runs/release-1.1.rst: release 1.1 repeats that layout, with the same figures; the largest clock tree wire left at FF is 18.0 ps (``make clock_wires``)
    * - C10
      - A macro clock pin hung on a register leaf loads it with up to 53 um of wire, and the leaf's registers see a 77 ps clock edge at TT.
      - serious
@@ -176,7 +176,7 @@ The plan was read against the requirements, with each case worked through step b
      - The repair round's detailed router stops on a register pin without an access point (DRT-1231).
      - serious
      - Legalized cells keep one site clear, a layout that needs no repair is not routed again, and each routing attempt of the round runs in a session of its own: one stopped on a pin without an access point removes that pin's net's wires and leaves its database to the next. The round added, moved or resized no cell within 3 um of the pin where the release run stopped; why the router found no access point there is not settled.
-     - runs/closure.rst: trial on the frozen layout stopped twice; the round on the rebuilt layout routed its 40 nets to no violation without meeting DRT-1231. runs/release-1.0.rst: the release run met DRT-1231 at a scan enable pin of the message queue, and its retry in the same session left 77 violations of the router's check. runs/closure.rst, register skew at FF and the repair round's routing: on a copy of the release run's routed layout the first attempt stopped on the same pin and the second, in a new session, routed to 0 violations. runs/closure-fresh-clone.rst: the fresh-clone run stopped on the same pin in its first attempt and routed to 0 violations in the second, and the second pass routed clean
+     - runs/closure.rst: trial on the frozen layout stopped twice; the round on the rebuilt layout routed its 40 nets to no violation without meeting DRT-1231. runs/release-1.0.rst: the release run met DRT-1231 at a scan enable pin of the message queue, and its retry in the same session left 77 violations of the router's check. runs/closure.rst, register skew at FF and the repair round's routing: on a copy of the release run's routed layout the first attempt stopped on the same pin and the second, in a new session, routed to 0 violations. runs/closure-fresh-clone.rst: the fresh-clone run stopped on the same pin in its first attempt and routed to 0 violations in the second, and the second pass routed clean. runs/release-1.1.rst: release 1.1 met DRT-1231 at the same pin and routed the same way, to 0 violations
    * - C16
      - Stages read the constraints before the parasitics, so port budgets counted from a mean clock arrival 55 ps early.
      - minor
