@@ -12,10 +12,26 @@ SCAN_CHAINS := $(BUILD)/scan_chains.txt
 
 .PHONY: stitch cts global_route route final views check_views signoff scan_test clock_report clock_wires eco picture
 
-# Run a stage script, keep its log and time it
-BACKEND_STAGE = mkdir -p $(BUILD)/logs && start=$$(date +%s) && \
+# Messages that stop a stage, whose work they leave incomplete: a SPEF node read as a pin that is not found, a name
+# or object that a command does not find, and repairs that time the nets they change with wire load models
+STOP_MESSAGES := STA-1652 STA-0349 STA-0101 EST-0027
+
+# Stop when a log holds one of these messages, or cannot be read
+CHECK_LOG = log_status=0; \
+	log_found=$$(grep -ohE $(foreach message,$(STOP_MESSAGES),-e '\[[A-Z]+ $(message)\]') $(1) | sort | uniq -c) \
+		|| log_status=$$?; \
+	if [ $$log_status -eq 0 ]; then echo "ERROR: $(1) holds messages that must not pass:"; echo "$$log_found"; \
+		exit 1; fi; \
+	if [ $$log_status -ne 1 ]; then echo "ERROR: $(1) could not be checked"; exit 1; fi; \
+	echo "log check: $(1) holds none of $(STOP_MESSAGES)"
+
+# Run a stage script, keep its log, time it and check it
+define BACKEND_STAGE
+	mkdir -p $(BUILD)/logs && start=$$(date +%s) && \
 	BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log && \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/$(1).log
+	@$(call CHECK_LOG,$(BUILD)/logs/$(1).log)
+endef
 
 # Record the content of a stage's inputs. The record is rewritten only when a hash changes, so a stage reruns when
 # the content of an input changes and not when a file is only touched.
@@ -75,9 +91,11 @@ define ECO_PASS
 	mkdir -p $(BUILD)/logs
 	ECO_SOURCE=$(1) BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/extract.tcl 2>&1 \
 		| tee $(BUILD)/logs/extract_$(1).log
+	@$(call CHECK_LOG,$(BUILD)/logs/extract_$(1).log)
 	start=$$(date +%s); ECO_SOURCE=$(1) BUILD=$(BUILD) THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl 2>&1 \
 		| tee $(BUILD)/logs/eco_$(1).log; \
 		echo "eco on $(1): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/eco_$(1).log
+	@$(call CHECK_LOG,$(BUILD)/logs/eco_$(1).log)
 	rm -f $(BUILD)/eco_retry.odb $(BUILD)/logs/eco_route_$(2)_attempt*.log
 	for attempt in 1 2 3 4 5; do \
 		start=$$(date +%s); status=0; \
@@ -85,6 +103,7 @@ define ECO_PASS
 			2>&1 | tee $(BUILD)/logs/eco_route_$(2)_attempt$$attempt.log || status=$$?; \
 		echo "eco route into $(2), attempt $$attempt: $$(( $$(date +%s) - start )) s, status $$status" \
 			| tee -a $(BUILD)/logs/eco_route_$(2)_attempt$$attempt.log; \
+		$(call CHECK_LOG,$(BUILD)/logs/eco_route_$(2)_attempt$$attempt.log); \
 		if [ $$status -eq 0 ]; then break; fi; \
 		if [ $$status -ne 3 ]; then exit $$status; fi; \
 	done
@@ -128,6 +147,7 @@ $(VIEWS)/.done: $(BUILD)/views.inputs
 				2>&1 | tee -a $(BUILD)/logs/timing_view_$$corner.log; \
 		done; \
 		echo "timing_view $$corner: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/timing_view_$$corner.log; \
+		$(call CHECK_LOG,$(BUILD)/logs/timing_view_$$corner.log); \
 	done
 	touch $@
 

@@ -114,8 +114,11 @@ proc launching_registers {pin} {
     for {set depth 0} {$depth < 8 && [llength $frontier] && [llength $frontier] < 200} {incr depth} {
         set next {}
         foreach load $frontier {
-            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $load] \
-                    -filter "direction == output"] {
+
+            # Skip a pin without a net, such as the detached clock pin of the macro itself
+            set net [get_nets -quiet -of_objects $load]
+            if {$net in {"" NULL}} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                 set cell [get_cells -of_objects $driver]
                 set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
                 if {[llength $clock_pin]} {
@@ -266,7 +269,8 @@ proc port_registers {clock} {
 # Delay the clock of each port register that the tree clocks more than 15 ps ahead of its clock's mean by a
 # buffer of its own, so that the register lands within the 30 ps that the port budgets allow with room for the
 # routed clock wires, which moved one register by 6 ps in the frozen run. The tree builder has no per-pin latency
-# target, so this is done after it.
+# target, so this is done after it. The new nets take a stem of their own: a net that has a cell's name has its
+# SPEF nodes read as pins of that cell, and the reader drops them (STA-1652).
 foreach clock $clock_ports {
     set latencies {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -281,7 +285,7 @@ foreach clock $clock_ports {
         set arrival [clock_arrival $pin $clock]
         if {$arrival eq "" || $arrival >= $mean - 15.0} continue
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name port_clock_delay \
-            -net_name port_clock_delay
+            -net_name port_clock_net
         incr delayed
     }
     puts [format "cts: %s mean arrival %.1f ps, %d early port registers delayed" $clock $mean $delayed]

@@ -127,6 +127,8 @@ puts "eco: $moved_leaves clock leaf buffers moved"
 # buffer's first capture gates, were then the latest registers at FF, and made the clock's FF skew 54 ps against
 # 50. The balanced tree nets' own wires reach 17 ps at most. A load whose wire takes more than 20 ps at FF gets a
 # copy of its driver, fed from the same net and stood beside it, so that the long wire carries that load alone.
+# The copy's net takes a stem of its own, since the SPEF reader takes the nodes of a net that has a cell's name for
+# pins of that cell and drops them (STA-1652).
 proc fast_clock_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
     set latest ""
@@ -185,12 +187,12 @@ set trunk_rule [$block findNonDefaultRule clock_trunk]
 set index 0
 foreach entry $splits {
     lassign $entry net driver load wire
-    while {[$block findInst clock_split_$index] ne "NULL" || [$block findNet clock_split_$index] ne "NULL"} {
+    while {[$block findInst clock_split_$index] ne "NULL" || [$block findNet clock_split_net_$index] ne "NULL"} {
         incr index
     }
     set original [$driver getInst]
     set copy [odb::dbInst_create $block [$original getMaster] clock_split_$index]
-    set copy_net [odb::dbNet_create $block clock_split_$index]
+    set copy_net [odb::dbNet_create $block clock_split_net_$index]
     $copy_net setSigType CLOCK
     if {$trunk_rule ne "NULL"} {
         $copy_net setNonDefaultRule $trunk_rule
@@ -242,6 +244,13 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $rerouted_trunks] clock trunk nets lose the doubled width on M6"
 
+# Estimate the nets that the repairs change from the placement, where they would otherwise time them with wire load
+# models (EST-0027). Only the source is set, so that every other net keeps its extracted wires, as repair_timing
+# itself does on a routed design. Neither estimate_parasitics followed by a second read of the SPEF file, which
+# misses the loads that the clock edits moved (STA-1651), nor an estimate before those edits, on which the repairs
+# stop (EST-0104), serves here.
+est::set_parasitics_src placement
+
 # Repair slew and capacitance, then setup, then hold at both corners with a margin
 repair_design
 repair_timing -setup -setup_margin 5
@@ -249,21 +258,21 @@ repair_timing -hold -hold_margin 5
 
 # Legalize only new and resized cells, each kept one site clear of its neighbours. In the round on the frozen
 # layout a cell legalized against a register of the fragmenter's message queue left that register's D pin without
-# an access point, and the detailed router stopped on it (DRT-1231).
-set changed_cells {}
+# an access point, and the detailed router stopped on it (DRT-1231). The padding is set on the database objects:
+# set_placement_padding finds cells by name through STA, and missed the clock buffers whose names hold an escaped
+# slash (STA-0349).
+set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq \
         [list [[$inst getMaster] getName] [$inst getLocation]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     } elseif {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
-        lappend changed_cells $name
+        dpl::set_padding_inst $inst 1 1
+        incr changed_cells
     }
 }
-puts "eco: [llength $changed_cells] new or resized cells to legalize"
-if {[llength $changed_cells]} {
-    set_placement_padding -instances [get_cells $changed_cells] -left 1 -right 1
-}
+puts "eco: $changed_cells new, resized or moved cells to legalize, each padded by a site"
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -8,18 +8,20 @@ set output_name [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "f
 read_db $build/$source_stage.odb
 global_connect
 
-# Rename any cell that has a net's name. A Verilog module has one name space for both, and the port clock delay
-# buffers of the tree stage took one such name in a trial (port_clock_delay12318), which stopped the netlist's reader.
+# Check that no cell has a net's name. A Verilog module has one name space for both, and such a name stopped the
+# netlist's reader in a trial (port_clock_delay12318). The tree stage and the repair round give the cells and nets
+# that they add different stems, so a clash here comes from a stage that must be fixed.
 set block [ord::get_db_block]
-set renamed 0
+set clashes {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$block findNet $name] ne "NULL"} {
-        $inst rename ${name}_cell
-        incr renamed
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        lappend clashes [$inst getName]
     }
 }
-puts "final: $renamed cells renamed apart from nets"
+if {[llength $clashes]} {
+    fail "[llength $clashes] cells have the name of a net: [join [lrange $clashes 0 9] {, }]"
+}
+puts "final: no cell has the name of a net"
 
 # Write the database and the DEF before extraction, which drops the router's patches
 write_db $build/$output_name.odb
