@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements, with each case worked through step by step, before the RTL was written. Each row gives the failing case, its severity, the fix that the plan and the interface specification now carry, and the testbench run (``+test=NAME``) or flow run that covers it. Every run named here passes, as the run records of the bench show, except ``short_packets_overrun`` of row C8, which is kept as a listed miss.
+The plan was read against the requirements, with each case worked through step by step, before the RTL was written. Each row gives the failing case, its severity, the fix that the plan and the interface specification now carry, and the testbench run (``+test=NAME``) or flow run that covers it. Every run named here passes, as the run records of the bench show. The read debt of release 1.2 had a review of its own, in the section Read debt below.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was read against the requirements, with each case worked through step b
      - The shipped macro models OR a write into the old word, so a wrapped window reads two packets merged.
      - serious
      - The project's overwrite models of all three shapes are the macros' models.
-     - ``workload``: each of four queues passes about 24 KB through a 4 KB buffer window, about six wraps; its 64-descriptor ring window carries about 40 packets and does not wrap, which no run covers yet
+     - ``workload``: each of four queues passes about 24 KB through a 4 KB buffer window, about six wraps. ``short_packets``: four queues each take 240 packets per mode through a 64-descriptor ring window, about 3.8 wraps in each mode, with each batch freed by credits before the next
    * - R5
      - A throughput figure that counts every granted beat reads full rate with empty queues.
      - serious
@@ -140,8 +140,8 @@ The plan was read against the requirements, with each case worked through step b
    * - C8
      - In 50G-PON mode a run of packets shorter than 45 bytes is fetched more slowly than the line sends it. The fragment decisions are already made, so the burst gets zero lanes and overruns its grant with the laser on, instead of idle XGEM fill.
      - serious
-     - None in the frozen RTL. The specification states the bound and the integration notes tell the queue manager to keep such packets out of 50G-PON queues or pad them.
-     - ``small_packets``: bursts of 64-byte and 45-byte packets keep the line, fill figure 100%. ``short_packets_overrun`` in tests/faults/run.sh: a burst of 44-byte packets runs 1,652 beats against a 1,604-beat grant, a listed miss that fails until the fault is fixed
+     - Fixed in release 1.2. In 50G-PON mode the fragmenter keeps a read debt and sends idle XGEM fill for the read path's shortfall ahead of the next data frame (interface specification, sections XGEM frames and Packet rates; plan, section Read path budget). Until then the queue manager had to keep such packets out of 50G-PON queues.
+     - ``short_packets``: the 120 packets of 44 bytes that overran in release 1.1 (1,652 beats against a 1,604-beat grant) now end on the grant, with 116 whole packets and a fragment, and bursts of 1-byte packets, random sizes from 1 to 128 bytes and sizes 53 to 60 keep the line in both modes; ``FIGURE small_packet_fill_percent`` 23 and ``FIGURE smallest_packet_fill_percent`` 80
    * - C9
      - Gated clock branches sit a buffer level apart, and the builder's BUFx24 tree spread ``clk_main`` over 102 ps at SS and 75 ps at FF, so short paths between gated registers missed hold by 4.65 ps at FF.
      - serious

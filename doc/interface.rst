@@ -303,9 +303,14 @@ XGEM frames
 
 An XGEM header has PLI, the payload length in bytes (63:50), key index 0 (49:48), the XGEM Port-ID (47:32), options 0 (31:14), LF, set on the last fragment of a packet (13), and the HEC (12:0). The payload follows in ceil(PLI / 4) words, byte 0 of the packet in bits 31:24 of the first word, and the last word is padded with zero bytes.
 
-The fragmenter fills X words in this order, with R the remaining bytes of the head packet:
+The fragmenter fills X words in this order, with R the remaining bytes of the head packet. In 50G-PON mode it also keeps a read debt d, in lanes, which is 0 at the start of each burst (see Packet rates for its reason):
 
-1. While X >= 3 and the allocation's queue holds an eligible packet: if 2 + ceil(R / 4) <= X, the rest of the packet goes in one frame with LF = 1 and the packet leaves the queue. Otherwise a fragment of 4 (X - 2) bytes goes with LF = 0, the packet stays at the head with those bytes consumed, and X becomes 0.
+1. While X >= 3 and the allocation's queue holds an eligible packet:
+
+   a. In 50G-PON mode, if d >= 4, an idle frame of w = min(ceil(d / 2), X) words goes first, with PLI = 4 (w - 2), Port-ID 0xFFFF, LF = 1 and zero payload. X falls by w, d becomes 0, and step 1 starts again.
+   b. If 2 + ceil(R / 4) <= X, the rest of the packet goes in one frame with LF = 1 and the packet leaves the queue. Otherwise a fragment of 4 (X - 2) bytes goes with LF = 0, the packet stays at the head with those bytes consumed, and X becomes 0.
+   c. In 50G-PON mode the frame's f payload words start at word p = (C / 4) mod 8 of a buffer word, C being the bytes of the packet consumed before the frame, so the frame takes k = floor((p + f - 1) / 8) + 1 buffer reads. d becomes max(0, d + 27 + 3k - 2 (f + 2)).
+
 2. While X >= 2: an idle frame with PLI = 4 min(X - 2, 4095), Port-ID 0xFFFF, LF = 1 and zero payload.
 3. If X = 1: the pad word.
 
@@ -364,7 +369,43 @@ A packet of one beat is taken at most every second cycle, because the ingress wr
 
 No packet is eligible for an allocation released in the cycle in which its last beat is taken or earlier. The ingress is quiet when it has taken no beat in the 32 cycles before and no burst is in progress, counting a burst from its release, in the same cycle included, to 16 cycles after its last beat leaves the PHY port. A packet of one beat offered to a quiet ingress is taken in the cycle in which it is offered, and its descriptor is written before the first release of a burst in a later cycle, even the next cycle: the packet is eligible for that allocation and every later one, and its words count in the written count that the allocation takes (see Buffer occupancy). A longer packet that begins at a quiet ingress is taken one beat a cycle from the cycle in which it is offered, as long as its beats are offered back to back and no burst is in progress. Outside those conditions the delay from the last beat to the descriptor write is left open; the reference model takes 2 to 24 cycles.
 
-The fragment decisions of a burst are made at its release, and the read path must then fetch each packet in time for the line. In XGS-PON mode it always does, since the shortest XGEM frame (3 words) lasts two beats. In 50G-PON mode a burst keeps the line when every packet that it carries is 45 bytes or longer. A run of shorter packets can fall behind, and the block then sends no idle XGEM fill in their place. It inserts zero lanes into the burst, sends the rest of the burst late and runs past the end of the grant with ``phy_burst_en`` high, so the queue manager must keep packets shorter than 45 bytes out of the queues that serve 50G-PON allocations, or pad them to 45 bytes.
+At its release an allocation takes the packets that are eligible, its X, its DBRu value and its copies of the registers. Each data frame is then decided in turn, when its packet's descriptor has been read, by the steps of XGEM frames, so the frames depend only on those values and never on timing. The read path fetches each data frame in time for the line. From one data frame to the next it needs at most 9 + k cycles, k being the frame's buffer reads: the descriptor read, the decision, the fetch and the reads themselves, and one cycle in which a descriptor write can take the ring's port first. In 50G-PON mode the line takes three lanes a cycle, so a frame of 2 (f + 2) lanes that is shorter than 27 + 3k lanes leaves the read path behind. The read debt of the fragmenter (see XGEM frames) counts that shortfall and sends it as idle XGEM fill ahead of the next data frame, so that every burst keeps the line and ends on its grant for any packet sizes from 1 to 16,383 bytes. In XGS-PON mode no fill is needed, because the line takes three lanes in five cycles, so the shortest frame (3 words, 6 lanes, one read) lasts ten cycles, as long as its loop.
+
+A run of whole packets of one size carries data only from 57 bytes up. Shorter packets go with idle fill between them, in amounts that follow from the debt step and do not fall steadily with the size (29 to 32 bytes need 5 idle words a packet, 33 to 36 bytes need 6). Some sizes, on average, with the share taken of the words from the first frame to the last data frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet bytes
+     - Frame words
+     - Idle words per packet
+     - Idle share
+   * - 1 to 4
+     - 3
+     - 12
+     - 80%
+   * - 41 to 44
+     - 13
+     - 4
+     - 23.5%
+   * - 45 to 48
+     - 14
+     - 3
+     - 17.6%
+   * - 49 to 52
+     - 15
+     - 1.5
+     - 9.1%
+   * - 53 to 56
+     - 16
+     - 0.5
+     - 3.0%
+   * - 57 and more
+     - 17 or more
+     - 0
+     - 0
+
+The fill can also follow the first frame of a burst that resumes a fragmented packet, or any short frame in a mix of sizes, because the debt is counted frame by frame. Note that a packet that the burst never sends can still change it: where a debt idle frame leaves X at 1 or 2, the burst ends with the pad word or a 2-word idle frame, and where no further packet is eligible, step 2 sends one idle frame for the whole rest.
 
 Buffer occupancy
 ~~~~~~~~~~~~~~~~

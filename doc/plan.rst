@@ -28,7 +28,7 @@ The stream from the packer to the gearbox carries two 32-bit words a cycle with 
    * - ``read_packer``
      - buffer reads, half select, byte rotation, prefetch queue
    * - ``fragmenter``
-     - the fragment decision, XGEM headers with HEC, idle fill, DBRu occupancy
+     - the fragment decision, read debt, XGEM headers with HEC, idle fill, DBRu occupancy
    * - ``burst_assembler``
      - preamble, delimiter, burst header, PLOAM, DBRu with CRC-8, trailer with BIP-32
    * - ``word_gearbox``
@@ -184,6 +184,37 @@ The shipped models of all three macro shapes OR a write into the old word, and t
      - write ``clk_ds``, read ``clk_main``
      - grant queue
 
+Read path budget
+~~~~~~~~~~~~~~~~
+
+The fragmenter asks for a queue's head descriptor only once the read packer has popped the packet before it, so each data frame is decided in turn, when its head descriptor arrives. Counted from one fetch to the next, the loop takes at most 9 + k cycles, k being the frame's buffer reads, and longer only while everything behind the read path is full:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - packer accepts the fetch, issues its k reads, pops the packet with the last one
+     - 1 + k
+   * - descriptor request register
+     - 1
+   * - ring port registers, macro, response register
+     - 3
+   * - cached head, decision
+     - 2
+   * - fetch register
+     - 1
+   * - descriptor write ahead of the read at the ring's port
+     - 1
+   * - Total
+     - 9 + k
+
+The ring's port gives a descriptor write priority, and the ingress writes at most every second cycle, so a read waits at most one cycle.
+
+At three lanes a cycle a frame of f payload words gives the line 2 (f + 2) lanes, and its successor can follow 27 + 3k lanes later. The fragmenter keeps the difference as a read debt in lanes and, before the next data frame, sends an idle XGEM frame of min(ceil(d / 2), X) words once the debt reaches 4 lanes, the shortest idle frame. That idle decision is made while the loop waits for the next head descriptor, which comes at least five cycles after the fetch, so it adds no cycle to the loop. The debt left uncovered when a data frame starts is therefore at most 3 lanes. The first data frame of a burst starts with no debt, and its first read comes 46 cycles or more before the burst's first beat (see Frozen architecture figures), while the line needs its first payload word at least 7 words after the start of the burst. The debt ignores the LDPC gaps and the buffering ahead, so some of the fill is not strictly needed. The data-only size is 57 bytes. The debt is at most 27 lanes (three frames of 53 to 56 bytes leave 3, and a 1-byte frame then adds 24), so it is 5 bits wide. Its update works on the fetch register in the cycle after the fetch, and the decision loop waits for it before its next decision on a data frame.
+
+In XGS-PON mode the line takes three lanes in five cycles. The shortest frame (3 words, one read) lasts 10 cycles against a loop of 9 + 1, and a frame that needs two reads has at least 4 words (13.3 cycles against 11), so no fill is needed. The margin of the 3-word frame is exactly zero: one more cycle in the loop would need fill in XGS-PON mode too.
+
 FEC structures
 --------------
 
@@ -233,6 +264,8 @@ Each tree is built from SLVT buffers of x4 to x12 drive under an x24 root, with 
 
 Skew at SS is held to 8% of the period. With the setup uncertainty of 3% and the 5% OCV on the unshared part of the launch and capture trees (at most 10% of the insertion delay, 40 ps or 4% of the period at 400 ps), 85% of the period is left to the logic. Insertion at FF is about 0.7 of that at SS. Skew at FF is held to 50 ps, the smallest clock-to-output of a scan flop at FF (about 36 ps) plus one BUFx2 hold buffer (10 to 14 ps), so that a direct path from the earliest to the latest branch needs at most one hold buffer.
 
+Setup is repaired to a margin of 20 ps after the tree is built, after global routing and in the repair round, and the final layout must keep at least 10 ps of setup slack at SS (``make check_setup_margin``, part of ``make signoff``). Two runs of the release 1.1 scripts from one commit, on two machines, ended at +10.9 and +2.6 ps at SS on the same path, a spread of 8.3 ps that follows from how one router run falls, so a layout with 10 ps keeps positive slack in a repeated run. That path ran from the ingress's skid count to the enable of the command register's clock gate, whose clock pin led the launching register by 117 ps at SS. The command register now loads through a multiplexer instead, since its enable settles late in the cycle.
+
 Hold is signed off with 8 ps of uncertainty and no negative slack. The flow repairs hold to a margin of 5 ps after the tree is built, on estimated wires, and to 10 ps after global routing, because the frozen run lost 7 ps of hold at FF between the estimates and extraction. The repair round on the routed layout repairs to 5 ps on the extracted wires, which is left for timing at the chip level, where flat timing of a block has read 4 to 6 ps worse hold than the block alone. Its detailed routing runs one attempt a session: an attempt that stops on a pin without an access point (DRT-1231) removes that pin's net's wires and leaves its database to a new session.
 
 Slew and capacitance are repaired before routing with a margin of 35%. Extraction of the frozen layout gave 1.47 times the estimated wire capacitance at the 99th percentile of sampled nets (scripts/wire_estimate.tcl, runs/closure.rst).
@@ -240,12 +273,12 @@ Slew and capacitance are repaired before routing with a margin of 35%. Extractio
 Verification
 ------------
 
-The testbench reads the block only at its ports and compares them with the reference model's predictions for each run. Every burst produces a status report with its Alloc-ID, start, the line time of its first buffer read and of its first beat, and its beat count, so the testbench reports the read-to-output latency and the first beat against the computed start for every burst. The sustained workload runs 50G-PON mode with every queue kept full and back-to-back allocations of at least 512 beats, and prints ``FIGURE throughput_mbps``: 48 bits for every granted beat that carried burst content or a planned LDPC gap, over the granted time. Idle XGEM fill does not count. The goal is at least 49,000 Mb/s of the 49,766 of the line.
+The testbench reads the block only at its ports and compares them with the reference model's predictions for each run. Every burst produces a status report with its Alloc-ID, start, the line time of its first buffer read and of its first beat, and its beat count, so the testbench reports the read-to-output latency and the first beat against the computed start for every burst. The sustained workload runs 50G-PON mode with every queue kept full of packets of 64 to 1,518 bytes and back-to-back allocations of at least 512 beats, and prints ``FIGURE throughput_mbps``: 48 bits for every granted beat that carried burst content or a planned LDPC gap, over the granted time. Idle XGEM fill does not count. The goal is at least 49,000 Mb/s of the 49,766 of the line.
 
 Frozen architecture figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first beat of every burst is the beat that holds its start S, with S at its lane position in that beat. The time from the first buffer read to that beat is fixed by the pipeline behind the release. An allocation is released at S - 192 lanes when S lies at lane 0 of a beat. When S lies at lane 1 or 2, the release comes one beat later, because it waits for the first beat cycle in which S - L - T is zero or negative. In 50G-PON mode the first read follows the release by 17 cycles, and in XGS-PON mode it falls in the third beat after the release. A burst that carries idle frames only reads nothing, and its report gives the release in place of the read. These figures were frozen with the RTL and must hold for every burst in every run.
+The first beat of every burst is the beat that holds its start S, with S at its lane position in that beat. The time from the first buffer read to that beat is fixed by the pipeline behind the release. An allocation is released at S - 192 lanes when S lies at lane 0 of a beat. When S lies at lane 1 or 2, the release comes one beat later, because it waits for the first beat cycle in which S - L - T is zero or negative. In 50G-PON mode the first read follows the release by 17 cycles, and in XGS-PON mode it falls in the third beat after the release. A burst that carries idle frames only reads nothing, and its report gives the release in place of the read. These figures were frozen with the RTL and must hold for every burst in every run. They assume that the fragmenter has decided the last frame of the burst before by the release, and that no descriptor write meets the burst's first descriptor read at the ring's port. Where a descriptor write comes first, the first read is one cycle later, and in XGS-PON mode a burst released while the fragmenter still works on the burst before reads later still. The first beat and the burst itself are not affected, since the read path starts at least 46 cycles ahead of the line, but the read-to-output figure then differs. The runs keep their bursts to both conditions, and how late such a first read can be is left open.
 
 .. list-table::
    :header-rows: 1

@@ -382,10 +382,16 @@ module fragmenter
   logic        space_idle_long;
 
   logic        decision_fits;
+  logic        decision_debt;
   logic [15:0] decision_left;
   logic [11:0] decision_short_words;
   logic [13:0] data_bytes;
   logic [12:0] data_words;
+
+  logic [4:0]  read_debt;
+  logic        read_debt_pending;
+  logic        debt_fill;
+  logic [3:0]  debt_fill_words;
 
   assign core_load = (core_state == CORE_IDLE) && allocation_head_valid;
   assign allocation_pop = core_load;
@@ -417,6 +423,7 @@ module fragmenter
       core_state <= CORE_IDLE;
       decision <= DECISION_CLOSE;
       decision_fits <= 1'b0;
+      decision_debt <= 1'b0;
       decision_left <= '0;
       decision_short_words <= '0;
     end else begin
@@ -436,9 +443,16 @@ module fragmenter
         end
         CORE_EVALUATE: begin
           if (space_ready) begin
-            if (data_eligible) begin
-              if (cache_hit) begin
+            if (data_eligible && debt_fill) begin
+              decision <= DECISION_IDLE;
+              decision_debt <= 1'b1;
+              decision_left <= work_space - {12'd0, debt_fill_words};
+              decision_short_words <= {8'd0, debt_fill_words} - 12'd2;
+              core_state <= CORE_APPLY;
+            end else if (data_eligible) begin
+              if (cache_hit && !read_debt_pending) begin
                 decision <= DECISION_DATA;
+                decision_debt <= 1'b0;
                 decision_fits <= ({3'd0, cache_remaining_words} <= space_less_two);
                 decision_left <= space_less_two - {3'd0, cache_remaining_words};
                 decision_short_words <= space_less_two[11:0];
@@ -446,6 +460,7 @@ module fragmenter
               end
             end else if (work_space >= 16'd2) begin
               decision <= DECISION_IDLE;
+              decision_debt <= 1'b0;
               decision_left <= space_idle_long ? space_less_two - 16'd4095 : 16'd0;
               decision_short_words <= space_idle_long ? 12'd4095 : space_less_two[11:0];
               core_state <= CORE_APPLY;
@@ -595,6 +610,43 @@ module fragmenter
     end else begin
       data_bytes = {decision_short_words, 2'b00};
       data_words = {1'b0, decision_short_words};
+    end
+  end
+
+  // budget the read path
+  // In 50G-PON mode the line takes three lanes a cycle, and the read path needs
+  // up to 9 + R cycles from one data frame's fetch to the next, where R is the
+  // frame's buffer reads and one cycle is left for a descriptor write that takes
+  // the ring's port first. Each frame's shortfall against its own lanes is kept
+  // as a debt, and an idle XGEM frame of the debt's words goes ahead of the next
+  // data frame once the debt reaches two words, so that the line never waits.
+  logic [10:0] frame_reads;
+  logic [15:0] frame_cost;
+  logic [15:0] frame_credit;
+  logic [15:0] debt_total;
+  logic [4:0]  debt_words;
+
+  assign frame_reads = 11'(({10'd0, fetch_word_position} + fetch_words - 13'd1) >> 3) + 11'd1;
+  assign frame_cost = 16'd27 + {4'd0, frame_reads, 1'b0} + {5'd0, frame_reads} + {11'd0, read_debt};
+  assign frame_credit = {2'd0, fetch_words, 1'b0} + 16'd4;
+  assign debt_total = frame_cost - frame_credit;
+  assign debt_words = 5'({1'b0, read_debt} + 6'd1) >> 1;
+  assign debt_fill = work_mode_50g && !read_debt_pending && (read_debt >= 5'd4);
+  assign debt_fill_words = (work_space < {11'd0, debt_words}) ? work_space[3:0] : debt_words[3:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_debt <= '0;
+      read_debt_pending <= 1'b0;
+    end else begin
+      read_debt_pending <= fetch_load && work_mode_50g;
+      if (core_load) begin
+        read_debt <= '0;
+      end else if (read_debt_pending) begin
+        read_debt <= (frame_cost > frame_credit) ? debt_total[4:0] : 5'd0;
+      end else if (core_apply && decision == DECISION_IDLE && decision_debt) begin
+        read_debt <= '0;
+      end
     end
   end
 

@@ -472,13 +472,16 @@ module ingress_parser
   end
 
   // commands to the configuration registers
-  gated_register #(.WIDTH(64)) u_command (
-    .clk    (clk),
-    .reset  (reset),
-    .enable (advance & config_good),
-    .d      (head.data),
-    .q      (command)
-  );
+  // The command loads through a multiplexer rather than a clock gate, because
+  // its enable settles late and a gate's clock pin arrives ahead of the tree's
+  // registers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command <= '0;
+    end else if (advance && config_good) begin
+      command <= head.data;
+    end
+  end
 
   // A window write resets the ring's offsets, which reach the room registers three cycles later.
   always_ff @(posedge clk) begin
