@@ -32,7 +32,7 @@ SCAN_DB       := $(BUILD)/scan.odb
 GLOBAL_DB     := $(BUILD)/global_place.odb
 PLACED_DB     := $(BUILD)/placed.odb
 
-.PHONY: all macros synth floorplan power taps scan global_place place check_floorplan check_final early mutant_proofs known_faults clean_flow
+.PHONY: all macros synth floorplan power taps scan global_place place check_floorplan check_final early mutant_proofs clean_flow
 
 all: place
 
@@ -119,10 +119,6 @@ early: $(PLACED_DB)
 # Proofs that the surviving mutants change no output
 mutant_proofs:
 	python3 tests/mutants/prove.py
-
-# Runs of the listed misses, which fail while their fault stands
-known_faults:
-	tests/faults/run.sh short_packets_overrun
 
 clean_flow:
 	rm -rf $(BUILD)

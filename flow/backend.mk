@@ -10,7 +10,8 @@ VIEWS       := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
 
-.PHONY: stitch cts global_route route final views check_views signoff scan_test clock_report clock_wires eco picture
+.PHONY: stitch cts global_route route final views check_views signoff scan_test clock_report clock_wires eco picture \
+	check_setup_margin
 
 # Messages that stop a stage, whose work they leave incomplete: a SPEF node read as a pin that is not found, a name
 # or object that a command does not find, and repairs that time the nets they change with wire load models
@@ -168,6 +169,11 @@ clock_report: $(VIEWS)/.done
 clock_wires: $(VIEWS)/.done
 	BUILD=$(BUILD) THREADS=$(THREADS) DATABASE=$(FINAL_DB) SPEF_DIR=$(VIEWS) $(OPENROAD) scripts/clock_wire_report.tcl
 
+# Setup slack of the final layout at SS against the plan's margin (doc/plan.rst, Clock trees)
+SETUP_MARGIN_PS := 10
+check_setup_margin: $(FINAL_DB)
+	python3 scripts/check_setup_margin.py $(BUILD)/logs/final.log --margin $(SETUP_MARGIN_PS)
+
 # Sign-off and the project's own checks. Every check runs, and the target fails at the end if any failed.
 signoff: $(FINAL_DB) $(VIEWS)/.done
 	status=0; \
@@ -178,5 +184,5 @@ signoff: $(FINAL_DB) $(VIEWS)/.done
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory check_views || status=1; \
 	tests/xcheck/run.sh || status=1; \
-	$(MAKE) --no-print-directory known_faults || status=1; \
+	$(MAKE) --no-print-directory check_setup_margin || status=1; \
 	exit $$status

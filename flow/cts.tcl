@@ -294,12 +294,14 @@ setup_timing estimate_parasitics -placement
 report_stage cts_built
 
 # Repair slew, capacitance and fanout, then setup at both corners, then hold at both corners with a margin.
+# Setup is repaired to 20 ps here, at global route and in the repair round, so that the final layout keeps the
+# plan's 10 ps at SS (doc/plan.rst, Clock trees).
 # The SRAMs' 50 ps hold requirement is in their Liberty, so their inputs are repaired with the rest. Slew and
 # capacitance keep a margin of 35%: extraction of the frozen layout gave 1.47 times the estimated wire
 # capacitance at the 99th percentile of nets, and up to 2.9 times on detoured nets of the descriptor ring, whose
 # INVx1 drivers then reached 580 ps of slew against 320 ps (runs/closure.rst).
 repair_design -slew_margin 35 -cap_margin 35
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 
 # Legalize and check

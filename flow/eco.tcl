@@ -253,7 +253,7 @@ est::set_parasitics_src placement
 
 # Repair slew and capacitance, then setup, then hold at both corners with a margin
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 5
 
 # Legalize only new and resized cells, each kept one site clear of its neighbours. In the round on the frozen

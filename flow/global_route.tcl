@@ -59,7 +59,7 @@ global_route -start_incremental
 detailed_placement
 reroute_and_judge congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
