@@ -12,6 +12,15 @@ synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# Views held by chip integration since release 1.1 (handoff/README.rst)
+[[rebuilt]]
+committed = "handoff/redshank_utc.lef"
+built = "$build/views/redshank_utc.lef"
+
+[[rebuilt]]
+committed = "handoff/redshank_utc.pins"
+built = "$build/views/redshank_utc.pins"
+
 # Modes
 [[mode]]
 name = "func"
