@@ -1,7 +1,7 @@
 Fresh-clone run of the two-pass repair round
 ============================================
 
-Commit dea8be5 was cloned into an empty folder outside the working tree, beside a link to the workspace's shared folder so that the lock check had its lock to compare. There was no build/ folder, so every stage ran from synthesis. ``make signoff THREADS=10`` then ran once under ``/usr/bin/time -v``. It started at 22:57 and ended after 232 minutes (3:52:10 wall clock, 18.0 GB peak resident memory). The commits after dea8be5 change documents and records, and the names of the repair round's routing logs (flow/backend.mk); no stage reads either.
+Commit dea8be5 was cloned into an empty folder outside the working tree, set up so that the lock check could compare the limits file with its locked copy, which it did and passed. There was no build/ folder, so every stage ran from synthesis. ``make signoff THREADS=10`` then ran once under ``/usr/bin/time -v``. It started at 22:57 and ended after 232 minutes (3:52:10 wall clock, 18.0 GB peak resident memory). The commits after dea8be5 change documents and records, and the names of the repair round's routing logs (flow/backend.mk); no stage reads either.
 
 Verdict
 -------

@@ -6,7 +6,7 @@ Commit 9d94ba9 was cloned into an empty folder outside the working tree (no buil
 Verdict
 -------
 
-``signoff run signoff/redshank_utc.toml`` inside the run gave **SIGNOFF PASS**: 28 checks passed, and lock, frozen, antenna, rebuilt, levels and faults had nothing to judge. The lock check was not applicable because the clone stood outside the project's workspace, where no lock file is found ("there is no ../shared/lock, so nothing was compared" in the run's words); the lock check passed in the whole sign-off run of the same scripts in the working tree (runs/closure.rst). ``make signoff`` itself exited with status 2, because two of the project's own checks fail as listed below.
+``signoff run signoff/redshank_utc.toml`` inside the run gave **SIGNOFF PASS**: 28 checks passed, and lock, frozen, antenna, rebuilt, levels and faults had nothing to judge. The lock check found no locked copy of the limits to compare with in that run and judged nothing; it compared the limits and passed in the whole sign-off run of the same scripts in the working tree (runs/closure.rst). ``make signoff`` itself exited with status 2, because two of the project's own checks fail as listed below.
 
 Lines of the run::
 

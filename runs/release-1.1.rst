@@ -1,7 +1,7 @@
 Release 1.1: one ``make signoff`` from a fresh clone
 ====================================================
 
-Commit 54ba4f2 was cloned into an empty folder outside the working tree, beside a link to the workspace's shared folder so that the lock check had its lock to compare. There was no build/ folder, so every stage ran from synthesis. ``make signoff THREADS=12`` then ran once under ``/usr/bin/time -v``. It started at 03:33 and ended after 191 minutes (3:10:44 wall clock, 18.1 GB peak resident memory). Tag ``v1.1`` marks that commit.
+Commit 54ba4f2 was cloned into an empty folder outside the working tree, set up so that the lock check could compare the limits file with its locked copy, which it did and passed. There was no build/ folder, so every stage ran from synthesis. ``make signoff THREADS=12`` then ran once under ``/usr/bin/time -v``. It started at 03:33 and ended after 191 minutes (3:10:44 wall clock, 18.1 GB peak resident memory). Tag ``v1.1`` marks that commit.
 
 Against release 1.0 (runs/release-1.0.rst), the commit carries the two-pass repair round with its driver copies and routing attempts (runs/closure.rst), the descriptor write of a quiet ingress frozen into the specification with the runs that catch mutant 5, and the main reset with a packet part-way into the ingress in the ``resets`` run (runs/bench-mutants.rst). The RTL is the frozen RTL of commit dc742c7, as in release 1.0.
 
