@@ -78,7 +78,8 @@
       "+test=frames",
       "+test=backtoback",
       "+test=laser",
-      "+test=small_packets"
+      "+test=small_packets",
+      "+test=short_packets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -898,7 +898,7 @@ class Model:
         if queue is not None:
             eligible = [p for p in self.queues[queue] if p.descriptor is not None and p.descriptor < cycle and not p.gone]
             occupancy = (self.written[queue] - self.sent[queue]) & MASK24
-        frames, pad, finished = fragment(space, eligible)
+        frames, pad, finished = fragment(space, eligible, mode)
         if queue is not None:
             self.sent[queue] = (self.sent[queue] + sum(ceil_div(f.length, 4) for f in frames if f.packet is not None)) & MASK24
 
@@ -1429,26 +1429,54 @@ class XgemFrame:
         self.offset = offset
 
 
-def fragment(space, packets):
+# Read path budget in 50G-PON mode: a data frame's successor can follow READ_LOOP_LANES + 3 lanes per buffer
+# read after it, and the shortest idle frame is IDLE_DEBT_LANES (interface specification, section XGEM frames)
+READ_LOOP_LANES = 27
+IDLE_DEBT_LANES = 4
+
+
+def frame_reads(consumed, words):
+    position = consumed // 4 % 8
+    return (position + words - 1) // 8 + 1
+
+
+def read_debt(debt, consumed, words):
+    return max(0, debt + READ_LOOP_LANES + 3 * frame_reads(consumed, words) - 2 * (words + 2))
+
+
+def fragment(space, packets, mode):
     frames = []
     finished = []
     queue = list(packets)
+    debt = 0
     while space >= 3 and queue:
+        # Send the read debt as idle fill
+        if mode == G50_PON and debt >= IDLE_DEBT_LANES:
+            words = min(ceil_div(debt, 2), space)
+            frames.append(XgemFrame(4 * (words - 2), 0xFFFF, 1, bytes(4 * (words - 2))))
+            space -= words
+            debt = 0
+            continue
+
         packet = queue[0]
-        remaining = len(packet.data) - packet.consumed
+        consumed = packet.consumed
+        remaining = len(packet.data) - consumed
         if 2 + ceil_div(remaining, 4) <= space:
-            frames.append(XgemFrame(remaining, packet.port, 1, packet.data[packet.consumed:], packet, packet.consumed))
-            space -= 2 + ceil_div(remaining, 4)
+            frames.append(XgemFrame(remaining, packet.port, 1, packet.data[consumed:], packet, consumed))
+            words = ceil_div(remaining, 4)
+            space -= 2 + words
             packet.consumed = len(packet.data)
             packet.gone = True
             finished.append(packet)
             queue.pop(0)
         else:
-            length = 4 * (space - 2)
-            frames.append(XgemFrame(length, packet.port, 0, packet.data[packet.consumed:packet.consumed + length],
-                                    packet, packet.consumed))
-            packet.consumed += length
+            words = space - 2
+            frames.append(XgemFrame(4 * words, packet.port, 0, packet.data[consumed:consumed + 4 * words],
+                                    packet, consumed))
+            packet.consumed += 4 * words
             space = 0
+        if mode == G50_PON:
+            debt = read_debt(debt, consumed, words)
     while space >= 2:
         words = min(space - 2, 4095)
         frames.append(XgemFrame(4 * words, 0xFFFF, 1, bytes(4 * words)))

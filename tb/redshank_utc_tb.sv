@@ -225,6 +225,9 @@ module redshank_utc_tb;
   longint  fill_granted_beats;
   longint  fill_counted_beats;
 
+  // Idle fill of the 50G-PON bursts of one packet size
+  int      fill_percent [int];
+
   // Print unless the verdict is already out
   function automatic void say(string text);
     if (!finished) $display("%s", text);
@@ -739,6 +742,12 @@ module redshank_utc_tb;
     int position;
     int remaining;
     int counted = 0;
+    int first_frame;
+    int data_end;
+    int idle_words;
+    int idle_before_end;
+    int whole_frames;
+    int whole_bytes;
 
     if (region_lanes % 2 != 0) regions_malformed++;
 
@@ -760,14 +769,22 @@ module redshank_utc_tb;
     // Walk the XGEM frames and leave idle fill uncounted
     data_words = data_lane.size() / 2;
     foreach (data_lane[index]) lane_counted[data_lane[index]] = 1;
+    first_frame = -1;
+    data_end = -1;
+    idle_words = 0;
+    idle_before_end = 0;
+    whole_frames = 0;
+    whole_bytes = -1;
     if (data_words >= 3) begin
       logic [15:0] header_high = lane_value[data_lane[0]];
       overhead = 3 + 12 * int'(header_high[5]) + int'(header_high[4]);
       position = 2 + 12 * int'(header_high[5]) + int'(header_high[4]);
+      first_frame = position;
       remaining = data_words - overhead;
       while (remaining >= 2) begin
         logic [15:0] high = lane_value[data_lane[2 * position]];
         logic [15:0] port_id = lane_value[data_lane[2 * position + 1]];
+        logic [15:0] header_low = lane_value[data_lane[2 * position + 3]];
         int payload_bytes = int'(high[15:2]);
         int frame_words = 2 + (payload_bytes + 3) / 4;
         if (frame_words > remaining) begin
@@ -776,10 +793,29 @@ module redshank_utc_tb;
         end
         if (port_id == 16'hFFFF) begin
           for (int lane = 2 * position; lane < 2 * (position + frame_words); lane++) lane_counted[data_lane[lane]] = 0;
+          idle_words += frame_words;
+        end else begin
+          data_end = position + frame_words;
+          idle_before_end = idle_words;
+
+          // Note whether every whole packet of the burst has one size
+          if (header_low[13]) begin
+            if (whole_frames == 0) whole_bytes = payload_bytes;
+            else if (whole_bytes != payload_bytes) whole_bytes = -1;
+            whole_frames++;
+          end
         end
         position += frame_words;
         remaining -= frame_words;
       end
+    end
+
+    // Keep the idle share of the first burst of at least 32 whole packets of one size
+    if (whole_frames >= 32 && whole_bytes >= 0 && !fill_percent.exists(whole_bytes)) begin
+      fill_percent[whole_bytes] = int'($rtoi(100.0 * real'(idle_before_end) / real'(data_end - first_frame) + 0.5));
+      say($sformatf("burst %0d: %0d packets of %0d %s, %0d of the %0d words from the first XGEM frame to the last data frame are idle fill",
+                    burst_now, whole_frames, whole_bytes, whole_bytes == 1 ? "byte" : "bytes", idle_before_end,
+                    data_end - first_frame));
     end
 
     // Count the beats that carried anything but idle fill
@@ -1200,17 +1236,25 @@ module redshank_utc_tb;
         if (throughput < THROUGHPUT_GOAL) mismatch(end_cycle, -1, $sformatf("throughput %0d Mb/s is below %0d", throughput, THROUGHPUT_GOAL));
       end
     end
-    // Measure the fill of the burst of 64-byte packets
+    // Measure the content of the burst of 64-byte packets
     if (test_name == "small_packets") begin
       if (fill_granted_beats == 0) begin
-        mismatch(end_cycle, -1, "no complete 50G-PON burst to measure the fill on");
+        mismatch(end_cycle, -1, "no complete 50G-PON burst to measure the content on");
       end else begin
-        say($sformatf("fill: %0d of %0d granted beats of the first 50G-PON burst carried content or LDPC gaps",
-                      fill_counted_beats, fill_granted_beats));
-        say($sformatf("FIGURE small_packet_fill_percent %0d",
+        say($sformatf("content: %0d of %0d granted beats (%0d%%) of the first 50G-PON burst carried content or LDPC gaps",
+                      fill_counted_beats, fill_granted_beats,
                       int'($rtoi(100.0 * real'(fill_counted_beats) / real'(fill_granted_beats) + 0.5))));
         if (regions_malformed > 0) mismatch(end_cycle, -1, $sformatf("%0d coded regions could not be parsed", regions_malformed));
       end
+    end
+
+    // Print the idle fill of the bursts of 44-byte and of 1-byte packets
+    if (test_name == "short_packets") begin
+      if (!fill_percent.exists(44)) mismatch(end_cycle, -1, "no 50G-PON burst of 44-byte packets to measure the fill on");
+      else say($sformatf("FIGURE small_packet_fill_percent %0d", fill_percent[44]));
+      if (!fill_percent.exists(1)) mismatch(end_cycle, -1, "no 50G-PON burst of 1-byte packets to measure the fill on");
+      else say($sformatf("FIGURE smallest_packet_fill_percent %0d", fill_percent[1]));
+      if (regions_malformed > 0) mismatch(end_cycle, -1, $sformatf("%0d coded regions could not be parsed", regions_malformed));
     end
     say($sformatf("%0d burst reports printed, latency held to the frozen figure on %0d of %0d bursts sent",
                   bursts_reported, bursts_judged, burst_seen.num()));

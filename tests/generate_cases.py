@@ -17,6 +17,7 @@ MAIN_RESET = 20
 DS_RESET = 15
 MIN_MAIN_RESET = 16
 MIN_DS_RESET = 12
+THROUGHPUT_GOAL = 49000
 
 
 class Builder:
@@ -670,22 +671,26 @@ def run_workload(builder):
             offered[queue] += rm.ceil_div(size, 32)
             counts[queue] += 1
     builder.end(builder.lane_cycle(starts[-1], 3500) + spacing // 3 + 400)
-    builder.workload = (starts, grant_size)
 
 
 def check_workload(builder, merged, model):
-    starts, grant_size = builder.workload
     granted = 0
     content = 0
-    for number, burst in model.bursts.items():
+    filled = 0
+    fill_words = 0
+    for burst in model.bursts.values():
         beats = len(burst.beat_keys)
         idle = sum(rm.ceil_div(f.length, 4) + 2 for f in burst.frames if f.packet is None)
         granted += beats
         content += beats - idle * 2 / 3
-        if idle > 2:
-            raise SystemExit("workload: burst %d carries %d words of idle fill" % (number, idle))
-    print("  workload: %d bursts, %d granted beats, model figure %.0f Mb/s"
-          % (len(model.bursts), granted, 48 * 1036.8 * content / granted))
+        if idle:
+            filled += 1
+            fill_words += idle
+    throughput = 48 * 1036.8 * content / granted
+    print("  workload: %d bursts, %d granted beats, model figure %.0f Mb/s, %d bursts carry %d words of idle frames"
+          % (len(model.bursts), granted, throughput, filled, fill_words))
+    if throughput < THROUGHPUT_GOAL:
+        raise SystemExit("workload: model figure %.0f Mb/s is below %d" % (throughput, THROUGHPUT_GOAL))
 
 
 def run_errors(builder):
@@ -872,7 +877,21 @@ def run_config(builder):
     builder.write(7501, rm.REG_STATUS_DROPS, 0xFFFF)
     builder.read(7502, rm.REG_STATUS_DROPS)
     builder.write(7503, rm.REG_LINE_TIME, 0x123456)
-    builder.end(8000)
+
+    # A command beat with a bad tkeep right behind a write that waits for room for its reply. The status
+    # stream is stalled and nine replies fill the status queue, so that the read after them holds the
+    # reply stage and the write waits in the command register. The write must keep its own data.
+    builder.status_ready(7800, 0)
+    cycle = 7820
+    for index in range(9):
+        cycle = builder.read(cycle, rm.reg_ploam(index)) + 1
+    cycle = builder.read(cycle + 50, rm.REG_EQD) + 1
+    cycle = builder.write(cycle, rm.REG_ONU_ID, 0x111)
+    bad = rm.make_command(0x02, 0x77, rm.REG_ONU_ID, 0x222)
+    builder.offer(cycle + 1, [rm.make_beat(bad, 0x7F, 1, 15, 0)])
+    builder.status_ready(cycle + 300, 1)
+    builder.read(cycle + 400, rm.REG_ONU_ID)
+    builder.end(cycle + 800)
 
 
 def run_resets(builder):
@@ -1140,7 +1159,7 @@ def run_small_packets(builder):
     builder.grant(320, 1025, builder.lane_after(release + 320), 300)
     builder.grant(320, 77, builder.lane_after(release + 1450, position=2), 40)
 
-    # 50G-PON: a burst of 64-byte packets, then one of 45-byte packets, the shortest that keep the line
+    # 50G-PON: a burst of 64-byte packets, then one of 45-byte packets with 3 idle words after each
     builder.write(2600, rm.REG_MODE, 1)
     for sync_cycle in range(4298, 12000, 2000):
         builder.sync(sync_cycle)
@@ -1159,26 +1178,515 @@ def run_small_packets(builder):
     builder.end(last + 400)
 
 
-def run_short_packets_overrun(builder):
+def grant_for(words, mode):
+    # Smallest grant whose data part holds exactly this many words
+    grant_size = words
+    while rm.data_words(grant_size, mode) < words:
+        grant_size += 1
+    assert rm.data_words(grant_size, mode) == words, "no grant gives %d data words" % words
+    return grant_size
+
+
+def frame_words(frames):
+    return sum(2 + rm.ceil_div(frame.length, 4) for frame in frames)
+
+
+class ShortTraffic:
+    """Batches of short packets through queues of 64 descriptors, each batch sent by its own bursts
+    before the queue takes the next one, so that every batch after the first reuses freed descriptors."""
+
+    # An XGS-PON burst is released only once the burst before it has left the line. Its first read waits
+    # while the read path still serves that burst, and the testbench holds every first read to its frozen
+    # distance from the first beat.
+    GAP_BEATS = {rm.XGS_PON: rm.PREPARATION_LANES // 3 + 2, rm.G50_PON: 12}
+
+    def __init__(self, builder, cycle, queues):
+        self.builder = builder
+        self.ingress_done = cycle
+        self.ingress_free = cycle
+        self.queue_free = [cycle] * queues
+        self.next_lane = None
+        self.next_sync = None
+        self.idle_at = cycle
+        self.carried = {}
+        self.boundaries = []
+
+    def sync_until(self, cycle):
+        builder = self.builder
+        while self.next_sync <= cycle:
+            builder.sync(self.next_sync)
+            self.next_sync += 2000
+
+    def change_mode(self, mode):
+        # Write MODE once every burst is out, then let the next sync apply it
+        builder = self.builder
+        self.sync_until(self.idle_at)
+        cycle = builder.write(self.idle_at, rm.REG_MODE, mode)
+        self.next_sync = max(self.next_sync, builder.aligned(cycle + 100))
+        self.sync_until(self.next_sync)
+        self.idle_at = self.next_sync - 2000
+        self.ingress_done = max(self.ingress_done, self.idle_at + 300)
+        self.ingress_free = max(self.ingress_free, self.idle_at)
+        self.queue_free = [max(free, self.idle_at) for free in self.queue_free]
+        self.next_lane = None
+
+    def batch(self, queue, sizes, cuts=(), dbru=0):
+        """Offer the packets to a queue once its last batch has left, then grant one burst for each cut and
+        a last burst that sends the rest. A cut is (kind, packet): "exact" ends the grant's data part on the
+        last word of that packet's frame, "pad" one word later, and "split" one word earlier."""
+        builder = self.builder
+        # Offer nothing until the last release of the batch before, because a descriptor write takes the
+        # ring's port ahead of a burst's first descriptor read and would move that read by a cycle
+        offer = max(self.queue_free[queue], self.ingress_free)
+        mode = builder.mode(offer)
+        packets = []
+        ingress_cycles = 0
+        for index, size in enumerate(sizes):
+            data = builder.packet(offer, queue, size)
+            packet = rm.Packet(index, queue, 0x0100 + queue, data)
+            packet.descriptor = 0
+            packets.append(packet)
+            ingress_cycles += max(2, rm.ceil_div(size, 8))
+        words = sum(packet.words for packet in packets)
+        assert len(packets) < 64 and words <= 128, "a batch must fit its queue's windows"
+
+        # Take the slow corner's stalls and descriptor delay into account
+        self.ingress_done = max(offer, self.ingress_done) + ingress_cycles * 3 // 2 + 40
+        self.carried[(mode, queue)] = self.carried.get((mode, queue), 0) + len(packets)
+
+        # Work out each grant from the packets left at its release
+        overhead = rm.overhead_words(0, dbru)
+        plans = []
+        for kind, index in cuts:
+            space = self._frame_end(packets, mode, index) + {"exact": 0, "pad": 1, "split": -1}[kind]
+            plans.append((kind, index, space))
+            rm.fragment(space, [packet for packet in packets if not packet.gone], mode)
+        plans.append(("rest", None, self._frame_end(packets, mode, None) + 4))
+
+        # Place the bursts one after another, the first released once every descriptor is written
+        period = builder.period(offer)
+        release = self.ingress_done
+        first = builder.lane_after(release) + rm.PREPARATION_LANES + 3
+        if self.next_lane is not None:
+            first = max(first, self.next_lane)
+        lane = 3 * rm.ceil_div(first, 3)
+        for kind, index, space in plans:
+            grant_size = grant_for(space + overhead, mode)
+            begin = builder.lane_cycle(lane, offer)
+            release = begin - period * rm.PREPARATION_LANES // 3
+            self.sync_until(release - 250)
+            record = builder.grant(release - 250, 1024 + queue, lane, grant_size, dbru=dbru)
+            if kind != "rest":
+                self.boundaries.append((record, kind, packets[index].data, space, mode))
+            end = lane + burst_lanes(grant_size)
+            end_cycle = builder.lane_cycle(end, offer)
+            self.queue_free[queue] = end_cycle + rm.PHY_LATENCY + 60
+            self.idle_at = max(self.idle_at, self.queue_free[queue])
+            lane = 3 * (rm.ceil_div(end, 3) + self.GAP_BEATS[mode])
+        self.next_lane = lane
+        self.ingress_done = max(self.ingress_done, release)
+        self.ingress_free = release + 40
+
+    @staticmethod
+    def _frame_end(packets, mode, index):
+        # Words from the first frame to the end of the packet's last frame (of the last packet for None),
+        # on copies of the packets left, with room for every frame and its fill
+        trial = []
+        for packet in packets:
+            if not packet.gone:
+                copy = rm.Packet(packet.index, packet.queue, packet.port, packet.data)
+                copy.consumed = packet.consumed
+                copy.descriptor = 0
+                trial.append(copy)
+        frames, _, _ = rm.fragment(sum(16 + rm.ceil_div(len(copy.data), 4) for copy in trial), trial, mode)
+        ends = [position for position, frame in enumerate(frames) if frame.packet is not None and frame.last
+                and (index is None or frame.packet.index == index)]
+        assert ends, "packet %s is not in the batch" % index
+        return frame_words(frames[:ends[-1] + 1])
+
+
+def short_batches(builder):
+    """Sizes of the batches of one round, topped up with 1-byte packets to 60 descriptors."""
+    def topped(sizes):
+        while len(sizes) < 60:
+            sizes.append(1)
+        return sizes
+
+    smallest = [1] * 60
+    mixed = topped([builder.random.randint(1, 128) for _ in range(24)])
+    threshold = topped([size for size in range(53, 61) for _ in range(2)])
+    boundary = topped([90, 37, 61, 9, 120, 44, 58, 1, 77, 30])
+    cuts = [("split", 0), ("exact", 2), ("pad", 4), ("split", 6), ("exact", 8)]
+    return [(smallest, ()), (mixed, ()), (threshold, ()), (boundary, cuts)]
+
+
+class DebtCases:
+    """Bursts with chosen frames, placed one after another. Each is released with the ingress idle, and
+    traffic offered during a burst starts after its first buffer read, so that no descriptor write meets
+    the first descriptor read and every first read keeps its frozen figure."""
+
+    FIRST_READ_CYCLES = {rm.XGS_PON: 15, rm.G50_PON: 17}
+
+    def __init__(self, builder, traffic, cycle):
+        self.builder = builder
+        self.traffic = traffic
+        self.cycle = cycle
+        self.cases = []
+        self.floods = []
+
+    def offer(self, queue, sizes):
+        builder = self.builder
+        payloads = [builder.packet(self.cycle, queue, size) for size in sizes]
+        cycles = sum(max(2, rm.ceil_div(size, 8)) for size in sizes)
+        self.cycle = builder.ingress_time + cycles * 3 // 2 + 60
+        return payloads
+
+    def burst(self, queue, grant_size, position=0, profile=0, preamble_words=4):
+        builder = self.builder
+        beat = builder.aligned(self.cycle)
+        lane = (builder.line_time(beat) + rm.PREPARATION_LANES + position) & rm.MASK24
+        self.traffic.sync_until(beat - 250)
+        record = builder.grant(beat - 250, 1024 + queue, lane, grant_size, profile=profile)
+        release = beat + (builder.period(beat) if position else 0)
+        end = builder.lane_cycle(lane + burst_lanes(grant_size, preamble_words), beat)
+        self.cycle = end + rm.PHY_LATENCY + 60
+        return record, release
+
+    def case(self, name, record, frames, pad, **details):
+        self.cases.append(dict(name=name, record=record, frames=frames, pad=pad, **details))
+
+    def flood(self, queue, first, count, record, release):
+        # Offer one-beat packets every second cycle, the pace of the ingress
+        builder = self.builder
+        payloads = []
+        for index in range(count):
+            payloads.append(builder.packet(first + 2 * index, queue, builder.random.randint(1, 8)))
+        until = first + 3 * count + 100
+        self.cycle = max(self.cycle, until)
+        self.floods.append(dict(queue=queue, payloads=payloads, first=first, until=until, record=record,
+                                release=release))
+        return payloads
+
+    def drain(self, queue, payloads):
+        # Grant exactly the words of the queue's frames and their fill
+        mode = self.builder.mode(self.cycle)
+        packets = [rm.Packet(index, queue, 0x0100 + queue, data) for index, data in enumerate(payloads)]
+        frames, _, _ = rm.fragment(sum(16 + rm.ceil_div(len(data), 4) for data in payloads), packets, mode)
+        last = max(index for index, frame in enumerate(frames) if frame.packet is not None)
+        return self.burst(queue, grant_for(frame_words(frames[:last + 1]) + rm.overhead_words(0, 0), mode))
+
+
+def data_frame(size, offset=0, length=None):
+    length = size - offset if length is None else length
+    return (size, offset, length, int(offset + length == size))
+
+
+def idle_frame(words):
+    return ("idle", words)
+
+
+def frame_signature(frames):
+    signature = []
+    for frame in frames:
+        if frame.packet is None:
+            signature.append(idle_frame(2 + frame.length // 4))
+        else:
+            signature.append((len(frame.packet.data), frame.offset, frame.length, frame.last))
+    return signature
+
+
+def frame_words_of(signature):
+    return sum(item[1] if item[0] == "idle" else 2 + rm.ceil_div(item[2], 4) for item in signature)
+
+
+def debt_cases(builder, traffic, cycle):
+    section = DebtCases(builder, traffic, cycle)
+    space = {grant: rm.data_words(grant, rm.G50_PON) - rm.overhead_words(0, 0) for grant in (96, 103, 104, 180)}
+    assert (space[96], space[103], space[104]) == (9, 16, 17)
+
+    # Profile 1: one preamble word and no laser lead
+    cycle = builder.write(section.cycle, rm.reg_preamble_words(1), 1) + 1
+    cycle = builder.write(cycle, rm.reg_laser(1), 0x20) + 1
+    section.cycle = cycle + 100
+
+    # Cut a 36-byte packet after 28 bytes, so that the next burst resumes it at word 7 of a buffer word
+    section.offer(0, [36, 1, 53, 53, 53, 1])
+    record, _ = section.burst(0, 96)
+    section.case("cut", record, [data_frame(36, 0, 28)], False)
+
+    # Resume it in a tight start (lane 2, one preamble word, no lead, no PLOAMu or DBRu), with one-beat
+    # packets to queue 2 while the burst reads the buffer
+    record, release = section.burst(0, 180, position=2, profile=1, preamble_words=1)
+    frames = [data_frame(36, 28), idle_frame(13), data_frame(1), idle_frame(12)] + [data_frame(53)] * 3
+    frames.append(data_frame(1))
+    frames.append(idle_frame(space[180] - frame_words_of(frames)))
+    section.case("tight start", record, frames, False, position=2, preamble_words=1, lead=0)
+    flood = section.flood(2, release + DebtCases.FIRST_READ_CYCLES[rm.G50_PON] + 1, 60, record, release)
+    section.drain(2, flood)
+
+    # Largest debt: 27 lanes after three 53-byte frames and a 1-byte frame
+    section.offer(3, [53, 53, 53, 1, 1])
+    frames = [data_frame(53)] * 3 + [data_frame(1), idle_frame(14), data_frame(1), idle_frame(6)]
+    record, _ = section.burst(3, grant_for(frame_words_of(frames) + 3, rm.G50_PON))
+    section.case("largest debt", record, frames, False, debt=27)
+
+    # Runs of 32-byte and 36-byte packets, 5 and 6 idle words after each
+    sizes = [32] * 8 + [36] * 8 + [32] * 8
+    section.offer(3, sizes)
+    frames = []
+    for size in sizes:
+        frames += [data_frame(size), idle_frame(5 if size == 32 else 6)]
+    frames[-1] = idle_frame(4)
+    grant_size = grant_for(frame_words_of(frames) + 3, rm.G50_PON)
+    record, _ = section.burst(3, grant_size)
+    section.case("runs of 32 and 36 bytes", record, frames, False)
+
+    # A debt idle frame that leaves X at 1 or 2: G = 104 and two packets, then G = 103 with two packets
+    # and with one
+    section.offer(0, [1, 1])
+    record, _ = section.burst(0, 104)
+    section.case("X 17, two eligible", record, [data_frame(1), idle_frame(12), idle_frame(2)], False,
+                 space=17, eligible=2)
+    section.offer(0, [1])
+    record, _ = section.burst(0, 103)
+    section.case("X 16, two eligible", record, [data_frame(1), idle_frame(12)], True, space=16, eligible=2)
+    record, _ = section.burst(0, 103)
+    section.case("X 16, one eligible", record, [data_frame(1), idle_frame(13)], False, space=16, eligible=1)
+
+    # XGS-PON: 72 one-byte packets and a pad word fill five code blocks, with one-beat packets to queue 2
+    # from the first beat on. Queue 0 takes 72 descriptors and queue 2 the other 184.
+    traffic.idle_at = section.cycle
+    traffic.change_mode(0)
+    cycle = traffic.idle_at + 400
+    for queue, buffer, ring in ((3, 0, 0), (0, 256 << 16, 72 << 16), (2, 256 << 16 | 256, 184 << 16 | 72)):
+        cycle = builder.write(cycle, rm.reg_ring_window(queue), ring) + 1
+        cycle = builder.write(cycle, rm.reg_buffer_window(queue), buffer) + 1
+    section.cycle = cycle + 100
+    section.offer(0, [1] * 72)
+    record, release = section.burst(0, 260)
+    section.case("XGS-PON fill", record, [data_frame(1)] * 72, True, blocks=5)
+    first_beat = release + 5 * rm.PREPARATION_LANES // 3
+    flood = section.flood(2, first_beat, 184, record, release)
+    section.drain(2, flood)
+    return section
+
+
+
+def check_debt_cases(builder, merged, model):
+    section = builder.debt_cases
+    for case in section.cases:
+        name = case["name"]
+        burst = model.bursts[case["record"]]
+        allocation = burst.allocation
+        record = allocation.record
+        mode = allocation.mode
+        space = rm.data_words(record.grant_size, mode) - rm.overhead_words(record.ploamu, record.dbru)
+        signature = frame_signature(burst.frames)
+        pad = space - frame_words(burst.frames) == 1
+        if signature != case["frames"] or pad != case["pad"]:
+            raise SystemExit("short_packets: %s burst %d has frames %s%s, the case needs %s%s"
+                             % (name, burst.number, signature, " and a pad" if pad else "", case["frames"],
+                                " and a pad" if case["pad"] else ""))
+        if burst.report.words[0] & 0x3FFF != len(case["frames"]):
+            raise SystemExit("short_packets: %s burst %d reports %d frames" % (name, burst.number,
+                                                                             burst.report.words[0] & 0x3FFF))
+
+        # Lanes from the first to the last lane of the coded region
+        beats = sorted((merged["beats"][key] for key in burst.beat_keys), key=lambda beat: beat["cycle"])
+        first = [3 * index + beat["first"] for index, beat in enumerate(beats) if beat["first"] is not None]
+        last = [3 * index + beat["last"] for index, beat in enumerate(beats) if beat["last"] is not None]
+        if len(first) != 1 or len(last) != 1 or last[0] - first[0] + 1 != 2 * record.grant_size:
+            raise SystemExit("short_packets: %s burst %d does not end on its grant" % (name, burst.number))
+        details = []
+
+        # Tight start
+        if "position" in case:
+            position = (allocation.start - burst.first_time) & rm.MASK24
+            profile = allocation.profile
+            resumed = burst.frames[0]
+            offset_word = resumed.offset // 4 % 8
+            words = rm.ceil_div(resumed.length, 4)
+            if (position, profile["preamble_words"], profile["laser"] & 0xF, record.ploamu, record.dbru) != \
+                    (case["position"], case["preamble_words"], case["lead"], 0, 0):
+                raise SystemExit("short_packets: %s burst %d is not placed as the case needs" % (name, burst.number))
+            if (offset_word, words, rm.frame_reads(resumed.offset, words)) != (7, 2, 2):
+                raise SystemExit("short_packets: %s burst %d resumes at word %d with %d words"
+                                 % (name, burst.number, offset_word, words))
+            details.append("S at lane %d, resumed at word %d with %d payload words and 2 reads, first payload "
+                           "word %d words into the burst" % (position, offset_word, words,
+                                                             profile["preamble_words"] + 6))
+
+        # Debt before each frame
+        if "debt" in case:
+            debt = 0
+            largest = 0
+            for frame in burst.frames:
+                if frame.packet is not None:
+                    debt = rm.read_debt(debt, frame.offset, rm.ceil_div(frame.length, 4))
+                    largest = max(largest, debt)
+                else:
+                    debt = 0
+            if largest != case["debt"]:
+                raise SystemExit("short_packets: %s burst %d reaches a debt of %d lanes" % (name, burst.number, largest))
+            details.append("debt reaches %d lanes" % largest)
+
+        # Eligible packets at the release
+        if "eligible" in case:
+            eligible = [packet for packet in model.packets if packet.queue == burst.queue and packet.descriptor is not None
+                        and packet.descriptor < burst.release_cycle
+                        and not any(frame.packet is packet and frame.last
+                                    for other in model.bursts.values() if other.release_cycle < burst.release_cycle
+                                    for frame in other.frames)]
+            if space != case["space"] or len(eligible) != case["eligible"]:
+                raise SystemExit("short_packets: %s burst %d has X %d and %d eligible packets"
+                                 % (name, burst.number, space, len(eligible)))
+            details.append("X %d, %d eligible" % (space, len(eligible)))
+
+        # Code blocks of an XGS-PON burst
+        if "blocks" in case:
+            block, fec = rm.code_blocks(mode)
+            full, rest = divmod(record.grant_size, block + fec)
+            blocks = full + (rest > fec)
+            if blocks != case["blocks"]:
+                raise SystemExit("short_packets: %s burst %d spans %d code blocks" % (name, burst.number, blocks))
+            details.append("%d code blocks" % blocks)
+
+        details.append("%d frames%s, coded region of %d lanes" % (len(signature), " and a pad" if pad else "",
+                                                                             2 * record.grant_size))
+        print("  burst %d (%s, %s): %s" % (burst.number, "50G-PON" if mode else "XGS-PON", name, ", ".join(details)))
+
+    # One-beat packets taken while the burst reads the buffer, all after its first read
+    for flood in section.floods:
+        burst = model.bursts[flood["record"]]
+        packets = [packet for packet in model.packets if packet.queue == flood["queue"]
+                   and packet.descriptor is not None and flood["release"] < packet.descriptor < flood["until"]]
+        first_read = flood["release"] + DebtCases.FIRST_READ_CYCLES[burst.allocation.mode]
+        written = sorted(packet.descriptor for packet in packets)
+        during = [cycle for cycle in written if cycle <= burst.last_beat_cycle]
+        if len(packets) != len(flood["payloads"]) or flood["first"] <= first_read or written[0] <= first_read \
+                or len(during) < len(packets) // 2:
+            raise SystemExit("short_packets: the one-beat packets of burst %d are not written during its reads"
+                             % burst.number)
+        print("  burst %d: %d one-beat packets to queue %d offered from cycle %d (first read %d), descriptors "
+              "written in cycles %d to %d, %d of them by the last beat (cycle %d)"
+              % (burst.number, len(packets), flood["queue"], flood["first"], first_read, written[0], written[-1],
+                 len(during), burst.last_beat_cycle))
+
+
+def run_short_packets(builder):
     start = builder.reset()
     builder.status_ready(0, 1)
-    cycle = builder.write(start + 8, rm.REG_MODE, 1)
+    queues = 4
 
-    # Windows of 256 buffer words and 128 descriptors for queue 0
+    # Four queues of 128 buffer words and 64 descriptors
+    cycle = start + 8
     for queue in range(8):
-        base, size = [(0, 256), (256, 128)][queue] if queue < 2 else (384 + 16 * (queue - 2), 16)
-        ring_base, ring_size = [(0, 128), (128, 64)][queue] if queue < 2 else (192 + 8 * (queue - 2), 8)
-        cycle = builder.write(cycle + 1, rm.reg_buffer_window(queue), size << 16 | base)
-        cycle = builder.write(cycle + 1, rm.reg_ring_window(queue), ring_size << 16 | ring_base)
-    builder.sync(302)
-    builder.sync(2302)
+        buffer = 128 << 16 | 128 * queue if queue < queues else 0
+        ring = 64 << 16 | 64 * queue if queue < queues else 0
+        cycle = builder.write(cycle + 1, rm.reg_buffer_window(queue), buffer)
+        cycle = builder.write(cycle + 1, rm.reg_ring_window(queue), ring)
+    traffic = ShortTraffic(builder, max(cycle + 40, 400), queues)
+    traffic.next_sync = 302
+    traffic.sync_until(400)
 
-    # One burst of 44-byte packets, one byte below the shortest that keeps the line in 50G-PON mode.
-    # The block falls behind here, so this run fails on the frozen RTL and is kept out of the bench list.
+    # Four rounds in each mode, each queue taking one batch of each kind
+    for mode in (rm.XGS_PON, rm.G50_PON):
+        if mode == rm.G50_PON:
+            traffic.change_mode(1)
+        for round_number in range(4):
+            batches = short_batches(builder)
+            for queue in range(queues):
+                sizes, cuts = batches[(queue + round_number) % len(batches)]
+                traffic.batch(queue, sizes, cuts, dbru=round_number % 2)
+
+    # 50G-PON: queue 0 takes 128 descriptors and 256 buffer words once queues 0 and 1 are empty
+    cycle = traffic.idle_at
+    cycle = builder.write(cycle, rm.reg_ring_window(1), 0) + 1
+    cycle = builder.write(cycle, rm.reg_buffer_window(1), 0) + 1
+    cycle = builder.write(cycle, rm.reg_ring_window(0), 128 << 16) + 1
+    cycle = builder.write(cycle, rm.reg_buffer_window(0), 256 << 16) + 1
+
+    # 50G-PON: 120 packets of 44 bytes and one grant of 2,400 words, which overran by 48 beats before the
+    # read debt; a later burst takes what is left
     for _ in range(120):
-        builder.packet(cycle + 1, 0, 44)
-    builder.grant(400, 1024, builder.lane_after(1200), 2400)
-    builder.end(4200)
+        builder.packet(cycle + 20, 0, 44)
+    release = cycle + 20 + 120 * 6 * 3 // 2 + 80
+    traffic.sync_until(release)
+    lane = builder.lane_after(release) + rm.PREPARATION_LANES
+    builder.grant(release - 250, 1024, lane, 2400)
+    lane += burst_lanes(2400) + 3 * ShortTraffic.GAP_BEATS[rm.G50_PON]
+    builder.grant(release - 250, 1024, lane, 300)
+    end = builder.lane_cycle(lane + burst_lanes(300), release)
+
+    # Read debt cases, then XGS-PON one-byte packets through a long grant
+    section = debt_cases(builder, traffic, end + rm.PHY_LATENCY + 60)
+    end = section.cycle + 200
+    traffic.sync_until(end)
+    builder.end(end)
+    builder.short_traffic = traffic
+    builder.debt_cases = section
+
+
+def check_short_packets(builder, merged, model):
+    traffic = builder.short_traffic
+
+    # Every packet sent, and each ring window wrapped at least three times in each mode
+    left = [packet for packet in model.packets if packet.fate != "sent"]
+    if left:
+        raise SystemExit("short_packets: %d packets not sent, the first to queue %d ended as %s"
+                         % (len(left), left[0].queue, left[0].fate))
+    for (mode, queue), count in sorted(traffic.carried.items()):
+        name = "50G-PON" if mode == rm.G50_PON else "XGS-PON"
+        if count < 3 * 64:
+            raise SystemExit("short_packets: queue %d carries only %d packets in %s mode" % (queue, count, name))
+        print("  %s, queue %d: %d packets through a ring window of 64 descriptors (%.1f wraps)"
+              % (name, queue, count, count / 64))
+
+    # Grants placed on a frame boundary, one word after it, or one word before it
+    for record, kind, data, space, mode in traffic.boundaries:
+        burst = model.bursts[record]
+        frames = burst.frames
+        total = frame_words(frames)
+        last = frames[-1]
+        wanted = {"exact": (space, 1), "pad": (space - 1, 1), "split": (space, 0)}[kind]
+        if last.packet is None or last.packet.data != data or (total, last.last) != wanted:
+            raise SystemExit("short_packets: burst %d does not end as a %s case (%d of %d words)"
+                             % (record, kind, total, space))
+        if kind == "split":
+            later = [number for number, other in model.bursts.items() if number > record
+                     and any(frame.packet is last.packet and frame.offset == last.offset + last.length
+                             for frame in other.frames)]
+            if not later:
+                raise SystemExit("short_packets: the fragment of burst %d is not resumed" % record)
+            print("  burst %d (%s): ends with a fragment of %d bytes, resumed by burst %d"
+                  % (record, "50G-PON" if mode else "XGS-PON", last.length, later[0]))
+        else:
+            print("  burst %d (%s): %s, the last data frame ends %s the data part"
+                  % (record, "50G-PON" if mode else "XGS-PON", kind,
+                     "on the last word of" if kind == "exact" else "one word (the pad) before the end of"))
+
+    # Idle share of the 50G-PON bursts of 1-byte and 44-byte packets, from the first frame to the last data frame
+    shares = {}
+    for burst in model.bursts.values():
+        frames = burst.frames
+        if burst.allocation.mode != rm.G50_PON:
+            continue
+        whole = {len(frame.packet.data) for frame in frames if frame.packet is not None and frame.last}
+        if len(whole) != 1 or sum(1 for frame in frames if frame.packet is not None) < 32:
+            continue
+        size = whole.pop()
+        last = max(position for position, frame in enumerate(frames) if frame.packet is not None)
+        span = frames[:last + 1]
+        idle = frame_words([frame for frame in span if frame.packet is None])
+        shares.setdefault(size, (burst.number, 100 * idle / frame_words(span)))
+    for size in (1, 44):
+        if size not in shares:
+            raise SystemExit("short_packets: no 50G-PON burst of %d-byte packets" % size)
+        print("  burst %d: %d-byte packets, %.1f%% of the words from the first frame to the last data frame are idle"
+              % (shares[size][0], size, shares[size][1]))
+
+    check_debt_cases(builder, merged, model)
+
 
 RUNS = {
     "xgs_basic": run_xgs_basic,
@@ -1192,7 +1700,7 @@ RUNS = {
     "backtoback": run_backtoback,
     "laser": run_laser,
     "small_packets": run_small_packets,
-    "short_packets_overrun": run_short_packets_overrun,
+    "short_packets": run_short_packets,
 }
 
 
@@ -1216,6 +1724,8 @@ def main():
         self_check(builder, merged, model)
         if name == "workload":
             check_workload(builder, merged, model)
+        if name == "short_packets":
+            check_short_packets(builder, merged, model)
         check_eligibility(builder, model)
         if arguments.check:
             if not run_matches(builder, merged):

@@ -97,7 +97,7 @@ def test_trailer_closes_the_data_part():
     for size in (37, 64, 5, 101):
         packet = model.Packet(0, 0, 0x123, bytes(generator.getrandbits(8) for _ in range(size)))
         packet.descriptor = 0
-        frames, pad, _ = model.fragment(40, [packet])
+        frames, pad, _ = model.fragment(40, [packet], model.XGS_PON)
         words = model.burst_data_words(5, 0, 1, [0] * 12, size, frames, pad)
         assert len(words) == 2 + 1 + 40 + 1
         expected = 0
@@ -154,3 +154,134 @@ def test_optional_reports_keep_burst_order():
     # The file is sorted by cycle, so the cycles must keep that order too
     assert reports[0]["cycle"] <= reports[1]["cycle"]
     print("reports ranked by release: %s" % [item["key"][1] for item in reports])
+
+
+# Read debt of the fragmenter, worked by hand from the XGEM frames rule
+def queue_of(sizes, consumed=0):
+    packets = []
+    for index, size in enumerate(sizes):
+        packet = model.Packet(index, 0, 0x100 + index, bytes((index + byte) & 0xFF for byte in range(size)))
+        packet.descriptor = 0
+        packets.append(packet)
+    packets[0].consumed = consumed
+    return packets
+
+
+def layout(frames):
+    # Data frames as ("data", payload words), idle frames as ("idle", whole words)
+    shapes = []
+    for frame in frames:
+        words = -(-frame.length // 4)
+        shapes.append(("idle", words + 2) if frame.port == 0xFFFF else ("data", words))
+    return shapes
+
+
+def test_one_byte_packets_carry_twelve_idle_words():
+    # f = 1 and k = 1: d = 27 + 3 - 6 = 24 lanes, so 12 words of fill follow every frame
+    frames, pad, finished = model.fragment(60, queue_of([1, 1, 1, 1]), model.G50_PON)
+    assert layout(frames) == [("data", 1), ("idle", 12), ("data", 1), ("idle", 12), ("data", 1),
+                              ("idle", 12), ("data", 1), ("idle", 12)]
+    assert [frame.length for frame in frames[1::2]] == [40, 40, 40, 40]
+    assert all(frame.last == 1 for frame in frames)
+    assert len(finished) == 4 and not pad
+    print("50G-PON, 1-byte packets: 3-word frames, each followed by a 12-word idle frame")
+
+
+def test_44_byte_packets_carry_four_idle_words():
+    # f = 11 across two buffer reads: d = 27 + 6 - 26 = 7 lanes, an idle frame of 4 words
+    frames, pad, finished = model.fragment(100, queue_of([44] * 5), model.G50_PON)
+    assert layout(frames)[:4] == [("data", 11), ("idle", 4), ("data", 11), ("idle", 4)]
+
+    # The last packet's debt is dropped, because no packet is left: step 2 fills the 19 words left
+    assert layout(frames)[8:] == [("data", 11), ("idle", 19)]
+    assert [frame.length for frame in frames[1:8:2]] == [8, 8, 8, 8]
+    assert len(finished) == 5 and not pad
+    print("50G-PON, 44-byte packets: 13-word frames, each followed by a 4-word idle frame")
+
+
+def test_debt_below_two_words_carries_over():
+    # f = 13: d = 27 + 6 - 30 = 3 lanes stays, the next frame adds 3 more, and 3 words go after it. The
+    # fifth packet finds 14 words and goes as a fragment of 48 bytes.
+    frames, _, _ = model.fragment(80, queue_of([52] * 5), model.G50_PON)
+    assert layout(frames) == [("data", 13), ("data", 13), ("idle", 3), ("data", 13), ("data", 13),
+                              ("idle", 3), ("data", 12)]
+    assert frames[-1].last == 0
+    print("50G-PON, 52-byte packets: 3 idle words after every second frame")
+
+
+def test_resumed_fragment_counts_its_word_position():
+    # 28 bytes consumed: p = 7, so two payload words take two reads, d = 27 + 6 - 8 = 25, 13 words of fill.
+    # The same words from p = 0 take one read, d = 22, 11 words.
+    frames, _, _ = model.fragment(40, queue_of([36, 60], consumed=28), model.G50_PON)
+    assert layout(frames)[:3] == [("data", 2), ("idle", 13), ("data", 15)]
+    assert frames[0].offset == 28 and frames[0].payload == bytes(range(28, 36))
+    frames, _, _ = model.fragment(40, queue_of([8, 60]), model.G50_PON)
+    assert layout(frames)[:3] == [("data", 2), ("idle", 11), ("data", 15)]
+
+    # A resumed fragment that fills the grant: 32 bytes consumed puts it at p = 0 of the next buffer word
+    frames, _, _ = model.fragment(12, queue_of([100], consumed=32), model.G50_PON)
+    assert layout(frames) == [("data", 10)]
+    assert frames[0].last == 0 and frames[0].offset == 32
+    print("50G-PON, resumed fragment at word 7: 13 idle words, against 11 at word 0")
+
+
+def test_xgs_pon_sends_no_fill():
+    # 3 + 3 + 13 words leave one, the pad word, and the fourth packet waits
+    frames, pad, finished = model.fragment(20, queue_of([1, 1, 44, 1]), model.XGS_PON)
+    assert layout(frames) == [("data", 1), ("data", 1), ("data", 11)]
+    assert pad and len(finished) == 3
+    frames, pad, _ = model.fragment(24, queue_of([1, 1, 44]), model.XGS_PON)
+    assert layout(frames) == [("data", 1), ("data", 1), ("data", 11), ("idle", 5)]
+    print("XGS-PON, 1- and 44-byte packets: frames back to back, idle only at the end")
+
+
+def test_idle_frame_is_clipped_by_the_space_left():
+    # 3 words go to the packet and 5 are left, fewer than the 12 words of debt: an idle frame of 5 words
+    # takes them, and the second packet waits for a later burst
+    packets = queue_of([1, 1])
+    frames, pad, finished = model.fragment(8, packets, model.G50_PON)
+    assert layout(frames) == [("data", 1), ("idle", 5)]
+    assert frames[1].length == 12 and not pad
+    assert finished == [packets[0]] and packets[1].consumed == 0
+
+    # 2 words left: step 1 stops before the debt, and step 2 sends a 2-word idle frame
+    frames, pad, finished = model.fragment(5, queue_of([1, 1]), model.G50_PON)
+    assert layout(frames) == [("data", 1), ("idle", 2)]
+    print("50G-PON, 8-word space: the 12-word debt is clipped to a 5-word idle frame")
+
+
+def test_debt_idle_frame_leaves_one_or_two_words():
+    # X = 16: 3 words of data and 12 of fill leave one word, the pad, while the second packet waits
+    packets = queue_of([1, 1])
+    frames, pad, finished = model.fragment(16, packets, model.G50_PON)
+    assert layout(frames) == [("data", 1), ("idle", 12)]
+    assert frames[1].length == 40 and pad and finished == [packets[0]]
+
+    # With one packet, step 2 sends the 13 words left in one idle frame
+    frames, pad, _ = model.fragment(16, queue_of([1]), model.G50_PON)
+    assert layout(frames) == [("data", 1), ("idle", 13)]
+    assert frames[1].length == 44 and not pad
+
+    # X = 17 leaves 2 words, an idle frame with PLI 0
+    frames, pad, _ = model.fragment(17, queue_of([1, 1]), model.G50_PON)
+    assert layout(frames) == [("data", 1), ("idle", 12), ("idle", 2)]
+    assert frames[2].length == 0 and not pad
+    print("50G-PON, X of 16 and 17: pad word, 13-word idle frame, or 2-word idle frame after the fill")
+
+
+def test_largest_debt_after_three_53_byte_frames():
+    # Each 53-byte frame leaves 1 lane, and a 1-byte frame then adds 24: 27 lanes, 14 words with PLI 48
+    frames, _, _ = model.fragment(80, queue_of([53, 53, 53, 1, 1]), model.G50_PON)
+    assert layout(frames)[:6] == [("data", 14), ("data", 14), ("data", 14), ("data", 1), ("idle", 14), ("data", 1)]
+    assert frames[4].length == 48
+    print("50G-PON, 53, 53, 53, 1 and 1 bytes: 27 lanes of debt go as one 14-word idle frame")
+
+
+def test_32_and_36_byte_packets_carry_five_and_six_idle_words():
+    # 32 bytes: one read, d = 27 + 3 - 20 = 10. 36 bytes: two reads, d = 27 + 6 - 22 = 11.
+    frames, _, _ = model.fragment(200, queue_of([32, 32, 36, 36, 32, 32]), model.G50_PON)
+    shapes = layout(frames)
+    assert shapes[:11] == [("data", 8), ("idle", 5), ("data", 8), ("idle", 5), ("data", 9), ("idle", 6),
+                           ("data", 9), ("idle", 6), ("data", 8), ("idle", 5), ("data", 8)]
+    assert [frame.length for frame in frames[1:10:2]] == [12, 12, 16, 16, 12]
+    print("50G-PON, 32- and 36-byte packets: idle frames of PLI 12 and 16 between them")
