@@ -183,6 +183,91 @@ The plan was read against the requirements, with each case worked through step b
      - setup_timing loads the parasitics before the constraints in every stage.
      - runs/closure.rst: sign-off's port skew and the flow's port timing agree in the routed rebuild and after the repair round
 
+Read debt
+---------
+
+The read debt of release 1.2 (interface specification, sections XGEM frames and Packet rates; plan, section Read path budget) was reviewed against the requirements and the plan alone, with each case worked by hand. The rows D1 to D11 come from that review, and D12 to D14 from writing the ``short_packets`` run. The sections named are those of ``short_packets`` unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The sustained workload gave no packet sizes, and the debt sends fill for every run of packets under 57 bytes (53 to 56 bytes would read about 48,500 Mb/s), so the throughput goal depended on a choice the plan did not state.
+     - ambiguity
+     - The plan states the workload's sizes, 64 to 1,518 bytes.
+     - ``workload``: 49,721 Mb/s, five bursts carrying fill after short resumed fragments
+   * - D2
+     - The claim that the debt left uncovered is absorbed ahead of the line was not derived, and the plan's "at most 3 lanes after each frame" read wrongly, since d is up to 27 right after a short frame.
+     - ambiguity
+     - The plan says the uncovered debt before a data frame is at most 3 lanes and that the first data frame is read at least 46 cycles before the first beat, with the first payload word due at least 7 words later.
+     - tight-start section: 1-word preamble, no PLOAMu or DBRu, S at lane 2, a fragment resumed at word 7 with two payload words and two reads, then 1, 53, 53, 53 and 1 bytes, with one-beat packets written to another queue every second cycle after the first read
+   * - D3
+     - "The fragment decisions of a burst are made at its release" contradicted the loop of one decision per frame.
+     - ambiguity
+     - The specification lists what is fixed at release (eligible packets, X, DBRu, copies) and that frames are decided in turn, independent of timing.
+     - every section: each burst equal to the model's at every beat
+   * - D4
+     - The plan said packets of 45 to 56 bytes kept the line before the debt. That held only on average over a code block with buffering the design does not have.
+     - editorial
+     - The claim is removed; the plan says only that the debt ignores the LDPC gaps and the buffering, so some fill is not strictly needed.
+     - none needed
+   * - D5
+     - The table of fill gave row "44" for 41 to 44 bytes and 9.0% for 49 to 52 bytes (9.1% exactly), and the fill does not fall steadily with size.
+     - editorial
+     - The rows are corrected, and the text gives 29 to 32 bytes (5 idle words) against 33 to 36 bytes (6).
+     - 32- and 36-byte section: 5 idle words after each 32-byte frame and 6 after each 36-byte frame
+   * - D6
+     - The plan's example for the debt's width (28 lanes) cannot occur; the largest debt is 27 lanes.
+     - editorial
+     - The plan gives 27 lanes, from three 53-byte frames and a 1-byte frame.
+     - largest-debt section: 53, 53, 53 and 1 bytes, then a 14-word idle frame (PLI 48)
+   * - D7
+     - The plan left out the clip of the idle frame to X and gave the loop as a lower bound.
+     - editorial
+     - The plan's text follows the specification: min(ceil(d / 2), X) words, at most 9 + k cycles.
+     - none needed
+   * - D8
+     - A debt idle frame that leaves X at 1 or 2 ends the burst with a pad word or a 2-word idle frame, so a packet that the burst never sends changes its last frames.
+     - editorial
+     - The specification names the case.
+     - X = 16 with two packets (data, idle 12, pad) and with one (data, idle 13), X = 17 with two (data, idle 12, idle of PLI 0)
+   * - D9
+     - In XGS-PON mode the 3-word frame has no margin: 10 line cycles against a loop of 10.
+     - editorial
+     - The plan shows the comparison and that one more loop cycle would need fill in XGS-PON mode too.
+     - XGS-PON section: 72 one-byte frames over five code blocks, with one-beat traffic to another queue, ending on the grant
+   * - D10
+     - The burst report counts frames in 14 bits, and an XGS-PON grant of 65,535 words of 1-byte packets holds about 19,025 frames. The specification says neither wrap nor saturate.
+     - ambiguity
+     - Open. The debt brings the 50G-PON case down to about 7,371 frames.
+     - not covered
+   * - D11
+     - The plan did not say how the change lands after the RTL freeze.
+     - ambiguity
+     - The layout is rebuilt from the changed RTL and held to release 1.1's abstract and pin list (handoff/README.rst); the release 1.2 record gives the reason and the figures.
+     - sign-off ``rebuilt``
+   * - D12
+     - An XGS-PON burst released while the fragmenter still decides the frames of the burst before reads its first word later than the frozen figure (162 or 165 lanes before its first beat against 183, in a variant of the run with bursts closer together).
+     - minor
+     - The plan states the condition under which the frozen figures hold. The burst and its first beat are not affected. How late the read can be is open.
+     - the run keeps XGS-PON bursts 66 beats apart
+   * - D13
+     - A descriptor write that takes the ring's port at a burst's first descriptor read delays that read by one cycle (138 lanes against 141).
+     - minor
+     - As D12, stated in the plan; the first beat is not affected.
+     - the run offers one-beat traffic only after each burst's first read
+   * - D14
+     - A command beat with a bad ``ing_tkeep`` is taken and dropped while an earlier command waits for room for its reply, where the specification has the ingress wait behind that command.
+     - minor (design)
+     - Open in the RTL. The testbench does not compare the timing of ``ing_tready`` with the model, so no run shows it.
+     - not covered
+
 Reset cases
 -----------
 
