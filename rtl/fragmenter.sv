@@ -388,7 +388,7 @@ module fragmenter
   logic [13:0] data_bytes;
   logic [12:0] data_words;
 
-  logic [4:0]  read_debt;
+  logic [4:0]  read_debt; logic fetch_load;
   logic        read_debt_pending;
   logic        debt_fill;
   logic [3:0]  debt_fill_words;
@@ -878,7 +878,7 @@ module fragmenter
   // issue fetches
 
   logic fetch_clock;
-  logic fetch_load;
+
 
   assign fetch_load = core_apply && (decision == DECISION_DATA);
 
