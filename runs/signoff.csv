@@ -1,6 +1,7 @@
 name,figure,value
-redshank_utc,bench_small_packet_fill_percent,100
-redshank_utc,bench_throughput_mbps,49767
+redshank_utc,bench_small_packet_fill_percent,23
+redshank_utc,bench_smallest_packet_fill_percent,80
+redshank_utc,bench_throughput_mbps,49721
 redshank_utc,cell_area_um2,14823.2
 redshank_utc,core_area_um2,34075.2
 redshank_utc,die_area_um2,35733.4
