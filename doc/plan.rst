@@ -236,7 +236,7 @@ The power grid has M1 and M2 rails, vertical M5 and horizontal M6 straps, vertic
 Size
 ~~~~
 
-The first estimate of about 48,000 placed cells was corrected by the first synthesis. The frozen RTL has 82,801 cells and 18,465 flip-flops at synthesis, and the frozen run's routed layout had 97,490 cells. The closure rebuild's final layout has 94,830 cells (release run, runs/release-1.0.rst). The estimate counted the logic of each unit but not the storage that the specification fixes, and every ASAP7 flip-flop has only an inverted output, so stored values cost inverters. The fragmenter (12,139 cells, 4,903 flip-flops) keeps a copy of each released allocation and of the PLOAM messages, the scheduler (10,559) the staged allocations and four frame times, the gearbox (9,041) its 32-word FIFO, and the status unit (5,896) its 16-word queue. The block is neither padded nor cut to approach the estimate, and the cell ceiling of 96,000 at synthesis stands.
+The first estimate of about 48,000 placed cells was corrected by the first synthesis. The frozen RTL has 82,801 cells and 18,465 flip-flops at synthesis, and the frozen run's routed layout had 97,490 cells. The closure rebuild's final layout has 94,830 cells (release run, runs/release-1.0.rst). The RTL of release 1.2, with the read debt and the command register without its clock gate, has 83,058 cells and 18,472 flip-flops at synthesis, the fragmenter 12,702 of them (make synth, build/redshank_utc/synth_cells.txt). The estimate counted the logic of each unit but not the storage that the specification fixes, and every ASAP7 flip-flop has only an inverted output, so stored values cost inverters. The fragmenter (12,139 cells, 4,903 flip-flops) keeps a copy of each released allocation and of the PLOAM messages, the scheduler (10,559) the staged allocations and four frame times, the gearbox (9,041) its 32-word FIFO, and the status unit (5,896) its 16-word queue. The block is neither padded nor cut to approach the estimate, and the cell ceiling of 96,000 at synthesis stands.
 
 Clock trees
 ~~~~~~~~~~~

@@ -63,10 +63,11 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 | `make scan_test`, `make clock_report`, `make clock_wires` | the scan shift simulation on the final netlist; skew, insertion delay and port registers per clock and corner; and the wire delay at FF from each clock tree buffer to its tree loads, largest first (a report) |
 | `make check_views` | port lists, pin edges, M7 bands and Liberty port timing of the views against the layout |
 | `make picture` | the final layout picture by unit with a legend, build/redshank_utc/final_units.png (runs/placed.png is a copy); `python3 scripts/model_summary.py build/redshank_utc/views` prints the model table of the integration notes |
-| `make mutant_proofs`, `make known_faults` | proofs of the surviving mutants, and the listed design fault's failing run |
+| `make mutant_proofs` | proofs of the surviving mutants |
+| `make check_setup_margin` | the final layout's worst setup slack at SS against the plan's margin of 10 ps |
 | `make signoff` | the whole sign-off run and the project's own checks |
 
-`python3 tests/generate_cases.py` regenerates the testbench vectors from the reference model (model/redshank_model.py).
+`python3 tests/generate_cases.py` regenerates the testbench vectors from the reference model (model/redshank_model.py). `python3 scripts/layout_change.py START.def FINAL.def` counts the cells added, removed, resized and moved and the nets rerouted between two layouts.
 
 ## Documents
 
@@ -74,6 +75,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 - doc/interface.rst: ports, registers, record formats and the outcome wherever requests meet.
 - doc/design_review.rst: the review findings and what covers each.
 - doc/integration.rst: outline, pins, reserved M7 bands, timing at the ports, resets and test.
+- handoff/: the abstract and pin list that chip integration holds since release 1.1, against which sign-off compares every layout.
 - runs/: the run table and a record of each deciding run.
 
 ## Open items
