@@ -304,7 +304,12 @@ dict for {name net} $changed_nets {
     }
 }
 puts "eco: [dict size $changed_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_${source_stage}_eco.rpt
+
+# Let the rerouted nets end with a little overflow and print its table, which the detailed router then clears or
+# reports as violations. In the second pass of release 1.2, 55 rerouted nets left an overflow of 1 on M2, and the
+# stock stop (GRT-0116) ended the round there.
+global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $build/reports/congestion_${source_stage}_eco.rpt
 
 # Save the stage. Detailed routing runs in sessions of its own (flow/eco_route.tcl): in the release run the
 # router stopped here on DRT-1231, and a second attempt in the same session began with the stopped attempt's state
