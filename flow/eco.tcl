@@ -251,8 +251,10 @@ puts "eco: [llength $rerouted_trunks] clock trunk nets lose the doubled width on
 # stop (EST-0104), serves here.
 est::set_parasitics_src placement
 
-# Repair slew and capacitance, then setup, then hold at both corners with a margin
-repair_design
+# Repair slew and capacitance with a margin of 10%, then setup, then hold at both corners with a margin. Without
+# the margin, sign-off read 327.9 ps of slew against 320 ps on two pins of the ingress parser in the first rebuild of
+# release 1.2, whose round had repaired slew to the limit on its own extraction.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 5
 

@@ -26,15 +26,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core at 53% utilization and width:height 1.6. The height is a whole number of rows (0.27 um) and
-# lies 0.024 um above a multiple of the M4 track pitch (0.048 um), so that the flipped macros of the north row
-# are on track when flush with the north edge. The width then sets the utilization, and the ratio stays within
-# about 1% of 1.6.
-set utilization 0.53
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round((sqrt($core_area / $aspect) - 1.08) / 2.16) * 2.16 + 1.08}]
-set core_width [expr {round($core_area / $core_height / 0.216) * 0.216}]
+# Use the core frozen with the RTL and held by chip integration since release 1.1 (handoff/redshank_utc.lef):
+# 233.712 x 145.80 um, sized then at 53% utilization and width:height 1.6. The height is a whole number of rows
+# (0.27 um) and lies 0.024 um above a multiple of the M4 track pitch (0.048 um), so that the flipped macros of the
+# north row are on track when flush with the north edge. Sizing it again from a later netlist moved the east edge
+# by 0.432 um in the first rebuild of release 1.2, which moved every east pin.
+# Stop if the netlist outgrows the core by more than three points.
+set core_width 233.712
+set core_height 145.80
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > 0.56} {
+    fail [format "the netlist fills %.1f%% of the frozen core, more than three points over the 53%% it was sized for" \
+        [expr {100.0 * $utilization}]]
+}
 
 # Keep the core 2.16 um inside the die. A rail on the die edge loses its vias, and 2.16 um is a whole number of
 # rows, sites and M4 and M5 tracks.
@@ -42,8 +46,8 @@ set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_top [expr {$margin + $core_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% filled" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
     -core_area "$margin $margin [expr {$margin + $core_width}] $core_top" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
