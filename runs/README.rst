@@ -160,6 +160,17 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - none beyond a stock block's on 77 of 384 windows; router's check clean
      - 95,002
      - 14,836 (61.8%)
+   * - release 1.2, first rebuild: working build, ``make signoff THREADS=8`` (runs/layout-1.2-first.rst)
+     - d4a9a47 (second pass of the repair round with e579277)
+     - whole sign-off, SIGNOFF FAIL: outline 0.432 um wider than release 1.1's, signal slew, clock slew at TT, VDD drop 3.41%, record; router's check clean
+     - +24.8 ps
+     - 0
+     - +386.4 ps (flow)
+     - +2.7 ps at FF (flow)
+     - 0
+     - none beyond a stock block's; router's check clean
+     - 94,694
+     - 14,829 (61.7%)
 
 Records
 -------
@@ -178,4 +189,5 @@ Records
 - release-1.0.rst: one ``make signoff`` from a fresh clone at the release commit, with the worst paths of each clock in release-1.0-paths.txt.
 - closure-fresh-clone.rst: one ``make signoff`` from a fresh clone at commit dea8be5, the scripts of the two-pass repair round, with the worst paths of each clock in closure-fresh-clone-paths.txt.
 - release-1.1.rst: one ``make signoff`` from a fresh clone at the commit of release 1.1, with the worst paths of each clock in release-1.1-paths.txt.
+- layout-1.2-first.rst: the first rebuild of release 1.2 from its RTL, its sign-off misses and their causes, setup by stage in two runs of the same scripts, with the worst paths of each clock in layout-1.2-first-paths.txt.
 - closure-two-pass-paths.txt: the worst setup and hold path of each clock in the working build's layout after the two-pass repair round (runs/closure.rst).

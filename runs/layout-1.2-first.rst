@@ -1,0 +1,88 @@
+Release 1.2, first rebuild
+==========================
+
+Release 1.2 changes the RTL of two units: the fragmenter gains the read debt (interface specification, sections XGEM frames and Packet rates), which adds 563 cells at synthesis, and the ingress parser's command register loads through a multiplexer instead of a clock gate. The flow changes reach back to the tree stage, which now names the nets it adds apart from its cells and repairs setup to 20 ps. The layout was therefore built again from the new netlist rather than patched into release 1.1's database. An incremental ECO would have had to carry the tree stage's renamed nets and its new repair margin into a routed database as well.
+
+This record covers the first such rebuild. It did not sign off, and it is kept as the cause of the fixes in commit ad4dcb8 and of the open items below.
+
+What ran
+--------
+
+The working build ran ``make place``, ``make route`` and ``make signoff`` with 8 threads. Its stage inputs equal those of commit d4a9a47 (checked by the stage hashes), except that the repair round's second pass ran by hand with the repair script of commit e579277, after the pass of d4a9a47 stopped on GRT-0116 (below). The second pass's change affects only a global route left with overflow, and the first pass left none, so the first pass was kept. Synthesis ran twice, before and after commit fb21b0f, and gave byte-identical netlists (83,058 cells, 18,472 flip-flops). The commands of the second pass were those of ``ECO_PASS`` in flow/backend.mk. The stage log check was not applied to them, and a search of their logs found none of STA-1652, STA-0349, STA-0101 or EST-0027.
+
+A fresh clone of d4a9a47 ran ``make signoff THREADS=7`` at the same time. It was stopped in the repair round once the outline fault below was found.
+
+Sign-off
+--------
+
+``signoff run signoff/redshank_utc.toml`` inside ``make signoff`` gave SIGNOFF FAIL after 1,179 s: 24 checks passed, and ir, clocks, electrical, rebuilt, goals and record failed::
+
+    FAIL  rebuilt      0 of 2 items passed, 0 s
+            fail handoff/redshank_utc.lef: differs from build/redshank_utc/views/redshank_utc.lef
+            fail handoff/redshank_utc.pins: differs from build/redshank_utc/views/redshank_utc.pins
+    FAIL  electrical   11 of 13 items passed, 619 s
+            fail slew/func/SS: 2 pins over; worst u_ingress_parser/_10922_/A1 0.3279 ns (at most 0.32), ...
+    FAIL  clocks       14 of 16 items passed, 1021 s
+            fail slew/func/TT: 60.553 ps (at most 60), u_grant_queue/port_data[45]$_SDFF_PP0_/CLK; 4 of 18472 pins over
+    FAIL  ir           1 of 2 items passed, 1089 s
+            fail drop/VDD: 3.4124 % (at most 3), 23.9 mV at delaybuf_41_clk_main (55.458, 46.17)
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 35798 (at most 35734)
+    FAIL  record       17 of 18 items passed, 0 s
+            fail setup_slack_ns: 0.0248, recorded as 0.000225 (within 0.0193)
+
+Lock, size, structure, placement, design, bench (12 runs), crossings, coverage, equivalence, mutants (28 of 30), grid, LVS, parasitics, corners, slack (39 of 39), macros, power (62.1 mW), DRC, gate simulation (24 of 24, on the synthesized netlist, which later rebuilds share, and on this layout's netlist), exceptions, constraints, SDC, routing and the RTL comparison passed. The project's own checks did not run, since the run was stopped once sign-off had ended.
+
+Causes and fixes
+----------------
+
+- Outline. The floorplan stage sized the core again from the new netlist's cell area, which made it 0.432 um wider (die 238.464 by 150.12 um) and moved every east pin, so the views differed from release 1.1's abstract and pin list, and the die broke the goal of 35,734 um2. The floorplan now takes the frozen core of 233.712 by 145.80 um and stops if the netlist fills more than 56% of it (commit ad4dcb8). The supply straps are placed from the die's width, and the chip's bump points of the IR check sit on release 1.1's straps, so the VDD drop of 3.41% may come from the same cause. That is not shown yet.
+- Signal slew. The repair round repaired slew to the limit on its own extraction, and sign-off's read 327.9 ps against 320 ps on two pins of the ingress parser. The round now repairs slew and capacitance with a 10% margin (commit ad4dcb8).
+- Clock slew at TT. Four grant queue port registers on one ``clk_ds`` leaf reached 60.55 ps against 60 ps. At the tree stage the same leaf buffer drove 23 registers over long wires (41.5 ps of wire to ``port_data[34]`` at FF on the placement estimate), and its port registers sat 30.1 to 30.5 ps after the ``clk_ds`` mean at FF, against the plan's 30 ps. The repair round moved that leaf buffer 78.5 um toward its registers. This is not fixed.
+- Repair round. The second pass's incremental global route of 55 nets ended with an overflow of 1 on M2, and the stock stop (GRT-0116) ended the round. The round now lets that route end with overflow, prints its table and leaves the overflow to the detailed router, which routed the pass to 0 violations in one attempt (commit e579277).
+- Record. Setup slack rose from 0.2 ps to 24.8 ps, beyond the record's tolerance, so the record is renewed after the next whole run.
+
+Setup and hold by stage
+-----------------------
+
+The flow's own figures (``figures:`` lines of each stage's log) at SS for setup and FF for hold, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Working build, setup at SS
+     - Working build, hold at FF
+     - Fresh clone, setup at SS
+   * - tree stage, after repair
+     - +24.9
+     - +0.6
+     - +24.9
+   * - global route, after repair
+     - +14.4
+     - +8.6
+     - +2.9
+   * - detailed route
+     - +24.2
+     - 0.0
+     - +0.8
+   * - repair round, after the first pass
+     - +24.8
+     - -6.8
+     - not reached
+   * - final layout
+     - +24.8
+     - +2.7
+     - not reached
+
+Release 1.1 read +5.6 ps after the tree and +1.3 ps at global route. The worst path of the final layout runs from the ingress's skid count to the enable of the skid register's clock gate, 24.8 ps, whose clock pin arrives 132 ps before the launching register at SS (runs/layout-1.2-first-paths.txt). The command register's clock gate, release 1.1's worst path, is gone.
+
+Repeatability
+-------------
+
+The tree stages of the two runs gave the same figures, but global routing did not: the fresh clone at 7 threads ran one more overflow iteration than the working build at 8 (15 against 14), and its layout then carried 1,598 more cells after global route and read +0.8 ps at SS after detailed routing against +24.2 ps. Release 1.1's runs at 10 and 12 threads had given the same layout. Whether the thread count alone decides it is not settled; two runs at 7 threads from commit ad4dcb8 were started to compare their global routes. The plan's margin of 10 ps at SS rests on the spread of 8.3 ps between release 1.1's two runs, and this pair of runs spread by 23.4 ps after detailed routing, so the margin may not hold in another run.
+
+Change against release 1.1
+--------------------------
+
+``python3 scripts/layout_change.py`` on release 1.1's final DEF and this one's gave 9,831 cells added, 10,139 removed, 18,804 resized and 84,827 moved, and 84,855 of the 84,876 nets present in both rerouted. The outline fault moved every cell, so these figures show a re-implementation and not the size of the RTL change.
