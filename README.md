@@ -2,17 +2,17 @@
 
 Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON ONU. It takes allocation records from the downstream framer on a 777.6 MHz clock, packets and configuration from the SoC queue manager over a 64-bit AXI4-Stream, and the frame timing from the PHY, and it sends each upstream burst to the PHY at the 16-bit lane that the OLT granted: 48 bits a cycle at 49.7664 Gb/s in 50G-PON mode, or one beat in five with RS(248,216) parity and the burst scrambler in XGS-PON mode. It is one flat ASAP7 block, `redshank_utc`, at 1.0368 GHz, with ten SRAM macros.
 
-**Release 1.1** (tag `v1.1`, commit 54ba4f2). One `make signoff THREADS=12` from a fresh clone with build/ empty, at that commit, gave **SIGNOFF PASS** on `redshank_utc` in 191 minutes: 29 checks passed, lock among them, and frozen, antenna, rebuilt, levels and faults had nothing to judge (runs/release-1.1.rst). Setup is met with +10.9 ps at SS and hold with +5.0 ps at FF. The project's clock report meets every target (`clk_main` skew 42.4 ps at FF and 62.5 ps at SS), the repair round ends with 0 violations of the router's own check, and every own check passes (scan shift, clock report, floorplan on the placed and final layout, views, four-state) except the listed design fault's run, which fails as it should. The layout is byte-identical to that of the closure run of commit dea8be5 (runs/closure-fresh-clone.rst), made with 10 threads.
+**Release 1.2 is in progress and not signed off.** Its RTL fixes release 1.1's short-packet fault: in 50G-PON mode the fragmenter keeps a read debt and sends idle XGEM fill for the read path's shortfall, so every burst ends on its grant for any packet size (doc/interface.rst, sections XGEM frames and Packet rates; doc/plan.rst, section Read path budget). The bench holds every run to the new rule, including the 120 packets of 44 bytes that overran before, and sign-off's bench, mutant (28 of 30), coverage, equivalence and gate simulation checks pass on it (runs/bench-mutants.rst, section Read debt; design review, section Read debt). The first rebuild of the layout failed sign-off, above all because the floorplan sized the outline again and moved the east pins; the floorplan now keeps release 1.1's outline, and the layout is being rebuilt (runs/layout-1.2-first.rst). Until a rebuild signs off, the views that chip integration holds are release 1.1's, whose RTL still carries the fault.
 
-Since release 1.0 (tag `v1.0`, runs/release-1.0.rst), the repair round gives a clock tree load whose wire takes more than 20 ps at FF a copy of its driver, runs twice, each pass after its own extraction, and runs each detailed routing attempt in a session of its own (runs/closure.rst). This removed release 1.0's `clk_main` skew miss at FF (54.1 ps) and its 77 router violations. The specification now fixes the descriptor write of a one-beat packet offered to a quiet ingress and the outcome of a main reset during a packet or a status record, and the bench covers both, so that sign-off's mutant check catches 28 of 30 (runs/bench-mutants.rst).
+**Release 1.1** (commit 54ba4f2, tag `v1.1`) is the signed-off release. One `make signoff THREADS=12` from a fresh clone with build/ empty, at that commit, gave **SIGNOFF PASS** on `redshank_utc` in 191 minutes: 29 checks passed, lock among them, and frozen, antenna, rebuilt, levels and faults had nothing to judge (runs/release-1.1.rst). Setup is met with +10.9 ps at SS and hold with +5.0 ps at FF. The project's clock report meets every target (`clk_main` skew 42.4 ps at FF and 62.5 ps at SS), the repair round ends with 0 violations of the router's own check, and every own check passes (scan shift, clock report, floorplan on the placed and final layout, views, four-state) except the run of its listed design fault, which failed as it should. Another run of the same scripts from a plain clone on another machine gave +2.6 ps at SS and a layout other than release 1.1's.
 
-The listed design fault stays open: packets under 45 bytes in 50G-PON mode overrun their grant, and its run fails as it should (`signoff/pending`). The RTL is frozen (commit dc742c7, runs/rtl-freeze.rst).
+Since release 1.0 (commit 9d94ba9, tag `v1.0`, runs/release-1.0.rst), the repair round gives a clock tree load whose wire takes more than 20 ps at FF a copy of its driver, runs twice, each pass after its own extraction, and runs each detailed routing attempt in a session of its own (runs/closure.rst). This removed release 1.0's `clk_main` skew miss at FF (54.1 ps) and its 77 router violations.
 
-![Final layout, cells coloured by unit (legend at the right), macros in dark grey, M7 bands framed in red](runs/placed.png)
+![Final layout of release 1.1, cells coloured by unit (legend at the right), macros in dark grey, M7 bands framed in red](runs/placed.png)
 
 ## Targets and measured results
 
-Every figure is from the release 1.1 run (fresh clone of 54ba4f2, runs/release-1.1.rst) unless the row names another source. Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
+Every figure is from the release 1.1 run (fresh clone of 54ba4f2, runs/release-1.1.rst) unless the row names another source. The rows for the bench come from the RTL and tests of release 1.2, which the release 1.1 layout does not carry. Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,9 +29,10 @@ Every figure is from the release 1.1 run (fresh clone of 54ba4f2, runs/release-1
 | Equivalence, structure, crossings | pass | pass | release run |
 | Gate simulation from three random starts and all ones | every run passes | passes on the synthesized and the final netlist | release run |
 | Bench runs | all pass | pass | release run |
-| Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,767 Mb/s | release run, bench run `test=workload` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20; the survivors 7 and 12 are proved to change no output (tests/mutants/prove.py, runs/bench-mutants.rst) | release run |
-| Coverage over all runs | 90% of lines and of branches | passes | release run |
+| Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,721 Mb/s with release 1.2's fill (49,767 in release 1.1) | sign-off's bench on commit d4a9a47, `test=workload` |
+| Bursts of short packets | every burst ends on its grant, for any packet size | 120 packets of 44 bytes end on the grant with 23% idle fill, 1-byte packets with 80% (`FIGURE small_packet_fill_percent`, `smallest_packet_fill_percent`); release 1.1 overran by 48 beats | sign-off's bench on commit d4a9a47, `test=short_packets` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20; the survivors 7 and 12 are proved to change no output (tests/mutants/prove.py, runs/bench-mutants.rst) | release run, and sign-off on commit d4a9a47 |
+| Coverage over all runs | 90% of lines and of branches | passes; 99.22% of lines and 98.66% of branches with release 1.2's runs | release run, and sign-off on commit d4a9a47 |
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | doc/plan.rst |
 | Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode for a start at lane 0 of its beat, 138 and 180 at lanes 1 and 2; every burst of every run is held to them | release run, bench |
 | First beat against the computed start | frozen at RTL freeze | at the start's lane in every burst | release run, bench |
@@ -80,19 +81,21 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 ## Open items
 
-Each item is listed in `signoff/pending` where a check judges it.
+Release 1.2's layout is open as a whole: its first rebuild failed sign-off, and the rebuild with the frozen outline has not finished (runs/layout-1.2-first.rst). Until it signs off, sign-off's rebuilt, goals and record checks judge the working build against release 1.1's hand-off, and signoff/pending lists nothing, since the short-packet fault is fixed in the RTL and no other check is waived.
 
-- `short_packet_overrun`, a design fault and known limitation: in 50G-PON mode a run of packets shorter than 45 bytes falls behind the line, and the burst then carries zero lanes and runs past its grant with `phy_burst_en` high instead of sending idle XGEM fill (design review, row C8; doc/interface.rst, Packet rates). A 50G-PON burst of 120 packets of 44 bytes runs 1,652 beats against its grant of 1,604 (`make known_faults`, which fails on it). A burst of 64-byte packets keeps the line, with `FIGURE small_packet_fill_percent` at 100 in the `small_packets` run. The RTL is frozen.
-- The layout of release 1.0 (tag `v1.0`) keeps its 77 violations of the router's own check and its `clk_main` skew of 54.1 ps at FF; the layout of release 1.1 has neither, and its views and the figures of doc/integration.rst are release 1.1's.
-- Setup at SS is +10.9 ps in release 1.1 (and in the closure run, whose layout it repeats), +9.1 ps in release 1.0 and +2.6 ps in the working build of the two-pass round, whose detailed routing differed. The second pass's own routing is not extracted before the final stage, so what that routing costs is seen only there.
-- Why the router finds no access point for the message queue's scan enable pin in the repair round is not settled; release 1.1's round met DRT-1231 there again and routed past it in a new session.
-- The driver copies' threshold of 20 ps rests on few layouts: in release 1.1 two tree loads exceeded it before the round (22.4 and 23.8 ps) and none after, the largest left at 18.0 ps (`make clock_wires`), and 17.3 ps in the working build.
-- The VDD peak of release 1.1 (2.55%, 17.9 mV) sits on a leaf buffer of the ingress parser's descriptor clock, and that of release 1.0 (2.76%) sat on a `clk_main` delay buffer; the chip's own drop adds to the block's.
-- The cell count is about 1.7 times the planned 48,000 at synthesis (82,801), and 2 times in the final layout (95,002 in release 1.1) (runs/synthesis-depth.rst, doc/plan.rst).
-- Sign-off's mutant check catches 28 of 30 drawn mutants. The two survivors, mutants 7 and 12, are proved to change no output (tests/mutants/prove.py). Mutant 5, which delays each descriptor write by one cycle, is caught since the specification fixed the descriptor write of a one-beat packet offered to a quiet ingress (runs/bench-mutants.rst, section Mutant 5 answered). Outside that case the descriptor write is still left open.
-- One-beat packets enter at one every two cycles at most, as the specification now states, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
-- A packet part-way into the ingress at a main reset is covered by the `resets` run from release 1.1 on, and a status record part-way out, with the model's reset offsets of a record's transfer, from the commits after it (runs/bench-mutants.rst, sections Main reset with a packet part-way in and Reset offsets of the model); the testbench finds an expected burst enable by its first line time alone, so a run must give bursts in later reset epochs first line times that earlier epochs did not reach.
+- The first rebuild's misses besides the outline: four grant queue port registers on one `clk_ds` leaf reached a clock slew of 60.55 ps at TT (limit 60) and sat 30.5 ps after the `clk_ds` mean at FF at the tree stage (the plan's limit is 30); the VDD drop read 3.41% at a `clk_main` delay buffer, which the outline fault may explain; and two ingress parser pins reached 327.9 ps of slew, which the repair round's new 10% margin addresses. None is shown fixed yet.
+- Global routing gave different layouts in two runs of the same scripts at 7 and 8 threads (one more overflow iteration), which read +0.8 and +24.2 ps at SS after detailed routing. The plan's setup margin of 10 ps at SS rests on the 8.3 ps between release 1.1's two runs and may not hold; `make check_setup_margin` holds each run to it.
+- The read debt is conservative: it ignores the LDPC gaps and the buffering ahead of the line, so runs of 45- to 56-byte packets, which release 1.1 sent without fill, now carry 0.5 to 3 idle words a packet (doc/interface.rst, Packet rates). Release 1.1's short-packet fault is fixed (design review, row C8).
+- The frozen read-to-output figure assumes that the fragmenter has finished the burst before by the release and that no descriptor write meets the burst's first descriptor read. Otherwise the first read comes later, by one cycle behind a descriptor write and by up to 21 lanes in XGS-PON mode in a variant of the `short_packets` run; how late it can be is not bounded (design review, rows D12 and D13). The runs keep to both conditions.
+- A command beat with a bad `ing_tkeep` is taken and dropped while an earlier command waits for room for its reply, where the specification has the ingress wait behind that command. No run shows it, because the testbench does not compare the timing of `ing_tready` (design review, row D14).
+- The burst report's 14-bit frame count can overflow in XGS-PON mode on a grant of more than about 16,000 frames, and the specification says neither wrap nor saturate (design review, row D10).
+- Four hand mutants of the read debt and of the command register survived the bench and were reasoned, not proved, to change no output (runs/bench-mutants.rst, section Read debt).
+- The repair round's estimate for the nets that its repairs change uses `est::set_parasitics_src placement`, an internal OpenROAD command, in place of wire load models (EST-0027).
+- The layout of release 1.0 (commit 9d94ba9) keeps its 77 violations of the router's own check and its `clk_main` skew of 54.1 ps at FF; releases 1.1 and 1.2 have neither.
+- Why the router found no access point for the message queue's scan enable pin in the repair round of releases 1.0 and 1.1 is not settled; the padding of the moved cells, which the round had skipped for eleven clock buffers (STA-0349), was not the cause.
 - `sts_tready` loads the status output registers without an input register of its own.
+- One-beat packets enter at one every two cycles at most, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
+- The testbench finds an expected burst enable by its first line time alone, so a run must give bursts in later reset epochs first line times that earlier epochs did not reach.
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
 
 ## Release 1.1
