@@ -332,4 +332,4 @@ Known limitations
 - The SPEF files of the three corners hold one extraction.
 - Both mode SDC files source ``/opt/signoff/sdc.tcl`` to count the port budgets from the mean clock arrival, so they run only where that file is installed.
 - The GDS has empty cells for the SRAM macros, whose layouts the kit does not ship.
-- In 50G-PON mode the read path takes 9 + k cycles from one data frame to the next (k buffer reads), and a frame that the line sends faster is followed by idle XGEM fill (interface specification, section Packet rates). Every burst therefore ends on its grant for any packet size from 1 to 16,383 bytes, and the queue manager need not filter or pad short packets. Runs of whole packets shorter than 57 bytes carry fill, from 3% of the words at 53 to 56 bytes to 23.5% at 44 bytes and 80% at 1 to 4 bytes, which the ``short_packets`` run prints as ``FIGURE small_packet_fill_percent`` (44 bytes) and ``FIGURE smallest_packet_fill_percent`` (1 byte). One-beat packets enter at one every two cycles at most.
+- In release 1.1, whose views these notes describe, a run of packets shorter than 45 bytes can fall behind the line in 50G-PON mode. The block then inserts zero lanes into the burst and runs past the end of the grant with ``phy_burst_en`` high, so keep such packets out of the queues that serve 50G-PON allocations or pad them to 45 bytes. The RTL of release 1.2 fixes this: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). Its layout keeps release 1.1's outline, pins and straps, so nothing changes at the pins, but it has not signed off yet, and its timing model and power figures will replace those here when it does. One-beat packets enter at one every two cycles at most.
