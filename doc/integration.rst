@@ -332,4 +332,4 @@ Known limitations
 - The SPEF files of the three corners hold one extraction.
 - Both mode SDC files source ``/opt/signoff/sdc.tcl`` to count the port budgets from the mean clock arrival, so they run only where that file is installed.
 - The GDS has empty cells for the SRAM macros, whose layouts the kit does not ship.
-- In release 1.1, whose views these notes describe, a run of packets shorter than 45 bytes can fall behind the line in 50G-PON mode. The block then inserts zero lanes into the burst and runs past the end of the grant with ``phy_burst_en`` high, so keep such packets out of the queues that serve 50G-PON allocations or pad them to 45 bytes. The RTL of release 1.2 fixes this: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). Its layout keeps release 1.1's outline, pins and straps, so nothing changes at the pins, but it has not signed off yet, and its timing model and power figures will replace those here when it does. One-beat packets enter at one every two cycles at most.
+- In release 1.1, whose views these notes describe, a run of packets shorter than 45 bytes can fall behind the line in 50G-PON mode. The block then inserts zero lanes into the burst and runs past the end of the grant with ``phy_burst_en`` high, so keep such packets out of the queues that serve 50G-PON allocations or pad them to 45 bytes. The RTL of release 1.2 fixes this: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). Its layout is built to keep release 1.1's outline, pins and straps, which sign-off compares with release 1.1's abstract and pin list, so nothing is to change at the pins, but it has not signed off yet, and its timing model and power figures will replace those here when it does. One-beat packets enter at one every two cycles at most.
