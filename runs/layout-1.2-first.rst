@@ -86,3 +86,14 @@ Change against release 1.1
 --------------------------
 
 ``python3 scripts/layout_change.py`` on release 1.1's final DEF and this one's gave 9,831 cells added, 10,139 removed, 18,804 resized and 84,827 moved, and 84,855 of the 84,876 nets present in both rerouted. The outline fault moved every cell, so these figures show a re-implementation and not the size of the RTL change.
+
+Second rebuild, tree stage
+--------------------------
+
+The working build was then rebuilt from the floorplan with commit ad4dcb8 and 7 threads. At the stop it had passed the tree stage and was in global routing, so only these figures exist. The floorplan gave the frozen outline (core 233.71 by 145.80 um, die 238.03 by 150.12 um, 53.1% filled), and ``.ci/run`` on a fresh clone of commit 8b3e70b passed its eight steps with it. The tree stage read +21.4 ps of setup at SS and +2.6 ps of hold at FF after its repairs, 91,479 cells, and its clock report met every target::
+
+    clock report: clk_ds fast: 237 registers, insertion 95.6 to 125.0 ps, mean 106.7 ps, skew 29.4 ps
+    clock report: clk_ds fast: 69 port registers, worst 18.3 ps from the mean, 0 beyond 30 ps
+    clock report: every clock within its skew and insertion targets, every port register within 30.0 ps of the mean
+
+The grant queue's port registers, 30.5 ps after the ``clk_ds`` mean at FF in the first rebuild, are within 18.3 ps here, so their leaf's long wires came with the wider outline's placement. Whether their clock slew at TT and the VDD drop pass is known only once this rebuild has been signed off.

@@ -83,7 +83,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 Release 1.2's layout is open as a whole: its first rebuild failed sign-off, and the rebuild with the frozen outline has not finished (runs/layout-1.2-first.rst). Until it signs off, sign-off's rebuilt, goals and record checks judge the working build against release 1.1's hand-off, and signoff/pending lists nothing, since the short-packet fault is fixed in the RTL and no other check is waived.
 
-- The first rebuild's misses besides the outline: four grant queue port registers on one `clk_ds` leaf reached a clock slew of 60.55 ps at TT (limit 60) and sat 30.5 ps after the `clk_ds` mean at FF at the tree stage (the plan's limit is 30); the VDD drop read 3.41% at a `clk_main` delay buffer, which the outline fault may explain; and two ingress parser pins reached 327.9 ps of slew, which the repair round's new 10% margin addresses. None is shown fixed yet.
+- The first rebuild's misses besides the outline: four grant queue port registers on one `clk_ds` leaf reached a clock slew of 60.55 ps at TT (limit 60) and sat 30.5 ps after the `clk_ds` mean at FF at the tree stage (the plan's limit is 30); the VDD drop read 3.41% at a `clk_main` delay buffer, which the outline fault may explain; and two ingress parser pins reached 327.9 ps of slew, which the repair round's new 10% margin addresses. None is shown fixed yet, but the second rebuild's tree stage, with the frozen outline, meets every clock target and keeps those registers within 18.3 ps of the mean (runs/layout-1.2-first.rst, section Second rebuild, tree stage).
 - Global routing gave different layouts in two runs of the same scripts at 7 and 8 threads (one more overflow iteration), which read +0.8 and +24.2 ps at SS after detailed routing. The plan's setup margin of 10 ps at SS rests on the 8.3 ps between release 1.1's two runs and may not hold; `make check_setup_margin` holds each run to it.
 - The read debt is conservative: it ignores the LDPC gaps and the buffering ahead of the line, so runs of 45- to 56-byte packets, which release 1.1 sent without fill, now carry 0.5 to 3 idle words a packet (doc/interface.rst, Packet rates). Release 1.1's short-packet fault is fixed (design review, row C8).
 - The frozen read-to-output figure assumes that the fragmenter has finished the burst before by the release and that no descriptor write meets the burst's first descriptor read. Otherwise the first read comes later, by one cycle behind a descriptor write and by up to 21 lanes in XGS-PON mode in a variant of the `short_packets` run; how late it can be is not bounded (design review, rows D12 and D13). The runs keep to both conditions.
