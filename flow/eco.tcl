@@ -32,7 +32,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 remove_fillers
-global_route -start_incremental
+
+# Follow the changes for the incremental route, which may end with a little overflow. Without -allow_congestion
+# here, the router's updates during the repairs rip up every net through a congested gcell until no overflow is left:
+# in the second rebuild of release 1.2 the hold repair's update stopped the round on GRT-0232 (routing congestion
+# too high), and in the global route stage the same rip-up detoured a clock trunk net.
+global_route -start_incremental -allow_congestion
 
 # Give each macro clock pin a buffer of its own beside the macro. A macro pin hung on a register leaf loads it with
 # the pin and a wire of up to 50 um, which slowed the clock edge at that leaf's registers past 60 ps at the typical

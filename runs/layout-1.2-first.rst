@@ -97,3 +97,25 @@ The working build was then rebuilt from the floorplan with commit ad4dcb8 and 7 
     clock report: every clock within its skew and insertion targets, every port register within 30.0 ps of the mean
 
 The grant queue's port registers, 30.5 ps after the ``clk_ds`` mean at FF in the first rebuild, are within 18.3 ps here, so their leaf's long wires came with the wider outline's placement. Whether their clock slew at TT and the VDD drop pass is known only once this rebuild has been signed off.
+
+Second rebuild, global route
+----------------------------
+
+The second rebuild's global route stage, restarted from its tree stage database at the next session with the scripts of commit ad4dcb8, read +20.3 ps of setup at SS after its setup repair, and then its hold repair found 4,442 endpoints missing hold, the worst by 49.8 ps (``u_burst_assembler/stream_data[59]``). It was stopped. A session of its own (the same steps, with timing reports between them) showed the cause:
+
+- After the first route, the worst hold path to that register met by 6.85 ps at FF. The capture clock left the ``clk_main`` port at 33.1 ps into ``clkbuf_0_clk_main``, and the port net carried 27.8 fF.
+- After ``repair_design`` (94 buffers in 49 nets), legalization and the incremental reroute, the same path missed by 49.8 ps. The port net carried 44.7 fF and the capture clock reached ``clkbuf_0_clk_main`` at 90.0 ps. Neither cell on that net had moved. Its global route now ran from the root buffer at (118, 72) um down to y = 25 um in a staircase of 114 M5 and 38 M6 cells before turning to the port on the east edge.
+- The incremental router, when the rerouted nets leave overflow, rips up and reroutes every net that crosses a congested gcell until the overflow is gone, and that took the trunk net, held to M5 and M6 at double spacing, around the congestion.
+
+Commit cbfc7f8 changes the stage (flow/global_route.tcl):
+
+- The incremental reroutes run with ``-allow_congestion``, so only the nets that a repair made or changed are rerouted. Their overflow is read from the router's table and held to 40; the detailed router clears what is left or reports it as violations, which fail the routing stage.
+- The tree's cells are held in place (FIRM) while the repairs legalize their buffers, and set back to PLACED before the stage is written.
+- The router follows the changes from before each repair. Before, ``global_route -start_incremental`` was given after the setup and hold repairs, so their new buffers were not among the rerouted nets.
+- The stage stops if a trunk net's route grew by more than a quarter and 20 um over the repairs. The check was seen to fail on the detoured database with the ``clk_main`` port net's first length halved.
+
+With cbfc7f8, the stage ran from the same tree stage database with 8 threads in 1,562 s:
+
+- The first incremental reroute took 25,999 nets and left no overflow. 1,459 clock nets were rerouted: the leaf nets of moved registers and trunk nets beside moved cells. None grew by more than 13.2 um, counted as the sum of the sides of its global route cells; the largest growths are of gated leaf nets.
+- Setup repair went from -38.2 to +20.1 ps. The hold repair started at -1.6 ps (2,728 endpoints under the 10 ps margin), not -49.8 ps.
+- Stage figures: setup +18.9 ps at SS (``clk_main``), hold +4.6 ps at FF, 94,261 cells, 61.7% utilization, no overflow after the second reroute, after which 1,478 clock nets, counted against the first route, had changed.
