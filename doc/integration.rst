@@ -3,7 +3,16 @@ Integration notes
 
 Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The README gives the block's sign-off state, and the limitations at the end apply to every view.
 
-Every figure in these notes comes from the release run of version 1.1 (runs/release-1.1.rst): one ``make signoff`` from a fresh clone of the release commit, whose sign-off run gave SIGNOFF PASS and whose ``make views``, ``make check_views`` and ``make clock_report`` made and checked the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
+Every figure in these notes comes from the release run of version 1.2 (runs/release-1.2.rst): one ``make signoff`` from a fresh clone of the release commit, whose sign-off run gave SIGNOFF PASS and whose ``make views``, ``make check_views`` and ``make clock_report`` made and checked the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
+
+Changes from release 1.1
+------------------------
+
+- Pins and outline: none. The abstract LEF and the pin list of release 1.2 are byte-identical to release 1.1's, which sign-off's ``rebuilt`` check compares with the copies in handoff/ (runs/release-1.2.rst). The die, the M7 bands and the M9 straps are unchanged.
+- Behaviour: the short-packet fault is fixed, so the restriction on packets shorter than 45 bytes in 50G-PON queues is gone (Limitations). Bursts of short packets now carry idle XGEM fill; the sustained throughput of the 50G-PON workload is 49,721 Mb/s (49,767 in release 1.1).
+- Timing models: every value moved, by up to 38.9 ps at the scan ports and up to 16.8 ps at the functional ports (Port timing). The clock insertion delays moved too: the ``clk_main`` mean at SS is 313.9 ps (321.6 ps) and the ``clk_ds`` mean 154.8 ps (149.1 ps) (Clocks). Re-time the block's ports with the new models.
+- Power and IR: 61.9 mW on the sustained workload, as in release 1.1; the VDD drop fell from 2.55% to 1.92%, and the VSS drop is 1.85% (1.86%).
+- Setup slack inside the block is 29.3 ps at SS (10.9 ps in release 1.1); hold slack at FF is 3.9 ps (5.0 ps in release 1.1), see Limitations.
 
 Views
 -----
@@ -32,7 +41,7 @@ Views
    * - ``view_{slow,typical,fast}.sdc``
      - the constraints that each model was written from
 
-In the release run ``make views`` took 64 s for the netlist, LEF, SPEF, SDC and pin order, and 91 s, 85 s and 86 s for the SS, TT and FF models, each in a session of its own. ``make check_views`` passed after 171 s of comparison.
+In the release run ``make views`` took 62 s for the netlist, LEF, SPEF, SDC and pin order, and 80 s, 76 s and 78 s for the SS, TT and FF models, each in a session of its own. ``make check_views`` passed after 154 s of comparison.
 
 Outline and M7 bands
 --------------------
@@ -124,17 +133,17 @@ Supplies and power
 
 The IR figure assumes that the chip feeds the block from 16 um bumps on a lattice of 21.6 um by 50 um, VDD and VSS alternating along each row and between rows, each bump over one strap of its rail. There are three rows, at y = 25, 75 and 125 um, each bump fed at its centre and 8 um above and below. VDD has 16 bumps and VSS 17 (scripts/bump_map.py prints them). That is one bump of each rail per 2,160 um2, the density that the frozen run assumed for the chip's micro-bump array, with the rails now fed alike.
 
-.. list-table:: Sign-off figures of the release run (runs/release-1.1.rst)
+.. list-table:: Sign-off figures of the release run (runs/release-1.2.rst)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained 50G-PON workload
-     - 61.9 mW
+     - 61.9 mW (61.9 mW in release 1.1)
    * - static drop on VDD
-     - 2.55% (17.9 mV) at (52.97, 46.17) um, on a leaf buffer of the ingress parser's descriptor clock (``clkbuf_2_0__f_u_ingress_parser/u_descriptor/gated_clk``)
+     - 1.92% (13.4 mV) at (101.72, 134.04) um, on the grant queue macro (2.55% in release 1.1, on a leaf buffer of the ingress parser)
    * - static drop on VSS
-     - 1.86% (13 mV) at (101.72, 134.04) um, on the grant queue macro
+     - 1.85% (13 mV) at (101.72, 134.04) um, on the grant queue macro (1.86% in release 1.1)
 
 The block takes the whole 3% of the specification for itself, so the chip's own drop adds to these figures.
 
@@ -155,34 +164,34 @@ Both clocks enter at one pin each and are asynchronous to each other. Every port
      - Port registers, worst from the mean (ps)
    * - ``clk_main``
      - SS
-     - 18,228
-     - 289.3 to 351.8
-     - 321.6
-     - 62.5
-     - 19.5 (216 registers)
+     - 18,235
+     - 287.5 to 337.9
+     - 313.9
+     - 50.4
+     - 19.2 (216 registers)
    * - ``clk_main``
      - FF
-     - 18,228
-     - 190.5 to 232.9
-     - 210.8
-     - 42.4
-     - 15.3
+     - 18,235
+     - 188.0 to 228.3
+     - 204.8
+     - 40.2
+     - 15.4
    * - ``clk_ds``
      - SS
      - 237
-     - 124.3 to 161.3
-     - 149.1
-     - 37.0
-     - 18.1 (69 registers)
+     - 141.5 to 160.4
+     - 154.8
+     - 18.8
+     - 13.2 (69 registers)
    * - ``clk_ds``
      - FF
      - 237
-     - 82.1 to 105.5
-     - 96.1
-     - 23.4
-     - 9.4
+     - 93.9 to 112.4
+     - 101.2
+     - 18.5
+     - 11.2
 
-The macros' clock pins are clocked ahead of the registers on purpose and are left out of these rows: at SS they arrive 0.3 to 57.9 ps before the ``clk_main`` mean, and the grant macro's write clock 50.1 ps before the ``clk_ds`` mean. The clock report does not cover TT. Without derates, the TT model gives 168.5 to 252.7 ps for ``clk_main`` and 73.0 to 108.7 ps for ``clk_ds``, macros included (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins).
+The macros' clock pins are clocked ahead of the registers on purpose and are left out of these rows: at SS they arrive 6.6 to 46.6 ps before the ``clk_main`` mean, and the grant macro's write clock 40.4 ps before the ``clk_ds`` mean. The clock report does not cover TT. Without derates, the TT model gives 170.1 to 245.2 ps for ``clk_main`` and 89.7 to 114.6 ps for ``clk_ds``, macros included (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins).
 
 Port timing
 -----------
@@ -218,37 +227,39 @@ In the model the same paths are counted from the clock edge at the block's pin. 
      - TT
      - FF
    * - west inputs, setup / hold
-     - 125.8 / 173.7
-     - 70.5 / 150.3
-     - 42.3 / 143.6
+     - 121.7 / 166.7
+     - 61.4 / 145.1
+     - 30.1 / 136.9
    * - west outputs, clock to output
-     - 387.8 to 459.1
-     - 301.0 to 346.7
-     - 253.7 to 286.5
+     - 385.0 to 447.5
+     - 297.2 to 337.3
+     - 249.4 to 278.0
    * - north inputs, setup / hold
-     - 71.0 / 55.1
-     - 37.0 / 49.9
-     - 17.8 / 51.8
+     - 55.7 / 44.8
+     - 24.5 / 49.5
+     - 6.2 / 52.5
    * - ``gnt_ready``, clock to output
-     - 293.9 to 300.2
-     - 218.1 to 219.5
-     - 174.2 to 174.8
+     - 303.3 to 308.8
+     - 224.1 to 225.3
+     - 179.3 to 180.0
    * - east inputs, setup / hold
-     - -123.0 / 178.6
-     - -113.6 / 152.1
-     - -110.0 / 142.7
+     - -113.8 / 161.8
+     - -107.9 / 141.1
+     - -105.7 / 134.9
    * - east outputs, clock to output
-     - 359.5 to 398.0
-     - 275.7 to 303.4
-     - 229.1 to 254.6
+     - 371.6 to 414.4
+     - 283.7 to 315.5
+     - 235.0 to 261.6
    * - ``scan_in``, setup / hold
-     - -22.1 / 182.8
-     - -28.1 / 154.9
-     - -32.1 / 140.4
+     - 16.8 / 182.0
+     - -1.9 / 151.2
+     - -15.5 / 136.9
    * - ``scan_out``, clock to output
-     - 361.6 to 626.9
-     - 266.4 to 473.0
-     - 213.5 to 386.9
+     - 336.5 to 622.6
+     - 246.9 to 469.8
+     - 197.1 to 384.6
+
+Against release 1.1's model, the scan ports moved most (``scan_in`` setup by up to 38.9 ps and ``scan_out`` by up to 25.1 ps, both at SS). Of the functional ports, the east input hold moved by 16.8 ps, the east outputs by up to 16.4 ps and the north input setup by 15.3 ps, all at SS, and every other value by less than 15 ps. Re-time the ports with release 1.2's models.
 
 Note the hold values. Because the registers see the clock 120 to 370 ps after the pin, an input must stay stable for up to 183 ps (SS) after the clock edge at the pin, so your clock to the launching registers outside must be delayed by about the block's insertion delay.
 
@@ -279,9 +290,9 @@ The arcs are the block's nominal timing. ``write_timing_model`` leaves out the t
      - 25 ps
      - 40 ps
 
-The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the release run it is largest at ``sts_tready`` (31.7 ps at SS, 24.2 ps at TT and 20.2 ps at FF). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (56.5 ps at SS, 42.2 ps at TT and 34.1 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
+The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the release run it is largest at ``scan_out[0]`` (31.4 ps at SS, 23.8 ps at TT and 19.5 ps at FF; in release 1.1 at ``sts_tready``, 31.7 ps at SS). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (55.2 ps at SS, 40.0 ps at TT and 32.4 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
 
-The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. In the release run the check found at most 4.00 ps at SS, 3.70 ps at TT and 2.97 ps at FF, all at ``gnt_data[11]`` (hold, falling), over 898 slacks at each corner.
+The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. In the release run the check found at most 2.25 ps at SS, 1.81 ps at TT and 1.65 ps at FF, all at ``gnt_data[17]`` (hold, falling), over 898 slacks at each corner.
 
 These ports are not in the comparison, for the reason given:
 
@@ -325,11 +336,11 @@ Shift at 100 MHz on both clock pins with ``scan_en`` high, hold ``scan_mode`` hi
 Known limitations
 -----------------
 
-- The release layout passes the whole sign-off run, with 10.9 ps of setup slack at SS and 5.0 ps of hold slack at FF inside the block, and its repair round ended with 0 violations of the detailed router's own check. Its first routing attempt stopped on a pin without an access point (DRT-1231) and the next attempt, in a new session, routed past it (README, Open items). Sign-off's DRC samples 384 windows and found nothing beyond what stock blocks break on 77 of them, so check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist.
+- The release layout passes the whole sign-off run, with 29.3 ps of setup slack at SS and 3.9 ps of hold slack at FF inside the block (at a data input of the packet buffer's upper lane 3 macro), and both passes of its repair round ended with 0 violations of the detailed router's own check in their first routing attempt. The hold slack at FF is 1.1 ps short of the 5 ps that the plan leaves for timing at the chip level (README, Open items). Sign-off's DRC samples 384 windows and found nothing beyond what stock blocks break on 77 of them, so check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist.
 - The SRAM macros have only a typical timing view, derated by 10% in the block's constraints, so every timing figure here is an estimate.
 - The models carry neither OCV nor the earliest clock-to-output, which the margins above cover, nor the scan shift mode.
 - An arc that moves by less than 6 ps would pass the model comparison.
 - The SPEF files of the three corners hold one extraction.
 - Both mode SDC files source ``/opt/signoff/sdc.tcl`` to count the port budgets from the mean clock arrival, so they run only where that file is installed.
 - The GDS has empty cells for the SRAM macros, whose layouts the kit does not ship.
-- In release 1.1, whose views these notes describe, a run of packets shorter than 45 bytes can fall behind the line in 50G-PON mode. The block then inserts zero lanes into the burst and runs past the end of the grant with ``phy_burst_en`` high, so keep such packets out of the queues that serve 50G-PON allocations or pad them to 45 bytes. The RTL of release 1.2 fixes this: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). Its layout is built to keep release 1.1's outline, pins and straps, which sign-off compares with release 1.1's abstract and pin list, so nothing is to change at the pins, but it has not signed off yet, and its timing model and power figures will replace those here when it does. One-beat packets enter at one every two cycles at most.
+- Release 1.1's views carry its short-packet fault: in 50G-PON mode a run of packets shorter than 45 bytes can fall behind the line, insert zero lanes into the burst and run past the end of the grant with ``phy_burst_en`` high. Release 1.2, whose views these notes describe, fixes it: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). The queue manager no longer needs to keep such packets out or pad them. One-beat packets enter at one every two cycles at most.

@@ -171,6 +171,28 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - none beyond a stock block's; router's check clean
      - 94,694
      - 14,829 (61.7%)
+   * - release 1.2, second rebuild: working build, tree stage at 7 threads, global route on at 8, ``signoff run --record`` (runs/layout-1.2-first.rst, runs/release-1.2.rst)
+     - ad4dcb8 (tree stage), cbfc7f8 (global route), 2244b9a (repair round on)
+     - whole sign-off, SIGNOFF PASS with 29 checks (record written, not compared); final DEF byte-identical to the release run's
+     - +29.3 ps
+     - 0
+     - +450.3 ps (flow)
+     - +3.9 ps at FF
+     - 0
+     - none beyond a stock block's on 77 of 384 windows; router's check clean
+     - 94,284
+     - 14,804 (61.7%)
+   * - release 1.2: fresh clone, three invocations at 7 threads (runs/release-1.2.rst)
+     - cbfc7f8 (to detailed route), 2244b9a (repair round to views), 8dab6f0 (sign-off)
+     - whole sign-off, SIGNOFF PASS with 30 checks, every own check passing
+     - +29.3 ps
+     - 0
+     - +450.3 ps (flow)
+     - +3.9 ps at FF
+     - 0
+     - none beyond a stock block's on 77 of 384 windows; router's check clean
+     - 94,284
+     - 14,804 (61.7%)
 
 Records
 -------
@@ -189,5 +211,6 @@ Records
 - release-1.0.rst: one ``make signoff`` from a fresh clone at the release commit, with the worst paths of each clock in release-1.0-paths.txt.
 - closure-fresh-clone.rst: one ``make signoff`` from a fresh clone at commit dea8be5, the scripts of the two-pass repair round, with the worst paths of each clock in closure-fresh-clone-paths.txt.
 - release-1.1.rst: one ``make signoff`` from a fresh clone at the commit of release 1.1, with the worst paths of each clock in release-1.1-paths.txt.
-- layout-1.2-first.rst: the first rebuild of release 1.2 from its RTL, its sign-off misses and their causes, setup by stage in two runs of the same scripts, with the worst paths of each clock in layout-1.2-first-paths.txt.
+- layout-1.2-first.rst: the first rebuild of release 1.2 from its RTL, its sign-off misses and their causes, setup by stage in two runs of the same scripts, with the worst paths of each clock in layout-1.2-first-paths.txt, and the second rebuild's tree and global route stages with the clock trunk detour that the incremental global route made.
+- release-1.2.rst: the fresh-clone run of release 1.2 in three invocations, against release 1.1, setup and hold by stage, with the worst paths of each clock in release-1.2-paths.txt.
 - closure-two-pass-paths.txt: the worst setup and hold path of each clock in the working build's layout after the two-pass repair round (runs/closure.rst).

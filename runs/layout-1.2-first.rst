@@ -101,7 +101,7 @@ The grant queue's port registers, 30.5 ps after the ``clk_ds`` mean at FF in the
 Second rebuild, global route
 ----------------------------
 
-The second rebuild's global route stage, restarted from its tree stage database at the next session with the scripts of commit ad4dcb8, read +20.3 ps of setup at SS after its setup repair, and then its hold repair found 4,442 endpoints missing hold, the worst by 49.8 ps (``u_burst_assembler/stream_data[59]``). It was stopped. A session of its own (the same steps, with timing reports between them) showed the cause:
+The second rebuild's global route stage, restarted from its tree stage database with the scripts of commit ad4dcb8, read +20.3 ps of setup at SS after its setup repair, and then its hold repair found 4,442 endpoints missing hold, the worst by 49.8 ps (``u_burst_assembler/stream_data[59]``). It was stopped. A session of its own (the same steps, with timing reports between them) showed the cause:
 
 - After the first route, the worst hold path to that register met by 6.85 ps at FF. The capture clock left the ``clk_main`` port at 33.1 ps into ``clkbuf_0_clk_main``, and the port net carried 27.8 fF.
 - After ``repair_design`` (94 buffers in 49 nets), legalization and the incremental reroute, the same path missed by 49.8 ps. The port net carried 44.7 fF and the capture clock reached ``clkbuf_0_clk_main`` at 90.0 ps. Neither cell on that net had moved. Its global route now ran from the root buffer at (118, 72) um down to y = 25 um in a staircase of 114 M5 and 38 M6 cells before turning to the port on the east edge.
@@ -119,3 +119,8 @@ With cbfc7f8, the stage ran from the same tree stage database with 8 threads in 
 - The first incremental reroute took 25,999 nets and left no overflow. 1,459 clock nets were rerouted: the leaf nets of moved registers and trunk nets beside moved cells. None grew by more than 13.2 um, counted as the sum of the sides of its global route cells; the largest growths are of gated leaf nets.
 - Setup repair went from -38.2 to +20.1 ps. The hold repair started at -1.6 ps (2,728 endpoints under the 10 ps margin), not -49.8 ps.
 - Stage figures: setup +18.9 ps at SS (``clk_main``), hold +4.6 ps at FF, 94,261 cells, 61.7% utilization, no overflow after the second reroute, after which 1,478 clock nets, counted against the first route, had changed.
+
+Second rebuild, repair round and sign-off
+-----------------------------------------
+
+Detailed routing of the working build ended with 0 violations and +29.3 ps of setup at SS. The repair round of commit cbfc7f8 then stopped in its first pass during the hold repair, on GRT-0232 (routing congestion too high): the repair's buffer was legalized and the router's update of the changed nets, without ``-allow_congestion``, tried to clear the overflow by rerouting every net through a congested gcell and gave up. The fresh clone of cbfc7f8 stopped at the same place. Commit 2244b9a starts the round's incremental routing with ``-allow_congestion``, as its end already had; the round then ran through both passes with 0 router violations in the first attempt of each. The final layout and its sign-off, SIGNOFF PASS with 29 checks, are in runs/release-1.2.rst.
