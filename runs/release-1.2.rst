@@ -210,5 +210,5 @@ What was not checked
 --------------------
 
 - No run of these scripts on another machine was made, so the repeatability seen here (7 and 8 threads, one machine) is not shown across machines.
-- The clock wire report (``make clock_wires``) is not part of ``make signoff`` and was not run on this layout.
+- The clock wire report (``make clock_wires``) is not part of ``make signoff``. Run afterwards on the working build's final layout, which is byte-identical, with 4 threads, it found 2,482 tree loads on 608 buffer-driven tree nets and none with more than 20 ps of wire at FF; the largest is 18.1 ps, from ``clkbuf_5_21_0_clk_main_regs`` to two of its 16 leaf buffers, 43 and 47 um away, so the repair round's 20 ps rule has about 2 ps of margin here, as in release 1.1.
 - The second repair pass's routing was extracted only by the final stage and by sign-off.
