@@ -259,9 +259,14 @@ est::set_parasitics_src placement
 # Repair slew and capacitance with a margin of 10%, then setup, then hold at both corners with a margin. Without
 # the margin, sign-off read 327.9 ps of slew against 320 ps on two pins of the ingress parser in the first rebuild of
 # release 1.2, whose round had repaired slew to the limit on its own extraction.
+#
+# Hold is repaired to 8 ps so that 5 ps stay for timing at the chip level: with a margin of 5 ps, release 1.2's
+# passes reached 5.0 and 5.1 ps on this estimate and kept 3.3 and 3.9 ps after their own routing and extraction.
+# On release 1.2's routed database, a margin of 8 ps gave 8.0 ps at FF in the final stage, with 125 hold buffers
+# in place of 17, 102 more cells in the final layout and setup unchanged.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 
 # Legalize only new and resized cells, each kept one site clear of its neighbours. In the round on the frozen
 # layout a cell legalized against a register of the fragmenter's message queue left that register's D pin without

@@ -85,7 +85,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 Sign-off lists nothing as pending (there is no signoff/pending). These are the open items of release 1.2:
 
-- Hold at FF is +3.9 ps, at a data input of the packet buffer's upper lane 3 macro. Sign-off needs no negative slack and passes, but the plan leaves 5 ps for timing at the chip level, where flat timing of a block has read 4 to 6 ps worse hold; each pass of the repair round repaired hold to 5 ps on its estimate (5.0 and 5.1 ps), and each pass's routing and extraction took 1.7 and 1.2 ps of it again, so a repair margin of 5 ps does not leave 5 ps (runs/release-1.2.rst). Check hold at FF on the flat netlist.
+- Hold at FF is +3.9 ps, at a data input of the packet buffer's upper lane 3 macro. Sign-off needs no negative slack and passes, but the plan leaves 5 ps for timing at the chip level, where flat timing of a block has read 4 to 6 ps worse hold; each pass of the repair round repaired hold to 5 ps on its estimate (5.0 and 5.1 ps), and each pass's routing and extraction took 1.7 and 1.2 ps of it again, so a repair margin of 5 ps does not leave 5 ps (runs/release-1.2.rst). Check hold at FF on the flat netlist. The flow after release 1.2 repairs hold to 8 ps in the repair round; a trial of the round with that margin on release 1.2's routed database gave +8.0 ps at FF in the final stage with setup unchanged, but no layout with it has been signed off, so release 1.2's figures stand.
 - The setup margin of 10 ps at SS rests on the 8.3 ps between release 1.1's two runs. The first rebuild of release 1.2 saw 23.4 ps between two runs; the incremental global route's rip-up of nets through congested gcells was one cause, and it is removed. Release 1.2's runs at 7 and 8 threads on this machine then gave the same figures, but no run on another machine was made (doc/plan.rst).
 - The release record is three invocations in one clone, not one: the first, at cbfc7f8 from an empty build/, stopped in the repair round (GRT-0232), and the sign-off record had to be renewed after the layout moved (runs/release-1.2.rst).
 - The read debt is conservative: it ignores the LDPC gaps and the buffering ahead of the line, so runs of 45- to 56-byte packets, which release 1.1 sent without fill, now carry 0.5 to 3 idle words a packet (doc/interface.rst, Packet rates). Release 1.1's short-packet fault is fixed (design review, row C8).
