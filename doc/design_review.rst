@@ -245,8 +245,8 @@ The read debt of release 1.2 (interface specification, sections XGEM frames and 
    * - D10
      - The burst report counts frames in 14 bits, and an XGS-PON grant of 65,535 words of 1-byte packets holds about 19,025 frames. The specification says neither wrap nor saturate.
      - ambiguity
-     - Open. The debt brings the 50G-PON case down to about 7,371 frames.
-     - not covered
+     - The case cannot arise. An allocation's packets are the descriptors in its queue's ring window at release, at most 256, so it carries at most 528 frames (256 data frames, an idle frame of the debt ahead of each and 16 closing idle frames). The interface specification, section XGEM frames, states the bound. It is derived from the specification's limits and was not run.
+     - not needed
    * - D11
      - The plan did not say how the change lands after the RTL freeze.
      - ambiguity

@@ -316,6 +316,8 @@ The fragmenter fills X words in this order, with R the remaining bytes of the he
 
 A packet is eligible for an allocation if its descriptor was written before the allocation's release (see Packet rates for when that is). An allocation with no matching queue carries idle frames only.
 
+An allocation therefore carries at most 528 frames: no more data frames than the 256 descriptors that its queue's ring window can hold at release, at most one idle frame of step 1a ahead of each, and at most 16 idle frames of step 2, since X is below 2^16 and each takes up to 4,097 words. The burst report's 14-bit frame count never wraps.
+
 DBRu and trailer
 ~~~~~~~~~~~~~~~~
 
