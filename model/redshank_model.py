@@ -1373,6 +1373,18 @@ def merge_outcomes(outcomes, names):
     }
 
 
+def line_epoch(timeline, cycle):
+    # Count the timeline entries before the one in force in this cycle
+    epoch = -1
+    for start, _, _ in timeline:
+        if start > cycle:
+            break
+        epoch += 1
+    if epoch < 0:
+        raise Hazard("cycle %d has no line time" % cycle)
+    return epoch
+
+
 def expectation_records(merged):
     """Expectation records as (cycle, order, time field, kind, optional, payload)."""
     records = []
@@ -1384,8 +1396,9 @@ def expectation_records(merged):
             payload |= 1 << 51 | beat["last"] << 52
         records.append((beat["cycle"], (1,), beat["time"], EXPECT_BEAT, beat["optional"], payload))
     for number, enable in merged["enables"].items():
+        epoch = line_epoch(merged["timeline"], enable["cycle"] - PHY_LATENCY)
         records.append((enable["cycle"], (0,), enable["from"], EXPECT_ENABLE, enable["optional"],
-                        enable["to"] | number << 24))
+                        enable["to"] | number << 24 | epoch << 40))
     for number, figure in merged["figures"].items():
         records.append((figure["cycle"], (2,), figure["first"], EXPECT_FIGURES, figure["optional"],
                         figure["start"] | figure["first"] << 24 | number << 48))

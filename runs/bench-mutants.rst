@@ -489,6 +489,76 @@ The draw put no mutant into the changed logic; the survivors are still 7 and 12,
 
 The short_packets run at first kept bursts closer together. There, an XGS-PON burst released while the fragmenter still decided the frames of the burst before read its first word 162 or 165 lanes before its first beat, against the frozen 183, and a 50G-PON burst whose first descriptor read met a descriptor write read it 138 lanes ahead against 141. The first beats were right. The plan now states the two conditions under which the frozen figures hold, and the run keeps to them (design review, rows D12 and D13).
 
+Burst enables across reset epochs
+---------------------------------
+
+The testbench took an expected burst enable from the head of its queue when the line time reached the window's first line time, together with every record behind it that had the same first line time, and it did not look at the reset epoch. Every main reset starts the line time again at 0. A window of a later epoch was therefore opened in an earlier epoch whenever that epoch reached its first line time after its own last window had opened, and a window whose epoch ended before its first line time stayed at the head and was opened in a later epoch. The ``resets`` run worked around this by starting each burst after a reset at a line time that no earlier epoch had reached (section Main reset with a packet part-way in).
+
+An ENABLE record now carries its epoch in bits 55:40, which is the number of TIMELINE records before the one in force at its first beat. Mode changes and presets start an epoch too. The testbench counts TIMELINE records as it follows the line time, carries the count through the PHY delay beside the line time, and opens a window only on the beat of its own epoch and first line time. A window opens once at most. A required window that never opens fails the run at its end, and so does a required window still open at a main reset or at the end of the run. An enable on a beat that no open window covers was already a mismatch. The generator fails when two windows share an epoch and a first line time, or when a window's first line time is not the line time of its first beat in its epoch. The expectations of nine runs changed in their ENABLE records alone, and ``resets`` changed as below. ``xgs_basic`` and ``laser`` have a single TIMELINE record and did not change.
+
+The ``resets`` run no longer needs the workaround. The four bursts after the ingress resets start at line time 414 in epochs 54 to 57, and two bursts of the status section start at 594 in epochs 58 and 59. The generator checks the first four::
+
+    resets:
+      burst enables: 35 in 10 epochs, 2 first line times used in more than one epoch
+      bursts 137, 138, 139, 140: burst enables from line time 414 in epochs 54, 55, 56, 57
+
+The run is 38,481 cycles long instead of 59,881. It carries the same 703 burst beats, 29 burst reports, 4 credits and 3 cut status records, and it takes 1.6 s of simulation instead of 2.5 s on the same build.
+
+Three probes ran on copies of the testbench and the vectors outside the repository, built with Verilator as the bench is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vectors
+     - Previous testbench
+     - New testbench
+   * - new ``resets``
+     - fails, 985 ``phy_burst_en`` mismatches in six windows (with ``+mismatch_limit=100000``)
+     - passes
+   * - previous ``resets``, plus a required window in epoch 54 from line time 984 to 1086
+     - passes
+     - fails
+   * - new ``resets``, with the window of epoch 56 ending 30 line times late
+     - fails in epoch 54
+     - fails in epoch 56
+
+In the first probe, the previous testbench opens the windows of epochs 55 to 57 at line time 414 of epoch 54, that of epoch 59 with that of epoch 58, and that of epoch 60 (line time 474) in epoch 59. The block is right in every case::
+
+    MISMATCH test=resets cycle 29758 line time 414: phy_burst_en expected 0 seen 1
+    MISMATCH test=resets cycle 36552 line time 474: phy_burst_en expected 1 seen 0
+
+The second probe is a dropped burst. The added window equals the window of epoch 55's burst, but epoch 54 is reset near line time 840, so the block can never meet it. The previous testbench kept the record at the head of its queue through the reset and opened it at line time 984 of epoch 55, together with the equal window of burst 138, so the run passed. The new testbench fails it::
+
+    MISMATCH test=resets cycle 59881 line time none: 1 burst enables not met, the first the burst enable of burst 999 from line time 984 to 1086 of epoch 54
+
+In the third probe, the new testbench reports the wrong window where it belongs (cycle 31355, line time 519), and the previous one reported it in another burst's epoch (cycle 28513). The probes need a bench run of their own, so they are not kept. The model's unit tests gain one in which the same grant after each of two main resets gives two windows from line time 1053, in epochs 0 and 1.
+
+Sign-off on the working tree (``signoff run signoff/redshank_utc.toml --only lock,design,bench``, then ``--only mutants -j 2`` and ``--only coverage -j 2``, each with its own ``--out``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Enables by epoch
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - mutants caught
+     - 28 of 30
+     - 28 of 30
+   * - in control logic
+     - 20 of 20
+     - 20 of 20
+   * - lines covered
+     - 99.22%
+     - 99.22% (2,286 of 2,304)
+   * - branches covered
+     - 98.65%
+     - 98.65% (880 of 892)
+
+The checks took 18 s for the bench, 246 s for mutants and 27 s for coverage. The survivors are still mutants 7 and 12. Expected beats are still taken from the head of their queue by line time alone, so a later epoch's first beat at a line time that the earlier epoch reaches after its own last beat would be compared in the earlier epoch. No run has that case, and it was not tried.
+
 Open
 ----
 

@@ -147,6 +147,7 @@ module redshank_utc_tb;
   // Expectation streams
   int beat_records [$];
   int enable_records [$];
+  int enable_waiting [longint];
   int timeline_records [$];
   int status_start [$];
   int status_length [$];
@@ -186,10 +187,12 @@ module redshank_utc_tb;
   bit  line_valid;
   int  line_time;
   bit  line_mode;
+  int  line_epoch;
   int  beat_phase;
   bit  delay_beat [16];
   int  delay_time [16];
   bit  delay_mode [16];
+  int  delay_epoch [16];
 
   // Checking state
   byte burst_decision [int];
@@ -306,6 +309,19 @@ module redshank_utc_tb;
     return int'(expectation[index][23:0]);
   endfunction
 
+  function automatic int enable_epoch(int index);
+    return int'(expectation[index][55:40]);
+  endfunction
+
+  function automatic longint enable_key(int epoch, int line);
+    return longint'(epoch) << 32 | longint'(line);
+  endfunction
+
+  function automatic string enable_text(int index);
+    return $sformatf("burst enable of burst %0d from line time %0d to %0d of epoch %0d", enable_burst(index),
+                     expectation_line(index), enable_end(index), enable_epoch(index));
+  endfunction
+
   function automatic int timeline_cycle(int index);
     return int'(expectation[index][31:0]);
   endfunction
@@ -390,7 +406,16 @@ module redshank_utc_tb;
       end
       case (kind)
         EXPECT_BEAT: beat_records.push_back(index);
-        EXPECT_ENABLE: enable_records.push_back(index);
+        EXPECT_ENABLE: begin
+          longint key = enable_key(enable_epoch(index), expectation_line(index));
+          if (enable_waiting.exists(key)) begin
+            say($sformatf("error: %s line %0d: a second burst enable from line time %0d of epoch %0d", path, index + 1,
+                          expectation_line(index), enable_epoch(index)));
+            return 0;
+          end
+          enable_waiting[key] = index;
+          enable_records.push_back(index);
+        end
         EXPECT_FIGURES: figure_record[int'(expectation[index][63:48])] = index;
         EXPECT_TIMELINE: timeline_records.push_back(index);
         EXPECT_STATUS: begin
@@ -451,9 +476,11 @@ module redshank_utc_tb;
       line_valid = 1;
       line_time = expectation_line(index);
       line_mode = expectation[index][32];
+      line_epoch++;
       beat_phase = 0;
       beat = 1;
-      say($sformatf("cycle %0d: line time %0d, %s mode", cycle, line_time, line_mode ? "50G-PON" : "XGS-PON"));
+      say($sformatf("cycle %0d: line time %0d, %s mode, epoch %0d", cycle, line_time, line_mode ? "50G-PON" : "XGS-PON",
+                    line_epoch));
     end else if (line_valid) begin
       // A sync starts a new beat in XGS-PON mode
       if (line_mode || sync) begin
@@ -471,6 +498,7 @@ module redshank_utc_tb;
     delay_beat[cycle % 16] = beat;
     delay_time[cycle % 16] = line_time;
     delay_mode[cycle % 16] = line_mode;
+    delay_epoch[cycle % 16] = line_epoch;
   endfunction
 
   // Drive the main-clock inputs of one cycle
@@ -500,7 +528,7 @@ module redshank_utc_tb;
           // Beats still in the output pipeline are lost with the reset
           line_valid = 0;
           for (int back = 1; back < PHY_LATENCY; back++) delay_beat[(cycle - back) % 16] = 0;
-          active_enables.delete();
+          close_enables(cycle, "the main reset");
           say($sformatf("cycle %0d: rst_main_n low for %0d cycles", cycle, record[31:0]));
         end
         STIM_SYNC: begin
@@ -945,11 +973,15 @@ module redshank_utc_tb;
   endfunction
 
   // Expected burst enable on a beat
-  function automatic bit enable_on_beat(int cycle, int line, bit forced);
+  // A window opens only at its own epoch and first line time, because every main reset starts the line
+  // time again and a later epoch can reach the first line time of an earlier one.
+  function automatic bit enable_on_beat(int cycle, int line, int epoch, bit forced);
+    longint key = enable_key(epoch, line);
     bit covered = 0;
     int undecided [$];
-    while (enable_records.size() > 0 && expectation_line(enable_records[0]) == line) begin
-      active_enables.push_back(enable_records.pop_front());
+    if (enable_waiting.exists(key)) begin
+      active_enables.push_back(enable_waiting[key]);
+      enable_waiting.delete(key);
     end
     foreach (active_enables[slot]) begin
       int index = active_enables[slot];
@@ -976,12 +1008,25 @@ module redshank_utc_tb;
     return forced ? 0 : covered;
   endfunction
 
+  // Drop the open windows, each of which must have ended before a main reset or the end of the run
+  function automatic void close_enables(int cycle, string cause);
+    foreach (active_enables[slot]) begin
+      int index = active_enables[slot];
+      int burst = enable_burst(index);
+      if (!expectation_optional(index) || (burst_decision.exists(burst) && burst_decision[burst] == PRESENT)) begin
+        mismatch(cycle, -1, $sformatf("%s still open at %s", enable_text(index), cause));
+      end
+    end
+    active_enables.delete();
+  endfunction
+
   // Check the PHY port in one cycle
   function automatic void check_phy(int cycle);
     int origin = cycle - PHY_LATENCY;
     bit beat = origin >= 0 && delay_beat[origin % 16];
     int line = delay_time[origin % 16];
     bit mode = delay_mode[origin % 16];
+    int epoch = delay_epoch[origin % 16];
     bit forced = !rst_main_n || scan_mode || !previous_rst_main_n || previous_scan_mode || main_quiet < 2;
     bit expected_enable;
     logic [53:0] seen = {phy_data, phy_first, phy_first_lane, phy_last, phy_last_lane};
@@ -1001,7 +1046,7 @@ module redshank_utc_tb;
     if (beat) begin
       if (phy_valid !== 1'b1) mismatch(cycle, line, "phy_valid low in a beat cycle");
       check_beat(cycle, line, mode);
-      expected_enable = enable_on_beat(cycle, line, forced);
+      expected_enable = enable_on_beat(cycle, line, epoch, forced);
     end else begin
       if (phy_valid !== 1'b0) mismatch(cycle, -1, "phy_valid high outside the beat cadence");
       if (seen !== previous_phy) begin
@@ -1163,16 +1208,16 @@ module redshank_utc_tb;
     if (left > 0) mismatch(end_cycle, -1, $sformatf("%0d expected beats not seen, the first at line time %0d of burst %0d",
                                                     left, expectation_line(first), beat_burst(first)));
 
-    // Expected enables never reached
+    // Expected enables never opened, and windows still open
     left = 0;
-    foreach (enable_records[slot]) begin
-      if (!expectation_optional(enable_records[slot])) begin
-        if (left == 0) first = enable_records[slot];
+    foreach (enable_waiting[key]) begin
+      if (!expectation_optional(enable_waiting[key])) begin
+        if (left == 0) first = enable_waiting[key];
         left++;
       end
     end
-    if (left > 0) mismatch(end_cycle, -1, $sformatf("%0d burst enables not reached, the first from line time %0d",
-                                                    left, expectation_line(first)));
+    if (left > 0) mismatch(end_cycle, -1, $sformatf("%0d burst enables not met, the first the %s", left, enable_text(first)));
+    close_enables(end_cycle, "the end of the run");
 
     // A status record cut off by the end of the run
     if (status_words.size() > 0) check_status_record(end_cycle, 1);
@@ -1308,11 +1353,13 @@ module redshank_utc_tb;
     line_valid = 0;
     line_time = 0;
     line_mode = 0;
+    line_epoch = -1;
     beat_phase = 0;
     for (int slot = 0; slot < 16; slot++) begin
       delay_beat[slot] = 0;
       delay_time[slot] = 0;
       delay_mode[slot] = 0;
+      delay_epoch[slot] = -1;
     end
     for (int queue = 0; queue < 8; queue++) begin
       credit_required[queue] = 0;

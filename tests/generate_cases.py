@@ -415,6 +415,40 @@ def self_check(builder, merged, model):
           % (decoded, frames_total, skipped, sum(len(p) for p in sent.values())))
 
 
+def check_enables(builder, merged):
+    """The testbench finds an expected burst enable by its epoch and first line time, so each pair must be
+    unique and name the line time of the beat where the enable begins."""
+    timeline = merged["timeline"]
+    epochs = {}
+    found = {}
+    for number, enable in sorted(merged["enables"].items()):
+        origin = enable["cycle"] - rm.PHY_LATENCY
+        epoch = rm.line_epoch(timeline, origin)
+        start, time, mode = timeline[epoch]
+        period = 1 if mode == rm.G50_PON else 5
+        if (origin - start) % period or (time + 3 * ((origin - start) // period)) & rm.MASK24 != enable["from"]:
+            raise SystemExit("%s: the burst enable of burst %d does not begin on a beat at line time %d of epoch %d"
+                             % (builder.name, number, enable["from"], epoch))
+        if epoch >= 1 << 16:
+            raise SystemExit("%s: epoch %d does not fit its field" % (builder.name, epoch))
+        key = (epoch, enable["from"])
+        if key in found:
+            raise SystemExit("%s: bursts %d and %d both enable from line time %d of epoch %d"
+                             % (builder.name, found[key], number, enable["from"], epoch))
+        found[key] = number
+        epochs[number] = epoch
+
+    # Count the first line times that more than one epoch uses
+    shared = {}
+    for epoch, time in found:
+        shared.setdefault(time, set()).add(epoch)
+    reused = sum(1 for used in shared.values() if len(used) > 1)
+    count = len(set(epochs.values()))
+    print("  burst enables: %d in %d epoch%s, %d first line times used in more than one epoch"
+          % (len(found), count, "" if count == 1 else "s", reused))
+    return epochs
+
+
 # Files
 def stimulus_lines(builder):
     keyed = []
@@ -969,43 +1003,54 @@ def run_resets(builder):
     # rst_main_n falling while a packet of eight beats goes into a quiet ingress, 0, 2, 4 and 5 cycles after
     # its first beat. The beats taken until the reset reaches the ingress are lost, the rest are taken after
     # it as a new packet of 5, 3, 1 and no beats, and an allocation of queue 0 then sends what was taken.
-    # The testbench finds an expected burst enable by its first line time alone, and each reset starts the
-    # line time again, so each burst starts at a line time that no earlier part of the section reached.
-    first_line = 0
+    # Every burst of the section starts at the same line time of its own reset epoch.
+    builder.same_start = []
     for cut in (0, 2, 4, 5):
         cycle += 300
         assert builder.ingress_busy + rm.QUIET_INGRESS < cycle, "the ingress is not quiet"
         builder.packet(cycle, 0, 64)
-        first_line = max(first_line, builder.line_time(cycle + cut) + 150)
         start = builder.reset(cycle + cut, main_length=MIN_MAIN_RESET, ds_length=0)
         cycle = start + 100
         builder.sync(cycle)
-        begin = max(cycle + 600, builder.lane_cycle(first_line, cycle))
-        builder.grant(cycle, 1024, builder.lane_after(begin), 40, dbru=1)
+        begin = cycle + 600
+        builder.same_start.append(builder.grant(cycle, 1024, builder.lane_after(begin), 40, dbru=1))
         cycle = begin + 400
 
     # rst_main_n with a burst report part-way out on the status stream. The status stream is stalled from
     # before the burst, so that its report waits on the port; it is then ready for 1, 2 and 4 cycles, and
     # the reset falls while it is stalled again. Each report is cut, and the stream starts again with the
     # next record, the reply to a register read after the reset.
-    # Each burst again starts at a line time that no earlier part of the section reached.
     for words in (1, 2, 4):
         cycle += 300
         builder.status_ready(cycle, 0)
-        begin = max(cycle + 600, builder.lane_cycle(first_line, cycle))
+        begin = cycle + 600
         builder.grant(cycle, idle, builder.lane_after(begin), 20)
         ready = begin + 400
         builder.status_ready(ready, 1)
         builder.status_ready(ready + words, 0)
-        first_line = max(first_line, builder.line_time(ready + words + 5) + 150)
         start = builder.reset(ready + words + 5, main_length=MIN_MAIN_RESET, ds_length=0)
         builder.status_ready(start, 1)
         builder.read(start, rm.REG_ID)
         cycle = start + 100
         builder.sync(cycle)
-    begin = max(cycle + 700, builder.lane_cycle(first_line, cycle))
+    begin = cycle + 700
     builder.grant(cycle + 100, idle, builder.lane_after(begin), 40, dbru=1)
     builder.end(begin + 500)
+
+
+def check_resets(builder, merged, epochs):
+    # The bursts after the ingress resets must be required and start at one line time in four epochs
+    enables = merged["enables"]
+    starts = []
+    for number in builder.same_start:
+        if number not in enables or enables[number]["optional"]:
+            raise SystemExit("resets: burst %d has no required burst enable" % number)
+        starts.append((epochs[number], enables[number]["from"]))
+    if len({time for _, time in starts}) != 1 or len({epoch for epoch, _ in starts}) != len(starts):
+        raise SystemExit("resets: the bursts after the ingress resets start at %s (epoch, line time)" % starts)
+    print("  bursts %s: burst enables from line time %d in epochs %s"
+          % (", ".join(str(number) for number in builder.same_start), starts[0][1],
+             ", ".join(str(epoch) for epoch, _ in starts)))
 
 
 def first_access(builder, start, alloc_id):
@@ -1722,6 +1767,9 @@ def main():
             raise SystemExit("%s: the outcome depends on timing left open:\n%s" % (name, hazard))
         summary(builder, merged, model)
         self_check(builder, merged, model)
+        epochs = check_enables(builder, merged)
+        if name == "resets":
+            check_resets(builder, merged, epochs)
         if name == "workload":
             check_workload(builder, merged, model)
         if name == "short_packets":

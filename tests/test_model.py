@@ -131,6 +131,30 @@ def test_burst_lands_at_its_start():
     print("burst at lane 1060 leaves the PHY port in cycle %d" % first["cycle"])
 
 
+def test_enable_records_carry_their_epoch():
+    # The same grant after each of two main resets starts both bursts at one line time
+    run = model.Model(model.Timing("fast"))
+    run.add(model.STIM_MAIN_RESET, 0, 20)
+    run.add(model.STIM_DS_RESET, 0, 15)
+    for reset in (0, 2600):
+        if reset:
+            run.add(model.STIM_MAIN_RESET, reset, 20)
+        run.add(model.STIM_FRAME_SYNC, reset + 122, 0)
+        run.add(model.STIM_GRANT, model.ds_cycle_at(reset + 200), model.make_record(5, 0, 1000, 20))
+    run.add(model.STIM_END, 5200)
+    run.run(5201)
+    outcome = run.outcome()
+    assert outcome["hazards"] == []
+    assert outcome["timeline"] == [(22, 0, model.XGS_PON), (2622, 0, model.XGS_PON)]
+
+    # Both enable records begin at line time 1053, and only the epoch field tells them apart
+    merged = model.merge_outcomes([outcome], ["fast"])
+    enables = [(time, payload >> 40 & 0xFFFF) for _, _, time, kind, _, payload in model.expectation_records(merged)
+               if kind == model.EXPECT_ENABLE]
+    assert enables == [(1053, 0), (1053, 1)]
+    print("burst enables (first line time, epoch): %s" % enables)
+
+
 def test_optional_reports_keep_burst_order():
     # Corner "late" posts both reports, the second long after its burst. Corner "early" loses the first
     # burst to a reset and posts the second at once, which alone would rank it ahead of the first.

@@ -97,7 +97,7 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 - Why the router found no access point for the message queue's scan enable pin in the repair round of releases 1.0 and 1.1 is not settled; the padding of the moved cells, which the round had skipped for eleven clock buffers (STA-0349), was not the cause.
 - `sts_tready` loads the status output registers without an input register of its own.
 - One-beat packets enter at one every two cycles at most, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
-- The testbench finds an expected burst enable by its first line time alone, so a run must give bursts in later reset epochs first line times that earlier epochs did not reach.
+- The testbench finds an expected burst enable by its epoch and first line time (Test vectors, section Expectation), but it still takes expected beats from the head of their queue by line time alone. A later reset epoch's first beat at a line time that the earlier epoch reaches after its own last beat would be compared in the earlier epoch. No run has such a case, and none was tried (runs/bench-mutants.rst, section Burst enables across reset epochs).
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
 
 ## Release 1.2
