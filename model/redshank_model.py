@@ -1389,7 +1389,8 @@ def expectation_records(merged):
     """Expectation records as (cycle, order, time field, kind, optional, payload)."""
     records = []
     for beat in merged["beats"].values():
-        payload = beat["data"] | beat["burst"] << 54
+        epoch = line_epoch(merged["timeline"], beat["cycle"] - PHY_LATENCY)
+        payload = beat["data"] | beat["burst"] << 54 | epoch << 70
         if beat["first"] is not None:
             payload |= 1 << 48 | beat["first"] << 49
         if beat["last"] is not None:

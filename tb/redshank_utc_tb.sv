@@ -146,6 +146,7 @@ module redshank_utc_tb;
 
   // Expectation streams
   int beat_records [$];
+  int beat_waiting [longint];
   int enable_records [$];
   int enable_waiting [longint];
   int timeline_records [$];
@@ -301,6 +302,10 @@ module redshank_utc_tb;
     return int'(expectation[index][69:54]);
   endfunction
 
+  function automatic int beat_epoch(int index);
+    return int'(expectation[index][85:70]);
+  endfunction
+
   function automatic int enable_burst(int index);
     return int'(expectation[index][39:24]);
   endfunction
@@ -313,7 +318,7 @@ module redshank_utc_tb;
     return int'(expectation[index][55:40]);
   endfunction
 
-  function automatic longint enable_key(int epoch, int line);
+  function automatic longint epoch_key(int epoch, int line);
     return longint'(epoch) << 32 | longint'(line);
   endfunction
 
@@ -405,9 +410,23 @@ module redshank_utc_tb;
         break;
       end
       case (kind)
-        EXPECT_BEAT: beat_records.push_back(index);
+        EXPECT_BEAT: begin
+          longint key = epoch_key(beat_epoch(index), expectation_line(index));
+          if (beat_waiting.exists(key)) begin
+            say($sformatf("error: %s line %0d: a second beat at line time %0d of epoch %0d", path, index + 1,
+                          expectation_line(index), beat_epoch(index)));
+            return 0;
+          end
+          if (beat_records.size() > 0 && beat_epoch(index) < beat_epoch(beat_records[beat_records.size() - 1])) begin
+            say($sformatf("error: %s line %0d: a beat of epoch %0d after one of epoch %0d", path, index + 1,
+                          beat_epoch(index), beat_epoch(beat_records[beat_records.size() - 1])));
+            return 0;
+          end
+          beat_waiting[key] = index;
+          beat_records.push_back(index);
+        end
         EXPECT_ENABLE: begin
-          longint key = enable_key(enable_epoch(index), expectation_line(index));
+          longint key = epoch_key(enable_epoch(index), expectation_line(index));
           if (enable_waiting.exists(key)) begin
             say($sformatf("error: %s line %0d: a second burst enable from line time %0d of epoch %0d", path, index + 1,
                           expectation_line(index), enable_epoch(index)));
@@ -897,7 +916,10 @@ module redshank_utc_tb;
   endfunction
 
   // Check the beat at line time T
-  function automatic void check_beat(int cycle, int line, bit mode);
+  // A beat is found by its epoch as well, because every main reset starts the line time again and a later
+  // epoch can reach a line time at which an earlier one had a beat, or had none.
+  function automatic void check_beat(int cycle, int line, int epoch, bit mode);
+    longint key = epoch_key(epoch, line);
     logic [47:0] expected_data = '0;
     logic expected_first = 0;
     logic [1:0] expected_first_lane = 0;
@@ -907,9 +929,10 @@ module redshank_utc_tb;
     int burst = -1;
 
     beats_checked++;
-    if (beat_records.size() > 0 && expectation_line(beat_records[0]) == line) begin
-      int index = beat_records.pop_front();
+    if (beat_waiting.exists(key)) begin
+      int index = beat_waiting[key];
       logic [191:0] record = expectation[index];
+      beat_waiting.delete(key);
       named = 1;
       burst = beat_burst(index);
       expected_data = record[47:0];
@@ -976,7 +999,7 @@ module redshank_utc_tb;
   // A window opens only at its own epoch and first line time, because every main reset starts the line
   // time again and a later epoch can reach the first line time of an earlier one.
   function automatic bit enable_on_beat(int cycle, int line, int epoch, bit forced);
-    longint key = enable_key(epoch, line);
+    longint key = epoch_key(epoch, line);
     bit covered = 0;
     int undecided [$];
     if (enable_waiting.exists(key)) begin
@@ -1008,6 +1031,27 @@ module redshank_utc_tb;
     return forced ? 0 : covered;
   endfunction
 
+  // Fail the expected beats of every epoch up to the last one given that were never seen
+  function automatic void close_beats(int cycle, int last_epoch, string cause);
+    int left = 0;
+    int first;
+    while (beat_records.size() > 0 && beat_epoch(beat_records[0]) <= last_epoch) begin
+      int index = beat_records.pop_front();
+      longint key = epoch_key(beat_epoch(index), expectation_line(index));
+      int burst = beat_burst(index);
+      if (!beat_waiting.exists(key)) continue;
+      beat_waiting.delete(key);
+      if (!expectation_optional(index) || (burst_decision.exists(burst) && burst_decision[burst] == PRESENT)) begin
+        if (left == 0) first = index;
+        left++;
+      end
+    end
+    if (left > 0) begin
+      mismatch(cycle, -1, $sformatf("%0d expected beats not seen by %s, the first at line time %0d of epoch %0d in burst %0d",
+                                    left, cause, expectation_line(first), beat_epoch(first), beat_burst(first)));
+    end
+  endfunction
+
   // Drop the open windows, each of which must have ended before a main reset or the end of the run
   function automatic void close_enables(int cycle, string cause);
     foreach (active_enables[slot]) begin
@@ -1034,18 +1078,25 @@ module redshank_utc_tb;
     // The cycles from the fall of rst_main_n until the reset synchronizer and the output registers have
     // acted are left open, as the specification allows; only the burst enable must fall at once
     if (!rst_main_n && main_low_cycles_main < 3) begin
-      if (beat && beat_records.size() > 0 && expectation_line(beat_records[0]) == line) begin
-        void'(beat_records.pop_front());
-      end
+      if (beat && beat_waiting.exists(epoch_key(epoch, line))) beat_waiting.delete(epoch_key(epoch, line));
+
+      // Beats of the epoch that the reset ends can no longer appear
+      if (main_low_cycles_main == 2) close_beats(cycle, line_epoch, "the main reset");
       if (phy_burst_en) assertion_failed(cycle, "phy_burst_en high while rst_main_n is low");
       previous_phy = '0;
       enable_hold = 0;
       return;
     end
 
+    // Close the epochs before the one at the port. An epoch's last beats can still leave the port in the
+    // PHY_LATENCY cycles after the next TIMELINE record, so the epoch is taken through the delay.
+    if (origin >= 0 && beat_records.size() > 0 && beat_epoch(beat_records[0]) < epoch) begin
+      close_beats(cycle, epoch - 1, $sformatf("the port's first cycle of epoch %0d", epoch));
+    end
+
     if (beat) begin
       if (phy_valid !== 1'b1) mismatch(cycle, line, "phy_valid low in a beat cycle");
-      check_beat(cycle, line, mode);
+      check_beat(cycle, line, epoch, mode);
       expected_enable = enable_on_beat(cycle, line, epoch, forced);
     end else begin
       if (phy_valid !== 1'b0) mismatch(cycle, -1, "phy_valid high outside the beat cadence");
@@ -1195,18 +1246,7 @@ module redshank_utc_tb;
     int first;
 
     // Expected beats never seen
-    left = 0;
-    foreach (beat_records[slot]) begin
-      int index = beat_records[slot];
-      int burst = beat_burst(index);
-      bit needed = !expectation_optional(index) || (burst_decision.exists(burst) && burst_decision[burst] == PRESENT);
-      if (needed) begin
-        if (left == 0) first = index;
-        left++;
-      end
-    end
-    if (left > 0) mismatch(end_cycle, -1, $sformatf("%0d expected beats not seen, the first at line time %0d of burst %0d",
-                                                    left, expectation_line(first), beat_burst(first)));
+    close_beats(end_cycle, 1 << 16, "the end of the run");
 
     // Expected enables never opened, and windows still open
     left = 0;

@@ -449,6 +449,74 @@ def check_enables(builder, merged):
     return epochs
 
 
+def epoch_origins(builder, timeline, epoch):
+    """Beat cycles of an epoch whose beats reach the port before the next epoch, a main reset or the end."""
+    start = timeline[epoch][0]
+    end = timeline[epoch + 1][0] if epoch + 1 < len(timeline) else builder.end_cycle - rm.PHY_LATENCY
+    for kind, time, _ in builder.events:
+        if kind == rm.STIM_MAIN_RESET and time >= start:
+            end = min(end, time - rm.PHY_LATENCY + 1)
+    return start, end
+
+
+def origin_of(timeline, epoch, time):
+    # Beat cycle at which the line time of an epoch reads a value, or None off the beat cadence
+    start, first, mode = timeline[epoch]
+    lanes = (time - first) & rm.MASK24
+    if lanes % 3:
+        return None
+    return start + lanes // 3 * (1 if mode == rm.G50_PON else 5)
+
+
+def check_beats(builder, merged):
+    """The testbench finds an expected beat by its epoch and line time, so each pair must be unique and
+    name the line time of the beat cycle that the beat leaves from."""
+    timeline = merged["timeline"]
+    epochs = {}
+    found = {}
+    in_flight = []
+    for key, beat in merged["beats"].items():
+        origin = beat["cycle"] - rm.PHY_LATENCY
+        epoch = rm.line_epoch(timeline, origin)
+        if origin_of(timeline, epoch, beat["time"]) != origin:
+            raise SystemExit("%s: the beat of burst %d at line time %d does not leave from a beat of epoch %d"
+                             % (builder.name, beat["burst"], beat["time"], epoch))
+        if epoch >= 1 << 16:
+            raise SystemExit("%s: epoch %d does not fit its field" % (builder.name, epoch))
+        if (epoch, beat["time"]) in found:
+            raise SystemExit("%s: bursts %d and %d both have a beat at line time %d of epoch %d"
+                             % (builder.name, found[(epoch, beat["time"])], beat["burst"], beat["time"], epoch))
+        found[(epoch, beat["time"])] = beat["burst"]
+        epochs[key] = epoch
+
+        # Count the beats still in the PHY pipeline when the next epoch begins
+        if epoch + 1 < len(timeline) and beat["cycle"] >= timeline[epoch + 1][0]:
+            in_flight.append((beat["burst"], beat["time"], epoch, beat["optional"]))
+
+    # Find the first beats of an epoch that an earlier epoch, read by line time alone, would meet first
+    met_early = []
+    previous_epoch = 0
+    previous_origin = -1
+    for key, beat in sorted(merged["beats"].items(), key=lambda item: item[1]["cycle"]):
+        epoch = epochs[key]
+        for earlier in range(previous_epoch, epoch):
+            start, end = epoch_origins(builder, timeline, earlier)
+            if earlier == previous_epoch:
+                start = max(start, previous_origin + 1)
+            origin = origin_of(timeline, earlier, beat["time"])
+            if origin is not None and start <= origin < end:
+                met_early.append((beat["burst"], beat["time"], epoch, earlier, beat["optional"]))
+                break
+        previous_epoch = epoch
+        previous_origin = beat["cycle"] - rm.PHY_LATENCY
+
+    count = len(set(epochs.values()))
+    print("  beats: %d in %d epoch%s, %d still in the PHY pipeline when the next epoch begins, "
+          "%d at the start of an epoch on a line time that an earlier epoch reaches after its own last beat"
+          % (len(found), count, "" if count == 1 else "s", len(in_flight), len(met_early)))
+    return met_early, in_flight
+
+
 # Files
 def stimulus_lines(builder):
     keyed = []
@@ -794,7 +862,7 @@ def run_wrap(builder):
     cycle = builder.write(start + 8, rm.REG_MODE, 1)
     cycle = builder.write(cycle + 1, rm.REG_LINE_TIME, preset)
     builder.read(cycle + 1, rm.REG_LINE_TIME)
-    for sync_cycle in range(302, 7000, 1500):
+    for sync_cycle in range(302, 6000, 1500):
         builder.sync(sync_cycle)
     for queue in range(4):
         for size in (300, 90, 700):
@@ -805,8 +873,23 @@ def run_wrap(builder):
     plan = [(1027, 5000, 200), (1024, 3900, 200), (1025, 4200, 200), (1026, 4500, 150), (1024, 5500, 120)]
     for alloc_id, moment, size in plan:
         builder.grant(3400, alloc_id, builder.lane_after(moment, position=moment % 3), size, dbru=1)
-    builder.grant(4900, 1025, builder.lane_after(5800), 100, dbru=1, ploamu=1)
+
+    # Preset the line time again at the sync of 6302. The last burst ends three beats before it, so that its
+    # last beats are still in the PHY pipeline when the new line time begins.
+    builder.final_burst = builder.grant(4900, 1025, builder.lane_after(6229), 100, dbru=1, ploamu=1)
+    builder.write(6000, rm.REG_LINE_TIME, 0)
+    builder.sync(6302)
     builder.end(6600)
+
+
+def check_wrap(builder, in_flight):
+    # The last burst must have required beats in the PHY pipeline when the preset takes effect
+    beats = [(time, epoch) for number, time, epoch, optional in in_flight
+             if number == builder.final_burst and not optional]
+    if not beats:
+        raise SystemExit("wrap: no beat of burst %d is in the PHY pipeline at the preset" % builder.final_burst)
+    print("  burst %d: %d beats of epoch %d, the last at line time %d, leave the port after the preset"
+          % (builder.final_burst, len(beats), beats[0][1], max(time for time, _ in beats)))
 
 
 def every_register():
@@ -1033,12 +1116,14 @@ def run_resets(builder):
         builder.read(start, rm.REG_ID)
         cycle = start + 100
         builder.sync(cycle)
-    begin = cycle + 700
-    builder.grant(cycle + 100, idle, builder.lane_after(begin), 40, dbru=1)
+
+    # The last burst starts at a line time that the epoch before reached after its own last beat
+    begin = cycle + 1100
+    builder.final_burst = builder.grant(cycle + 100, idle, builder.lane_after(begin), 40, dbru=1)
     builder.end(begin + 500)
 
 
-def check_resets(builder, merged, epochs):
+def check_resets(builder, merged, epochs, met_early):
     # The bursts after the ingress resets must be required and start at one line time in four epochs
     enables = merged["enables"]
     starts = []
@@ -1051,6 +1136,15 @@ def check_resets(builder, merged, epochs):
     print("  bursts %s: burst enables from line time %d in epochs %s"
           % (", ".join(str(number) for number in builder.same_start), starts[0][1],
              ", ".join(str(epoch) for epoch, _ in starts)))
+
+    # The last burst's first beat must be required and reached by the epoch before after its last beat
+    cases = [case for case in met_early if case[0] == builder.final_burst and not case[4]]
+    if not cases:
+        raise SystemExit("resets: no earlier epoch reaches the first line time of burst %d after its own last beat"
+                         % builder.final_burst)
+    number, time, epoch, earlier, _ = cases[0]
+    print("  burst %d: first beat at line time %d of epoch %d, which epoch %d reaches after its own last beat"
+          % (number, time, epoch, earlier))
 
 
 def first_access(builder, start, alloc_id):
@@ -1768,8 +1862,11 @@ def main():
         summary(builder, merged, model)
         self_check(builder, merged, model)
         epochs = check_enables(builder, merged)
+        met_early, in_flight = check_beats(builder, merged)
         if name == "resets":
-            check_resets(builder, merged, epochs)
+            check_resets(builder, merged, epochs, met_early)
+        if name == "wrap":
+            check_wrap(builder, in_flight)
         if name == "workload":
             check_workload(builder, merged, model)
         if name == "short_packets":

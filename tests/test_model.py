@@ -131,7 +131,7 @@ def test_burst_lands_at_its_start():
     print("burst at lane 1060 leaves the PHY port in cycle %d" % first["cycle"])
 
 
-def test_enable_records_carry_their_epoch():
+def test_records_carry_their_epoch():
     # The same grant after each of two main resets starts both bursts at one line time
     run = model.Model(model.Timing("fast"))
     run.add(model.STIM_MAIN_RESET, 0, 20)
@@ -149,10 +149,17 @@ def test_enable_records_carry_their_epoch():
 
     # Both enable records begin at line time 1053, and only the epoch field tells them apart
     merged = model.merge_outcomes([outcome], ["fast"])
-    enables = [(time, payload >> 40 & 0xFFFF) for _, _, time, kind, _, payload in model.expectation_records(merged)
-               if kind == model.EXPECT_ENABLE]
+    records = model.expectation_records(merged)
+    enables = [(time, payload >> 40 & 0xFFFF) for _, _, time, kind, _, payload in records if kind == model.EXPECT_ENABLE]
     assert enables == [(1053, 0), (1053, 1)]
     print("burst enables (first line time, epoch): %s" % enables)
+
+    # The beats of both bursts have the same line times, one set in each epoch
+    beats = [(time, payload >> 70 & 0xFFFF) for _, _, time, kind, _, payload in records if kind == model.EXPECT_BEAT]
+    first = [time for time, epoch in beats if epoch == 0]
+    second = [time for time, epoch in beats if epoch == 1]
+    assert first and first == second and len(beats) == 2 * len(first)
+    print("beats: %d in each epoch, line times %d to %d" % (len(first), first[0], first[-1]))
 
 
 def test_optional_reports_keep_burst_order():

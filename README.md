@@ -97,7 +97,7 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 - Why the router found no access point for the message queue's scan enable pin in the repair round of releases 1.0 and 1.1 is not settled; the padding of the moved cells, which the round had skipped for eleven clock buffers (STA-0349), was not the cause.
 - `sts_tready` loads the status output registers without an input register of its own.
 - One-beat packets enter at one every two cycles at most, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
-- The testbench finds an expected burst enable by its epoch and first line time (Test vectors, section Expectation), but it still takes expected beats from the head of their queue by line time alone. A later reset epoch's first beat at a line time that the earlier epoch reaches after its own last beat would be compared in the earlier epoch. No run has such a case, and none was tried (runs/bench-mutants.rst, section Burst enables across reset epochs).
+- The testbench finds expected beats and burst enables by their epoch and line time (Test vectors, section Expectation), and the `resets` and `wrap` runs hold it to a later epoch's burst at a line time that the earlier epoch reached after its own last beat and to beats still in the PHY pipeline at a preset. It still ties a burst report to its burst by the line time of the first beat, which it forgets at a main reset but not at a preset. No run has a burst after a preset that follows another burst, and none was tried (Bench, mutants and coverage, section Expected beats across reset epochs).
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
 
 ## Release 1.2
