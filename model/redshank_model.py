@@ -1385,6 +1385,14 @@ def line_epoch(timeline, cycle):
     return epoch
 
 
+def report_epoch(merged, item):
+    # Epoch of the burst's first beat, or the one in which the report leaves where no beat reached the port
+    figure = merged["figures"].get(item["key"][1])
+    if figure is None:
+        return line_epoch(merged["timeline"], item["cycle"])
+    return line_epoch(merged["timeline"], figure["cycle"] - PHY_LATENCY)
+
+
 def expectation_records(merged):
     """Expectation records as (cycle, order, time field, kind, optional, payload)."""
     records = []
@@ -1411,6 +1419,8 @@ def expectation_records(merged):
                     payload |= 1 << 33
                 if index in item["bounds"]:
                     payload |= 1 << 34
+                if kind == STATUS_REPORT and index == 3:
+                    payload |= report_epoch(merged, item) << 70
                 records.append((item["cycle"], (3, kind, sequence, index), 0, EXPECT_STATUS, item["optional"], payload))
     for sequence, (queue, words, cycle, _) in enumerate(merged["credit_list"]):
         records.append((cycle, (3, STATUS_CREDIT, sequence, 0), 0, EXPECT_STATUS, False,

@@ -198,8 +198,8 @@ module redshank_utc_tb;
   // Checking state
   byte burst_decision [int];
   bit  burst_seen [int];
-  int  burst_at_first_beat [int];
-  bit  mode_at_first_beat [int];
+  int  burst_at_first_beat [longint];
+  bit  mode_at_first_beat [longint];
   bit  latency_judged [int];
   int  bursts_judged;
   int  active_enables [$];
@@ -320,6 +320,10 @@ module redshank_utc_tb;
 
   function automatic longint epoch_key(int epoch, int line);
     return longint'(epoch) << 32 | longint'(line);
+  endfunction
+
+  function automatic int report_epoch(int start);
+    return int'(expectation[start + 3][85:70]);
   endfunction
 
   function automatic string enable_text(int index);
@@ -528,10 +532,6 @@ module redshank_utc_tb;
     if (!rst_main_n && cycle == main_release_cycle) begin
       rst_main_n = 1'b1;
       say($sformatf("cycle %0d: rst_main_n released", cycle));
-
-      // Forget the bursts before the reset, since the line time starts again
-      burst_at_first_beat.delete();
-      mode_at_first_beat.delete();
     end
 
     // Apply timed events
@@ -676,7 +676,9 @@ module redshank_utc_tb;
   endfunction
 
   // Print and judge the latency and start figures of a burst report
-  function automatic void check_burst_report(int cycle, int reads);
+  // A report is found by the epoch of the matched expected report as well as by its first line time, because
+  // after a preset or a mode change a later burst can begin at the line time of a burst whose report still waits.
+  function automatic void check_burst_report(int cycle, int reads, int epoch);
     int alloc_id = int'(status_words[0][27:14]);
     int start = int'(status_words[1][23:0]);
     int read_time = int'(status_words[2][23:0]);
@@ -685,8 +687,9 @@ module redshank_utc_tb;
     int offset = signed24(start - first_beat);
     int offset_beats = floor_divide(offset, 3);
     int latency = signed24(first_beat - read_time);
-    bit known = mode_at_first_beat.exists(first_beat);
-    bit mode = known ? mode_at_first_beat[first_beat] : line_mode;
+    longint key = epoch_key(epoch, first_beat);
+    bit known = reads >= 0 && mode_at_first_beat.exists(key);
+    bit mode = known ? mode_at_first_beat[key] : line_mode;
     int latency_cycles = floor_divide(latency, 3) * (mode ? 1 : 5);
     int frozen;
     bursts_reported++;
@@ -699,14 +702,15 @@ module redshank_utc_tb;
       mismatch(cycle, -1, $sformatf("burst report alloc %0d: first beat %0d beats %0d lanes from the start %0d, lane position %0d",
                                     alloc_id, offset_beats, offset - 3 * offset_beats, start, lane_position));
     end
-    if (!known) begin
-      mismatch(cycle, -1, $sformatf("burst report alloc %0d: no burst began at line time %0d", alloc_id, first_beat));
-      return;
-    end
 
     // Hold the latency to the frozen figure
     if (reads < 0) begin
       say($sformatf("burst report alloc %0d: latency not judged, the report matched no expected one", alloc_id));
+      return;
+    end
+    if (!known) begin
+      mismatch(cycle, -1, $sformatf("burst report alloc %0d: no burst began at line time %0d of epoch %0d", alloc_id,
+                                    first_beat, epoch));
       return;
     end
     frozen = frozen_latency(mode, reads != 0, lane_position);
@@ -715,8 +719,8 @@ module redshank_utc_tb;
                                     alloc_id, latency, frozen, mode ? "50G-PON" : "XGS-PON",
                                     reads != 0 ? "reads the buffer" : "idle frames only", lane_position));
     end
-    if (!latency_judged.exists(burst_at_first_beat[first_beat])) bursts_judged++;
-    latency_judged[burst_at_first_beat[first_beat]] = 1;
+    if (!latency_judged.exists(burst_at_first_beat[key])) bursts_judged++;
+    latency_judged[burst_at_first_beat[key]] = 1;
   endfunction
 
   function automatic void check_status_record(int cycle, bit partial);
@@ -760,17 +764,24 @@ module redshank_utc_tb;
       end
       status_records_checked[kind]++;
 
-      // Take from the expected report whether the burst reads the buffer
+      // Take from the expected report whether the burst reads the buffer, and the epoch of its first beat
       if (kind == KIND_REPORT && status_words.size() == 5) begin
         int reads = -1;
+        int epoch = -1;
         foreach (matched[candidate]) begin
-          int flag = int'(expectation[status_start[matched[candidate] - 1] + 2][34]);
+          int start = status_start[matched[candidate] - 1];
+          int flag = int'(expectation[start + 2][34]);
           if (reads >= 0 && flag != reads) begin
             mismatch(cycle, -1, $sformatf("burst report%s matches reports of bursts that read and that do not", seen_status_text()));
           end
+          if (epoch >= 0 && report_epoch(start) != epoch) begin
+            mismatch(cycle, -1, $sformatf("burst report%s matches reports of bursts in epochs %0d and %0d", seen_status_text(),
+                                          epoch, report_epoch(start)));
+          end
           reads = flag;
+          epoch = report_epoch(start);
         end
-        check_burst_report(cycle, reads);
+        check_burst_report(cycle, reads, epoch);
       end
     end else begin
       mismatch(cycle, -1, $sformatf("status record of unknown kind %0d:%s", kind, seen_status_text()));
@@ -974,8 +985,8 @@ module redshank_utc_tb;
     // Report the first beat against the computed start
     if (!burst_seen.exists(burst)) begin
       burst_seen[burst] = 1;
-      burst_at_first_beat[line] = burst;
-      mode_at_first_beat[line] = mode;
+      burst_at_first_beat[epoch_key(epoch, line)] = burst;
+      mode_at_first_beat[epoch_key(epoch, line)] = mode;
       if (figure_record.exists(burst)) begin
         logic [191:0] figures = expectation[figure_record[burst]];
         int start = int'(figures[23:0]);

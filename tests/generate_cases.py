@@ -517,6 +517,69 @@ def check_beats(builder, merged):
     return met_early, in_flight
 
 
+def check_reports(builder, merged):
+    """The testbench ties a burst report to its burst by the epoch and line time of the burst's first beat, so
+    each report must name its own burst's first beat, and reports that it could take for one another must be
+    of one epoch."""
+    timeline = merged["timeline"]
+    first_beats = {}
+    for beat in merged["beats"].values():
+        if beat["burst"] not in first_beats or beat["cycle"] < first_beats[beat["burst"]]["cycle"]:
+            first_beats[beat["burst"]] = beat
+    reports = merged["status"][rm.STATUS_REPORT]
+    epochs = [rm.report_epoch(merged, item) for item in reports]
+    found = {}
+    for item, epoch in zip(reports, epochs):
+        number = item["key"][1]
+        time = item["words"][3] & rm.MASK24
+        if number not in first_beats:
+            if not item["optional"]:
+                raise SystemExit("%s: burst %d has a required report and no beat" % (builder.name, number))
+            continue
+        first = first_beats[number]
+        first_epoch = rm.line_epoch(timeline, first["cycle"] - rm.PHY_LATENCY)
+        if (epoch, time) != (first_epoch, first["time"]):
+            raise SystemExit("%s: the report of burst %d names line time %d of epoch %d, and its first beat is at "
+                             "line time %d of epoch %d" % (builder.name, number, time, epoch, first["time"], first_epoch))
+        if (epoch, time) in found:
+            raise SystemExit("%s: the reports of bursts %d and %d both name line time %d of epoch %d"
+                             % (builder.name, found[(epoch, time)], number, time, epoch))
+        found[(epoch, time)] = number
+
+    # Check that reports equal in every compared word are of one epoch, unless the testbench can only take
+    # them in turn, because both are required and so is every report between them
+    def compared(item):
+        return [word for index, word in enumerate(item["words"]) if index not in item["no_compare"]
+                and index not in item["bounds"]]
+
+    for index, item in enumerate(reports):
+        for later in range(index + 1, len(reports)):
+            if epochs[later] == epochs[index] or compared(reports[later]) != compared(item):
+                continue
+            if any(other["optional"] for other in reports[index:later + 1]):
+                raise SystemExit("%s: the reports of bursts %d and %d are equal in epochs %d and %d with an optional "
+                                 "report between or among them" % (builder.name, item["key"][1], reports[later]["key"][1],
+                                                                   epochs[index], epochs[later]))
+
+    # Find the reports that leave after a later epoch's burst began at their first line time
+    late = []
+    for item, epoch in zip(reports, epochs):
+        time = item["words"][3] & rm.MASK24
+        for (other_epoch, other_time), other in found.items():
+            if other_time == time and other_epoch > epoch and first_beats[other]["cycle"] < item["cycle"]:
+                late.append((item["key"][1], other, time, epoch, other_epoch, item["optional"]))
+
+    shared = {}
+    for epoch, time in found:
+        shared.setdefault(time, set()).add(epoch)
+    count = len(set(epochs))
+    print("  burst reports: %d in %d epoch%s, %d first line times used in more than one epoch, %d leaving after a "
+          "later epoch's burst began at their first line time"
+          % (len(reports), count, "" if count == 1 else "s", sum(1 for used in shared.values() if len(used) > 1),
+             len(late)))
+    return late
+
+
 # Files
 def stimulus_lines(builder):
     keyed = []
@@ -876,13 +939,24 @@ def run_wrap(builder):
 
     # Preset the line time again at the sync of 6302. The last burst ends three beats before it, so that its
     # last beats are still in the PHY pipeline when the new line time begins.
-    builder.final_burst = builder.grant(4900, 1025, builder.lane_after(6229), 100, dbru=1, ploamu=1)
-    builder.write(6000, rm.REG_LINE_TIME, 0)
+    first_line = builder.lane_after(6215)
+    builder.final_burst = builder.grant(4900, 1025, first_line + 2, 120, dbru=1, ploamu=1)
+    builder.write(6000, rm.REG_LINE_TIME, first_line - 570)
     builder.sync(6302)
-    builder.end(6600)
+
+    # Switch to XGS-PON mode at the sync of 6402 and send a burst from the last burst's first line time, which
+    # the preset above puts 90 beats after the switch to leave room for the grant's staging and release. The
+    # status stream stalls from before the last release until that burst has begun, so the last burst's report
+    # leaves after it.
+    builder.status_ready(6100, 0)
+    builder.write(6340, rm.REG_MODE, 0)
+    builder.sync(6402)
+    builder.repeat_burst = builder.grant(6410, 1026, first_line, 40)
+    builder.status_ready(6900, 1)
+    builder.end(7100)
 
 
-def check_wrap(builder, in_flight):
+def check_wrap(builder, merged, in_flight, late):
     # The last burst must have required beats in the PHY pipeline when the preset takes effect
     beats = [(time, epoch) for number, time, epoch, optional in in_flight
              if number == builder.final_burst and not optional]
@@ -890,6 +964,16 @@ def check_wrap(builder, in_flight):
         raise SystemExit("wrap: no beat of burst %d is in the PHY pipeline at the preset" % builder.final_burst)
     print("  burst %d: %d beats of epoch %d, the last at line time %d, leave the port after the preset"
           % (builder.final_burst, len(beats), beats[0][1], max(time for time, _ in beats)))
+
+    # Its required report must leave after the XGS-PON burst from its first line time has begun
+    cases = [case for case in late if case[:2] == (builder.final_burst, builder.repeat_burst) and not case[5]]
+    modes = {merged["timeline"][case[3]][2] for case in cases} | {merged["timeline"][case[4]][2] for case in cases}
+    if not cases or len(modes) != 2:
+        raise SystemExit("wrap: the report of burst %d does not leave after burst %d of the other mode has begun"
+                         % (builder.final_burst, builder.repeat_burst))
+    number, other, time, epoch, other_epoch, _ = cases[0]
+    print("  burst %d: report leaves after burst %d began at line time %d, in epochs %d and %d of different modes"
+          % (number, other, time, epoch, other_epoch))
 
 
 def every_register():
@@ -1863,10 +1947,11 @@ def main():
         self_check(builder, merged, model)
         epochs = check_enables(builder, merged)
         met_early, in_flight = check_beats(builder, merged)
+        late = check_reports(builder, merged)
         if name == "resets":
             check_resets(builder, merged, epochs, met_early)
         if name == "wrap":
-            check_wrap(builder, in_flight)
+            check_wrap(builder, merged, in_flight, late)
         if name == "workload":
             check_workload(builder, merged, model)
         if name == "short_packets":

@@ -161,6 +161,12 @@ def test_records_carry_their_epoch():
     assert first and first == second and len(beats) == 2 * len(first)
     print("beats: %d in each epoch, line times %d to %d" % (len(first), first[0], first[-1]))
 
+    # Both burst reports name the same first line time, each with its own epoch in word 3
+    reports = [(payload & 0xFFFFFF, payload >> 70 & 0xFFFF) for _, order, _, kind, _, payload in records
+               if kind == model.EXPECT_STATUS and order[1] == model.STATUS_REPORT and order[3] == 3]
+    assert reports == [(first[0], 0), (first[0], 1)]
+    print("burst reports (first line time, epoch): %s" % reports)
+
 
 def test_optional_reports_keep_burst_order():
     # Corner "late" posts both reports, the second long after its burst. Corner "early" loses the first
