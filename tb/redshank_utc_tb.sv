@@ -195,6 +195,17 @@ module redshank_utc_tb;
   bit  delay_mode [16];
   int  delay_epoch [16];
 
+  // Burst report held until its burst's first beat
+  typedef struct packed {
+    int  alloc_id;
+    int  read_time;
+    int  first_beat;
+    int  lane_position;
+    int  reads;
+    int  epoch;
+    bit  required;
+  } burst_report;
+
   // Checking state
   byte burst_decision [int];
   bit  burst_seen [int];
@@ -202,6 +213,8 @@ module redshank_utc_tb;
   bit  mode_at_first_beat [longint];
   bit  latency_judged [int];
   int  bursts_judged;
+  burst_report reports_waiting [$];
+  int  reports_closed_epoch;
   int  active_enables [$];
   logic [32:0] status_words [$];
   int          status_records_cut;
@@ -547,7 +560,7 @@ module redshank_utc_tb;
           // Beats still in the output pipeline are lost with the reset
           line_valid = 0;
           for (int back = 1; back < PHY_LATENCY; back++) delay_beat[(cycle - back) % 16] = 0;
-          close_enables(cycle, "the main reset");
+          close_enables(cycle, 1 << 16, "the main reset");
           say($sformatf("cycle %0d: rst_main_n low for %0d cycles", cycle, record[31:0]));
         end
         STIM_SYNC: begin
@@ -675,52 +688,107 @@ module redshank_utc_tb;
     return lane_position == 0 ? READ_LATENCY_XGS_LANE0 : READ_LATENCY_XGS_LANE12;
   endfunction
 
-  // Print and judge the latency and start figures of a burst report
-  // A report is found by the epoch of the matched expected report as well as by its first line time, because
-  // after a preset or a mode change a later burst can begin at the line time of a burst whose report still waits.
-  function automatic void check_burst_report(int cycle, int reads, int epoch);
-    int alloc_id = int'(status_words[0][27:14]);
-    int start = int'(status_words[1][23:0]);
-    int read_time = int'(status_words[2][23:0]);
-    int first_beat = int'(status_words[3][23:0]);
-    int lane_position = int'(status_words[3][25:24]);
-    int offset = signed24(start - first_beat);
-    int offset_beats = floor_divide(offset, 3);
-    int latency = signed24(first_beat - read_time);
-    longint key = epoch_key(epoch, first_beat);
-    bit known = reads >= 0 && mode_at_first_beat.exists(key);
-    bit mode = known ? mode_at_first_beat[key] : line_mode;
-    int latency_cycles = floor_divide(latency, 3) * (mode ? 1 : 5);
-    int frozen;
-    bursts_reported++;
-    say($sformatf("burst report alloc %0d: start %0d, first beat %0d, start - first beat = %0d beats %0d lanes (lane position %0d), first read %0d, read to output %0d lanes = %0d cycles",
-                  alloc_id, start, first_beat, offset_beats, offset - 3 * offset_beats, lane_position,
-                  read_time, latency, latency_cycles));
-
-    // Hold the first beat to the start and its lane
-    if (offset != lane_position || lane_position > 2) begin
-      mismatch(cycle, -1, $sformatf("burst report alloc %0d: first beat %0d beats %0d lanes from the start %0d, lane position %0d",
-                                    alloc_id, offset_beats, offset - 3 * offset_beats, start, lane_position));
-    end
-
-    // Hold the latency to the frozen figure
-    if (reads < 0) begin
-      say($sformatf("burst report alloc %0d: latency not judged, the report matched no expected one", alloc_id));
-      return;
-    end
-    if (!known) begin
-      mismatch(cycle, -1, $sformatf("burst report alloc %0d: no burst began at line time %0d of epoch %0d", alloc_id,
-                                    first_beat, epoch));
-      return;
-    end
-    frozen = frozen_latency(mode, reads != 0, lane_position);
+  // Hold a report's latency to the frozen figure of its burst's mode
+  function automatic void judge_report(int cycle, burst_report report);
+    longint key = epoch_key(report.epoch, report.first_beat);
+    bit mode = mode_at_first_beat[key];
+    int latency = signed24(report.first_beat - report.read_time);
+    int frozen = frozen_latency(mode, report.reads != 0, report.lane_position);
     if (latency != frozen) begin
       mismatch(cycle, -1, $sformatf("burst report alloc %0d: read to output %0d lanes, frozen figure %0d (%s, %s, lane position %0d)",
-                                    alloc_id, latency, frozen, mode ? "50G-PON" : "XGS-PON",
-                                    reads != 0 ? "reads the buffer" : "idle frames only", lane_position));
+                                    report.alloc_id, latency, frozen, mode ? "50G-PON" : "XGS-PON",
+                                    report.reads != 0 ? "reads the buffer" : "idle frames only", report.lane_position));
     end
     if (!latency_judged.exists(burst_at_first_beat[key])) bursts_judged++;
     latency_judged[burst_at_first_beat[key]] = 1;
+  endfunction
+
+  // Fail a required report whose burst did not begin before its epoch ended at the port
+  function automatic void report_without_burst(int cycle, burst_report report, string cause);
+    string what = $sformatf("burst report alloc %0d: no burst began at line time %0d of epoch %0d by %s", report.alloc_id,
+                            report.first_beat, report.epoch, cause);
+    if (report.required) mismatch(cycle, -1, what);
+    else say({what, ", latency not judged"});
+  endfunction
+
+  // Print and judge the latency and start figures of a burst report
+  // A report is found by the epoch of the matched expected report as well as by its first line time, because
+  // after a preset or a mode change a later burst can begin at the line time of a burst whose report still waits.
+  // Nothing orders a report after its burst, so a report that leaves before the burst's first beat is held
+  // and judged at that beat.
+  function automatic void check_burst_report(int cycle, int reads, int epoch, bit required);
+    burst_report report;
+    int start = int'(status_words[1][23:0]);
+    int offset;
+    int offset_beats;
+    int latency;
+    longint key;
+    string latency_text;
+    report.alloc_id = int'(status_words[0][27:14]);
+    report.read_time = int'(status_words[2][23:0]);
+    report.first_beat = int'(status_words[3][23:0]);
+    report.lane_position = int'(status_words[3][25:24]);
+    report.reads = reads;
+    report.epoch = epoch;
+    report.required = required;
+    offset = signed24(start - report.first_beat);
+    offset_beats = floor_divide(offset, 3);
+    latency = signed24(report.first_beat - report.read_time);
+    key = epoch_key(epoch, report.first_beat);
+    if (reads >= 0 && mode_at_first_beat.exists(key)) begin
+      latency_text = $sformatf("%0d lanes = %0d cycles", latency, floor_divide(latency, 3) * (mode_at_first_beat[key] ? 1 : 5));
+    end else begin
+      latency_text = $sformatf("%0d lanes", latency);
+    end
+    bursts_reported++;
+    say($sformatf("burst report alloc %0d: start %0d, first beat %0d, start - first beat = %0d beats %0d lanes (lane position %0d), first read %0d, read to output %s",
+                  report.alloc_id, start, report.first_beat, offset_beats, offset - 3 * offset_beats, report.lane_position,
+                  report.read_time, latency_text));
+
+    // Hold the first beat to the start and its lane
+    if (offset != report.lane_position || report.lane_position > 2) begin
+      mismatch(cycle, -1, $sformatf("burst report alloc %0d: first beat %0d beats %0d lanes from the start %0d, lane position %0d",
+                                    report.alloc_id, offset_beats, offset - 3 * offset_beats, start, report.lane_position));
+    end
+
+    // Judge the latency now, or at the burst's first beat
+    if (reads < 0) begin
+      say($sformatf("burst report alloc %0d: latency not judged, the report matched no expected one", report.alloc_id));
+    end else if (mode_at_first_beat.exists(key)) begin
+      judge_report(cycle, report);
+    end else if (epoch <= reports_closed_epoch) begin
+      report_without_burst(cycle, report, $sformatf("the end of epoch %0d at the port", epoch));
+    end else begin
+      say($sformatf("burst report alloc %0d: left before its first beat at line time %0d of epoch %0d, judged there",
+                    report.alloc_id, report.first_beat, epoch));
+      reports_waiting.push_back(report);
+    end
+  endfunction
+
+  // Judge the reports that waited for a burst's first beat
+  function automatic void judge_waiting_reports(int cycle, int epoch, int line);
+    burst_report kept [$];
+    foreach (reports_waiting[slot]) begin
+      burst_report report = reports_waiting[slot];
+      if (report.epoch == epoch && report.first_beat == line) begin
+        say($sformatf("burst report alloc %0d: judged at its first beat, cycle %0d", report.alloc_id, cycle));
+        judge_report(cycle, report);
+      end else begin
+        kept.push_back(report);
+      end
+    end
+    reports_waiting = kept;
+  endfunction
+
+  // Drop the waiting reports of every epoch up to the last one given, whose bursts can no longer begin
+  function automatic void close_reports(int cycle, int last_epoch, string cause);
+    burst_report kept [$];
+    foreach (reports_waiting[slot]) begin
+      if (reports_waiting[slot].epoch <= last_epoch) report_without_burst(cycle, reports_waiting[slot], cause);
+      else kept.push_back(reports_waiting[slot]);
+    end
+    reports_waiting = kept;
+    if (last_epoch > reports_closed_epoch) reports_closed_epoch = last_epoch;
   endfunction
 
   function automatic void check_status_record(int cycle, bit partial);
@@ -768,9 +836,11 @@ module redshank_utc_tb;
       if (kind == KIND_REPORT && status_words.size() == 5) begin
         int reads = -1;
         int epoch = -1;
+        bit required = 1;
         foreach (matched[candidate]) begin
           int start = status_start[matched[candidate] - 1];
           int flag = int'(expectation[start + 2][34]);
+          if (expectation_optional(start)) required = 0;
           if (reads >= 0 && flag != reads) begin
             mismatch(cycle, -1, $sformatf("burst report%s matches reports of bursts that read and that do not", seen_status_text()));
           end
@@ -781,7 +851,7 @@ module redshank_utc_tb;
           reads = flag;
           epoch = report_epoch(start);
         end
-        check_burst_report(cycle, reads, epoch);
+        check_burst_report(cycle, reads, epoch, required);
       end
     end else begin
       mismatch(cycle, -1, $sformatf("status record of unknown kind %0d:%s", kind, seen_status_text()));
@@ -987,6 +1057,7 @@ module redshank_utc_tb;
       burst_seen[burst] = 1;
       burst_at_first_beat[epoch_key(epoch, line)] = burst;
       mode_at_first_beat[epoch_key(epoch, line)] = mode;
+      if (reports_waiting.size() > 0) judge_waiting_reports(cycle, epoch, line);
       if (figure_record.exists(burst)) begin
         logic [191:0] figures = expectation[figure_record[burst]];
         int start = int'(figures[23:0]);
@@ -1007,8 +1078,8 @@ module redshank_utc_tb;
   endfunction
 
   // Expected burst enable on a beat
-  // A window opens only at its own epoch and first line time, because every main reset starts the line
-  // time again and a later epoch can reach the first line time of an earlier one.
+  // A window opens only at its own epoch and first line time and ends only at its last line time in that
+  // epoch, because every main reset starts the line time again and a later epoch can reach either one.
   function automatic bit enable_on_beat(int cycle, int line, int epoch, bit forced);
     longint key = epoch_key(epoch, line);
     bit covered = 0;
@@ -1035,9 +1106,10 @@ module redshank_utc_tb;
       covered = phy_burst_en;
     end
 
-    // Retire enables that end here
+    // Retire enables that end here, in their own epoch
     for (int slot = active_enables.size() - 1; slot >= 0; slot--) begin
-      if (enable_end(active_enables[slot]) == line) active_enables.delete(slot);
+      int index = active_enables[slot];
+      if (enable_epoch(index) == epoch && enable_end(index) == line) active_enables.delete(slot);
     end
     return forced ? 0 : covered;
   endfunction
@@ -1063,16 +1135,19 @@ module redshank_utc_tb;
     end
   endfunction
 
-  // Drop the open windows, each of which must have ended before a main reset or the end of the run
-  function automatic void close_enables(int cycle, string cause);
+  // Drop the open windows of every epoch up to the last one given, each of which must have ended by then
+  function automatic void close_enables(int cycle, int last_epoch, string cause);
+    int kept [$];
     foreach (active_enables[slot]) begin
       int index = active_enables[slot];
       int burst = enable_burst(index);
-      if (!expectation_optional(index) || (burst_decision.exists(burst) && burst_decision[burst] == PRESENT)) begin
+      if (enable_epoch(index) > last_epoch) begin
+        kept.push_back(index);
+      end else if (!expectation_optional(index) || (burst_decision.exists(burst) && burst_decision[burst] == PRESENT)) begin
         mismatch(cycle, -1, $sformatf("%s still open at %s", enable_text(index), cause));
       end
     end
-    active_enables.delete();
+    active_enables = kept;
   endfunction
 
   // Check the PHY port in one cycle
@@ -1091,8 +1166,11 @@ module redshank_utc_tb;
     if (!rst_main_n && main_low_cycles_main < 3) begin
       if (beat && beat_waiting.exists(epoch_key(epoch, line))) beat_waiting.delete(epoch_key(epoch, line));
 
-      // Beats of the epoch that the reset ends can no longer appear
-      if (main_low_cycles_main == 2) close_beats(cycle, line_epoch, "the main reset");
+      // Beats and bursts of the epoch that the reset ends can no longer appear
+      if (main_low_cycles_main == 2) begin
+        close_beats(cycle, line_epoch, "the main reset");
+        close_reports(cycle, line_epoch, "the main reset");
+      end
       if (phy_burst_en) assertion_failed(cycle, "phy_burst_en high while rst_main_n is low");
       previous_phy = '0;
       enable_hold = 0;
@@ -1103,6 +1181,15 @@ module redshank_utc_tb;
     // PHY_LATENCY cycles after the next TIMELINE record, so the epoch is taken through the delay.
     if (origin >= 0 && beat_records.size() > 0 && beat_epoch(beat_records[0]) < epoch) begin
       close_beats(cycle, epoch - 1, $sformatf("the port's first cycle of epoch %0d", epoch));
+    end
+
+    // Close the windows of earlier epochs in the same cycle, since a preset or a mode change leaves them
+    // open without a main reset
+    if (origin >= 0 && active_enables.size() > 0 && enable_epoch(active_enables[0]) < epoch) begin
+      close_enables(cycle, epoch - 1, $sformatf("the port's first cycle of epoch %0d", epoch));
+    end
+    if (origin >= 0 && epoch - 1 > reports_closed_epoch) begin
+      close_reports(cycle, epoch - 1, $sformatf("the port's first cycle of epoch %0d", epoch));
     end
 
     if (beat) begin
@@ -1268,10 +1355,13 @@ module redshank_utc_tb;
       end
     end
     if (left > 0) mismatch(end_cycle, -1, $sformatf("%0d burst enables not met, the first the %s", left, enable_text(first)));
-    close_enables(end_cycle, "the end of the run");
+    close_enables(end_cycle, 1 << 16, "the end of the run");
 
     // A status record cut off by the end of the run
     if (status_words.size() > 0) check_status_record(end_cycle, 1);
+
+    // Reports whose bursts never began
+    close_reports(end_cycle, 1 << 16, "the end of the run");
 
     // Expected status records never seen, after the best of the matches
     for (int kind = KIND_REPLY; kind <= KIND_ERROR; kind++) begin
@@ -1425,6 +1515,7 @@ module redshank_utc_tb;
     burst_beats_checked = 0;
     bursts_reported = 0;
     bursts_judged = 0;
+    reports_closed_epoch = -1;
     burst_now = -1;
     burst_beats = 0;
     region_state = 0;

@@ -417,10 +417,12 @@ def self_check(builder, merged, model):
 
 def check_enables(builder, merged):
     """The testbench finds an expected burst enable by its epoch and first line time, so each pair must be
-    unique and name the line time of the beat where the enable begins."""
+    unique and name the line time of the beat where the enable begins. It closes a window when its epoch
+    ends at the port, so each window must reach its last line time before then."""
     timeline = merged["timeline"]
     epochs = {}
     found = {}
+    in_flight = []
     for number, enable in sorted(merged["enables"].items()):
         origin = enable["cycle"] - rm.PHY_LATENCY
         epoch = rm.line_epoch(timeline, origin)
@@ -438,15 +440,25 @@ def check_enables(builder, merged):
         found[key] = number
         epochs[number] = epoch
 
+        # Find the beat where the window ends, which must leave the port within its epoch
+        last = origin + ((enable["to"] - enable["from"]) & rm.MASK24) // 3 * period
+        _, end = epoch_origins(builder, timeline, epoch)
+        if last >= end:
+            raise SystemExit("%s: the burst enable of burst %d ends at line time %d after epoch %d has ended at the port"
+                             % (builder.name, number, enable["to"], epoch))
+        if epoch + 1 < len(timeline) and last >= timeline[epoch + 1][0] - rm.PHY_LATENCY:
+            in_flight.append((number, enable["to"], epoch, enable["optional"]))
+
     # Count the first line times that more than one epoch uses
     shared = {}
     for epoch, time in found:
         shared.setdefault(time, set()).add(epoch)
     reused = sum(1 for used in shared.values() if len(used) > 1)
     count = len(set(epochs.values()))
-    print("  burst enables: %d in %d epoch%s, %d first line times used in more than one epoch"
-          % (len(found), count, "" if count == 1 else "s", reused))
-    return epochs
+    print("  burst enables: %d in %d epoch%s, %d first line times used in more than one epoch, "
+          "%d ending in the PHY pipeline when the next epoch begins"
+          % (len(found), count, "" if count == 1 else "s", reused, len(in_flight)))
+    return epochs, in_flight
 
 
 def epoch_origins(builder, timeline, epoch):
@@ -956,7 +968,7 @@ def run_wrap(builder):
     builder.end(7100)
 
 
-def check_wrap(builder, merged, in_flight, late):
+def check_wrap(builder, merged, in_flight, enables_in_flight, late):
     # The last burst must have required beats in the PHY pipeline when the preset takes effect
     beats = [(time, epoch) for number, time, epoch, optional in in_flight
              if number == builder.final_burst and not optional]
@@ -964,6 +976,15 @@ def check_wrap(builder, merged, in_flight, late):
         raise SystemExit("wrap: no beat of burst %d is in the PHY pipeline at the preset" % builder.final_burst)
     print("  burst %d: %d beats of epoch %d, the last at line time %d, leave the port after the preset"
           % (builder.final_burst, len(beats), beats[0][1], max(time for time, _ in beats)))
+
+    # Its required burst enable must end in the PHY pipeline too
+    windows = [(time, epoch) for number, time, epoch, optional in enables_in_flight
+               if number == builder.final_burst and not optional]
+    if not windows:
+        raise SystemExit("wrap: the burst enable of burst %d ends before the preset reaches the counter"
+                         % builder.final_burst)
+    print("  burst %d: burst enable ends at line time %d of epoch %d, after the preset reached the counter"
+          % (builder.final_burst, windows[0][0], windows[0][1]))
 
     # Its required report must leave after the XGS-PON burst from its first line time has begun
     cases = [case for case in late if case[:2] == (builder.final_burst, builder.repeat_burst) and not case[5]]
@@ -1945,13 +1966,13 @@ def main():
             raise SystemExit("%s: the outcome depends on timing left open:\n%s" % (name, hazard))
         summary(builder, merged, model)
         self_check(builder, merged, model)
-        epochs = check_enables(builder, merged)
+        epochs, enables_in_flight = check_enables(builder, merged)
         met_early, in_flight = check_beats(builder, merged)
         late = check_reports(builder, merged)
         if name == "resets":
             check_resets(builder, merged, epochs, met_early)
         if name == "wrap":
-            check_wrap(builder, merged, in_flight, late)
+            check_wrap(builder, merged, in_flight, enables_in_flight, late)
         if name == "workload":
             check_workload(builder, merged, model)
         if name == "short_packets":

@@ -97,7 +97,7 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 - Why the router found no access point for the message queue's scan enable pin in the repair round of releases 1.0 and 1.1 is not settled; the padding of the moved cells, which the round had skipped for eleven clock buffers (STA-0349), was not the cause.
 - `sts_tready` loads the status output registers without an input register of its own.
 - One-beat packets enter at one every two cycles at most, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
-- The testbench finds expected beats, burst enables and the burst of each burst report by their epoch and line time (Test vectors, section Expectation). The `resets` and `wrap` runs hold it to a later epoch's burst at a line time that the earlier epoch reached after its own last beat, to beats still in the PHY pipeline at a preset, and to the report of a 50G-PON burst that leaves after an XGS-PON burst of a later epoch began at the same first line time. An open burst enable still ends on the first beat at its last line time in any epoch, so a window still open when the port's epoch changes would end in the new epoch. No run has a window across a preset or a mode change, and none was tried (Bench, mutants and coverage, section Burst reports across epochs).
+- The testbench finds expected beats, burst enables and the burst of each burst report by their epoch and line time (Test vectors, section Expectation). The `resets` and `wrap` runs hold it to a later epoch's burst at a line time that the earlier epoch reached after its own last beat, to beats and a burst enable still in the PHY pipeline at a preset, and to the report of a 50G-PON burst that leaves after an XGS-PON burst of a later epoch began at the same first line time. A burst enable still open when its epoch ends at the port fails. No run has one, and the generator refuses one. A burst report that leaves before its burst's first beat is judged at that beat. The block posts every report after its burst, so no run has an early report, and that path was shown only with a testbench copy that sees the PHY port 200 cycles late (Bench, mutants and coverage, section Burst enables across epochs and early reports).
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
 
 ## Release 1.2
