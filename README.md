@@ -91,7 +91,6 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 - The read debt is conservative: it ignores the LDPC gaps and the buffering ahead of the line, so runs of 45- to 56-byte packets, which release 1.1 sent without fill, now carry 0.5 to 3 idle words a packet (doc/interface.rst, Packet rates). Release 1.1's short-packet fault is fixed (design review, row C8).
 - The frozen read-to-output figure assumes that the fragmenter has finished the burst before by the release and that no descriptor write meets the burst's first descriptor read. Otherwise the first read comes later, by one cycle behind a descriptor write and by up to 21 lanes in XGS-PON mode in a variant of the `short_packets` run; how late it can be is not bounded (design review, rows D12 and D13). The runs keep to both conditions.
 - A command beat with a bad `ing_tkeep` is taken and dropped while an earlier command waits for room for its reply, where the specification has the ingress wait behind that command. No run shows it, because the testbench does not compare the timing of `ing_tready` (design review, row D14).
-- Four hand mutants of the read debt and of the command register survived the bench and were reasoned, not proved, to change no output (runs/bench-mutants.rst, section Read debt).
 - The repair round's estimate for the nets that its repairs change uses `est::set_parasitics_src placement`, an internal OpenROAD command, in place of wire load models (EST-0027).
 - The layout of release 1.0 (commit 9d94ba9) keeps its 77 violations of the router's own check and its `clk_main` skew of 54.1 ps at FF; releases 1.1 and 1.2 have neither.
 - Why the router found no access point for the message queue's scan enable pin in the repair round of releases 1.0 and 1.1 is not settled; the padding of the moved cells, which the round had skipped for eleven clock buffers (STA-0349), was not the cause.
