@@ -185,4 +185,5 @@ signoff: $(FINAL_DB) $(VIEWS)/.done
 	$(MAKE) --no-print-directory check_views || status=1; \
 	tests/xcheck/run.sh || status=1; \
 	$(MAKE) --no-print-directory check_setup_margin || status=1; \
+	$(MAKE) --no-print-directory mutant_proofs || status=1; \
 	exit $$status
