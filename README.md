@@ -95,6 +95,7 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 - The layout of release 1.0 (commit 9d94ba9) keeps its 77 violations of the router's own check and its `clk_main` skew of 54.1 ps at FF; releases 1.1 and 1.2 have neither.
 - Why the router found no access point for the message queue's scan enable pin in the repair round of releases 1.0 and 1.1 is not settled; the padding of the moved cells, which the round had skipped for eleven clock buffers (STA-0349), was not the cause.
 - `sts_tready` loads the status output registers without an input register of its own.
+- rtl/fragmenter.sv declares `read_debt` and `fetch_load` on one line, against the rule of one statement per line. The fix changes the source line numbers that the synthesized netlist carries, so it waits for the next change of the RTL, when the layout is built again.
 - One-beat packets enter at one every two cycles at most, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
 - The testbench finds expected beats, burst enables and the burst of each burst report by their epoch and line time (Test vectors, section Expectation). The `resets` and `wrap` runs hold it to a later epoch's burst at a line time that the earlier epoch reached after its own last beat, to beats and a burst enable still in the PHY pipeline at a preset, and to the report of a 50G-PON burst that leaves after an XGS-PON burst of a later epoch began at the same first line time. A burst enable still open when its epoch ends at the port fails. No run has one, and the generator refuses one. A burst report that leaves before its burst's first beat is judged at that beat. The block posts every report after its burst, so no run has an early report, and that path was shown only with a testbench copy that sees the PHY port 200 cycles late (Bench, mutants and coverage, section Burst enables across epochs and early reports).
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
