@@ -3,7 +3,17 @@ Integration notes
 
 Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The README gives the block's sign-off state, and the limitations at the end apply to every view.
 
-Every figure in these notes comes from the release run of version 1.2 (runs/release-1.2.rst): one ``make signoff`` from a fresh clone of the release commit, whose sign-off run gave SIGNOFF PASS and whose ``make views``, ``make check_views`` and ``make clock_report`` made and checked the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
+Every figure in these notes comes from the release run of version 1.2.1 (runs/release-1.2.1.rst): one ``make signoff`` from a fresh clone of the release commit with an empty build folder, whose sign-off run gave SIGNOFF PASS and whose ``make views``, ``make check_views`` and ``make clock_report`` made and checked the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
+
+Changes from release 1.2
+------------------------
+
+Release 1.2.1 has release 1.2's RTL. Its repair round repairs hold to 8 ps instead of 5 ps, which added 102 cells, almost all of them hold buffers.
+
+- Pins and outline: none. The abstract LEF and the pin list are byte-identical to release 1.1's, as in release 1.2.
+- Timing models: no arc moved by more than 0.1 ps (``python3 scripts/model_summary.py`` on both releases' views), and the clock insertion delays are unchanged.
+- Hold slack at FF inside the block is 6.9 ps (3.9 ps in release 1.2), at the input ``ing_tlast``. Setup slack at SS is 29.3 ps, as before.
+- Power and IR: unchanged, 61.9 mW, VDD 1.92% and VSS 1.85%.
 
 Changes from release 1.1
 ------------------------
@@ -12,7 +22,7 @@ Changes from release 1.1
 - Behaviour: the short-packet fault is fixed, so the restriction on packets shorter than 45 bytes in 50G-PON queues is gone (Limitations). Bursts of short packets now carry idle XGEM fill; the sustained throughput of the 50G-PON workload is 49,721 Mb/s (49,767 in release 1.1).
 - Timing models: every value moved, by up to 38.9 ps at the scan ports and up to 16.8 ps at the functional ports (Port timing). The clock insertion delays moved too: the ``clk_main`` mean at SS is 313.9 ps (321.6 ps) and the ``clk_ds`` mean 154.8 ps (149.1 ps) (Clocks). Re-time the block's ports with the new models.
 - Power and IR: 61.9 mW on the sustained workload, as in release 1.1; the VDD drop fell from 2.55% to 1.92%, and the VSS drop is 1.85% (1.86%).
-- Setup slack inside the block is 29.3 ps at SS (10.9 ps in release 1.1); hold slack at FF is 3.9 ps (5.0 ps in release 1.1), see Limitations.
+- Setup slack inside the block is 29.3 ps at SS (10.9 ps in release 1.1); hold slack at FF was 3.9 ps in release 1.2 (5.0 ps in release 1.1) and is 6.9 ps in release 1.2.1.
 
 Views
 -----
@@ -41,7 +51,7 @@ Views
    * - ``view_{slow,typical,fast}.sdc``
      - the constraints that each model was written from
 
-In the release run ``make views`` took 62 s for the netlist, LEF, SPEF, SDC and pin order, and 80 s, 76 s and 78 s for the SS, TT and FF models, each in a session of its own. ``make check_views`` passed after 154 s of comparison.
+In the release run ``make views`` took 64 s for the netlist, LEF, SPEF, SDC and pin order, and 85 s, 87 s and 82 s for the SS, TT and FF models, each in a session of its own. ``make check_views`` passed after 170 s of comparison.
 
 Outline and M7 bands
 --------------------
@@ -133,7 +143,7 @@ Supplies and power
 
 The IR figure assumes that the chip feeds the block from 16 um bumps on a lattice of 21.6 um by 50 um, VDD and VSS alternating along each row and between rows, each bump over one strap of its rail. There are three rows, at y = 25, 75 and 125 um, each bump fed at its centre and 8 um above and below. VDD has 16 bumps and VSS 17 (scripts/bump_map.py prints them). That is one bump of each rail per 2,160 um2, the density that the frozen run assumed for the chip's micro-bump array, with the rails now fed alike.
 
-.. list-table:: Sign-off figures of the release run (runs/release-1.2.rst)
+.. list-table:: Sign-off figures of the release run (runs/release-1.2.1.rst)
    :header-rows: 1
 
    * - Figure
@@ -336,11 +346,11 @@ Shift at 100 MHz on both clock pins with ``scan_en`` high, hold ``scan_mode`` hi
 Known limitations
 -----------------
 
-- The release layout passes the whole sign-off run, with 29.3 ps of setup slack at SS and 3.9 ps of hold slack at FF inside the block (at a data input of the packet buffer's upper lane 3 macro), and both passes of its repair round ended with 0 violations of the detailed router's own check in their first routing attempt. The hold slack at FF is 1.1 ps short of the 5 ps that the plan leaves for timing at the chip level (README, Open items). Sign-off's DRC samples 384 windows and found nothing beyond what stock blocks break on 77 of them, so check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist.
+- The release layout passes the whole sign-off run, with 29.3 ps of setup slack at SS and 6.9 ps of hold slack at FF inside the block (at the input ``ing_tlast``), and both passes of its repair round ended with 0 violations of the detailed router's own check in their first routing attempt. Sign-off's DRC samples 384 windows and found nothing beyond what stock blocks break on 77 of them, so check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist.
 - The SRAM macros have only a typical timing view, derated by 10% in the block's constraints, so every timing figure here is an estimate.
 - The models carry neither OCV nor the earliest clock-to-output, which the margins above cover, nor the scan shift mode.
 - An arc that moves by less than 6 ps would pass the model comparison.
 - The SPEF files of the three corners hold one extraction.
 - Both mode SDC files source ``/opt/signoff/sdc.tcl`` to count the port budgets from the mean clock arrival, so they run only where that file is installed.
 - The GDS has empty cells for the SRAM macros, whose layouts the kit does not ship.
-- Release 1.1's views carry its short-packet fault: in 50G-PON mode a run of packets shorter than 45 bytes can fall behind the line, insert zero lanes into the burst and run past the end of the grant with ``phy_burst_en`` high. Release 1.2, whose views these notes describe, fixes it: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). The queue manager no longer needs to keep such packets out or pad them. One-beat packets enter at one every two cycles at most.
+- Release 1.1's views carry its short-packet fault: in 50G-PON mode a run of packets shorter than 45 bytes can fall behind the line, insert zero lanes into the burst and run past the end of the grant with ``phy_burst_en`` high. Release 1.2 fixes it, and so does release 1.2.1, whose views these notes describe: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). The queue manager no longer needs to keep such packets out or pad them. One-beat packets enter at one every two cycles at most.

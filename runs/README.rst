@@ -193,6 +193,17 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - none beyond a stock block's on 77 of 384 windows; router's check clean
      - 94,284
      - 14,804 (61.7%)
+   * - release 1.2.1: fresh clone, ``make signoff THREADS=14`` (runs/release-1.2.1.rst)
+     - f953e91
+     - whole sign-off, SIGNOFF PASS with 30 checks, every own check passing; one invocation from an empty build/
+     - +29.3 ps
+     - 0
+     - +450.3 ps (flow)
+     - +6.9 ps at FF
+     - 0
+     - none beyond a stock block's on 77 of 384 windows; router's check clean
+     - 94,386
+     - 14,812 (61.7%)
 
 Records
 -------
@@ -213,4 +224,5 @@ Records
 - release-1.1.rst: one ``make signoff`` from a fresh clone at the commit of release 1.1, with the worst paths of each clock in release-1.1-paths.txt.
 - layout-1.2-first.rst: the first rebuild of release 1.2 from its RTL, its sign-off misses and their causes, setup by stage in two runs of the same scripts, with the worst paths of each clock in layout-1.2-first-paths.txt, and the second rebuild's tree and global route stages with the clock trunk detour that the incremental global route made.
 - release-1.2.rst: the fresh-clone run of release 1.2 in three invocations, against release 1.1, setup and hold by stage, with the worst paths of each clock in release-1.2-paths.txt.
+- release-1.2.1.rst: one ``make signoff`` from a fresh clone at the commit of release 1.2.1, against release 1.2, setup and hold by stage, the layout change against releases 1.2 and 1.1, with the worst paths of each clock in release-1.2.1-paths.txt.
 - closure-two-pass-paths.txt: the worst setup and hold path of each clock in the working build's layout after the two-pass repair round (runs/closure.rst).

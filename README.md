@@ -2,24 +2,26 @@
 
 Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON ONU. It takes allocation records from the downstream framer on a 777.6 MHz clock, packets and configuration from the SoC queue manager over a 64-bit AXI4-Stream, and the frame timing from the PHY, and it sends each upstream burst to the PHY at the 16-bit lane that the OLT granted: 48 bits a cycle at 49.7664 Gb/s in 50G-PON mode, or one beat in five with RS(248,216) parity and the burst scrambler in XGS-PON mode. It is one flat ASAP7 block, `redshank_utc`, at 1.0368 GHz, with ten SRAM macros.
 
-**Release 1.2** (commit 8dab6f0) is the signed-off release. Its RTL fixes release 1.1's short-packet fault: in 50G-PON mode the fragmenter keeps a read debt and sends idle XGEM fill for the read path's shortfall, so every burst ends on its grant for any packet size (doc/interface.rst, sections XGEM frames and Packet rates; doc/plan.rst, section Read path budget). Its layout was built again from the new netlist with release 1.1's outline, pins and straps, and its abstract and pin list are byte-identical to release 1.1's hand-off (handoff/). In a fresh clone with build/ empty, `make signoff THREADS=7` built every stage from synthesis at commit cbfc7f8 and stopped in the repair round on GRT-0232, which commit 2244b9a fixed; `make views` at 2244b9a then built the rest, and `make signoff` at 8dab6f0, which adds only the renewed sign-off record and documents, rebuilt nothing and gave **SIGNOFF PASS** with 30 checks and every own check passing (runs/release-1.2.rst). Setup is met with +29.3 ps at SS and hold with +3.9 ps at FF. The project's clock report meets every target (`clk_main` skew 50.4 ps at SS and 40.2 ps at FF), both passes of the repair round end with 0 violations of the router's own check in their first attempt, and the working build, whose stages from global route on ran at 8 threads, gave the same figures at every stage.
+**Release 1.2.1** (commit f953e91) is the signed-off release. In a fresh clone with build/ empty, one `make signoff THREADS=14` built every stage from synthesis to the views and gave **SIGNOFF PASS** with 30 checks and every own check passing, exit status 0, in 154 minutes (runs/release-1.2.1.rst). It has release 1.2's RTL, and its repair round repairs hold to 8 ps instead of 5 ps, so hold at FF is +6.9 ps at sign-off (+3.9 ps in release 1.2). Setup is met with +29.3 ps at SS, the project's clock report meets every target (`clk_main` skew 50.4 ps at SS and 40.2 ps at FF), and both passes of the repair round end with 0 violations of the router's own check in their first attempt. Its abstract and pin list are byte-identical to release 1.1's hand-off (handoff/), and its timing models differ from release 1.2's by at most 0.1 ps.
+
+**Release 1.2** (commit 8dab6f0, runs/release-1.2.rst) fixed release 1.1's short-packet fault: in 50G-PON mode the fragmenter keeps a read debt and sends idle XGEM fill for the read path's shortfall, so every burst ends on its grant for any packet size (doc/interface.rst, sections XGEM frames and Packet rates; doc/plan.rst, section Read path budget). Its layout was built again from the new netlist with release 1.1's outline, pins and straps. It signed off with +29.3 ps of setup at SS and +3.9 ps of hold at FF, in three invocations of one clone.
 
 **Release 1.1** (commit 54ba4f2, tag `v1.1`, runs/release-1.1.rst) signed off with +10.9 ps of setup at SS and +5.0 ps of hold at FF, and carries the short-packet fault. Another run of its scripts on another machine gave +2.6 ps at SS and a layout other than release 1.1's.
 
 Since release 1.0 (commit 9d94ba9, tag `v1.0`, runs/release-1.0.rst), the repair round gives a clock tree load whose wire takes more than 20 ps at FF a copy of its driver, runs twice, each pass after its own extraction, and runs each detailed routing attempt in a session of its own (runs/closure.rst). This removed release 1.0's `clk_main` skew miss at FF (54.1 ps) and its 77 router violations.
 
-![Final layout of release 1.2, cells coloured by unit (legend at the right), macros in dark grey, M7 bands framed in red](runs/placed.png)
+![Final layout of release 1.2.1, cells coloured by unit (legend at the right), macros in dark grey, M7 bands framed in red](runs/placed.png)
 
 ## Targets and measured results
 
-Every figure is from the release 1.2 run (fresh clone, runs/release-1.2.rst) unless the row names another source. Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
+Every figure is from the release 1.2.1 run (fresh clone, runs/release-1.2.1.rst) unless the row names another source. Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF, +29.3 ps at SS (a clock gate enable in the ingress parser), +232.7 ps at TT, +300.3 ps at FF | release run, `signoff` |
+| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF, +29.3 ps at SS (a clock gate enable in the ingress parser), +232.7 ps at TT, +300.4 ps at FF | release run, `signoff` |
 | Setup margin at SS | at least 10 ps (doc/plan.rst) | +29.3 ps | release run, `make check_setup_margin` |
 | Downstream clock | 777.6 MHz (1286 ps), asynchronous | setup met, +450.3 ps at SS | release run |
-| Hold at SS and FF, uncertainty 8 ps | no negative slack | +3.9 ps at FF, +15.4 ps at TT, +25.8 ps at SS | release run |
+| Hold at SS and FF, uncertainty 8 ps | no negative slack | +6.9 ps at FF (3.9 ps in release 1.2), +15.4 ps at TT, +26.7 ps at SS | release run |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 234.7 ps at SS against 320 ps | release run |
 | Clock slew at registers | at most 60 ps at TT | 48.6 ps | release run |
 | Port registers against the mean clock arrival | within 30 ps (the plan), 5% of the period (sign-off) | 19.2 ps at SS in the project's clock report; sign-off's port skew at most 17.2 ps at SS against 48.2 ps | release run |
@@ -38,11 +40,11 @@ Every figure is from the release 1.2 run (fresh clone, runs/release-1.2.rst) unl
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | doc/plan.rst |
 | Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode for a start at lane 0 of its beat, 138 and 180 at lanes 1 and 2; every burst of every run is held to them | release run, bench |
 | First beat against the computed start | frozen at RTL freeze | at the start's lane in every burst | release run, bench |
-| Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 83,058 at synthesis, 94,284 in the final layout | release run |
+| Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 83,058 at synthesis, 94,386 in the final layout | release run |
 | Outline | rectangle, 1.6:1, 53% starting utilization; die at most 35,734 um2 | core 233.71 x 145.80 um (1.603:1), die 238.03 x 150.12 um (35,733 um2), 53.1% | release run |
-| Density by region | near 53% at placement, none above 70% | placed: west band 48.8%, channels 47.3% and 48.7%, east 49.6%; final: 53.5%, 56.3% and 58.2%, 55.6% | release run, `make check_floorplan`, `make check_final` |
+| Density by region | near 53% at placement, none above 70% | placed: west band 48.8%, channels 47.3% and 48.7%, east 49.6%; final: 53.5%, 56.3% and 58.3%, 55.6% | release run, `make check_floorplan`, `make check_final` |
 | Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape or routed wire inside | release run, `make check_final` |
-| SLVT share | at most 28% of cells | 14.4% placed, 16.8% in the final layout | release run, `make check_final` |
+| SLVT share | at most 28% of cells | 14.4% placed, 16.7% in the final layout | release run, `make check_final` |
 | Scan | full scan, nine chains | 18,471 scan flops in nine chains, the longest 2,280; the shift simulation passes on every chain | release run, `make scan_test` |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order | built, and `make check_views` passes (model within 2.25 ps at SS against 6 ps of the layout) | release run, `make views`, `make check_views` |
 
@@ -83,16 +85,15 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 ## Open items
 
-Sign-off lists nothing as pending (there is no signoff/pending). These are the open items of release 1.2:
+Sign-off lists nothing as pending (there is no signoff/pending). These are the open items of release 1.2.1:
 
-- Hold at FF is +3.9 ps, at a data input of the packet buffer's upper lane 3 macro. Sign-off needs no negative slack and passes, but the plan leaves 5 ps for timing at the chip level, where flat timing of a block has read 4 to 6 ps worse hold; each pass of the repair round repaired hold to 5 ps on its estimate (5.0 and 5.1 ps), and each pass's routing and extraction took 1.7 and 1.2 ps of it again, so a repair margin of 5 ps does not leave 5 ps (runs/release-1.2.rst). Check hold at FF on the flat netlist. The flow after release 1.2 repairs hold to 8 ps in the repair round; a trial of the round with that margin on release 1.2's routed database gave +8.0 ps at FF in the final stage with setup unchanged, but no layout with it has been signed off, so release 1.2's figures stand.
-- The setup margin of 10 ps at SS rests on the 8.3 ps between release 1.1's two runs. The first rebuild of release 1.2 saw 23.4 ps between two runs; the incremental global route's rip-up of nets through congested gcells was one cause, and it is removed. Release 1.2's runs at 7 and 8 threads on this machine then gave the same figures, but no run on another machine was made (doc/plan.rst).
-- The release record is three invocations in one clone, not one: the first, at cbfc7f8 from an empty build/, stopped in the repair round (GRT-0232), and the sign-off record had to be renewed after the layout moved (runs/release-1.2.rst).
+- Sign-off reads +6.9 ps of hold at FF at the input `ing_tlast`, where the flow's final stage reads +8.0 ps at a register pair; the cause of the difference was not traced (runs/release-1.2.1.rst). Both lie above the 5 ps that the plan leaves for timing at the chip level.
+- The setup margin of 10 ps at SS rests on the 8.3 ps between release 1.1's two runs. The first rebuild of release 1.2 saw 23.4 ps between two runs; the incremental global route's rip-up of nets through congested gcells was one cause, and it is removed. Release 1.2's runs at 7 and 8 threads and release 1.2.1's at 14 threads on this machine then gave the same figures up to detailed routing, but no run on another machine was made (doc/plan.rst).
 - The read debt is conservative: it ignores the LDPC gaps and the buffering ahead of the line, so runs of 45- to 56-byte packets, which release 1.1 sent without fill, now carry 0.5 to 3 idle words a packet (doc/interface.rst, Packet rates). Release 1.1's short-packet fault is fixed (design review, row C8).
 - The frozen read-to-output figure assumes that the fragmenter has finished the burst before by the release and that no descriptor write meets the burst's first descriptor read. Otherwise the first read comes later, by one cycle behind a descriptor write and by up to 21 lanes in XGS-PON mode in a variant of the `short_packets` run; how late it can be is not bounded (design review, rows D12 and D13). The runs keep to both conditions.
 - A command beat with a bad `ing_tkeep` is taken and dropped while an earlier command waits for room for its reply, where the specification has the ingress wait behind that command. No run shows it, because the testbench does not compare the timing of `ing_tready` (design review, row D14).
 - The repair round's estimate for the nets that its repairs change uses `est::set_parasitics_src placement`, an internal OpenROAD command, in place of wire load models (EST-0027).
-- The layout of release 1.0 (commit 9d94ba9) keeps its 77 violations of the router's own check and its `clk_main` skew of 54.1 ps at FF; releases 1.1 and 1.2 have neither.
+- The layout of release 1.0 (commit 9d94ba9) keeps its 77 violations of the router's own check and its `clk_main` skew of 54.1 ps at FF; releases 1.1, 1.2 and 1.2.1 have neither.
 - Why the router found no access point for the message queue's scan enable pin in the repair round of releases 1.0 and 1.1 is not settled; the padding of the moved cells, which the round had skipped for eleven clock buffers (STA-0349), was not the cause.
 - `sts_tready` loads the status output registers without an input register of its own.
 - rtl/fragmenter.sv declares `read_debt` and `fetch_load` on one line, against the rule of one statement per line. The fix changes the source line numbers that the synthesized netlist carries, so it waits for the next change of the RTL, when the layout is built again.
@@ -100,9 +101,17 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 - The testbench finds expected beats, burst enables and the burst of each burst report by their epoch and line time (Test vectors, section Expectation). The `resets` and `wrap` runs hold it to a later epoch's burst at a line time that the earlier epoch reached after its own last beat, to beats and a burst enable still in the PHY pipeline at a preset, and to the report of a 50G-PON burst that leaves after an XGS-PON burst of a later epoch began at the same first line time. A burst enable still open when its epoch ends at the port fails. No run has one, and the generator refuses one. A burst report that leaves before its burst's first beat is judged at that beat. The block posts every report after its burst, so no run has an early report, and that path was shown only with a testbench copy that sees the PHY port 200 cycles late (Bench, mutants and coverage, section Burst enables across epochs and early reports).
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
 
+## Release 1.2.1
+
+Release 1.2.1 is commit f953e91. Its record is runs/release-1.2.1.rst: one `make signoff THREADS=14` from a fresh clone with build/ empty, 154 minutes, 18.2 GB peak memory, SIGNOFF PASS with 30 checks, lock, rebuilt and record included, every own check passing and exit status 0. The worst setup and hold path of each clock are in runs/release-1.2.1-paths.txt, and the layout picture above is of its final layout (`make picture`). The hand-off views are those that its `make views` built and its `make check_views` passed; doc/integration.rst gives their figures and what changed from release 1.2.
+
+It has release 1.2's RTL and flow but for the repair round's hold margin of 8 ps. Against release 1.2's final layout it adds 104 cells and removes 2 (hold buffers), moves 11 and reroutes 153 nets (`scripts/layout_change.py`).
+
+Closed: setup and hold at every corner and mode, hold at FF above the plan's 5 ps, signal and clock slew, port register skew, the plan's clock skew and insertion targets at SS and FF, IR drop on both rails, power, LVS, DRC with a clean router check, equivalence, gate simulation, the bench, mutants and coverage, the views and their check, the hand-off contract, the floorplan, bands and scan, and a release record from one invocation. Open: the items of Open items above.
+
 ## Release 1.2
 
-Release 1.2 is commit 8dab6f0. Its record is runs/release-1.2.rst: in one fresh clone with build/ empty, `make signoff THREADS=7` at commit cbfc7f8 built synthesis to detailed routing and stopped in the repair round (GRT-0232); `make views THREADS=7` at commit 2244b9a, which fixed that stop, built the repair round, the final database and the views; and `make signoff THREADS=7` at 8dab6f0, which changes only runs/signoff.csv and documents against 2244b9a, rebuilt no stage and gave SIGNOFF PASS with 30 checks, lock, rebuilt and record included, and every own check passing. The worst setup and hold path of each clock are in runs/release-1.2-paths.txt, and the layout picture above is of its final layout (`make picture`). The hand-off views are those that its `make views` built and its `make check_views` passed; doc/integration.rst gives their figures and what changed from release 1.1.
+Release 1.2 is commit 8dab6f0. Its record is runs/release-1.2.rst: in one fresh clone with build/ empty, `make signoff THREADS=7` at commit cbfc7f8 built synthesis to detailed routing and stopped in the repair round (GRT-0232); `make views THREADS=7` at commit 2244b9a, which fixed that stop, built the repair round, the final database and the views; and `make signoff THREADS=7` at 8dab6f0, which changes only runs/signoff.csv and documents against 2244b9a, rebuilt no stage and gave SIGNOFF PASS with 30 checks, lock, rebuilt and record included, and every own check passing. The worst setup and hold path of each clock are in runs/release-1.2-paths.txt.
 
 The layout was built again from the new netlist rather than patched into release 1.1's database, because the flow fixes of this release reach back to the tree stage (runs/layout-1.2-first.rst).
 
