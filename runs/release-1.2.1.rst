@@ -150,7 +150,22 @@ Setup at SS and hold at FF of ``clk_main``, from the ``figures:`` lines of each 
      - +8.0 ps
      - 94,386
 
-The first pass repaired hold at FF to 8 ps on its estimate, and its routing and extraction left +3.3 ps, as in release 1.2, where the pass had repaired to 5 ps. The second pass, on extracted parasitics of that routing, then found 12 endpoints under 8 ps and its repair held. Sign-off reads +6.9 ps at FF at an input port path, where the flow's final stage reads +8.0 ps at a register pair (``u_fragmenter/u_ploam_queue``); the cause of the 1.1 ps between them was not traced. The worst paths of each clock are in runs/release-1.2.1-paths.txt (scripts/worst_paths.py on the final stage log).
+The first pass repaired hold at FF to 8 ps on its estimate, and its routing and extraction left +3.3 ps, as in release 1.2, where the pass had repaired to 5 ps. The second pass, on extracted parasitics of that routing, then found 12 endpoints under 8 ps and its repair held. Sign-off reads +6.9 ps at FF at an input port path, where the flow's final stage reads +8.0 ps at a register pair (``u_fragmenter/u_ploam_queue``). The difference comes from the port budgets. The SDC counts them from the mean clock arrival at the registers when it is read, and the final stage and the repair round read it with the slow and the fast corner loaded in one session, where sign-off times one corner at a time. A timing session on the clone's final database and extracted parasitics shows it on the sign-off path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Clock arrival that the input budget counts from, at FF
+     - Hold slack, ``ing_tlast`` to ``u_ingress_parser/port_beat[20]``
+   * - FF alone, as sign-off times it
+     - 177.36 ps
+     - +6.90 ps
+   * - SS and FF, as the final stage and the repair round time it
+     - 178.65 ps
+     - +8.20 ps
+
+The repair round therefore saw every input port path at FF 1.3 ps better than sign-off does, and repaired those paths to 8 ps on that view. Reading the budgets in a session of one corner for the hold repair at FF is left to the next layout, since it changes the repair round. The worst paths of each clock are in runs/release-1.2.1-paths.txt (scripts/worst_paths.py on the final stage log).
 
 The project's own checks
 ------------------------
@@ -175,9 +190,18 @@ The project's own checks
 
 The layout picture in the README is of this run's final layout (``make picture`` on the clone's build).
 
+The clock wire report (``make clock_wires``), which ``make signoff`` does not run, was run afterwards on the clone's final layout with 4 threads. It found 2,482 tree loads on 608 buffer-driven tree nets and none with more than 20 ps of wire at FF; the largest is 18.1 ps, from ``clkbuf_5_21_0_clk_main_regs`` to two of its 16 leaf buffers, 43 and 47 um away, as in release 1.2.
+
+The same layout at later commits
+--------------------------------
+
+The commits after f953e91 change the testbench and its vectors (burst enables, beats and burst reports found by their reset epoch, runs/bench-mutants.rst), add proofs of four hand mutants and run them in ``make signoff``, and change documents. No stage of the flow reads them. ``make signoff THREADS=14`` at commit 12d4336, in the same clone after the release run, rebuilt no stage and ran sign-off, the project's own checks and the mutant proofs on the release layout in 37 minutes (11.3 GB peak). It gave SIGNOFF PASS with 30 checks, bench, gate simulation, mutants, coverage and record among them, ``PROOFS PASS: 8 of 8 proved``, every other own check passing, and exit status 0.
+
+A following ``signoff run signoff/redshank_utc.toml --record`` in the clone at 12d4336 gave SIGNOFF PASS with 29 checks and wrote runs/signoff.csv from the release layout, so later runs are compared with release 1.2.1's figures (hold at FF 0.006902 ns, cell area 14,811.7 um2, wire 638,573 um) instead of release 1.2's.
+
 What was not checked
 --------------------
 
 - No run of these scripts on another machine was made. The stages up to detailed routing repeat release 1.2's at 7, 8 and 14 threads on this machine.
-- The mutant proofs (``make mutant_proofs``) were not part of ``make signoff`` at f953e91.
-- The cause of the 1.1 ps between the flow's and sign-off's hold at FF was not traced.
+- The mutant proofs (``make mutant_proofs``) were not part of ``make signoff`` at f953e91; they ran at 12d4336 on the same layout (above).
+- The two timing sessions of the hold table above ran once each, outside the flow, with 4 threads: one read only the FF Liberty, the other the flow's set-up of both corners (flow/common.tcl), and each read the final database, the final stage's extraction and constraints/flow.sdc. The flow was not changed for it.

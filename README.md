@@ -35,7 +35,7 @@ Every figure is from the release 1.2.1 run (fresh clone, runs/release-1.2.1.rst)
 | Bench runs | all pass | 12 of 12 | release run |
 | Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,721 Mb/s with the read debt's fill (49,767 in release 1.1) | release run, `test=workload` |
 | Bursts of short packets | every burst ends on its grant, for any packet size | 120 packets of 44 bytes end on the grant with 23% idle fill, 1-byte packets with 80% (`FIGURE small_packet_fill_percent`, `smallest_packet_fill_percent`); release 1.1 overran by 48 beats | release run, `test=short_packets` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20; the survivors 7 and 12 are proved to change no output (tests/mutants/prove.py, runs/bench-mutants.rst) | release run |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20; the survivors 7 and 12 are proved to change no output (tests/mutants/prove.py, runs/bench-mutants.rst), and so are the four hand mutants of the read debt and the command register that the bench did not catch | release run; the hand mutant proofs in `make signoff` at 12d4336 on the release layout |
 | Coverage over all runs | 90% of lines and of branches | 99.22% of lines and 98.65% of branches | release run |
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | doc/plan.rst |
 | Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode for a start at lane 0 of its beat, 138 and 180 at lanes 1 and 2; every burst of every run is held to them | release run, bench |
@@ -87,7 +87,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 Sign-off lists nothing as pending (there is no signoff/pending). These are the open items of release 1.2.1:
 
-- Sign-off reads +6.9 ps of hold at FF at the input `ing_tlast`, where the flow's final stage reads +8.0 ps at a register pair; the cause of the difference was not traced (runs/release-1.2.1.rst). Both lie above the 5 ps that the plan leaves for timing at the chip level.
+- Sign-off reads +6.9 ps of hold at FF at the input `ing_tlast`, where the flow's final stage reads +8.0 ps at a register pair; the port budgets, which the SDC counts from the mean clock arrival when it is read, see a clock arrival 1.3 ps later at FF when the slow and the fast corner share one session, as in the final stage and the repair round, than sign-off sees with one corner, so the round repairs input port paths at FF on a view 1.3 ps too good (runs/release-1.2.1.rst). Reading the budgets in a one-corner session for the hold repair at FF waits for the next layout. Both lie above the 5 ps that the plan leaves for timing at the chip level.
 - The setup margin of 10 ps at SS rests on the 8.3 ps between release 1.1's two runs. The first rebuild of release 1.2 saw 23.4 ps between two runs; the incremental global route's rip-up of nets through congested gcells was one cause, and it is removed. Release 1.2's runs at 7 and 8 threads and release 1.2.1's at 14 threads on this machine then gave the same figures up to detailed routing, but no run on another machine was made (doc/plan.rst).
 - The read debt is conservative: it ignores the LDPC gaps and the buffering ahead of the line, so runs of 45- to 56-byte packets, which release 1.1 sent without fill, now carry 0.5 to 3 idle words a packet (doc/interface.rst, Packet rates). Release 1.1's short-packet fault is fixed (design review, row C8).
 - The frozen read-to-output figure assumes that the fragmenter has finished the burst before by the release and that no descriptor write meets the burst's first descriptor read. Otherwise the first read comes later, by one cycle behind a descriptor write and by up to 21 lanes in XGS-PON mode in a variant of the `short_packets` run; how late it can be is not bounded (design review, rows D12 and D13). The runs keep to both conditions.
