@@ -50,6 +50,7 @@ module alloc_scheduler
     logic        dbru;
     logic        mode_50g;
     profile_t    profile;
+    logic        too_small;
   } payload_t;
 
   function automatic logic [1:0] residue_add(input logic [1:0] left, input logic [1:0] right);
@@ -243,6 +244,7 @@ module alloc_scheduler
   logic                  stage_discard;
   logic                  overlap_discard;
   logic                  burst_begun;
+  logic                  small_discard;
   logic                  event_pop;
   logic                  release_decide;
   logic                  release_taken;
@@ -252,7 +254,7 @@ module alloc_scheduler
   entry_t                head_entry;
 
   assign record_accept = record_valid & record_ready;
-  assign occupancy_next = occupancy + COUNT_BITS'(record_accept) - COUNT_BITS'(stage_discard) - COUNT_BITS'(overlap_discard) - COUNT_BITS'(burst_begun);
+  assign occupancy_next = occupancy + COUNT_BITS'(record_accept) - COUNT_BITS'(stage_discard) - COUNT_BITS'(overlap_discard) - COUNT_BITS'(burst_begun) - COUNT_BITS'(small_discard);
   assign event_count_next = event_count + COUNT_BITS'(stage_discard) + COUNT_BITS'(overlap_discard) - COUNT_BITS'(event_pop);
 
   // Every record in the scheduler can raise at most one event, so an event never finds the queue full.
@@ -323,6 +325,9 @@ module alloc_scheduler
   logic [1:0]  stage2_profile;
   logic        stage2_clk;
   profile_t    stage2_profile_copy;
+  logic [6:0]  stage2_fec_words;
+  logic [4:0]  stage2_overhead;
+  logic        stage2_too_small;
   logic [23:0] stage2_key;
   logic [23:0] stage2_distance;
 
@@ -355,8 +360,16 @@ module alloc_scheduler
   end
 
   assign stage2_profile_copy = profile[stage2_profile];
+
+  // X < 0 exactly when the grant is shorter than one FEC group and the overhead,
+  // because a whole block always holds more data words than the overhead.
+  assign stage2_overhead = 5'd3 + (stage2_ploam ? 5'd12 : 5'd0) + {4'd0, stage2_dbru};
+  assign stage2_fec_words = active_mode_50g ? 7'(G50_GAP_WORDS) : 7'(XGS_PARITY_WORDS);
+  assign stage2_too_small = stage2_grant_words < ({9'd0, stage2_fec_words} + {11'd0, stage2_overhead});
   assign stage2_key = stage2_frame_time + stage2_offset;
-  assign stage2_distance = stage2_frame_time + stage2_offset - compare_time;
+  // Measure from this cycle's line time, which the compare time reaches in stage 3. Stage 4 compares with
+  // the next one, so a record that falls due before it can be compared is late rather than released late.
+  assign stage2_distance = stage2_frame_time + stage2_offset - line_time;
 
   // Stage 3: late check, last lane, its beat position
 
@@ -457,6 +470,7 @@ module alloc_scheduler
     stage2_payload.dbru = stage2_dbru;
     stage2_payload.mode_50g = active_mode_50g;
     stage2_payload.profile = stage2_profile_copy;
+    stage2_payload.too_small = stage2_too_small;
   end
 
   // The slots hold no reset, because a slot is read only through an entry that holds it.
@@ -645,6 +659,7 @@ module alloc_scheduler
   logic        release_clk;
   logic        last_valid;
   logic [23:0] last_free_key;
+  logic        burst_queued;
 
   // A record that inserts ahead of the head this cycle becomes the head, so the decision waits for it.
   assign head_ready = entry_valid[0] & head_due & ~pop_pending & ~(table_insert & ~entry_before[0]);
@@ -668,7 +683,7 @@ module alloc_scheduler
       release_taken <= release_decide;
       overlap_discard <= overlap_found;
       release_valid <= release_decide | (release_valid & ~release_ready);
-      if (release_taken) begin
+      if (burst_queued) begin
         last_valid <= 1'b1;
         last_free_key <= head_entry.free_key;
       end else if (not_after(last_free_key, compare_time_lead)) begin
@@ -694,7 +709,13 @@ module alloc_scheduler
     release_alloc.mode_50g <= head_payload.mode_50g;
     release_alloc.profile <= head_payload.profile;
     release_alloc.release_time <= due_time;
+    release_alloc.too_small <= head_payload.too_small;
   end
+
+  // A grant too small for its burst is discarded by the fragmenter, so it frees its entry at release
+  // and neither counts as the burst before nor waits for a first beat.
+  assign small_discard = release_taken & release_alloc.too_small;
+  assign burst_queued = release_taken & ~release_alloc.too_small;
 
   // Released allocations until their bursts begin
 
@@ -722,16 +743,16 @@ module alloc_scheduler
       end
     end else begin
       burst_begun <= (begin_count != '0) & ~burst_begun & ~begin_stale & earlier(begin_head_time, compare_time);
-      begin_stale <= burst_begun | (release_taken & (begin_tail == begin_head));
+      begin_stale <= burst_begun | (burst_queued & (begin_tail == begin_head));
       begin_head_time <= begin_time[begin_head];
-      if (release_taken) begin
+      if (burst_queued) begin
         begin_time[begin_tail] <= head_entry.key + BEGIN_OFFSET;
         begin_tail <= next_index(begin_tail);
       end
       if (burst_begun) begin
         begin_head <= next_index(begin_head);
       end
-      begin_count <= begin_count + COUNT_BITS'(release_taken) - COUNT_BITS'(burst_begun);
+      begin_count <= begin_count + COUNT_BITS'(burst_queued) - COUNT_BITS'(burst_begun);
     end
   end
 

@@ -123,6 +123,8 @@ module config_regs
         status = STATUS_BAD_VALUE;
       end else if (is_global && (word[2:0] == WORD_MODE[2:0]) && mode_change && !pipeline_empty) begin
         status = STATUS_REFUSED;
+      end else if (is_global && (word[2:0] == WORD_LINE_TIME[2:0]) && !pipeline_empty) begin
+        status = STATUS_REFUSED;
       end else if (is_buffer_window && (data[25:16] > 10'd512)) begin
         status = STATUS_BAD_VALUE;
       end else if (is_ring_window && (data[24:16] > 9'd256)) begin

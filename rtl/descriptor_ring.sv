@@ -46,7 +46,7 @@ module descriptor_ring
   logic [7:0]  tail_next;
   logic [10:0] write_sum;
   logic [9:0]  write_offset_next;
-  logic [11:0] write_length_words;
+  logic [12:0] write_length_words;
   logic [23:0] words_written_next;
   logic [8:0]  tail_count_next;
 
@@ -56,8 +56,8 @@ module descriptor_ring
   assign tail_next = (tail_step == ring_size_written) ? 8'd0 : tail_step[7:0];
   assign write_sum = {1'b0, write_offset[write_queue]} + {1'b0, write_words};
   assign write_offset_next = (write_sum >= {1'b0, buffer_size_written}) ? 10'(write_sum - {1'b0, buffer_size_written}) : write_sum[9:0];
-  assign write_length_words = write_length[13:2] + {11'd0, |write_length[1:0]};
-  assign words_written_next = words_written[write_queue] + {12'd0, write_length_words};
+  assign write_length_words = {1'b0, write_length[13:2]} + {12'd0, |write_length[1:0]};
+  assign words_written_next = words_written[write_queue] + {11'd0, write_length_words};
   assign tail_count_next = tail_count[write_queue] + 9'd1;
 
   // pop path, computed once for the popped queue

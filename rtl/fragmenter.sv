@@ -172,8 +172,6 @@ module fragmenter
   logic [NUM_QUEUES-1:0] queue_match;
   logic                  match_found;
   logic [2:0]            match_queue;
-  logic [4:0]            release_overhead;
-  logic [6:0]            release_fec_words;
   logic                  release_too_small;
   logic                  release_accept;
 
@@ -210,11 +208,7 @@ module fragmenter
 
   assign match_found = |queue_match;
 
-  // X < 0 exactly when the grant is shorter than one FEC group and the overhead,
-  // because a whole block always holds more data words than the overhead.
-  assign release_overhead = 5'd3 + (release_alloc.ploam ? 5'd12 : 5'd0) + {4'd0, release_alloc.dbru};
-  assign release_fec_words = release_alloc.mode_50g ? 7'(G50_GAP_WORDS) : 7'(XGS_PARITY_WORDS);
-  assign release_too_small = release_alloc.grant_words < ({9'd0, release_fec_words} + {11'd0, release_overhead});
+  assign release_too_small = release_alloc.too_small;
 
   assign release_ready = !reset && allocation_push_ready && opening_push_ready && ploam_push_ready && !event_pending;
   assign release_accept = release_valid && release_ready;

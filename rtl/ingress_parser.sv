@@ -257,7 +257,7 @@ module ingress_parser
                     & (command_valid | (settle != 2'd0) | (commit_recent & (commit_recent_queue == dest[2:0])));
   assign blocked = hold_start
                  | (good_data & word_valid & ~buffer_write_ready)
-                 | (config_good & command_valid & ~command_ready)
+                 | (config_beat & command_valid & ~command_ready)
                  | (raise_event & event_valid & ~event_ready)
                  | (commit & (commit_count == 2'd2) & ~descriptor_issue);
   assign advance = head_valid & ~blocked;

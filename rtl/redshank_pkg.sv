@@ -62,6 +62,7 @@ package redshank_pkg;
     logic        mode_50g;
     profile_t    profile;
     logic [23:0] release_time;
+    logic        too_small;
   } release_t;
 
   // burst parameters that travel with the first word of a burst
