@@ -7,6 +7,7 @@ module config_regs
   input  logic reset,
   input  logic command_valid,
   output logic command_ready,
+  output logic command_pending,
   input  logic [63:0] command,
   output logic reply_valid,
   input  logic reply_ready,
@@ -335,6 +336,7 @@ module config_regs
 
   assign read_advance = read_valid & (~reply_valid | reply_ready);
   assign command_ready = ~read_valid | read_advance;
+  assign command_pending = read_valid | reply_valid;
   assign accept = command_valid & command_ready;
 
   always_ff @(posedge clk) begin

@@ -29,6 +29,7 @@ module ingress_parser
   output logic [9:0] descriptor_write_words,
   output logic command_valid,
   input  logic command_ready,
+  input  logic command_pending,
   output logic [63:0] command,
   output logic [NUM_QUEUES-1:0] queue_busy,
   output logic event_valid,
@@ -249,15 +250,17 @@ module ingress_parser
   assign commit = good_data & head.last;
   assign word_complete = good_data & ((beat_slot == 2'd3) | head.last);
 
-  // stall on a full resource; a data packet starts only once earlier commands are applied
+  // stall on a full resource; a packet starts and a bad command beat is dropped only once
+  // every earlier command has posted its reply
   logic hold_start;
   logic blocked;
 
   assign hold_start = first & (dest != CONFIG_QUEUE)
-                    & (command_valid | (settle != 2'd0) | (commit_recent & (commit_recent_queue == dest[2:0])));
+                    & (command_valid | command_pending | (settle != 2'd0) | (commit_recent & (commit_recent_queue == dest[2:0])));
   assign blocked = hold_start
                  | (good_data & word_valid & ~buffer_write_ready)
-                 | (config_beat & command_valid & ~command_ready)
+                 | (config_good & command_valid & ~command_ready)
+                 | (config_bad & (command_valid | command_pending))
                  | (raise_event & event_valid & ~event_ready)
                  | (commit & (commit_count == 2'd2) & ~descriptor_issue);
   assign advance = head_valid & ~blocked;

@@ -154,6 +154,7 @@ module redshank_utc
 
   logic         command_valid;
   logic         command_ready;
+  logic         command_pending;
   logic [63:0]  command;
 
   logic         ingress_event_valid;
@@ -194,6 +195,7 @@ module redshank_utc
     .descriptor_write_words  (descriptor_write_words),
     .command_valid           (command_valid),
     .command_ready           (command_ready),
+    .command_pending         (command_pending),
     .command                 (command),
     .queue_busy              (queue_busy),
     .event_valid             (ingress_event_valid),
@@ -609,6 +611,7 @@ module redshank_utc
     .reset                   (reset_main),
     .command_valid           (command_valid),
     .command_ready           (command_ready),
+    .command_pending         (command_pending),
     .command                 (command),
     .reply_valid             (reply_valid),
     .reply_ready             (reply_ready),
