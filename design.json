@@ -79,7 +79,8 @@
       "+test=backtoback",
       "+test=laser",
       "+test=small_packets",
-      "+test=short_packets"
+      "+test=short_packets",
+      "+test=long_packets"
     ]
   },
   "spec": "doc/interface.rst",

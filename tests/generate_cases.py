@@ -1422,6 +1422,56 @@ def run_small_packets(builder):
     builder.end(last + 400)
 
 
+def run_long_packets(builder):
+    start = builder.reset()
+    builder.status_ready(0, 1)
+
+    # Whole buffer to queue 7
+    cycle = builder.write(start + 8, rm.REG_MODE, 1)
+    for queue in range(7):
+        cycle = builder.write(cycle + 1, rm.reg_buffer_window(queue), 0)
+    cycle = builder.write(cycle + 1, rm.reg_buffer_window(7), 512 << 16 | 0)
+    for sync_cycle in range(302, 40000, 4000):
+        builder.sync(sync_cycle)
+
+    # Each packet takes the whole window, so the next one is offered once its credit is back. After the
+    # first packet a grant of seven code blocks carries what the first allocation left.
+    cycle = 400
+    builder.dbru_bursts = []
+    for size, rest in ((16381, 6000), (16380, 3780), (16382, 3780), (16383, 3780)):
+        builder.packet(cycle, 7, size)
+        first = builder.lane_after(cycle + 3000)
+        second = (first + burst_lanes(1200) + 300) & rm.MASK24
+        builder.dbru_bursts.append((size, builder.grant(cycle + 2500, 1031, first, 1200, dbru=1)))
+        builder.dbru_bursts.append((size, builder.grant(cycle + 2500, 1031, second, rest, dbru=1)))
+        cycle = builder.lane_cycle(second, cycle) + burst_lanes(rest) // 3 + 400
+
+    # An empty queue reports nothing left
+    builder.dbru_bursts.append((16383, builder.grant(cycle, 1031, builder.lane_after(cycle + 600), 100, dbru=1)))
+    builder.end(cycle + 1200)
+
+
+def check_long_packets(builder, merged, model):
+    # Each DBRu must count the whole packet, ceil(bytes / 4) words, less what earlier bursts sent
+    written = 0
+    sent = 0
+    counted = set()
+    for size, number in builder.dbru_bursts:
+        if size not in counted:
+            counted.add(size)
+            written += rm.ceil_div(size, 4)
+        burst = model.bursts.get(number)
+        if burst is None or number not in merged["figures"] or merged["figures"][number]["optional"]:
+            raise SystemExit("long_packets: allocation %d has no required burst" % number)
+        if burst.occupancy != written - sent:
+            raise SystemExit("long_packets: burst %d reports %d words, the run needs %d"
+                             % (number, burst.occupancy, written - sent))
+        words = sum(rm.ceil_div(frame.length, 4) for frame in burst.frames if frame.packet is not None)
+        print("  burst %d after the packet of %d bytes: DBRu %d words, then %d payload words sent"
+              % (number, size, burst.occupancy, words))
+        sent += words
+
+
 def grant_for(words, mode):
     # Smallest grant whose data part holds exactly this many words
     grant_size = words
@@ -1945,6 +1995,7 @@ RUNS = {
     "laser": run_laser,
     "small_packets": run_small_packets,
     "short_packets": run_short_packets,
+    "long_packets": run_long_packets,
 }
 
 
@@ -1977,6 +2028,8 @@ def main():
             check_workload(builder, merged, model)
         if name == "short_packets":
             check_short_packets(builder, merged, model)
+        if name == "long_packets":
+            check_long_packets(builder, merged, model)
         check_eligibility(builder, model)
         if arguments.check:
             if not run_matches(builder, merged):

@@ -322,3 +322,16 @@ def test_32_and_36_byte_packets_carry_five_and_six_idle_words():
                            ("data", 9), ("idle", 6), ("data", 8), ("idle", 5), ("data", 8)]
     assert [frame.length for frame in frames[1:10:2]] == [12, 12, 16, 16, 12]
     print("50G-PON, 32- and 36-byte packets: idle frames of PLI 12 and 16 between them")
+
+
+# Packets at the ingress limit
+def test_longest_packets_count_4096_words():
+    run = model.Model(model.Timing("fast"))
+    counts = []
+    for index, size in enumerate((16380, 16381, 16382, 16383)):
+        before = run.written[7]
+        run._descriptor(0, model.Packet(index, 7, 0x107, bytes(size)))
+        counts.append(run.written[7] - before)
+    assert counts == [4095, 4096, 4096, 4096]
+    print("words written for 16,380 to 16,383 bytes: %s" % counts)
+
