@@ -80,7 +80,9 @@
       "+test=laser",
       "+test=small_packets",
       "+test=short_packets",
-      "+test=long_packets"
+      "+test=long_packets",
+      "+test=command_wait",
+      "+test=command_backlog"
     ]
   },
   "spec": "doc/interface.rst",

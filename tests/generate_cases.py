@@ -1472,6 +1472,75 @@ def check_long_packets(builder, merged, model):
         sent += words
 
 
+def bad_commands_behind(builder, cycle, reads):
+    """A stalled status stream, reads of ONU_ID until the ninth waits for room for its reply, then twenty
+    command beats with a bad tkeep. Each event must come after the replies ahead of it, with none dropped."""
+    builder.status_ready(cycle, 0)
+    cycle += 20
+    for _ in range(reads):
+        cycle = builder.read(cycle, rm.REG_ONU_ID)
+    builder.waits.append((reads, builder.tag - 1))
+
+    # Offer the bad beats once the ninth read waits, since the decode delay is left open
+    cycle += 50
+    beats = []
+    for index in range(20):
+        command = rm.make_command(0x02, 0x80 + index, rm.REG_ONU_ID, 0x100 + index)
+        beats.append(rm.make_beat(command, [0x7F, 0x00, 0xFE, 0x0F][index % 4], int(index == 19), 15, 0))
+    cycle = builder.offer(cycle, beats)
+    builder.status_ready(cycle + 400, 1)
+
+    # Read and clear the drop count
+    cycle = builder.read(cycle + 600, rm.REG_STATUS_DROPS)
+    cycle = builder.write(cycle + 1, rm.REG_STATUS_DROPS, 0xFFFF)
+    return builder.read(cycle + 1, rm.REG_ONU_ID) + 100
+
+
+def check_command_waits(builder, model):
+    # In every section the twenty events must follow the reply to the last read, with nothing dropped
+    events = sorted(record.posted for record in model.status_records if record.kind == rm.STATUS_ERROR)
+    if len(events) != 20 * len(builder.waits) or model.status_drops:
+        raise SystemExit("%s: %d error events posted and %d dropped" % (builder.name, len(events), model.status_drops))
+    for section, (reads, tag) in enumerate(builder.waits):
+        reply = [record.posted for record in model.status_records
+                 if record.kind == rm.STATUS_REPLY and record.words[0] >> 16 & 0xFF == tag][0]
+        first = events[20 * section]
+        if first <= reply:
+            raise SystemExit("%s: an event of the section of %d reads comes before the last reply" % (builder.name, reads))
+        print("  %d reads: last reply posted in cycle %d, the 20 error events from cycle %d" % (reads, reply, first))
+
+
+def run_command_wait(builder):
+    start = builder.reset()
+    builder.status_ready(0, 1)
+    builder.waits = []
+
+    # Twenty reads into a stalled status stream, then a drained stream
+    builder.status_ready(start + 10, 0)
+    cycle = start + 20
+    for address in every_register()[:20]:
+        cycle = builder.read(cycle, address)
+    builder.status_ready(cycle + 300, 1)
+
+    # No read behind the waiting one, then one
+    cycle += 500
+    for reads in (9, 10):
+        cycle = bad_commands_behind(builder, cycle, reads)
+    builder.end(cycle + 200)
+
+
+def run_command_backlog(builder):
+    start = builder.reset()
+    builder.status_ready(0, 1)
+    builder.waits = []
+
+    # Two and three reads behind the waiting one
+    cycle = start + 100
+    for reads in (11, 12):
+        cycle = bad_commands_behind(builder, cycle, reads)
+    builder.end(cycle + 200)
+
+
 def grant_for(words, mode):
     # Smallest grant whose data part holds exactly this many words
     grant_size = words
@@ -1996,6 +2065,8 @@ RUNS = {
     "small_packets": run_small_packets,
     "short_packets": run_short_packets,
     "long_packets": run_long_packets,
+    "command_wait": run_command_wait,
+    "command_backlog": run_command_backlog,
 }
 
 
@@ -2030,6 +2101,8 @@ def main():
             check_short_packets(builder, merged, model)
         if name == "long_packets":
             check_long_packets(builder, merged, model)
+        if name in ("command_wait", "command_backlog"):
+            check_command_waits(builder, model)
         check_eligibility(builder, model)
         if arguments.check:
             if not run_matches(builder, merged):

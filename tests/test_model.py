@@ -335,3 +335,26 @@ def test_longest_packets_count_4096_words():
     assert counts == [4095, 4096, 4096, 4096]
     print("words written for 16,380 to 16,383 bytes: %s" % counts)
 
+
+def test_bad_command_beat_waits_behind_a_reply():
+    # Nine reads fill the stalled status queue and the ninth waits, so the bad beat behind it is taken only
+    # once the stream moves again, and its event then finds room
+    run = model.Model(model.Timing("slow"))
+    run.add(model.STIM_MAIN_RESET, 0, 20)
+    run.add(model.STIM_DS_RESET, 0, 15)
+    run.add(model.STIM_STATUS_READY, 30, 0)
+    for tag in range(9):
+        command = model.make_command(0x01, tag, model.REG_ONU_ID)
+        run.add(model.STIM_INGRESS, 40, model.make_beat(command, 0xFF, 1, 15, 0))
+    bad = model.make_command(0x02, 0x40, model.REG_ONU_ID, 0x155)
+    run.add(model.STIM_INGRESS, 100, model.make_beat(bad, 0x7F, 1, 15, 0))
+    run.add(model.STIM_STATUS_READY, 300, 1)
+    run.add(model.STIM_END, 600)
+    run.run(601)
+    assert run.outcome()["hazards"] == []
+    replies = [record for record in run.status_records if record.kind == model.STATUS_REPLY]
+    events = [record for record in run.status_records if record.kind == model.STATUS_ERROR]
+    assert len(replies) == 9 and len(events) == 1 and run.status_drops == 0
+    assert events[0].posted > replies[-1].posted > 300
+    assert run.registers[model.REG_ONU_ID] == 0
+    print("ninth reply posted in cycle %d, error event 6 in cycle %d" % (replies[-1].posted, events[0].posted))
