@@ -834,12 +834,7 @@ class Model:
         }
         allocation = Allocation(record, start, self.segment.mode, copy, eqd)
         space = data_words(record.grant_size, allocation.mode) - overhead_words(record.ploamu, record.dbru)
-        if space < 0:
-            if self.timing.choice():
-                record.fate = "error 5"
-                self.post_error(cycle, ERROR_TOO_SMALL, record.alloc_id, ("grant", record.index))
-                return
-            allocation.small = True
+        allocation.small = space < 0
         record.fate = "staged"
         self.table.append(allocation)
 
@@ -856,18 +851,22 @@ class Model:
     def _release_one(self, cycle, beat, time, allocation):
         allocation.released = True
         record = allocation.record
-        if allocation.small:
-            record.fate = "error 5"
-            allocation.free_at = cycle + self.timing.delay("overlap_free")
-            self.post_error(cycle, ERROR_TOO_SMALL, record.alloc_id, ("grant", record.index))
-            return
         offset = (allocation.start - time) & MASK24
         first_beat = beat + offset // LANES_PER_BEAT
         position = offset % LANES_PER_BEAT
+
+        # Check the overlap first, so that a grant both too small and overlapping gets error 7
         if self.last_burst_end is not None and first_beat <= self.last_burst_end:
             record.fate = "error 7"
             allocation.free_at = cycle + self.timing.delay("overlap_free")
             self.post_error(cycle, ERROR_OVERLAP, record.alloc_id, ("grant", record.index))
+            return
+
+        # Discard a grant too small for its burst, which frees its entry and is not the burst before
+        if allocation.small:
+            record.fate = "error 5"
+            allocation.free_at = cycle + self.timing.delay("overlap_free")
+            self.post_error(cycle, ERROR_TOO_SMALL, record.alloc_id, ("grant", record.index))
             return
         # A quiet packet's descriptor is written by the first burst release after the packet was taken
         for queue in self.queues:
@@ -1160,8 +1159,11 @@ class Model:
                     self.pending_mode = new
                     self.frame_table = {}
         elif address == REG_LINE_TIME:
-            self.pending_preset = data & MASK24
-            self.frame_table = {}
+            if self._allocations_present(cycle):
+                status = 2
+            else:
+                self.pending_preset = data & MASK24
+                self.frame_table = {}
         elif address == REG_STATUS_DROPS:
             self.status_drops &= ~data & 0xFFFF
         elif address in [reg_buffer_window(q) for q in range(8)] + [reg_ring_window(q) for q in range(8)]:

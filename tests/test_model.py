@@ -322,3 +322,58 @@ def test_32_and_36_byte_packets_carry_five_and_six_idle_words():
                            ("data", 9), ("idle", 6), ("data", 8), ("idle", 5), ("data", 8)]
     assert [frame.length for frame in frames[1:10:2]] == [12, 12, 16, 16, 12]
     print("50G-PON, 32- and 36-byte packets: idle frames of PLI 12 and 16 between them")
+
+
+# Release of grants too small for their bursts
+def small_grant_run(records):
+    run = model.Model(model.Timing("fast"))
+    run.add(model.STIM_MAIN_RESET, 0, 20)
+    run.add(model.STIM_DS_RESET, 0, 15)
+    run.add(model.STIM_FRAME_SYNC, 122, 0)
+    for record in records:
+        run.add(model.STIM_GRANT, 150, record)
+    run.add(model.STIM_END, 3000)
+    run.run(3001)
+    outcome = run.outcome()
+    assert outcome["hazards"] == []
+    return run, outcome
+
+
+def test_too_small_grant_is_not_the_burst_before():
+    # X = max(0, 10 - 8) - 3 = -1, and its would-be burst of 32 lanes covers the next start
+    run, outcome = small_grant_run([model.make_record(1, 0, 1000, 10), model.make_record(2, 0, 1012, 40)])
+    assert [record.fate for record in run.records] == ["error 5", "sent"]
+    assert list(outcome["figures"]) == [1]
+    errors = [item["words"][0] for item in outcome["status"][model.STATUS_ERROR]]
+    assert errors == [0x35000001]
+    print("error events %s, burst of record 1 at lane %d" % (errors, outcome["figures"][1]["start"]))
+
+
+def test_too_small_grant_inside_the_burst_before_overlaps():
+    run, outcome = small_grant_run([model.make_record(1, 0, 1000, 40), model.make_record(2, 0, 1030, 5)])
+    assert [record.fate for record in run.records] == ["sent", "error 7"]
+    errors = [item["words"][0] for item in outcome["status"][model.STATUS_ERROR]]
+    assert errors == [0x37000002]
+    print("error events %s" % errors)
+
+
+# LINE_TIME writes against allocations in flight
+def test_line_time_write_waits_for_an_empty_pipeline():
+    run = model.Model(model.Timing("fast"))
+    run.add(model.STIM_MAIN_RESET, 0, 20)
+    run.add(model.STIM_DS_RESET, 0, 15)
+    run.add(model.STIM_FRAME_SYNC, 122, 0)
+    run.add(model.STIM_GRANT, 150, model.make_record(1, 0, 1000, 40))
+    for tag, cycle in ((1, 400), (2, 2500)):
+        command = model.make_command(0x02, tag, model.REG_LINE_TIME, 5000)
+        run.add(model.STIM_INGRESS, cycle, model.make_beat(command, 0xFF, 1, 15, 0))
+    run.add(model.STIM_FRAME_SYNC, 2822, 1)
+    run.add(model.STIM_END, 3000)
+    run.run(3001)
+    outcome = run.outcome()
+    assert outcome["hazards"] == []
+    statuses = [item["words"][0] >> 24 & 0xF for item in outcome["status"][model.STATUS_REPLY]]
+    assert statuses == [2, 0]
+    assert run.records[0].fate == "sent"
+    assert outcome["timeline"][-1] == (2822, 5000, model.XGS_PON)
+    print("reply statuses %s, preset applied at cycle %d" % (statuses, outcome["timeline"][-1][0]))
