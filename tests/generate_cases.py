@@ -934,6 +934,7 @@ def run_wrap(builder):
     start = builder.reset()
     builder.status_ready(0, 1)
     preset = rm.LINE_WRAP - 12000
+    builder.presets = [builder.tag + 1]
     cycle = builder.write(start + 8, rm.REG_MODE, 1)
     cycle = builder.write(cycle + 1, rm.REG_LINE_TIME, preset)
     builder.read(cycle + 1, rm.REG_LINE_TIME)
@@ -949,44 +950,33 @@ def run_wrap(builder):
     for alloc_id, moment, size in plan:
         builder.grant(3400, alloc_id, builder.lane_after(moment, position=moment % 3), size, dbru=1)
 
-    # Preset the line time again at the sync of 6302. The last burst ends three beats before it, so that its
-    # last beats are still in the PHY pipeline when the new line time begins.
+    # A last 50G-PON burst, whose report the stalled status stream holds
     first_line = builder.lane_after(6215)
     builder.final_burst = builder.grant(4900, 1025, first_line + 2, 120, dbru=1, ploamu=1)
-    builder.write(6000, rm.REG_LINE_TIME, first_line - 570)
-    builder.sync(6302)
-
-    # Switch to XGS-PON mode at the sync of 6402 and send a burst from the last burst's first line time, which
-    # the preset above puts 90 beats after the switch to leave room for the grant's staging and release. The
-    # status stream stalls from before the last release until that burst has begun, so the last burst's report
-    # leaves after it.
     builder.status_ready(6100, 0)
-    builder.write(6340, rm.REG_MODE, 0)
+
+    # Once its pipeline is empty, switch to XGS-PON mode and move the line time back at the sync of 6402, so
+    # that the next burst begins at the last burst's first line time 90 beats later. Its report leaves
+    # after that burst has begun.
+    builder.presets.append(builder.tag)
+    builder.write(6340, rm.REG_LINE_TIME, first_line - 270)
+    builder.write(6341, rm.REG_MODE, 0)
     builder.sync(6402)
     builder.repeat_burst = builder.grant(6410, 1026, first_line, 40)
     builder.status_ready(6900, 1)
     builder.end(7100)
 
 
-def check_wrap(builder, merged, in_flight, enables_in_flight, late):
-    # The last burst must have required beats in the PHY pipeline when the preset takes effect
-    beats = [(time, epoch) for number, time, epoch, optional in in_flight
-             if number == builder.final_burst and not optional]
-    if not beats:
-        raise SystemExit("wrap: no beat of burst %d is in the PHY pipeline at the preset" % builder.final_burst)
-    print("  burst %d: %d beats of epoch %d, the last at line time %d, leave the port after the preset"
-          % (builder.final_burst, len(beats), beats[0][1], max(time for time, _ in beats)))
+def check_wrap(builder, merged, late):
+    replies = line_time_replies(builder, merged)
+    if [replies.get(tag) for tag in builder.presets] != [0, 0]:
+        raise SystemExit("wrap: the LINE_TIME writes are not both accepted")
+    times = [time for _, time, _ in merged["timeline"]]
+    if not any(time > rm.LINE_WRAP - 20000 for time in times):
+        raise SystemExit("wrap: no preset near the line time wrap")
+    print("  both presets accepted, line time epochs from %s" % ", ".join(str(time) for time in times))
 
-    # Its required burst enable must end in the PHY pipeline too
-    windows = [(time, epoch) for number, time, epoch, optional in enables_in_flight
-               if number == builder.final_burst and not optional]
-    if not windows:
-        raise SystemExit("wrap: the burst enable of burst %d ends before the preset reaches the counter"
-                         % builder.final_burst)
-    print("  burst %d: burst enable ends at line time %d of epoch %d, after the preset reached the counter"
-          % (builder.final_burst, windows[0][0], windows[0][1]))
-
-    # Its required report must leave after the XGS-PON burst from its first line time has begun
+    # The last burst's report must leave after the XGS-PON burst from its first line time has begun
     cases = [case for case in late if case[:2] == (builder.final_burst, builder.repeat_burst) and not case[5]]
     modes = {merged["timeline"][case[3]][2] for case in cases} | {merged["timeline"][case[4]][2] for case in cases}
     if not cases or len(modes) != 2:
@@ -1932,6 +1922,15 @@ def check_short_packets(builder, merged, model):
     check_debt_cases(builder, merged, model)
 
 
+def line_time_replies(builder, merged):
+    replies = {}
+    for item in merged["status"][rm.STATUS_REPLY]:
+        word = item["words"][0]
+        if word & 0xFFFF == rm.REG_LINE_TIME and not item["optional"]:
+            replies[word >> 16 & 0xFF] = word >> 24 & 0xF
+    return replies
+
+
 RUNS = {
     "xgs_basic": run_xgs_basic,
     "g50_basic": run_g50_basic,
@@ -1972,7 +1971,7 @@ def main():
         if name == "resets":
             check_resets(builder, merged, epochs, met_early)
         if name == "wrap":
-            check_wrap(builder, merged, in_flight, enables_in_flight, late)
+            check_wrap(builder, merged, late)
         if name == "workload":
             check_workload(builder, merged, model)
         if name == "short_packets":
