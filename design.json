@@ -79,7 +79,10 @@
       "+test=backtoback",
       "+test=laser",
       "+test=small_packets",
-      "+test=short_packets"
+      "+test=short_packets",
+      "+test=small_grants",
+      "+test=late_records",
+      "+test=presets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1922,6 +1922,124 @@ def check_short_packets(builder, merged, model):
     check_debt_cases(builder, merged, model)
 
 
+def run_small_grants(builder):
+    start = builder.reset()
+    builder.status_ready(0, 1)
+    builder.write(start + 8, rm.reg_preamble_words(1), 100)
+    for sync_cycle in range(302, 9000, 1500):
+        builder.sync(sync_cycle)
+    indices = {}
+
+    # XGS-PON: a grant of 10 words (X = -1) with a 100-word preamble, whose would-be burst covers the
+    # start of the next allocation 60 lanes later
+    first = builder.lane_after(1000)
+    indices["small"] = builder.grant(500, 1024, first, 10, profile=1)
+    indices["after small"] = builder.grant(500, 1025, first + 60, 40, dbru=1)
+
+    # A grant too small that would also begin inside the burst before it gets the overlap event
+    first = builder.lane_after(1700)
+    indices["before"] = builder.grant(1200, 1028, first, 40, dbru=1)
+    indices["small overlap"] = builder.grant(1200, 1029, first + 30, 5)
+    indices["after overlap"] = builder.grant(1200, 1030, first + 120, 40, dbru=1)
+
+    # A small grant and three far allocations fill the staging table, so the last record waits in the
+    # grant queue until the small grant's release frees its entry
+    first = builder.lane_after(2500)
+    indices["small waiting"] = builder.grant(2000, 1026, first, 5)
+    for offset in (3000, 3400, 3800):
+        builder.grant(2000, 77, first + offset, 40)
+    indices["waiting"] = builder.grant(2000, 1027, first + 120, 40, dbru=1)
+
+    # The same in 50G-PON mode, where grants of 150 words carry frames
+    builder.write(9150, rm.REG_MODE, 1)
+    for sync_cycle in range(9302, 12000, 1500):
+        builder.sync(sync_cycle)
+    first = builder.lane_after(10000)
+    indices["small waiting 50G"] = builder.grant(9900, 1026, first, 5)
+    for offset in (3000, 3400, 3800):
+        builder.grant(9900, 77, first + offset, 150)
+    indices["waiting 50G"] = builder.grant(9900, 1027, first + 150, 150, dbru=1)
+    builder.indices = indices
+    builder.end(builder.lane_cycle(first + 3800, 9900) + 250)
+
+
+def check_small_grants(builder, merged, model):
+    wanted = {
+        "small": "error 5", "after small": "sent",
+        "before": "sent", "small overlap": "error 7", "after overlap": "sent",
+        "small waiting": "error 5", "waiting": "sent",
+        "small waiting 50G": "error 5", "waiting 50G": "sent",
+    }
+    for name, fate in wanted.items():
+        index = builder.indices[name]
+        if any(item["key"] == ("error", ("grant", index)) and item["optional"]
+               for item in merged["status"][rm.STATUS_ERROR]):
+            raise SystemExit("small_grants: the event of record %d (%s) is optional" % (index, name))
+        if fate == "sent" and merged["figures"].get(index, {"optional": True})["optional"]:
+            raise SystemExit("small_grants: the burst of record %d (%s) is optional" % (index, name))
+    expect_fates(model, {builder.indices[name]: fate for name, fate in wanted.items()})
+    for name, fate in wanted.items():
+        print("  record %d (%s): %s in every corner" % (builder.indices[name], name, fate))
+
+
+def staging_sweep(builder, first_cycle, spacing, ds_steps, grant_size, alloc_id):
+    """Records of idle bursts whose handshakes fall 0 to ds_steps - 1 clk_ds cycles before the beat in which
+    they are due, each with its start at lanes 0, 1 and 2 of a beat."""
+    period = builder.period(first_cycle)
+    sweep = []
+    for step in range(ds_steps):
+        for position in range(3):
+            beat = builder.aligned(first_cycle + spacing * len(sweep))
+            start = (builder.line_time(beat) + rm.PREPARATION_LANES + position) & rm.MASK24
+            due = beat + (period if position else 0)
+            record = builder.grant(0, alloc_id, start, grant_size, ds_cycle=rm.ds_cycle_at(due) - step)
+            sweep.append((record, start, due, step))
+    return sweep
+
+
+def run_late_records(builder):
+    start = builder.reset()
+    builder.status_ready(0, 1)
+    builder.write(start + 8, rm.REG_MODE, 1)
+    for sync_cycle in range(302, 9800, 1500):
+        builder.sync(sync_cycle)
+
+    # 50G-PON: handshakes up to 21 clk_ds cycles (28 cycles, 84 lanes) before the due beat
+    builder.sweeps = [("50G-PON", staging_sweep(builder, 1000, 120, 22, 100, 200))]
+
+    # XGS-PON: handshakes up to 27 clk_ds cycles (seven beats, 21 lanes) before the due beat
+    builder.write(9400, rm.REG_MODE, 0)
+    for sync_cycle in range(9302 + 1500, 27000, 1500):
+        builder.sync(sync_cycle)
+    builder.sweeps.append(("XGS-PON", staging_sweep(builder, 11000, 200, 28, 40, 201)))
+    builder.end(builder.aligned(11000 + 200 * 84) + 600)
+
+
+def check_late_records(builder, merged, model):
+    errors = {item["key"][1][1]: item["optional"] for item in merged["status"][rm.STATUS_ERROR]
+              if item["key"][0] == "error" and item["key"][1][0] == "grant"}
+    reports = {item["key"][1]: item for item in merged["status"][rm.STATUS_REPORT]}
+    for mode, sweep in builder.sweeps:
+        counts = {"late": 0, "either": 0, "sent": 0}
+        for record, start, due, cycles in sweep:
+            time = builder.line_time(due)
+            if rm.signed24(start - rm.PREPARATION_LANES - time) > 0 or rm.signed24(start - rm.PREPARATION_LANES - time + 3) <= 0:
+                raise SystemExit("late_records: record %d is not due in the beat of cycle %d" % (record, due))
+            report = reports.get(record)
+            if report is not None and report["words"][2] != time:
+                raise SystemExit("late_records: record %d is released at %d, not at %d" % (record, report["words"][2], time))
+            if record in errors and not errors[record] and report is None:
+                counts["late"] += 1
+            elif report is not None and not report["optional"] and record not in errors:
+                counts["sent"] += 1
+            else:
+                counts["either"] += 1
+        print("  %s: %d records late in every corner, %d late or sent, %d sent at the due beat in every corner"
+              % (mode, counts["late"], counts["either"], counts["sent"]))
+        if not all(counts.values()):
+            raise SystemExit("late_records: the %s sweep does not cross the staging boundary" % mode)
+
+
 def line_time_replies(builder, merged):
     replies = {}
     for item in merged["status"][rm.STATUS_REPLY]:
@@ -1929,6 +2047,56 @@ def line_time_replies(builder, merged):
         if word & 0xFFFF == rm.REG_LINE_TIME and not item["optional"]:
             replies[word >> 16 & 0xFF] = word >> 24 & 0xF
     return replies
+
+
+def run_presets(builder):
+    start = builder.reset()
+    builder.status_ready(0, 1)
+    builder.write(start + 8, rm.REG_MODE, 1)
+    for sync_cycle in range(302, 6000, 1500):
+        builder.sync(sync_cycle)
+    builder.refused = []
+
+    # Refused while an allocation is staged, then while it is released and its burst has not begun
+    first = builder.lane_after(1400)
+    builder.grant(500, 1024, first, 120, dbru=1)
+    builder.refused.append(builder.tag)
+    builder.write(700, rm.REG_LINE_TIME, builder.line_time(700) + 30000, takes_effect=False)
+    builder.refused.append(builder.tag)
+    builder.write(1350, rm.REG_LINE_TIME, builder.line_time(1350) + 30000, takes_effect=False)
+
+    # Refused while four allocations fill the staging table and a fifth waits in the grant queue, and again
+    # while the first of them is on the line
+    first = builder.lane_after(2600)
+    for index in range(5):
+        builder.grant(1700, 1025 + index % 2, first + 240 * index + index % 3, 100, dbru=1)
+    builder.refused.append(builder.tag)
+    builder.write(2000, rm.REG_LINE_TIME, builder.line_time(2000) - 30000, takes_effect=False)
+    builder.refused.append(builder.tag)
+    builder.write(2620, rm.REG_LINE_TIME, builder.line_time(2620) - 30000, takes_effect=False)
+
+    # Accepted once the pipeline is empty. A record before the sync that applies it finds no frame, and one
+    # after it is sent at its start in the new line time.
+    builder.accepted = builder.tag
+    builder.write(3600, rm.REG_LINE_TIME, rm.LINE_WRAP - 300)
+    builder.read(3610, rm.REG_LINE_TIME)
+    builder.unknown = raw_grant(builder, 3700, rm.make_record(1027, 2, 1000, 60, dbru=1))
+    builder.sync(4502)
+    builder.after = builder.grant(4550, 1024, builder.lane_after(4900), 120, dbru=1)
+    builder.end(5300)
+
+
+def check_presets(builder, merged, model):
+    replies = line_time_replies(builder, merged)
+    for tag in builder.refused:
+        if replies.get(tag) != 2:
+            raise SystemExit("presets: LINE_TIME write with tag %d is not refused in every corner" % tag)
+    if replies.get(builder.accepted) != 0:
+        raise SystemExit("presets: the LINE_TIME write with tag %d is not accepted" % builder.accepted)
+    expect_fates(model, {builder.unknown: "error 3", builder.after: "sent"})
+    timeline = merged["timeline"]
+    print("  %d LINE_TIME writes refused, one accepted and applied at cycle %d (line time %d)"
+          % (len(builder.refused), timeline[-1][0], timeline[-1][1]))
 
 
 RUNS = {
@@ -1944,6 +2112,9 @@ RUNS = {
     "laser": run_laser,
     "small_packets": run_small_packets,
     "short_packets": run_short_packets,
+    "small_grants": run_small_grants,
+    "late_records": run_late_records,
+    "presets": run_presets,
 }
 
 
@@ -1976,6 +2147,12 @@ def main():
             check_workload(builder, merged, model)
         if name == "short_packets":
             check_short_packets(builder, merged, model)
+        if name == "small_grants":
+            check_small_grants(builder, merged, model)
+        if name == "late_records":
+            check_late_records(builder, merged, model)
+        if name == "presets":
+            check_presets(builder, merged, model)
         check_eligibility(builder, model)
         if arguments.check:
             if not run_matches(builder, merged):
