@@ -968,7 +968,9 @@ class Model:
         self.bursts[burst.number] = burst
         self.in_flight.append(burst)
         allocation.free_at = segment.cycle_of(first_beat) + self.timing.delay("entry_free")
-        burst.pipeline_end = port_end + self.timing.delay("pipeline_end")
+        # The burst holds the pipeline until its burst enable has ended at the port
+        enable_end = burst.enable[-1][1] if burst.enable else port_end
+        burst.pipeline_end = max(port_end, enable_end) + self.timing.delay("pipeline_end")
         report_cycle = max(self.timing.between(cycle + 1, port_end + 16), self.last_report + 1)
         self.last_report = report_cycle
         self.schedule(report_cycle, self._post_report, burst)

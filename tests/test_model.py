@@ -377,3 +377,29 @@ def test_line_time_write_waits_for_an_empty_pipeline():
     assert run.records[0].fate == "sent"
     assert outcome["timeline"][-1] == (2822, 5000, model.XGS_PON)
     print("reply statuses %s, preset applied at cycle %d" % (statuses, outcome["timeline"][-1][0]))
+
+
+def test_burst_holds_the_pipeline_until_its_enable_ends():
+    # XGS-PON with the reset lag of two beats: the enable ends 10 cycles after the last beat at the port
+    def run_with(write_cycle):
+        run = model.Model(model.Timing("fast"))
+        run.add(model.STIM_MAIN_RESET, 0, 20)
+        run.add(model.STIM_DS_RESET, 0, 15)
+        run.add(model.STIM_FRAME_SYNC, 122, 0)
+        run.add(model.STIM_GRANT, 150, model.make_record(5, 0, 1000, 20))
+        if write_cycle is not None:
+            command = model.make_command(0x02, 1, model.REG_LINE_TIME, 5000)
+            run.add(model.STIM_INGRESS, write_cycle, model.make_beat(command, 0xFF, 1, 15, 0))
+        run.add(model.STIM_END, 2500)
+        run.run(2501)
+        return run
+
+    burst = run_with(None).bursts[0]
+    port_end = burst.last_beat_cycle + model.PHY_LATENCY
+    assert burst.enable[-1][1] == port_end + 10
+    statuses = []
+    for write_cycle in (port_end + 2, port_end + 12):
+        outcome = run_with(write_cycle).outcome()
+        statuses.append(outcome["status"][model.STATUS_REPLY][0]["words"][0] >> 24 & 0xF)
+    assert statuses == [2, 0]
+    print("last beat at the port in cycle %d, LINE_TIME writes 2 and 12 cycles later: statuses %s" % (port_end, statuses))
