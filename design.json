@@ -82,7 +82,10 @@
       "+test=short_packets",
       "+test=long_packets",
       "+test=command_wait",
-      "+test=command_backlog"
+      "+test=command_backlog",
+      "+test=small_grants",
+      "+test=late_records",
+      "+test=presets"
     ]
   },
   "spec": "doc/interface.rst",

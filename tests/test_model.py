@@ -358,3 +358,84 @@ def test_bad_command_beat_waits_behind_a_reply():
     assert events[0].posted > replies[-1].posted > 300
     assert run.registers[model.REG_ONU_ID] == 0
     print("ninth reply posted in cycle %d, error event 6 in cycle %d" % (replies[-1].posted, events[0].posted))
+
+
+# Release of grants too small for their bursts
+def small_grant_run(records):
+    run = model.Model(model.Timing("fast"))
+    run.add(model.STIM_MAIN_RESET, 0, 20)
+    run.add(model.STIM_DS_RESET, 0, 15)
+    run.add(model.STIM_FRAME_SYNC, 122, 0)
+    for record in records:
+        run.add(model.STIM_GRANT, 150, record)
+    run.add(model.STIM_END, 3000)
+    run.run(3001)
+    outcome = run.outcome()
+    assert outcome["hazards"] == []
+    return run, outcome
+
+
+def test_too_small_grant_is_not_the_burst_before():
+    # X = max(0, 10 - 8) - 3 = -1, and its would-be burst of 32 lanes covers the next start
+    run, outcome = small_grant_run([model.make_record(1, 0, 1000, 10), model.make_record(2, 0, 1012, 40)])
+    assert [record.fate for record in run.records] == ["error 5", "sent"]
+    assert list(outcome["figures"]) == [1]
+    errors = [item["words"][0] for item in outcome["status"][model.STATUS_ERROR]]
+    assert errors == [0x35000001]
+    print("error events %s, burst of record 1 at lane %d" % (errors, outcome["figures"][1]["start"]))
+
+
+def test_too_small_grant_inside_the_burst_before_overlaps():
+    run, outcome = small_grant_run([model.make_record(1, 0, 1000, 40), model.make_record(2, 0, 1030, 5)])
+    assert [record.fate for record in run.records] == ["sent", "error 7"]
+    errors = [item["words"][0] for item in outcome["status"][model.STATUS_ERROR]]
+    assert errors == [0x37000002]
+    print("error events %s" % errors)
+
+
+# LINE_TIME writes against allocations in flight
+def test_line_time_write_waits_for_an_empty_pipeline():
+    run = model.Model(model.Timing("fast"))
+    run.add(model.STIM_MAIN_RESET, 0, 20)
+    run.add(model.STIM_DS_RESET, 0, 15)
+    run.add(model.STIM_FRAME_SYNC, 122, 0)
+    run.add(model.STIM_GRANT, 150, model.make_record(1, 0, 1000, 40))
+    for tag, cycle in ((1, 400), (2, 2500)):
+        command = model.make_command(0x02, tag, model.REG_LINE_TIME, 5000)
+        run.add(model.STIM_INGRESS, cycle, model.make_beat(command, 0xFF, 1, 15, 0))
+    run.add(model.STIM_FRAME_SYNC, 2822, 1)
+    run.add(model.STIM_END, 3000)
+    run.run(3001)
+    outcome = run.outcome()
+    assert outcome["hazards"] == []
+    statuses = [item["words"][0] >> 24 & 0xF for item in outcome["status"][model.STATUS_REPLY]]
+    assert statuses == [2, 0]
+    assert run.records[0].fate == "sent"
+    assert outcome["timeline"][-1] == (2822, 5000, model.XGS_PON)
+    print("reply statuses %s, preset applied at cycle %d" % (statuses, outcome["timeline"][-1][0]))
+
+
+def test_burst_holds_the_pipeline_until_its_enable_ends():
+    # XGS-PON with the reset lag of two beats: the enable ends 10 cycles after the last beat at the port
+    def run_with(write_cycle):
+        run = model.Model(model.Timing("fast"))
+        run.add(model.STIM_MAIN_RESET, 0, 20)
+        run.add(model.STIM_DS_RESET, 0, 15)
+        run.add(model.STIM_FRAME_SYNC, 122, 0)
+        run.add(model.STIM_GRANT, 150, model.make_record(5, 0, 1000, 20))
+        if write_cycle is not None:
+            command = model.make_command(0x02, 1, model.REG_LINE_TIME, 5000)
+            run.add(model.STIM_INGRESS, write_cycle, model.make_beat(command, 0xFF, 1, 15, 0))
+        run.add(model.STIM_END, 2500)
+        run.run(2501)
+        return run
+
+    burst = run_with(None).bursts[0]
+    port_end = burst.last_beat_cycle + model.PHY_LATENCY
+    assert burst.enable[-1][1] == port_end + 10
+    statuses = []
+    for write_cycle in (port_end + 2, port_end + 12):
+        outcome = run_with(write_cycle).outcome()
+        statuses.append(outcome["status"][model.STATUS_REPLY][0]["words"][0] >> 24 & 0xF)
+    assert statuses == [2, 0]
+    print("last beat at the port in cycle %d, LINE_TIME writes 2 and 12 cycles later: statuses %s" % (port_end, statuses))
