@@ -82,7 +82,8 @@
       "+test=short_packets",
       "+test=long_packets",
       "+test=command_wait",
-      "+test=command_backlog"
+      "+test=command_backlog",
+      "+test=command_packets"
     ]
   },
   "spec": "doc/interface.rst",

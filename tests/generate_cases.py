@@ -1541,6 +1541,82 @@ def run_command_backlog(builder):
     builder.end(cycle + 200)
 
 
+def read_waits(builder, cycle):
+    # Stall the status stream and send nine reads, so that the ninth waits for room for its reply
+    builder.status_ready(cycle, 0)
+    cycle += 20
+    for _ in range(9):
+        cycle = builder.read(cycle, rm.REG_ONU_ID)
+    builder.waits.append(builder.tag - 1)
+
+    # Offer the next beat once the ninth read waits, since the decode delay is left open
+    return cycle + 50
+
+
+def run_command_packets(builder):
+    start = builder.reset()
+    builder.status_ready(0, 1)
+    builder.waits = []
+    for sync_cycle in range(302, 6000, 3000):
+        builder.sync(sync_cycle)
+
+    # A data packet to queue 0 behind the waiting read. An allocation of queue 0 is released 200 cycles
+    # later, while the read still waits, so its DBRu must not count the packet. The status stream is
+    # stalled until its report is dropped, and the next allocation then sends the packet.
+    cycle = read_waits(builder, start + 400)
+    builder.held = builder.packet(cycle, 0, 100)
+    builder.dbru_bursts = []
+    for release in (cycle + 200, cycle + 1500):
+        release = builder.aligned(release)
+        lane = builder.line_time(release) + rm.PREPARATION_LANES
+        builder.dbru_bursts.append(builder.grant(release - 300, 1024, lane, 60, dbru=1))
+    builder.status_ready(cycle + 1000, 1)
+
+    # Read and clear the drop count, which holds the dropped report
+    cycle = builder.read(cycle + 2000, rm.REG_STATUS_DROPS)
+    cycle = builder.write(cycle + 1, rm.REG_STATUS_DROPS, 0xFFFF)
+
+    # Packets to queues 8 to 14 behind the waiting read. Each error event 1 must find room once the read
+    # has replied. There are seven, because the stalled queue can still take one event word beside the
+    # waiting reply.
+    cycle = read_waits(builder, cycle + 100)
+    for dest in range(8, 15):
+        builder.packet(cycle, 0, 4 * dest, dest=dest)
+    builder.status_ready(cycle + 400, 1)
+    cycle = builder.read(cycle + 600, rm.REG_STATUS_DROPS)
+    builder.end(cycle + 200)
+
+
+def check_command_packets(builder, model):
+    replies = {record.words[0] >> 16 & 0xFF: record.posted
+               for record in model.status_records if record.kind == rm.STATUS_REPLY}
+
+    # The packet is taken only once the read has posted its reply, after the first release
+    held = replies[builder.waits[0]]
+    first, second = (model.bursts[number] for number in builder.dbru_bursts)
+    packet = [packet for packet in model.packets if packet.data == builder.held][0]
+    words = rm.ceil_div(len(packet.data), 4)
+    if not first.release_cycle < held < packet.descriptor < second.release_cycle:
+        raise SystemExit("command_packets: release in cycle %d, reply in %d, descriptor in %s, release in %d"
+                         % (first.release_cycle, held, packet.descriptor, second.release_cycle))
+    if (first.occupancy, second.occupancy) != (0, words) or first.report.posted is not None:
+        raise SystemExit("command_packets: DBRu %d and %d words, the run needs 0 and %d with the first report dropped"
+                         % (first.occupancy, second.occupancy, words))
+    print("  data packet: burst %d released in cycle %d reports %d words, the read replies in cycle %d, burst %d "
+          "reports %d words" % (first.number, first.release_cycle, first.occupancy, held, second.number,
+                                second.occupancy))
+
+    # The events of the packets to queues 8 to 14 follow the reply to the read ahead of them, none dropped
+    events = [record.posted for record in model.status_records
+              if record.kind == rm.STATUS_ERROR and record.words[0] >> 24 & 0xF == rm.ERROR_BAD_QUEUE]
+    reply = replies[builder.waits[1]]
+    if len(events) != 7 or min(events) <= reply or model.status_drops:
+        raise SystemExit("command_packets: %d error events 1 posted from cycle %s and %d dropped, after the reply "
+                         "in cycle %d" % (len(events), min(events, default=None), model.status_drops, reply))
+    print("  bad queues: the read replies in cycle %d, 7 error events 1 from cycle %d, none dropped"
+          % (reply, min(events)))
+
+
 def grant_for(words, mode):
     # Smallest grant whose data part holds exactly this many words
     grant_size = words
@@ -2067,6 +2143,7 @@ RUNS = {
     "long_packets": run_long_packets,
     "command_wait": run_command_wait,
     "command_backlog": run_command_backlog,
+    "command_packets": run_command_packets,
 }
 
 
@@ -2103,6 +2180,8 @@ def main():
             check_long_packets(builder, merged, model)
         if name in ("command_wait", "command_backlog"):
             check_command_waits(builder, model)
+        if name == "command_packets":
+            check_command_packets(builder, model)
         check_eligibility(builder, model)
         if arguments.check:
             if not run_matches(builder, merged):
