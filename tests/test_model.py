@@ -358,3 +358,32 @@ def test_bad_command_beat_waits_behind_a_reply():
     assert events[0].posted > replies[-1].posted > 300
     assert run.registers[model.REG_ONU_ID] == 0
     print("ninth reply posted in cycle %d, error event 6 in cycle %d" % (replies[-1].posted, events[0].posted))
+
+
+def test_packets_wait_behind_a_reply():
+    # A data packet and a packet to a bad queue behind a read that waits for room for its reply are taken
+    # only once the read has replied, so an allocation released meanwhile counts nothing and the event is kept
+    run = model.Model(model.Timing("slow"))
+    run.add(model.STIM_MAIN_RESET, 0, 20)
+    run.add(model.STIM_DS_RESET, 0, 15)
+    run.add(model.STIM_FRAME_SYNC, 32, 0)
+    run.add(model.STIM_STATUS_READY, 40, 0)
+    for tag in range(9):
+        command = model.make_command(0x01, tag, model.REG_ONU_ID)
+        run.add(model.STIM_INGRESS, 50, model.make_beat(command, 0xFF, 1, 15, 0))
+    for beat in model.packet_beats(bytes(range(40)), 0, 0x100) + model.packet_beats(bytes(8), 9, 0x100):
+        run.add(model.STIM_INGRESS, 120, beat)
+    record = model.make_record(1024, 0, 300, 40, dbru=1)
+    run.add(model.STIM_GRANT, model.ds_cycle_at(60), record)
+    run.add(model.STIM_STATUS_READY, 1200, 1)
+    run.add(model.STIM_END, 1400)
+    run.run(1401)
+    assert run.outcome()["hazards"] == []
+    replies = [record for record in run.status_records if record.kind == model.STATUS_REPLY]
+    events = [record for record in run.status_records if record.kind == model.STATUS_ERROR]
+    burst = run.bursts[0]
+    assert burst.release_cycle < replies[-1].posted and burst.occupancy == 0
+    assert len(events) == 1 and events[0].posted > replies[-1].posted and run.status_drops == 1
+    assert run.packets[0].descriptor > replies[-1].posted and run.written[0] == 10
+    print("release in cycle %d with DBRu 0, ninth reply in cycle %d, error event 1 in cycle %d"
+          % (burst.release_cycle, replies[-1].posted, events[0].posted))
