@@ -85,7 +85,8 @@
       "+test=command_backlog",
       "+test=small_grants",
       "+test=late_records",
-      "+test=presets"
+      "+test=presets",
+      "+test=command_packets"
     ]
   },
   "spec": "doc/interface.rst",
