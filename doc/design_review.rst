@@ -265,8 +265,48 @@ The read debt of release 1.2 (interface specification, sections XGEM frames and 
    * - D14
      - A command beat with a bad ``ing_tkeep`` is taken and dropped while an earlier command waits for room for its reply, where the specification has the ingress wait behind that command.
      - minor (design)
-     - Open in the RTL. The testbench does not compare the timing of ``ing_tready`` with the model, so no run shows it.
-     - not covered
+     - Fixed in release 1.3 with row F5.
+     - ``config``, as row F5
+
+Faults seen at the ports
+------------------------
+
+These faults of release 1.2.1 were found by driving its ports against the interface specification. Each row names the rule, the fix in release 1.3, and the bench section that fails on the release 1.2.1 RTL and passes on release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - An allocation discarded with error event 5 (grant too small) was treated as a burst. Its would-be end was taken as the end of the burst before, so a later allocation got error event 7, and it held its staging entry until its would-be start, so a record waiting for the entry became late.
+     - major
+     - The scheduler decides the grant size at staging. A too-small allocation frees its entry at its release and is not the burst before. One that would also overlap the burst before gets error event 7, since the overlap is checked first.
+     - ``errors``, small-grant section: both cases in XGS-PON mode and the entry case in 50G-PON mode
+   * - F2
+     - A record that fell due while it was still in the staging pipeline passed the late check and was released up to one beat late in 50G-PON mode, so its burst report gave 186 lanes from release to first beat against the frozen 189.
+     - major
+     - The late check measures from the line time of the cycle that the table's compare cannot see. A record is released exactly in its beat or discarded with error event 4.
+     - ``errors``, late-record section: handshakes swept across the boundary in both modes, every report held to the rule's release beat
+   * - F3
+     - A LINE_TIME preset past staged starts released those allocations at once, and the gearbox sent bursts whose first beat did not hold their start.
+     - major
+     - A LINE_TIME write is refused with status 2 while the grant queue, the staging table or the burst pipeline holds an allocation, as a mode change is.
+     - ``wrap``, preset section: writes refused with an allocation queued, staged, released and on the line, and accepted with the pipeline empty
+   * - F4
+     - A packet of 16,381 to 16,383 bytes added nothing to its queue's written count, since ceil(bytes / 4) = 4,096 was held in 12 bits, so every later DBRu was 4,096 words short.
+     - major
+     - The count is 13 bits. No other count of a packet's or a frame's words is held in 12 bits.
+     - ``frames``, long-packet section: packets of 16,380 to 16,383 bytes, each followed by two DBRu allocations
+   * - F5
+     - A command beat with a bad ``ing_tkeep``, a data packet or a packet to a bad queue was taken past a command that waited for room for its reply, so error events were dropped and a DBRu counted a packet that the specification holds back (row D14).
+     - minor
+     - The first beat of every packet and every bad command beat wait until each earlier command has posted its reply.
+     - ``config``, command-wait sections: bad command beats behind 9 to 12 waiting reads, a data packet with a DBRu allocation and packets to queues 8 to 14 behind a waiting read
 
 Reset cases
 -----------

@@ -91,14 +91,13 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 - The setup margin of 10 ps at SS rests on the 8.3 ps between release 1.1's two runs. The first rebuild of release 1.2 saw 23.4 ps between two runs; the incremental global route's rip-up of nets through congested gcells was one cause, and it is removed. Release 1.2's runs at 7 and 8 threads and release 1.2.1's at 14 threads on this machine then gave the same figures up to detailed routing, but no run on another machine was made (doc/plan.rst).
 - The read debt is conservative: it ignores the LDPC gaps and the buffering ahead of the line, so runs of 45- to 56-byte packets, which release 1.1 sent without fill, now carry 0.5 to 3 idle words a packet (doc/interface.rst, Packet rates). Release 1.1's short-packet fault is fixed (design review, row C8).
 - The frozen read-to-output figure assumes that the fragmenter has finished the burst before by the release and that no descriptor write meets the burst's first descriptor read. Otherwise the first read comes later, by one cycle behind a descriptor write and by up to 21 lanes in XGS-PON mode in a variant of the `short_packets` run; how late it can be is not bounded (design review, rows D12 and D13). The runs keep to both conditions.
-- A command beat with a bad `ing_tkeep` is taken and dropped while an earlier command waits for room for its reply, where the specification has the ingress wait behind that command. No run shows it, because the testbench does not compare the timing of `ing_tready` (design review, row D14).
 - The repair round's estimate for the nets that its repairs change uses `est::set_parasitics_src placement`, an internal OpenROAD command, in place of wire load models (EST-0027).
 - The layout of release 1.0 (commit 9d94ba9) keeps its 77 violations of the router's own check and its `clk_main` skew of 54.1 ps at FF; releases 1.1, 1.2 and 1.2.1 have neither.
 - Why the router found no access point for the message queue's scan enable pin in the repair round of releases 1.0 and 1.1 is not settled; the padding of the moved cells, which the round had skipped for eleven clock buffers (STA-0349), was not the cause.
 - `sts_tready` loads the status output registers without an input register of its own.
-- rtl/fragmenter.sv declares `read_debt` and `fetch_load` on one line, against the rule of one statement per line. The fix changes the source line numbers that the synthesized netlist carries, so it waits for the next change of the RTL, when the layout is built again.
+- rtl/fragmenter.sv declares `read_debt` and `fetch_load` on one line, against the rule of one statement per line. Release 1.3 takes on only the faults of its record, so the line stays as it is.
 - One-beat packets enter at one every two cycles at most, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
-- The testbench finds expected beats, burst enables and the burst of each burst report by their epoch and line time (Test vectors, section Expectation). The `resets` and `wrap` runs hold it to a later epoch's burst at a line time that the earlier epoch reached after its own last beat, to beats and a burst enable still in the PHY pipeline at a preset, and to the report of a 50G-PON burst that leaves after an XGS-PON burst of a later epoch began at the same first line time. A burst enable still open when its epoch ends at the port fails. No run has one, and the generator refuses one. A burst report that leaves before its burst's first beat is judged at that beat. The block posts every report after its burst, so no run has an early report, and that path was shown only with a testbench copy that sees the PHY port 200 cycles late (Bench, mutants and coverage, section Burst enables across epochs and early reports).
+- The testbench finds expected beats, burst enables and the burst of each burst report by their epoch and line time (Test vectors, section Expectation). The `resets` and `wrap` runs hold it to a later epoch's burst at a line time that the earlier epoch reached after its own last beat, and to the report of a 50G-PON burst that leaves after an XGS-PON burst of a later epoch began at the same first line time. No run has beats or a burst enable in the PHY pipeline when a preset or a mode change takes effect, because the block refuses both writes until the last burst enable has ended at the port. A burst enable still open when its epoch ends at the port fails, and the generator refuses one. A burst report that leaves before its burst's first beat is judged at that beat. The block posts every report after its burst, so no run has an early report, and that path was shown only with a testbench copy that sees the PHY port 200 cycles late (Bench, mutants and coverage, section Burst enables across epochs and early reports).
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
 
 ## Release 1.2.1
