@@ -170,7 +170,7 @@ The line time counter is 0 in the first cycle after the main reset ends. It adva
 
 A cycle in which ``phy_frame_sync`` is high at the port is a beat cycle. In XGS-PON mode the five-cycle beat phase restarts there, so the next beat begins five cycles later; between syncs the phase runs free, and after a reset it starts at the first cycle out of reset. The line time of the beat that begins in the sync cycle is the frame's time, and it is stored against ``phy_frame_num``. The table holds 16 frame times, one for each frame number, and each entry is valid once its number has been seen since the last invalidation.
 
-The main reset invalidates the table. An accepted MODE write or a LINE_TIME write also invalidates it when the command is decoded, and then waits for the next sync: in that sync cycle the new mode takes effect, or the line time of the beat that begins there becomes the written value, and that frame's entry is stored with the new time. Until then records are discarded with error event 3. Either write thereby changes the line time only at a frame boundary, where you can follow it from the port.
+The main reset invalidates the table. An accepted mode change or LINE_TIME write also invalidates it when the command is decoded, and then waits for the next sync: in that sync cycle the new mode takes effect, or the line time of the beat that begins there becomes the written value, and that frame's entry is stored with the new time. Either write thereby changes the line time only at a frame boundary, where you can follow it from the port. Both writes are refused while the block holds an allocation (see Configuration), so no allocation is held at a mode change or a preset. Records that arrive before the sync that applies the write are discarded with error event 3.
 
 The beat whose line time is T appears at the PHY port exactly ``PHY_LATENCY`` = 8 cycles after the beat cycle in which the counter reads T. In XGS-PON mode ``phy_valid`` is high in exactly those cycles, so the PHY sees the frame's first beat 8 cycles after the sync.
 
@@ -216,13 +216,15 @@ When a record is staged, the block computes its start
 
 with the equalization delay EqD of the configuration, and takes a copy of the mode, the profile's contents and EqD. A later configuration write never changes a staged record. A record whose Frame has no valid entry in the frame time table is discarded with error event 3.
 
-Staged records are released in order of start. A record is released in the first beat cycle in which (S - L - T) modulo 2^24, read as a signed number, is zero or negative, where T is the line time and L = 192 lanes is the preparation time (64 cycles in 50G-PON mode, 64 beats in XGS-PON mode). A record that is already zero or negative when staged is discarded with error event 4 (late record). Starts must lie less than 2^23 lanes ahead of the line time.
+Staged records are released in order of start, and records with equal starts in the order in which they arrived. A record is released in the first beat cycle in which (S - L - T) modulo 2^24, read as a signed number, is zero or negative, where T is the line time and L = 192 lanes is the preparation time (64 cycles in 50G-PON mode, 64 beats in XGS-PON mode). A record that is already zero or negative when staged is discarded with error event 4 (late record), and no record is released later than this beat. Starts must lie less than 2^23 lanes ahead of the line time.
 
-At its release the allocation also takes the ONU-ID, the PLOAM message, the scrambler seed, the transmit queue whose Alloc-ID register matches (the lowest such queue, or none), and the queue's position (see Buffer occupancy).
+At its release the allocation also takes the ONU-ID, the PLOAM message, the scrambler seed, the transmit queue whose Alloc-ID register matches (the lowest such queue, or none), and the queue's position (see Buffer occupancy). All these copies come from one moment. A register write whose command beat a quiet ingress takes in the cycle after the release cycle, or earlier, is in these copies, and a later one is not.
 
 A burst must begin in a later beat than the beat in which the previous burst ends. A released allocation that would begin in the same beat as, or an earlier beat than, the end of the previous burst is discarded with error event 7 (overlap), and the line stays idle for it.
 
-The staging table holds ``LOOKAHEAD_DEPTH`` records (4). A record keeps its entry from staging until the beat cycle of its burst's first beat, or until it is discarded, and the grant queue moves a record into the table only while an entry is free. Records are staged in the order in which they arrive. The shortest allocation that can follow another back to back, burst start to burst start, is 22 beats in either mode (ceil(L / (``LOOKAHEAD_DEPTH`` - 1)) cycles, rounded up to whole beats, with L = 64 cycles in 50G-PON mode and 320 cycles in XGS-PON mode). A shorter one can be late when its turn comes, and is then discarded with error event 4.
+The staging table holds ``LOOKAHEAD_DEPTH`` records (4). A record keeps its entry from staging until the beat cycle of its burst's first beat, or until it is discarded (a grant that is too small at its release), and the grant queue moves a record into the table only while an entry is free. Records are staged in the order in which they arrive. The shortest allocation that can follow another back to back, burst start to burst start, is 22 beats in either mode (ceil(L / (``LOOKAHEAD_DEPTH`` - 1)) cycles, rounded up to whole beats, with L = 64 cycles in 50G-PON mode and 320 cycles in XGS-PON mode). A shorter one can be late when its turn comes, and is then discarded with error event 4.
+
+With the grant queue empty and an entry free, a record is staged in time if its handshake at the grant port ends at least one ``clk_ds`` cycle and 6 cycles before its release beat cycle begins. It is late if the handshake ends less than one ``clk_ds`` cycle and 5 cycles before, and between the two the clock crossing decides. A record that waits in the grant queue for an entry is staged in time if its release beat cycle comes at least 6 cycles after the beat cycle of the first beat that frees the entry, or at least 7 cycles after the release cycle of a grant that is too small.
 
 Burst structure
 ---------------
@@ -291,7 +293,7 @@ The data words of the region (header to trailer) are cut into code blocks of B d
 
 With G = GrantSize, n = floor(G / (B + Q)) and r = G mod (B + Q), the data words are D = nB + max(0, r - Q). Where 1 <= r <= Q, the last r words of the region are leftover zero words outside any block. The counts run in lanes from the region's first lane, so a block can begin and end inside a beat.
 
-The data part holds O = 3 + 12 x PLOAMu + DBRu words of overhead (header, PLOAM, DBRu, trailer) and X = D - O words for XGEM frames and pad. An allocation with X < 0 is discarded with error event 5 (grant too small) before its burst begins, at staging or at release, and sends no burst and no report.
+The data part holds O = 3 + 12 x PLOAMu + DBRu words of overhead (header, PLOAM, DBRu, trailer) and X = D - O words for XGEM frames and pad. An allocation with X < 0 is discarded at its release with error event 5 (grant too small) and sends no burst and no report. It frees its staging entry then, and it is not the previous burst of the overlap rule (see Allocation records). A record that is late when staged gets error event 4, and an allocation that would overlap the burst before gets error event 7, even if it is also too small.
 
 Header error control
 ~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +344,7 @@ With b0 the line time of the first beat of a burst and b1 that of its last, ``ph
 Ingress
 -------
 
-A packet is a run of beats ending with ``ing_tlast``. Byte k of a beat is ``ing_tdata[8k+7:8k]``, byte 0 is the packet's first, and ``ing_tkeep`` is 0xFF on every beat but the last, whose ``ing_tkeep`` is a run of ones from bit 0. ``ing_tdest`` and ``ing_tuser`` are read on the first beat.
+A packet is a run of beats ending with ``ing_tlast``. Byte k of a beat is ``ing_tdata[8k+7:8k]``, byte 0 is the packet's first, and ``ing_tkeep`` is 0xFF on every beat but the last, whose ``ing_tkeep`` is a run of one to eight ones from bit 0. ``ing_tdest`` and ``ing_tuser`` are read on the first beat.
 
 Each transmit queue owns a window of the packet buffer (in 32-byte buffer words) and of the descriptor ring, and each window is a circular queue. A packet starts on a buffer word boundary and takes ceil(bytes / 32) words and one descriptor.
 
@@ -487,7 +489,7 @@ All registers are 32 bits. Unlisted bits read as zero and ignore writes. Every r
      - scrambler seed bits 57:32 in bits 25:0
    * - 0x001C
      - STATUS_DROPS
-     - read, write 1 to clear
+     - read, and a write clears the bits written as 1
      - 0
      - status records dropped because the status queue was full (bits 15:0, saturating)
    * - 0x0020 + 4q
@@ -536,9 +538,9 @@ All registers are 32 bits. Unlisted bits read as zero and ignore writes. Every r
      - 0
      - word i (0 to 11) of the PLOAM message
 
-Windows must not overlap. Their bases and sizes are not checked against each other.
+Windows must not overlap. A window may run past the end of the buffer or the ring and continues at word 0 or descriptor 0. The bases and sizes are not checked against each other.
 
-A read of an unlisted address replies with status 1 and value 0, and a write there changes nothing and replies the same. A write to ID changes nothing and replies with status 1. An unknown opcode replies with status 3 and the addressed register's value. MODE reads back the written value at once, while the line follows at the next sync. A window size above 512 buffer words or 256 descriptors replies with status 1 and changes nothing.
+A read of an unlisted address replies with status 1 and value 0, and a write there changes nothing and replies the same. A write to ID changes nothing and replies with status 1. An unknown opcode replies with status 3 and the addressed register's value, or 0 at an unlisted address. MODE reads back the written value at once, while the line follows at the next sync. A window size above 512 buffer words or 256 descriptors replies with status 1 and changes nothing.
 
 Writes are applied when the command is decoded, with these refusals (reply status 2, nothing changes):
 
@@ -547,14 +549,14 @@ Writes are applied when the command is decoded, with these refusals (reply statu
 
    * - Write
      - Refused while
-   * - MODE with a changed bit 0
-     - the grant queue, the staging table or the burst pipeline holds an allocation
+   * - MODE with a changed bit 0, LINE_TIME
+     - the block holds an allocation
    * - BUFFER_WINDOW[q], RING_WINDOW[q]
      - queue q holds a packet or is taking one in
    * - PREAMBLE_WORDS[p] of 0
      - always (status 1)
 
-An accepted mode change and every LINE_TIME write invalidate the frame time table and take effect at the next sync (see Line time and frames).
+The block holds an allocation from the moment that its record moves at the grant port, through the grant queue, the staging table and its burst, until the cycle in which the PHY port shows the last beat of its burst enable lag (line time b1 + 3 x lag, see Burst enable), or until it is discarded. Count a command by the cycle in which the ingress takes its beat, with nothing waiting ahead of it. A write taken in that last cycle is accepted and one taken in the cycle before is refused, so a mode change never cuts into a burst or its laser lag. A write taken less than one ``clk_ds`` cycle and one cycle after a record moves can still be accepted because of the clock crossing, and the record is then discarded with error event 3. An accepted mode change or LINE_TIME write takes effect at the next sync (see Line time and frames).
 
 Status records
 --------------
@@ -569,7 +571,7 @@ Every record is one or more words, the last with ``sts_tlast``. Bits 31:28 of th
      - Content
    * - 1, reply
      - 2
-     - word 0: status (27:24: 0 done, 1 bad address or value, 2 refused, 3 bad opcode), tag (23:16), address (15:0); word 1: the register's value after the command
+     - word 0: status (27:24: 0 done, 1 bad address or value, 2 refused, 3 bad opcode), tag (23:16), address (15:0); word 1: the register's value after the command (for LINE_TIME, the line time at decode, as a read gives)
    * - 2, burst report
      - 5
      - word 0: Alloc-ID (27:14), XGEM frames sent, idle frames included (13:0); word 1: start S (23:0); word 2: line time of the burst's first buffer read (23:0), which comes in a later cycle than the release, or of its release where it reads nothing, at a fixed distance before the first beat (plan, section Frozen architecture figures); word 3: first-lane position of S in its beat (25:24), line time of the first beat (23:0); word 4: beats from the first to the last beat of the burst, both counted (15:0)
@@ -582,9 +584,9 @@ Every record is one or more words, the last with ``sts_tlast``. Bits 31:28 of th
 
 Error codes: 1 bad queue, 2 no room, 3 frame not known, 4 late record, 5 grant too small, 6 bad format, 7 overlap. The information field is the queue or ``ing_tdest`` for codes 1, 2 and 6, and the Alloc-ID for the others.
 
-A burst report is posted for every burst sent. Within each kind the records come in the order of their events, so burst reports follow the order of their bursts on the line. The order between kinds is free.
+A burst report is posted for every burst sent. Burst reports follow the order of their bursts on the line, and replies the order of their commands. Error events follow the order of their events within each unit that raises them: codes 3, 4 and 7 (allocation records), code 5 (releases), codes 1, 2 and 6 (ingress). Any other order is free.
 
-The status queue holds 16 words. Replies and credits are never lost: a command waits for room for its reply, and credits are summed per queue until they can be posted. A burst report or an error event that finds no room is dropped and counted in STATUS_DROPS.
+The status queue holds 16 words besides the word at the port. Replies and credits are never lost: a command waits for room for its reply, and credits are summed per queue until they can be posted, and a sum above 65,535 words is posted as a record of 65,535 words and the rest in later records. A burst report or an error event that finds no room is dropped and counted in STATUS_DROPS.
 
 Where requests meet
 -------------------
@@ -598,8 +600,8 @@ Where requests meet
      - The read goes first, the write waits in the holding register, and the ingress stalls while the register is full. The read latency never changes.
    * - A configuration write during a burst
      - The burst keeps the copies that its allocation took at staging and release.
-   * - A mode change with allocations staged, queued or in flight
-     - Refused with reply status 2.
+   * - A mode change or a LINE_TIME write while the block holds an allocation
+     - Refused with reply status 2 (see Configuration).
    * - The status stream stalled while reports and replies are due
      - As in Status records. Bursts are sent regardless.
    * - ``rst_main_n`` alone, ``rst_ds_n`` alone
