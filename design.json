@@ -80,13 +80,9 @@
       "+test=laser",
       "+test=small_packets",
       "+test=short_packets",
-      "+test=long_packets",
-      "+test=command_wait",
-      "+test=command_backlog",
       "+test=small_grants",
       "+test=late_records",
-      "+test=presets",
-      "+test=command_packets"
+      "+test=presets"
     ]
   },
   "spec": "doc/interface.rst",

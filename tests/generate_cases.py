@@ -1103,7 +1103,13 @@ def run_config(builder):
     builder.offer(cycle + 1, [rm.make_beat(bad, 0x7F, 1, 15, 0)])
     builder.status_ready(cycle + 300, 1)
     builder.read(cycle + 400, rm.REG_ONU_ID)
-    builder.end(cycle + 800)
+
+    # Bad command beats and packets behind a read that waits for room for its reply, each after both resets
+    builder.waits = []
+    cycle = command_wait_section(builder, builder.reset(cycle + 800))
+    cycle = command_backlog_section(builder, builder.reset(cycle))
+    cycle = command_packet_section(builder, builder.reset(cycle))
+    builder.end(cycle)
 
 
 def run_resets(builder):
@@ -1256,7 +1262,7 @@ def run_frames(builder):
     frame_cycles = 1000
     cycle = builder.write(start + 8, rm.REG_MODE, 1)
     cycle = builder.write(cycle + 1, rm.REG_EQD, 7500)
-    syncs = list(range(302, 16000, frame_cycles))
+    syncs = list(range(302, 15000, frame_cycles))
     for sync_cycle in syncs:
         builder.sync(sync_cycle)
     for queue in range(4):
@@ -1289,7 +1295,10 @@ def run_frames(builder):
         builder.grant_time = max(builder.grant_time, offer)
         builder.add(rm.STIM_GRANT, builder.grant_time, value)
         builder.record_count += 1
-    builder.end(records[-1][0] + 500)
+
+    # Packets at the ingress limit, after both resets
+    start = builder.reset(records[-1][0] + 500)
+    builder.end(long_packet_section(builder, start))
 
 
 def chain(builder, offer, first_cycle, count, spacing_beats, grant_size, profile, alloc_id=77):
@@ -1412,21 +1421,20 @@ def run_small_packets(builder):
     builder.end(last + 400)
 
 
-def run_long_packets(builder):
-    start = builder.reset()
-    builder.status_ready(0, 1)
-
+def long_packet_section(builder, start):
+    """Packets of 16,380 to 16,383 bytes to queue 7 in 50G-PON mode, each followed by two allocations with
+    a DBRu, from a main reset ending in cycle start. Returns the cycle at which the section has ended."""
     # Whole buffer to queue 7
     cycle = builder.write(start + 8, rm.REG_MODE, 1)
     for queue in range(7):
         cycle = builder.write(cycle + 1, rm.reg_buffer_window(queue), 0)
     cycle = builder.write(cycle + 1, rm.reg_buffer_window(7), 512 << 16 | 0)
-    for sync_cycle in range(302, 40000, 4000):
+    for sync_cycle in range(start + 280, start + 40000, 4000):
         builder.sync(sync_cycle)
 
     # Each packet takes the whole window, so the next one is offered once its credit is back. After the
     # first packet a grant of seven code blocks carries what the first allocation left.
-    cycle = 400
+    cycle = start + 378
     builder.dbru_bursts = []
     for size, rest in ((16381, 6000), (16380, 3780), (16382, 3780), (16383, 3780)):
         builder.packet(cycle, 7, size)
@@ -1438,7 +1446,7 @@ def run_long_packets(builder):
 
     # An empty queue reports nothing left
     builder.dbru_bursts.append((16383, builder.grant(cycle, 1031, builder.lane_after(cycle + 600), 100, dbru=1)))
-    builder.end(cycle + 1200)
+    return cycle + 1200
 
 
 def check_long_packets(builder, merged, model):
@@ -1452,10 +1460,10 @@ def check_long_packets(builder, merged, model):
             written += rm.ceil_div(size, 4)
         burst = model.bursts.get(number)
         if burst is None or number not in merged["figures"] or merged["figures"][number]["optional"]:
-            raise SystemExit("long_packets: allocation %d has no required burst" % number)
+            raise SystemExit("%s: allocation %d has no required burst" % (builder.name, number))
         if burst.occupancy != written - sent:
-            raise SystemExit("long_packets: burst %d reports %d words, the run needs %d"
-                             % (number, burst.occupancy, written - sent))
+            raise SystemExit("%s: burst %d reports %d words, the run needs %d"
+                             % (builder.name, number, burst.occupancy, written - sent))
         words = sum(rm.ceil_div(frame.length, 4) for frame in burst.frames if frame.packet is not None)
         print("  burst %d after the packet of %d bytes: DBRu %d words, then %d payload words sent"
               % (number, size, burst.occupancy, words))
@@ -1465,11 +1473,12 @@ def check_long_packets(builder, merged, model):
 def bad_commands_behind(builder, cycle, reads):
     """A stalled status stream, reads of ONU_ID until the ninth waits for room for its reply, then twenty
     command beats with a bad tkeep. Each event must come after the replies ahead of it, with none dropped."""
+    first = cycle
     builder.status_ready(cycle, 0)
     cycle += 20
     for _ in range(reads):
         cycle = builder.read(cycle, rm.REG_ONU_ID)
-    builder.waits.append((reads, builder.tag - 1))
+    waiting = builder.tag - 1
 
     # Offer the bad beats once the ninth read waits, since the decode delay is left open
     cycle += 50
@@ -1482,29 +1491,39 @@ def bad_commands_behind(builder, cycle, reads):
 
     # Read and clear the drop count
     cycle = builder.read(cycle + 600, rm.REG_STATUS_DROPS)
+    drops = builder.tag - 1
     cycle = builder.write(cycle + 1, rm.REG_STATUS_DROPS, 0xFFFF)
-    return builder.read(cycle + 1, rm.REG_ONU_ID) + 100
+    cycle = builder.read(cycle + 1, rm.REG_ONU_ID) + 100
+    builder.waits.append((reads, waiting, drops, first, cycle))
+    return cycle
+
+
+def posted_between(model, first, last):
+    return [record for record in model.status_records if first <= record.posted < last]
+
+
+def reply_of(records, tag):
+    replies = [record for record in records if record.kind == rm.STATUS_REPLY and record.words[0] >> 16 & 0xFF == tag]
+    assert len(replies) == 1, "%d replies with tag %d" % (len(replies), tag)
+    return replies[0]
 
 
 def check_command_waits(builder, model):
     # In every section the twenty events must follow the reply to the last read, with nothing dropped
-    events = sorted(record.posted for record in model.status_records if record.kind == rm.STATUS_ERROR)
-    if len(events) != 20 * len(builder.waits) or model.status_drops:
-        raise SystemExit("%s: %d error events posted and %d dropped" % (builder.name, len(events), model.status_drops))
-    for section, (reads, tag) in enumerate(builder.waits):
-        reply = [record.posted for record in model.status_records
-                 if record.kind == rm.STATUS_REPLY and record.words[0] >> 16 & 0xFF == tag][0]
-        first = events[20 * section]
-        if first <= reply:
+    for reads, waiting, drops, first, last in builder.waits:
+        records = posted_between(model, first, last)
+        events = sorted(record.posted for record in records if record.kind == rm.STATUS_ERROR)
+        reply = reply_of(records, waiting).posted
+        dropped = reply_of(records, drops).words[1]
+        if len(events) != 20 or dropped:
+            raise SystemExit("%s: %d error events posted and %d dropped in the section of %d reads"
+                             % (builder.name, len(events), dropped, reads))
+        if events[0] <= reply:
             raise SystemExit("%s: an event of the section of %d reads comes before the last reply" % (builder.name, reads))
-        print("  %d reads: last reply posted in cycle %d, the 20 error events from cycle %d" % (reads, reply, first))
+        print("  %d reads: last reply posted in cycle %d, the 20 error events from cycle %d" % (reads, reply, events[0]))
 
 
-def run_command_wait(builder):
-    start = builder.reset()
-    builder.status_ready(0, 1)
-    builder.waits = []
-
+def command_wait_section(builder, start):
     # Twenty reads into a stalled status stream, then a drained stream
     builder.status_ready(start + 10, 0)
     cycle = start + 20
@@ -1516,19 +1535,15 @@ def run_command_wait(builder):
     cycle += 500
     for reads in (9, 10):
         cycle = bad_commands_behind(builder, cycle, reads)
-    builder.end(cycle + 200)
+    return cycle + 200
 
 
-def run_command_backlog(builder):
-    start = builder.reset()
-    builder.status_ready(0, 1)
-    builder.waits = []
-
+def command_backlog_section(builder, start):
     # Two and three reads behind the waiting one
     cycle = start + 100
     for reads in (11, 12):
         cycle = bad_commands_behind(builder, cycle, reads)
-    builder.end(cycle + 200)
+    return cycle + 200
 
 
 def read_waits(builder, cycle):
@@ -1537,23 +1552,21 @@ def read_waits(builder, cycle):
     cycle += 20
     for _ in range(9):
         cycle = builder.read(cycle, rm.REG_ONU_ID)
-    builder.waits.append(builder.tag - 1)
+    builder.packet_waits.append(builder.tag - 1)
 
     # Offer the next beat once the ninth read waits, since the decode delay is left open
     return cycle + 50
 
 
-def run_command_packets(builder):
-    start = builder.reset()
-    builder.status_ready(0, 1)
-    builder.waits = []
-    for sync_cycle in range(302, 6000, 3000):
+def command_packet_section(builder, start):
+    builder.packet_waits = []
+    for sync_cycle in range(start + 280, start + 6000, 3000):
         builder.sync(sync_cycle)
 
     # A data packet to queue 0 behind the waiting read. An allocation of queue 0 is released 200 cycles
     # later, while the read still waits, so its DBRu must not count the packet. The status stream is
     # stalled until its report is dropped, and the next allocation then sends the packet.
-    cycle = read_waits(builder, start + 400)
+    cycle = read_waits(builder, start + 378)
     builder.held = builder.packet(cycle, 0, 100)
     builder.dbru_bursts = []
     for release in (cycle + 200, cycle + 1500):
@@ -1574,35 +1587,37 @@ def run_command_packets(builder):
         builder.packet(cycle, 0, 4 * dest, dest=dest)
     builder.status_ready(cycle + 400, 1)
     cycle = builder.read(cycle + 600, rm.REG_STATUS_DROPS)
-    builder.end(cycle + 200)
+    builder.packet_drops = builder.tag - 1
+    builder.packet_section = (start, cycle + 200)
+    return cycle + 200
 
 
 def check_command_packets(builder, model):
-    replies = {record.words[0] >> 16 & 0xFF: record.posted
-               for record in model.status_records if record.kind == rm.STATUS_REPLY}
+    records = posted_between(model, *builder.packet_section)
 
     # The packet is taken only once the read has posted its reply, after the first release
-    held = replies[builder.waits[0]]
+    held = reply_of(records, builder.packet_waits[0]).posted
     first, second = (model.bursts[number] for number in builder.dbru_bursts)
     packet = [packet for packet in model.packets if packet.data == builder.held][0]
     words = rm.ceil_div(len(packet.data), 4)
     if not first.release_cycle < held < packet.descriptor < second.release_cycle:
-        raise SystemExit("command_packets: release in cycle %d, reply in %d, descriptor in %s, release in %d"
-                         % (first.release_cycle, held, packet.descriptor, second.release_cycle))
+        raise SystemExit("%s: release in cycle %d, reply in %d, descriptor in %s, release in %d"
+                         % (builder.name, first.release_cycle, held, packet.descriptor, second.release_cycle))
     if (first.occupancy, second.occupancy) != (0, words) or first.report.posted is not None:
-        raise SystemExit("command_packets: DBRu %d and %d words, the run needs 0 and %d with the first report dropped"
-                         % (first.occupancy, second.occupancy, words))
+        raise SystemExit("%s: DBRu %d and %d words, the run needs 0 and %d with the first report dropped"
+                         % (builder.name, first.occupancy, second.occupancy, words))
     print("  data packet: burst %d released in cycle %d reports %d words, the read replies in cycle %d, burst %d "
           "reports %d words" % (first.number, first.release_cycle, first.occupancy, held, second.number,
                                 second.occupancy))
 
     # The events of the packets to queues 8 to 14 follow the reply to the read ahead of them, none dropped
-    events = [record.posted for record in model.status_records
+    events = [record.posted for record in records
               if record.kind == rm.STATUS_ERROR and record.words[0] >> 24 & 0xF == rm.ERROR_BAD_QUEUE]
-    reply = replies[builder.waits[1]]
-    if len(events) != 7 or min(events) <= reply or model.status_drops:
-        raise SystemExit("command_packets: %d error events 1 posted from cycle %s and %d dropped, after the reply "
-                         "in cycle %d" % (len(events), min(events, default=None), model.status_drops, reply))
+    reply = reply_of(records, builder.packet_waits[1]).posted
+    dropped = reply_of(records, builder.packet_drops).words[1]
+    if len(events) != 7 or min(events) <= reply or dropped:
+        raise SystemExit("%s: %d error events 1 posted from cycle %s and %d dropped, after the reply in cycle %d"
+                         % (builder.name, len(events), min(events, default=None), dropped, reply))
     print("  bad queues: the read replies in cycle %d, 7 error events 1 from cycle %d, none dropped"
           % (reply, min(events)))
 
@@ -2307,13 +2322,9 @@ RUNS = {
     "laser": run_laser,
     "small_packets": run_small_packets,
     "short_packets": run_short_packets,
-    "long_packets": run_long_packets,
-    "command_wait": run_command_wait,
-    "command_backlog": run_command_backlog,
     "small_grants": run_small_grants,
     "late_records": run_late_records,
     "presets": run_presets,
-    "command_packets": run_command_packets,
 }
 
 
@@ -2346,18 +2357,17 @@ def main():
             check_workload(builder, merged, model)
         if name == "short_packets":
             check_short_packets(builder, merged, model)
-        if name == "long_packets":
+        if name == "frames":
             check_long_packets(builder, merged, model)
-        if name in ("command_wait", "command_backlog"):
+        if name == "config":
             check_command_waits(builder, model)
+            check_command_packets(builder, model)
         if name == "small_grants":
             check_small_grants(builder, merged, model)
         if name == "late_records":
             check_late_records(builder, merged, model)
         if name == "presets":
             check_presets(builder, merged, model)
-        if name == "command_packets":
-            check_command_packets(builder, model)
         check_eligibility(builder, model)
         if arguments.check:
             if not run_matches(builder, merged):
