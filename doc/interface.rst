@@ -437,7 +437,7 @@ Packets to queue 15 are configuration packets. Each beat is one command.
    * - 31:0
      - write data
 
-Each command gets one reply record, in command order. A command beat whose ``ing_tkeep`` is not 0xFF is dropped with error event 6 (information 15) and gets no reply. A command that cannot post its reply waits, and the ingress waits behind it: until every earlier command has posted its reply, no packet starts and no command beat is dropped, so a packet behind a waiting command is not yet in any DBRu and its error event is not lost.
+Each command gets one reply record, in command order. A command beat whose ``ing_tkeep`` is not 0xFF is dropped with error event 6 (information 15) and gets no reply. A command that cannot post its reply waits, and the ingress waits behind it: until every earlier command has posted its reply, it starts no packet other than a command and drops no command beat, so a packet behind a waiting command is not yet in any DBRu and its error event is not lost.
 
 Registers
 ~~~~~~~~~
