@@ -83,8 +83,6 @@
       "+test=long_packets",
       "+test=command_wait",
       "+test=command_backlog",
-      "+test=small_grants",
-      "+test=late_records",
       "+test=presets",
       "+test=command_packets"
     ]

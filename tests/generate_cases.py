@@ -927,7 +927,13 @@ def run_errors(builder):
     # Send what the small ring windows kept, so that each queue's ring head is read back
     for queue in ring_sizes:
         builder.grant(3200, 1024 + queue, builder.lane_after(4200 + 200 * (queue - 4)), 150, dbru=1)
-    builder.end(5400)
+
+    # Grants too small, then records handed over around the staging deadline, each after both resets. Each
+    # section starts on a multiple of four clk_main cycles, where the two clocks are in their phase of time 0,
+    # so that its handshakes fall where the sweep places them.
+    end = small_grant_section(builder, 5400)
+    end = late_record_section(builder, -(-end // 4) * 4)
+    builder.end(end)
 
 
 def run_wrap(builder):
@@ -2117,45 +2123,44 @@ def check_short_packets(builder, merged, model):
     check_debt_cases(builder, merged, model)
 
 
-def run_small_grants(builder):
-    start = builder.reset()
-    builder.status_ready(0, 1)
+def small_grant_section(builder, origin):
+    start = builder.reset(origin)
     builder.write(start + 8, rm.reg_preamble_words(1), 100)
-    for sync_cycle in range(302, 9000, 1500):
+    for sync_cycle in range(origin + 302, origin + 9000, 1500):
         builder.sync(sync_cycle)
     indices = {}
 
     # XGS-PON: a grant of 10 words (X = -1) with a 100-word preamble, whose would-be burst covers the
     # start of the next allocation 60 lanes later
-    first = builder.lane_after(1000)
-    indices["small"] = builder.grant(500, 1024, first, 10, profile=1)
-    indices["after small"] = builder.grant(500, 1025, first + 60, 40, dbru=1)
+    first = builder.lane_after(origin + 1000)
+    indices["small"] = builder.grant(origin + 500, 1024, first, 10, profile=1)
+    indices["after small"] = builder.grant(origin + 500, 1025, first + 60, 40, dbru=1)
 
     # A grant too small that would also begin inside the burst before it gets the overlap event
-    first = builder.lane_after(1700)
-    indices["before"] = builder.grant(1200, 1028, first, 40, dbru=1)
-    indices["small overlap"] = builder.grant(1200, 1029, first + 30, 5)
-    indices["after overlap"] = builder.grant(1200, 1030, first + 120, 40, dbru=1)
+    first = builder.lane_after(origin + 1700)
+    indices["before"] = builder.grant(origin + 1200, 1028, first, 40, dbru=1)
+    indices["small overlap"] = builder.grant(origin + 1200, 1029, first + 30, 5)
+    indices["after overlap"] = builder.grant(origin + 1200, 1030, first + 120, 40, dbru=1)
 
     # A small grant and three far allocations fill the staging table, so the last record waits in the
     # grant queue until the small grant's release frees its entry
-    first = builder.lane_after(2500)
-    indices["small waiting"] = builder.grant(2000, 1026, first, 5)
+    first = builder.lane_after(origin + 2500)
+    indices["small waiting"] = builder.grant(origin + 2000, 1026, first, 5)
     for offset in (3000, 3400, 3800):
-        builder.grant(2000, 77, first + offset, 40)
-    indices["waiting"] = builder.grant(2000, 1027, first + 120, 40, dbru=1)
+        builder.grant(origin + 2000, 77, first + offset, 40)
+    indices["waiting"] = builder.grant(origin + 2000, 1027, first + 120, 40, dbru=1)
 
     # The same in 50G-PON mode, where grants of 150 words carry frames
-    builder.write(9150, rm.REG_MODE, 1)
-    for sync_cycle in range(9302, 12000, 1500):
+    builder.write(origin + 9150, rm.REG_MODE, 1)
+    for sync_cycle in range(origin + 9302, origin + 12000, 1500):
         builder.sync(sync_cycle)
-    first = builder.lane_after(10000)
-    indices["small waiting 50G"] = builder.grant(9900, 1026, first, 5)
+    first = builder.lane_after(origin + 10000)
+    indices["small waiting 50G"] = builder.grant(origin + 9900, 1026, first, 5)
     for offset in (3000, 3400, 3800):
-        builder.grant(9900, 77, first + offset, 150)
-    indices["waiting 50G"] = builder.grant(9900, 1027, first + 150, 150, dbru=1)
+        builder.grant(origin + 9900, 77, first + offset, 150)
+    indices["waiting 50G"] = builder.grant(origin + 9900, 1027, first + 150, 150, dbru=1)
     builder.indices = indices
-    builder.end(builder.lane_cycle(first + 3800, 9900) + 250)
+    return builder.lane_cycle(first + 3800, origin + 9900) + 250
 
 
 def check_small_grants(builder, merged, model):
@@ -2169,9 +2174,9 @@ def check_small_grants(builder, merged, model):
         index = builder.indices[name]
         if any(item["key"] == ("error", ("grant", index)) and item["optional"]
                for item in merged["status"][rm.STATUS_ERROR]):
-            raise SystemExit("small_grants: the event of record %d (%s) is optional" % (index, name))
+            raise SystemExit("errors: the event of record %d (%s) is optional" % (index, name))
         if fate == "sent" and merged["figures"].get(index, {"optional": True})["optional"]:
-            raise SystemExit("small_grants: the burst of record %d (%s) is optional" % (index, name))
+            raise SystemExit("errors: the burst of record %d (%s) is optional" % (index, name))
     expect_fates(model, {builder.indices[name]: fate for name, fate in wanted.items()})
     for name, fate in wanted.items():
         print("  record %d (%s): %s in every corner" % (builder.indices[name], name, fate))
@@ -2192,22 +2197,21 @@ def staging_sweep(builder, first_cycle, spacing, ds_steps, grant_size, alloc_id)
     return sweep
 
 
-def run_late_records(builder):
-    start = builder.reset()
-    builder.status_ready(0, 1)
+def late_record_section(builder, origin):
+    start = builder.reset(origin)
     builder.write(start + 8, rm.REG_MODE, 1)
-    for sync_cycle in range(302, 9800, 1500):
+    for sync_cycle in range(origin + 302, origin + 9800, 1500):
         builder.sync(sync_cycle)
 
     # 50G-PON: handshakes up to 21 clk_ds cycles (28 cycles, 84 lanes) before the due beat
-    builder.sweeps = [("50G-PON", staging_sweep(builder, 1000, 120, 22, 100, 200))]
+    builder.sweeps = [("50G-PON", staging_sweep(builder, origin + 1000, 120, 22, 100, 200))]
 
     # XGS-PON: handshakes up to 27 clk_ds cycles (seven beats, 21 lanes) before the due beat
-    builder.write(9400, rm.REG_MODE, 0)
-    for sync_cycle in range(9302 + 1500, 27000, 1500):
+    builder.write(origin + 9400, rm.REG_MODE, 0)
+    for sync_cycle in range(origin + 9302 + 1500, origin + 27000, 1500):
         builder.sync(sync_cycle)
-    builder.sweeps.append(("XGS-PON", staging_sweep(builder, 11000, 200, 28, 40, 201)))
-    builder.end(builder.aligned(11000 + 200 * 84) + 600)
+    builder.sweeps.append(("XGS-PON", staging_sweep(builder, origin + 11000, 200, 28, 40, 201)))
+    return builder.aligned(origin + 11000 + 200 * 84) + 600
 
 
 def check_late_records(builder, merged, model):
@@ -2219,10 +2223,10 @@ def check_late_records(builder, merged, model):
         for record, start, due, cycles in sweep:
             time = builder.line_time(due)
             if rm.signed24(start - rm.PREPARATION_LANES - time) > 0 or rm.signed24(start - rm.PREPARATION_LANES - time + 3) <= 0:
-                raise SystemExit("late_records: record %d is not due in the beat of cycle %d" % (record, due))
+                raise SystemExit("errors: record %d is not due in the beat of cycle %d" % (record, due))
             report = reports.get(record)
             if report is not None and report["words"][2] != time:
-                raise SystemExit("late_records: record %d is released at %d, not at %d" % (record, report["words"][2], time))
+                raise SystemExit("errors: record %d is released at %d, not at %d" % (record, report["words"][2], time))
             if record in errors and not errors[record] and report is None:
                 counts["late"] += 1
             elif report is not None and not report["optional"] and record not in errors:
@@ -2232,7 +2236,7 @@ def check_late_records(builder, merged, model):
         print("  %s: %d records late in every corner, %d late or sent, %d sent at the due beat in every corner"
               % (mode, counts["late"], counts["either"], counts["sent"]))
         if not all(counts.values()):
-            raise SystemExit("late_records: the %s sweep does not cross the staging boundary" % mode)
+            raise SystemExit("errors: the %s sweep does not cross the staging boundary" % mode)
 
 
 def line_time_replies(builder, merged):
@@ -2310,10 +2314,8 @@ RUNS = {
     "long_packets": run_long_packets,
     "command_wait": run_command_wait,
     "command_backlog": run_command_backlog,
-    "small_grants": run_small_grants,
-    "late_records": run_late_records,
-    "presets": run_presets,
     "command_packets": run_command_packets,
+    "presets": run_presets,
 }
 
 
@@ -2350,9 +2352,8 @@ def main():
             check_long_packets(builder, merged, model)
         if name in ("command_wait", "command_backlog"):
             check_command_waits(builder, model)
-        if name == "small_grants":
+        if name == "errors":
             check_small_grants(builder, merged, model)
-        if name == "late_records":
             check_late_records(builder, merged, model)
         if name == "presets":
             check_presets(builder, merged, model)
