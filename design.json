@@ -83,7 +83,6 @@
       "+test=long_packets",
       "+test=command_wait",
       "+test=command_backlog",
-      "+test=presets",
       "+test=command_packets"
     ]
   },

@@ -970,7 +970,9 @@ def run_wrap(builder):
     builder.sync(6402)
     builder.repeat_burst = builder.grant(6410, 1026, first_line, 40)
     builder.status_ready(6900, 1)
-    builder.end(7100)
+
+    # LINE_TIME writes refused and accepted, after both resets
+    builder.end(preset_section(builder, 7200))
 
 
 def check_wrap(builder, merged, late):
@@ -2248,50 +2250,48 @@ def line_time_replies(builder, merged):
     return replies
 
 
-def run_presets(builder):
-    start = builder.reset()
-    builder.status_ready(0, 1)
+def preset_section(builder, origin):
+    start = builder.reset(origin)
     builder.write(start + 8, rm.REG_MODE, 1)
-    for sync_cycle in range(302, 6000, 1500):
+    for sync_cycle in range(origin + 302, origin + 6000, 1500):
         builder.sync(sync_cycle)
     builder.refused = []
 
     # Refused while an allocation is staged, then while it is released and its burst has not begun
-    first = builder.lane_after(1400)
-    builder.grant(500, 1024, first, 120, dbru=1)
-    builder.refused.append(builder.tag)
-    builder.write(700, rm.REG_LINE_TIME, builder.line_time(700) + 30000, takes_effect=False)
-    builder.refused.append(builder.tag)
-    builder.write(1350, rm.REG_LINE_TIME, builder.line_time(1350) + 30000, takes_effect=False)
+    first = builder.lane_after(origin + 1400)
+    builder.grant(origin + 500, 1024, first, 120, dbru=1)
+    for moment in (700, 1350):
+        builder.refused.append(builder.tag)
+        builder.write(origin + moment, rm.REG_LINE_TIME, builder.line_time(origin + moment) + 30000, takes_effect=False)
 
     # Refused while four allocations fill the staging table and a fifth waits in the grant queue, and again
     # while the first of them is on the line
-    first = builder.lane_after(2600)
+    first = builder.lane_after(origin + 2600)
     for index in range(5):
-        builder.grant(1700, 1025 + index % 2, first + 240 * index + index % 3, 100, dbru=1)
-    builder.refused.append(builder.tag)
-    builder.write(2000, rm.REG_LINE_TIME, builder.line_time(2000) - 30000, takes_effect=False)
-    builder.refused.append(builder.tag)
-    builder.write(2620, rm.REG_LINE_TIME, builder.line_time(2620) - 30000, takes_effect=False)
+        builder.grant(origin + 1700, 1025 + index % 2, first + 240 * index + index % 3, 100, dbru=1)
+    for moment in (2000, 2620):
+        builder.refused.append(builder.tag)
+        builder.write(origin + moment, rm.REG_LINE_TIME, builder.line_time(origin + moment) - 30000, takes_effect=False)
 
-    # Accepted once the pipeline is empty. A record before the sync that applies it finds no frame, and one
-    # after it is sent at its start in the new line time.
+    # Accepted once the pipeline is empty. A record for the last frame before the sync that applies it finds
+    # no frame, and one after it is sent at its start in the new line time.
+    frame = builder.latest_frame(origin + 3600)
     builder.accepted = builder.tag
-    builder.write(3600, rm.REG_LINE_TIME, rm.LINE_WRAP - 300)
-    builder.read(3610, rm.REG_LINE_TIME)
-    builder.unknown = raw_grant(builder, 3700, rm.make_record(1027, 2, 1000, 60, dbru=1))
-    builder.sync(4502)
-    builder.after = builder.grant(4550, 1024, builder.lane_after(4900), 120, dbru=1)
-    builder.end(5300)
+    builder.write(origin + 3600, rm.REG_LINE_TIME, rm.LINE_WRAP - 300)
+    builder.read(origin + 3610, rm.REG_LINE_TIME)
+    builder.unknown = raw_grant(builder, origin + 3700, rm.make_record(1027, frame, 1000, 60, dbru=1))
+    builder.sync(origin + 4502)
+    builder.after = builder.grant(origin + 4550, 1024, builder.lane_after(origin + 4900), 120, dbru=1)
+    return origin + 5300
 
 
 def check_presets(builder, merged, model):
     replies = line_time_replies(builder, merged)
     for tag in builder.refused:
         if replies.get(tag) != 2:
-            raise SystemExit("presets: LINE_TIME write with tag %d is not refused in every corner" % tag)
+            raise SystemExit("wrap: LINE_TIME write with tag %d is not refused in every corner" % tag)
     if replies.get(builder.accepted) != 0:
-        raise SystemExit("presets: the LINE_TIME write with tag %d is not accepted" % builder.accepted)
+        raise SystemExit("wrap: the LINE_TIME write with tag %d is not accepted" % builder.accepted)
     expect_fates(model, {builder.unknown: "error 3", builder.after: "sent"})
     timeline = merged["timeline"]
     print("  %d LINE_TIME writes refused, one accepted and applied at cycle %d (line time %d)"
@@ -2315,7 +2315,6 @@ RUNS = {
     "command_wait": run_command_wait,
     "command_backlog": run_command_backlog,
     "command_packets": run_command_packets,
-    "presets": run_presets,
 }
 
 
@@ -2344,6 +2343,7 @@ def main():
             check_resets(builder, merged, epochs, met_early)
         if name == "wrap":
             check_wrap(builder, merged, late)
+            check_presets(builder, merged, model)
         if name == "workload":
             check_workload(builder, merged, model)
         if name == "short_packets":
@@ -2355,8 +2355,6 @@ def main():
         if name == "errors":
             check_small_grants(builder, merged, model)
             check_late_records(builder, merged, model)
-        if name == "presets":
-            check_presets(builder, merged, model)
         if name == "command_packets":
             check_command_packets(builder, model)
         check_eligibility(builder, model)
