@@ -79,10 +79,7 @@
       "+test=backtoback",
       "+test=laser",
       "+test=small_packets",
-      "+test=short_packets",
-      "+test=small_grants",
-      "+test=late_records",
-      "+test=presets"
+      "+test=short_packets"
     ]
   },
   "spec": "doc/interface.rst",

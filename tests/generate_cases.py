@@ -927,7 +927,13 @@ def run_errors(builder):
     # Send what the small ring windows kept, so that each queue's ring head is read back
     for queue in ring_sizes:
         builder.grant(3200, 1024 + queue, builder.lane_after(4200 + 200 * (queue - 4)), 150, dbru=1)
-    builder.end(5400)
+
+    # Grants too small, then records handed over around the staging deadline, each after both resets. Each
+    # section starts on a multiple of four clk_main cycles, where the two clocks are in their phase of time 0,
+    # so that its handshakes fall where the sweep places them.
+    end = small_grant_section(builder, 5400)
+    end = late_record_section(builder, -(-end // 4) * 4)
+    builder.end(end)
 
 
 def run_wrap(builder):
@@ -964,7 +970,9 @@ def run_wrap(builder):
     builder.sync(6402)
     builder.repeat_burst = builder.grant(6410, 1026, first_line, 40)
     builder.status_ready(6900, 1)
-    builder.end(7100)
+
+    # LINE_TIME writes refused and accepted, after both resets
+    builder.end(preset_section(builder, 7200))
 
 
 def check_wrap(builder, merged, late):
@@ -2132,45 +2140,44 @@ def check_short_packets(builder, merged, model):
     check_debt_cases(builder, merged, model)
 
 
-def run_small_grants(builder):
-    start = builder.reset()
-    builder.status_ready(0, 1)
+def small_grant_section(builder, origin):
+    start = builder.reset(origin)
     builder.write(start + 8, rm.reg_preamble_words(1), 100)
-    for sync_cycle in range(302, 9000, 1500):
+    for sync_cycle in range(origin + 302, origin + 9000, 1500):
         builder.sync(sync_cycle)
     indices = {}
 
     # XGS-PON: a grant of 10 words (X = -1) with a 100-word preamble, whose would-be burst covers the
     # start of the next allocation 60 lanes later
-    first = builder.lane_after(1000)
-    indices["small"] = builder.grant(500, 1024, first, 10, profile=1)
-    indices["after small"] = builder.grant(500, 1025, first + 60, 40, dbru=1)
+    first = builder.lane_after(origin + 1000)
+    indices["small"] = builder.grant(origin + 500, 1024, first, 10, profile=1)
+    indices["after small"] = builder.grant(origin + 500, 1025, first + 60, 40, dbru=1)
 
     # A grant too small that would also begin inside the burst before it gets the overlap event
-    first = builder.lane_after(1700)
-    indices["before"] = builder.grant(1200, 1028, first, 40, dbru=1)
-    indices["small overlap"] = builder.grant(1200, 1029, first + 30, 5)
-    indices["after overlap"] = builder.grant(1200, 1030, first + 120, 40, dbru=1)
+    first = builder.lane_after(origin + 1700)
+    indices["before"] = builder.grant(origin + 1200, 1028, first, 40, dbru=1)
+    indices["small overlap"] = builder.grant(origin + 1200, 1029, first + 30, 5)
+    indices["after overlap"] = builder.grant(origin + 1200, 1030, first + 120, 40, dbru=1)
 
     # A small grant and three far allocations fill the staging table, so the last record waits in the
     # grant queue until the small grant's release frees its entry
-    first = builder.lane_after(2500)
-    indices["small waiting"] = builder.grant(2000, 1026, first, 5)
+    first = builder.lane_after(origin + 2500)
+    indices["small waiting"] = builder.grant(origin + 2000, 1026, first, 5)
     for offset in (3000, 3400, 3800):
-        builder.grant(2000, 77, first + offset, 40)
-    indices["waiting"] = builder.grant(2000, 1027, first + 120, 40, dbru=1)
+        builder.grant(origin + 2000, 77, first + offset, 40)
+    indices["waiting"] = builder.grant(origin + 2000, 1027, first + 120, 40, dbru=1)
 
     # The same in 50G-PON mode, where grants of 150 words carry frames
-    builder.write(9150, rm.REG_MODE, 1)
-    for sync_cycle in range(9302, 12000, 1500):
+    builder.write(origin + 9150, rm.REG_MODE, 1)
+    for sync_cycle in range(origin + 9302, origin + 12000, 1500):
         builder.sync(sync_cycle)
-    first = builder.lane_after(10000)
-    indices["small waiting 50G"] = builder.grant(9900, 1026, first, 5)
+    first = builder.lane_after(origin + 10000)
+    indices["small waiting 50G"] = builder.grant(origin + 9900, 1026, first, 5)
     for offset in (3000, 3400, 3800):
-        builder.grant(9900, 77, first + offset, 150)
-    indices["waiting 50G"] = builder.grant(9900, 1027, first + 150, 150, dbru=1)
+        builder.grant(origin + 9900, 77, first + offset, 150)
+    indices["waiting 50G"] = builder.grant(origin + 9900, 1027, first + 150, 150, dbru=1)
     builder.indices = indices
-    builder.end(builder.lane_cycle(first + 3800, 9900) + 250)
+    return builder.lane_cycle(first + 3800, origin + 9900) + 250
 
 
 def check_small_grants(builder, merged, model):
@@ -2184,9 +2191,9 @@ def check_small_grants(builder, merged, model):
         index = builder.indices[name]
         if any(item["key"] == ("error", ("grant", index)) and item["optional"]
                for item in merged["status"][rm.STATUS_ERROR]):
-            raise SystemExit("small_grants: the event of record %d (%s) is optional" % (index, name))
+            raise SystemExit("errors: the event of record %d (%s) is optional" % (index, name))
         if fate == "sent" and merged["figures"].get(index, {"optional": True})["optional"]:
-            raise SystemExit("small_grants: the burst of record %d (%s) is optional" % (index, name))
+            raise SystemExit("errors: the burst of record %d (%s) is optional" % (index, name))
     expect_fates(model, {builder.indices[name]: fate for name, fate in wanted.items()})
     for name, fate in wanted.items():
         print("  record %d (%s): %s in every corner" % (builder.indices[name], name, fate))
@@ -2207,22 +2214,21 @@ def staging_sweep(builder, first_cycle, spacing, ds_steps, grant_size, alloc_id)
     return sweep
 
 
-def run_late_records(builder):
-    start = builder.reset()
-    builder.status_ready(0, 1)
+def late_record_section(builder, origin):
+    start = builder.reset(origin)
     builder.write(start + 8, rm.REG_MODE, 1)
-    for sync_cycle in range(302, 9800, 1500):
+    for sync_cycle in range(origin + 302, origin + 9800, 1500):
         builder.sync(sync_cycle)
 
     # 50G-PON: handshakes up to 21 clk_ds cycles (28 cycles, 84 lanes) before the due beat
-    builder.sweeps = [("50G-PON", staging_sweep(builder, 1000, 120, 22, 100, 200))]
+    builder.sweeps = [("50G-PON", staging_sweep(builder, origin + 1000, 120, 22, 100, 200))]
 
     # XGS-PON: handshakes up to 27 clk_ds cycles (seven beats, 21 lanes) before the due beat
-    builder.write(9400, rm.REG_MODE, 0)
-    for sync_cycle in range(9302 + 1500, 27000, 1500):
+    builder.write(origin + 9400, rm.REG_MODE, 0)
+    for sync_cycle in range(origin + 9302 + 1500, origin + 27000, 1500):
         builder.sync(sync_cycle)
-    builder.sweeps.append(("XGS-PON", staging_sweep(builder, 11000, 200, 28, 40, 201)))
-    builder.end(builder.aligned(11000 + 200 * 84) + 600)
+    builder.sweeps.append(("XGS-PON", staging_sweep(builder, origin + 11000, 200, 28, 40, 201)))
+    return builder.aligned(origin + 11000 + 200 * 84) + 600
 
 
 def check_late_records(builder, merged, model):
@@ -2234,10 +2240,10 @@ def check_late_records(builder, merged, model):
         for record, start, due, cycles in sweep:
             time = builder.line_time(due)
             if rm.signed24(start - rm.PREPARATION_LANES - time) > 0 or rm.signed24(start - rm.PREPARATION_LANES - time + 3) <= 0:
-                raise SystemExit("late_records: record %d is not due in the beat of cycle %d" % (record, due))
+                raise SystemExit("errors: record %d is not due in the beat of cycle %d" % (record, due))
             report = reports.get(record)
             if report is not None and report["words"][2] != time:
-                raise SystemExit("late_records: record %d is released at %d, not at %d" % (record, report["words"][2], time))
+                raise SystemExit("errors: record %d is released at %d, not at %d" % (record, report["words"][2], time))
             if record in errors and not errors[record] and report is None:
                 counts["late"] += 1
             elif report is not None and not report["optional"] and record not in errors:
@@ -2247,7 +2253,7 @@ def check_late_records(builder, merged, model):
         print("  %s: %d records late in every corner, %d late or sent, %d sent at the due beat in every corner"
               % (mode, counts["late"], counts["either"], counts["sent"]))
         if not all(counts.values()):
-            raise SystemExit("late_records: the %s sweep does not cross the staging boundary" % mode)
+            raise SystemExit("errors: the %s sweep does not cross the staging boundary" % mode)
 
 
 def line_time_replies(builder, merged):
@@ -2259,50 +2265,48 @@ def line_time_replies(builder, merged):
     return replies
 
 
-def run_presets(builder):
-    start = builder.reset()
-    builder.status_ready(0, 1)
+def preset_section(builder, origin):
+    start = builder.reset(origin)
     builder.write(start + 8, rm.REG_MODE, 1)
-    for sync_cycle in range(302, 6000, 1500):
+    for sync_cycle in range(origin + 302, origin + 6000, 1500):
         builder.sync(sync_cycle)
     builder.refused = []
 
     # Refused while an allocation is staged, then while it is released and its burst has not begun
-    first = builder.lane_after(1400)
-    builder.grant(500, 1024, first, 120, dbru=1)
-    builder.refused.append(builder.tag)
-    builder.write(700, rm.REG_LINE_TIME, builder.line_time(700) + 30000, takes_effect=False)
-    builder.refused.append(builder.tag)
-    builder.write(1350, rm.REG_LINE_TIME, builder.line_time(1350) + 30000, takes_effect=False)
+    first = builder.lane_after(origin + 1400)
+    builder.grant(origin + 500, 1024, first, 120, dbru=1)
+    for moment in (700, 1350):
+        builder.refused.append(builder.tag)
+        builder.write(origin + moment, rm.REG_LINE_TIME, builder.line_time(origin + moment) + 30000, takes_effect=False)
 
     # Refused while four allocations fill the staging table and a fifth waits in the grant queue, and again
     # while the first of them is on the line
-    first = builder.lane_after(2600)
+    first = builder.lane_after(origin + 2600)
     for index in range(5):
-        builder.grant(1700, 1025 + index % 2, first + 240 * index + index % 3, 100, dbru=1)
-    builder.refused.append(builder.tag)
-    builder.write(2000, rm.REG_LINE_TIME, builder.line_time(2000) - 30000, takes_effect=False)
-    builder.refused.append(builder.tag)
-    builder.write(2620, rm.REG_LINE_TIME, builder.line_time(2620) - 30000, takes_effect=False)
+        builder.grant(origin + 1700, 1025 + index % 2, first + 240 * index + index % 3, 100, dbru=1)
+    for moment in (2000, 2620):
+        builder.refused.append(builder.tag)
+        builder.write(origin + moment, rm.REG_LINE_TIME, builder.line_time(origin + moment) - 30000, takes_effect=False)
 
-    # Accepted once the pipeline is empty. A record before the sync that applies it finds no frame, and one
-    # after it is sent at its start in the new line time.
+    # Accepted once the pipeline is empty. A record for the last frame before the sync that applies it finds
+    # no frame, and one after it is sent at its start in the new line time.
+    frame = builder.latest_frame(origin + 3600)
     builder.accepted = builder.tag
-    builder.write(3600, rm.REG_LINE_TIME, rm.LINE_WRAP - 300)
-    builder.read(3610, rm.REG_LINE_TIME)
-    builder.unknown = raw_grant(builder, 3700, rm.make_record(1027, 2, 1000, 60, dbru=1))
-    builder.sync(4502)
-    builder.after = builder.grant(4550, 1024, builder.lane_after(4900), 120, dbru=1)
-    builder.end(5300)
+    builder.write(origin + 3600, rm.REG_LINE_TIME, rm.LINE_WRAP - 300)
+    builder.read(origin + 3610, rm.REG_LINE_TIME)
+    builder.unknown = raw_grant(builder, origin + 3700, rm.make_record(1027, frame, 1000, 60, dbru=1))
+    builder.sync(origin + 4502)
+    builder.after = builder.grant(origin + 4550, 1024, builder.lane_after(origin + 4900), 120, dbru=1)
+    return origin + 5300
 
 
 def check_presets(builder, merged, model):
     replies = line_time_replies(builder, merged)
     for tag in builder.refused:
         if replies.get(tag) != 2:
-            raise SystemExit("presets: LINE_TIME write with tag %d is not refused in every corner" % tag)
+            raise SystemExit("wrap: LINE_TIME write with tag %d is not refused in every corner" % tag)
     if replies.get(builder.accepted) != 0:
-        raise SystemExit("presets: the LINE_TIME write with tag %d is not accepted" % builder.accepted)
+        raise SystemExit("wrap: the LINE_TIME write with tag %d is not accepted" % builder.accepted)
     expect_fates(model, {builder.unknown: "error 3", builder.after: "sent"})
     timeline = merged["timeline"]
     print("  %d LINE_TIME writes refused, one accepted and applied at cycle %d (line time %d)"
@@ -2322,9 +2326,6 @@ RUNS = {
     "laser": run_laser,
     "small_packets": run_small_packets,
     "short_packets": run_short_packets,
-    "small_grants": run_small_grants,
-    "late_records": run_late_records,
-    "presets": run_presets,
 }
 
 
@@ -2353,6 +2354,7 @@ def main():
             check_resets(builder, merged, epochs, met_early)
         if name == "wrap":
             check_wrap(builder, merged, late)
+            check_presets(builder, merged, model)
         if name == "workload":
             check_workload(builder, merged, model)
         if name == "short_packets":
@@ -2362,12 +2364,9 @@ def main():
         if name == "config":
             check_command_waits(builder, model)
             check_command_packets(builder, model)
-        if name == "small_grants":
+        if name == "errors":
             check_small_grants(builder, merged, model)
-        if name == "late_records":
             check_late_records(builder, merged, model)
-        if name == "presets":
-            check_presets(builder, merged, model)
         check_eligibility(builder, model)
         if arguments.check:
             if not run_matches(builder, merged):
