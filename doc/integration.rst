@@ -3,26 +3,24 @@ Integration notes
 
 Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The README gives the block's sign-off state, and the limitations at the end apply to every view.
 
-Every figure in these notes comes from the release run of version 1.2.1 (runs/release-1.2.1.rst): one ``make signoff`` from a fresh clone of the release commit with an empty build folder, whose sign-off run gave SIGNOFF PASS and whose ``make views``, ``make check_views`` and ``make clock_report`` made and checked the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
+Every figure in these notes comes from the release run of version 1.3 (runs/release-1.3.rst): one ``make signoff`` from a fresh clone of the release commit with an empty build folder, whose sign-off run gave SIGNOFF PASS and whose ``make views``, ``make check_views`` and ``make clock_report`` made and checked the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
 
-Changes from release 1.2
-------------------------
+Changes from release 1.2.1
+--------------------------
 
-Release 1.2.1 has release 1.2's RTL. Its repair round repairs hold to 8 ps instead of 5 ps, which added 102 cells, almost all of them hold buffers.
+Release 1.3 fixes five faults of release 1.2.1 in the RTL (design review, section Faults seen at the ports). Its layout was built again from the new netlist, with release 1.1's outline, pins, M7 bands and supply straps.
 
-- Pins and outline: none. The abstract LEF and the pin list are byte-identical to release 1.1's, as in release 1.2.
-- Timing models: no arc moved by more than 0.1 ps (``python3 scripts/model_summary.py`` on both releases' views), and the clock insertion delays are unchanged.
-- Hold slack at FF inside the block is 6.9 ps (3.9 ps in release 1.2), at the input ``ing_tlast``. Setup slack at SS is 29.3 ps, as before.
-- Power and IR: unchanged, 61.9 mW, VDD 1.92% and VSS 1.85%.
+- Pins and outline: none. The abstract LEF and the pin list are byte-identical to release 1.1's, which sign-off's ``rebuilt`` check compares with the copies in handoff/.
+- Behaviour at the ports:
 
-Changes from release 1.1
-------------------------
+  - A LINE_TIME write is refused with status 2 while the block holds an allocation, as a mode change is, so write the line time only while no allocation is queued, staged or in flight (interface specification, Configuration).
+  - A grant too small for its burst (error event 5) frees its staging entry at its release and is not the burst before, so the allocation after it is sent.
+  - A record is released exactly in the beat that the release rule gives, or discarded with error event 4. The interface specification (Allocation records) gives how long before its release a record must pass the grant port.
+  - A packet of 16,381 to 16,383 bytes counts 4,096 words in the DBRu.
+  - While a command waits for room for its reply, the ingress starts no packet other than a command and drops no command beat, so ``ing_tready`` can stay low longer while the status stream is stalled.
 
-- Pins and outline: none. The abstract LEF and the pin list of release 1.2 are byte-identical to release 1.1's, which sign-off's ``rebuilt`` check compares with the copies in handoff/ (runs/release-1.2.rst). The die, the M7 bands and the M9 straps are unchanged.
-- Behaviour: the short-packet fault is fixed, so the restriction on packets shorter than 45 bytes in 50G-PON queues is gone (Limitations). Bursts of short packets now carry idle XGEM fill; the sustained throughput of the 50G-PON workload is 49,721 Mb/s (49,767 in release 1.1).
-- Timing models: every value moved, by up to 38.9 ps at the scan ports and up to 16.8 ps at the functional ports (Port timing). The clock insertion delays moved too: the ``clk_main`` mean at SS is 313.9 ps (321.6 ps) and the ``clk_ds`` mean 154.8 ps (149.1 ps) (Clocks). Re-time the block's ports with the new models.
-- Power and IR: 61.9 mW on the sustained workload, as in release 1.1; the VDD drop fell from 2.55% to 1.92%, and the VSS drop is 1.85% (1.86%).
-- Setup slack inside the block is 29.3 ps at SS (10.9 ps in release 1.1); hold slack at FF was 3.9 ps in release 1.2 (5.0 ps in release 1.1) and is 6.9 ps in release 1.2.1.
+- Timing models: every value moved with the new layout (Port timing), so re-time the block's ports with this release's models.
+- Release 1.2 fixed release 1.1's short-packet fault (Known limitations), and release 1.2.1 raised the repair round's hold margin. Neither changed the pins or the outline.
 
 Views
 -----
@@ -237,41 +235,41 @@ In the model the same paths are counted from the clock edge at the block's pin. 
      - TT
      - FF
    * - west inputs, setup / hold
-     - 121.7 / 166.7
-     - 61.4 / 145.1
-     - 30.1 / 136.9
+     - 127.0 / 172.0
+     - 59.7 / 150.3
+     - 24.3 / 143.7
    * - west outputs, clock to output
-     - 385.0 to 447.5
-     - 297.2 to 337.3
-     - 249.4 to 278.0
+     - 402.4 to 483.2
+     - 311.1 to 363.6
+     - 261.6 to 299.7
    * - north inputs, setup / hold
-     - 55.7 / 44.8
-     - 24.5 / 49.5
-     - 6.2 / 52.5
+     - 71.6 / 48.0
+     - 33.3 / 51.0
+     - 11.6 / 54.4
    * - ``gnt_ready``, clock to output
-     - 303.3 to 308.8
-     - 224.1 to 225.3
-     - 179.3 to 180.0
+     - 279.1 to 283.4
+     - 207.7 to 208.5
+     - 167.2 to 167.4
    * - east inputs, setup / hold
-     - -113.8 / 161.8
-     - -107.9 / 141.1
-     - -105.7 / 134.9
+     - -124.0 / 176.3
+     - -113.8 / 150.8
+     - -109.8 / 142.2
    * - east outputs, clock to output
-     - 371.6 to 414.4
-     - 283.7 to 315.5
-     - 235.0 to 261.6
+     - 377.7 to 406.5
+     - 289.7 to 311.4
+     - 240.7 to 261.1
    * - ``scan_in``, setup / hold
-     - 16.8 / 182.0
-     - -1.9 / 151.2
-     - -15.5 / 136.9
+     - -18.2 / 187.1
+     - -26.8 / 158.1
+     - -32.8 / 143.9
    * - ``scan_out``, clock to output
-     - 336.5 to 622.6
-     - 246.9 to 469.8
-     - 197.1 to 384.6
+     - 334.7 to 634.6
+     - 247.4 to 477.9
+     - 198.9 to 389.9
 
-Against release 1.1's model, the scan ports moved most (``scan_in`` setup by up to 38.9 ps and ``scan_out`` by up to 25.1 ps, both at SS). Of the functional ports, the east input hold moved by 16.8 ps, the east outputs by up to 16.4 ps and the north input setup by 15.3 ps, all at SS, and every other value by less than 15 ps. Re-time the ports with release 1.2's models.
+Against release 1.2.1's model (the same script on its views, as these notes gave it), the west outputs moved most, by up to 35.7 ps, then ``scan_in`` setup by 35.0 ps, ``gnt_ready`` by 25.4 ps and the north input setup by 15.9 ps, all at SS. Re-time the ports with this release's models.
 
-Note the hold values. Because the registers see the clock 120 to 370 ps after the pin, an input must stay stable for up to 183 ps (SS) after the clock edge at the pin, so your clock to the launching registers outside must be delayed by about the block's insertion delay.
+Note the hold values. Because the registers see the clock 120 to 370 ps after the pin, an input must stay stable for up to 188 ps (SS) after the clock edge at the pin, so your clock to the launching registers outside must be delayed by about the block's insertion delay.
 
 Using the timing abstract
 -------------------------
@@ -334,9 +332,12 @@ The block has full scan with nine chains, each from ``scan_in[i]`` to ``scan_out
    * - Chains
      - Clock
      - Length (flops)
-   * - 0 to 7
+   * - 0 to 3, 5 to 7
      - ``clk_main``
-     - 2,278 or 2,279
+     - 2,280
+   * - 4
+     - ``clk_main``
+     - 2,279
    * - 8
      - ``clk_ds``
      - 237

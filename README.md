@@ -2,7 +2,9 @@
 
 Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON ONU. It takes allocation records from the downstream framer on a 777.6 MHz clock, packets and configuration from the SoC queue manager over a 64-bit AXI4-Stream, and the frame timing from the PHY, and it sends each upstream burst to the PHY at the 16-bit lane that the OLT granted: 48 bits a cycle at 49.7664 Gb/s in 50G-PON mode, or one beat in five with RS(248,216) parity and the burst scrambler in XGS-PON mode. It is one flat ASAP7 block, `redshank_utc`, at 1.0368 GHz, with ten SRAM macros.
 
-**Release 1.2.1** (commit f953e91) is the signed-off release. In a fresh clone with build/ empty, one `make signoff THREADS=14` built every stage from synthesis to the views and gave **SIGNOFF PASS** with 30 checks and every own check passing, exit status 0, in 154 minutes (runs/release-1.2.1.rst). It has release 1.2's RTL, and its repair round repairs hold to 8 ps instead of 5 ps, so hold at FF is +6.9 ps at sign-off (+3.9 ps in release 1.2). Setup is met with +29.3 ps at SS, the project's clock report meets every target (`clk_main` skew 50.4 ps at SS and 40.2 ps at FF), and both passes of the repair round end with 0 violations of the router's own check in their first attempt. Its abstract and pin list are byte-identical to release 1.1's hand-off (handoff/), and its timing models differ from release 1.2's by at most 0.1 ps.
+**Release 1.3** (commit bb535c6) fixes five faults of release 1.2.1 that were seen at the ports (doc/design_review.rst, section Faults seen at the ports): a grant too small for its burst held its staging entry and counted as the burst before, a record that fell due inside the staging pipeline was released a beat late, a LINE_TIME preset past staged starts sent bursts outside their grants (such writes are now refused while the block holds an allocation), a packet of 16,381 to 16,383 bytes added nothing to the DBRu, and a bad command beat or a packet passed a command that waited for room for its reply. Its layout was built again from the new netlist with release 1.1's outline, pins and straps. In a fresh clone with build/ empty, one `make signoff THREADS=14` built every stage and gave SIGNOFF PASS with 29 checks, with +21.0 ps of setup at SS and +6.7 ps of hold at FF (runs/release-1.3.rst). That run does not yet meet the release bar cleanly. The clone had no locked limits beside it, so its lock check had nothing to compare (`signoff lock` in the clone then passed). Its record check read runs/signoff.csv after a `signoff run --record` beside it in the same clone had renewed the file, and against the committed record the new layout's wire length lies 2.5% off. One `make signoff` from a fresh clone of the commit that carries the renewed record is therefore open.
+
+**Release 1.2.1** (commit f953e91) had release 1.2's RTL with hold repaired to 8 ps. One `make signoff THREADS=14` from a fresh clone gave **SIGNOFF PASS** with 30 checks in 154 minutes (runs/release-1.2.1.rst).
 
 **Release 1.2** (commit 8dab6f0, runs/release-1.2.rst) fixed release 1.1's short-packet fault: in 50G-PON mode the fragmenter keeps a read debt and sends idle XGEM fill for the read path's shortfall, so every burst ends on its grant for any packet size (doc/interface.rst, sections XGEM frames and Packet rates; doc/plan.rst, section Read path budget). Its layout was built again from the new netlist with release 1.1's outline, pins and straps. It signed off with +29.3 ps of setup at SS and +3.9 ps of hold at FF, in three invocations of one clone.
 
@@ -14,39 +16,39 @@ Since release 1.0 (commit 9d94ba9, tag `v1.0`, runs/release-1.0.rst), the repair
 
 ## Targets and measured results
 
-Every figure is from the release 1.2.1 run (fresh clone, runs/release-1.2.1.rst) unless the row names another source. Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
+Every figure is from the release 1.3 run (fresh clone, runs/release-1.3.rst) unless the row names another source. Rows whose own checks had not finished when this was written still give release 1.2.1's figures and say so. Timing figures rest on the memories' typical views derated by 10%, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF, +29.3 ps at SS (a clock gate enable in the ingress parser), +232.7 ps at TT, +300.4 ps at FF | release run, `signoff` |
-| Setup margin at SS | at least 10 ps (doc/plan.rst) | +29.3 ps | release run, `make check_setup_margin` |
-| Downstream clock | 777.6 MHz (1286 ps), asynchronous | setup met, +450.3 ps at SS | release run |
-| Hold at SS and FF, uncertainty 8 ps | no negative slack | +6.9 ps at FF (3.9 ps in release 1.2), +15.4 ps at TT, +26.7 ps at SS | release run |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 234.7 ps at SS against 320 ps | release run |
-| Clock slew at registers | at most 60 ps at TT | 48.6 ps | release run |
-| Port registers against the mean clock arrival | within 30 ps (the plan), 5% of the period (sign-off) | 19.2 ps at SS in the project's clock report; sign-off's port skew at most 17.2 ps at SS against 48.2 ps | release run |
-| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | 50.4 ps at SS, 40.2 ps at FF; insertion 287.5 to 337.9 ps at SS | release run, `make clock_report` |
-| Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 1.92% (13.4 mV), VSS 1.85% (13 mV) | release run, 61.9 mW on the sustained workload |
-| DRC | no class of error beyond a stock block's | none on 77 of 384 windows; the router's own check clean after both passes of the repair round | release run |
+| Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF, +21.0 ps at SS (a clock gate enable in the ingress parser), +223.5 ps at TT, +290.6 ps at FF | release run, `signoff` |
+| Setup margin at SS | at least 10 ps (doc/plan.rst) | +21.0 ps | release run, flow final stage |
+| Downstream clock | 777.6 MHz (1286 ps), asynchronous | setup met, +434.2 ps at SS | release run |
+| Hold at SS and FF, uncertainty 8 ps | no negative slack | +6.7 ps at FF, +15.4 ps at TT, +26.8 ps at SS | release run |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 241.4 ps at SS against 320 ps | release run |
+| Clock slew at registers | at most 60 ps at TT | 42.7 ps | release run |
+| Port registers against the mean clock arrival | within 30 ps (the plan), 5% of the period (sign-off) | 21.9 ps at SS in the project's clock report; sign-off's port skew at most 22.8 ps at SS against 48.2 ps | release run |
+| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | **missed**: `clk_main` skew 77.3 ps at SS and 54.1 ps at FF; insertion 295.1 to 372.5 ps at SS; the macro clock of `u_packet_buffer/u_lower_lane2` arrives 100.4 ps after the register mean at SS | release run, `make clock_report` |
+| Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 1.92% (13.5 mV), VSS 1.86% (13 mV) | release run, 62.2 mW on the sustained workload |
+| DRC | no class of error beyond a stock block's | none on 77 of 384 windows; the router's own check clean after both passes of the repair round, each in its second attempt after a pin without an access point (DRT-1231) | release run |
 | LVS, routing, grid, placement, macros | pass | pass | release run |
 | Hand-off contract | release 1.1's abstract and pin list | equal, byte for byte (sign-off's `rebuilt`) | release run |
 | Equivalence, structure, crossings | pass | pass | release run |
 | Gate simulation from three random starts and all ones | every run passes | passes on the synthesized and the final netlist, 24 of 24 | release run |
-| Bench runs | all pass | 12 of 12 | release run |
+| Bench runs | all pass | 12 of 12, with the sections of the five faults in `errors`, `wrap`, `frames` and `config` | release run |
 | Sustained 50G-PON throughput | at least 49,000 Mb/s | 49,721 Mb/s with the read debt's fill (49,767 in release 1.1) | release run, `test=workload` |
 | Bursts of short packets | every burst ends on its grant, for any packet size | 120 packets of 44 bytes end on the grant with 23% idle fill, 1-byte packets with 80% (`FIGURE small_packet_fill_percent`, `smallest_packet_fill_percent`); release 1.1 overran by 48 beats | release run, `test=short_packets` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20; the survivors 7 and 12 are proved to change no output (tests/mutants/prove.py, runs/bench-mutants.rst), and so are the four hand mutants of the read debt and the command register that the bench did not catch | release run; the hand mutant proofs in `make signoff` at 12d4336 on the release layout |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 20 of 20; the survivors 7 and 12 are proved to change no output (tests/mutants/prove.py, runs/bench-mutants.rst), and so are the four hand mutants of the read debt and the command register that the bench did not catch | release run; the mutant proofs passed 8 of 8 on the release RTL in the working tree (`make mutant_proofs`) |
 | Coverage over all runs | 90% of lines and of branches | 99.22% of lines and 98.65% of branches | release run |
 | Read latency (request register to packer) | at most 6 cycles | 4 cycles by construction | doc/plan.rst |
 | Read-to-output latency (first read to first beat) | frozen at RTL freeze | 141 lanes (47 cycles) in 50G-PON mode and 183 lanes (305 cycles) in XGS-PON mode for a start at lane 0 of its beat, 138 and 180 at lanes 1 and 2; every burst of every run is held to them | release run, bench |
 | First beat against the computed start | frozen at RTL freeze | at the start's lane in every burst | release run, bench |
-| Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 83,058 at synthesis, 94,386 in the final layout | release run |
+| Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 83,355 at synthesis (sign-off's count), 96,498 in the final layout | release run |
 | Outline | rectangle, 1.6:1, 53% starting utilization; die at most 35,734 um2 | core 233.71 x 145.80 um (1.603:1), die 238.03 x 150.12 um (35,733 um2), 53.1% | release run |
-| Density by region | near 53% at placement, none above 70% | placed: west band 48.8%, channels 47.3% and 48.7%, east 49.6%; final: 53.5%, 56.3% and 58.3%, 55.6% | release run, `make check_floorplan`, `make check_final` |
+| Density by region | near 53% at placement, none above 70% | release 1.2.1: placed west band 48.8%, channels 47.3% and 48.7%, east 49.6%; final 53.5%, 56.3% and 58.3%, 55.6%; the release 1.3 run's `make check_floorplan` and `make check_final` had not finished when this was written | release 1.2.1 run |
 | Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape or routed wire inside | release run, `make check_final` |
-| SLVT share | at most 28% of cells | 14.4% placed, 16.7% in the final layout | release run, `make check_final` |
-| Scan | full scan, nine chains | 18,471 scan flops in nine chains, the longest 2,280; the shift simulation passes on every chain | release run, `make scan_test` |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order | built, and `make check_views` passes (model within 2.25 ps at SS against 6 ps of the layout) | release run, `make views`, `make check_views` |
+| SLVT share | at most 28% of cells | release 1.2.1: 14.4% placed, 16.7% final; not yet read from the release 1.3 run | release 1.2.1 run |
+| Scan | full scan, nine chains | 18,476 scan flops in nine chains, eight of `clk_main` (seven of 2,280 and one of 2,279) and one of 237 in `clk_ds`; the shift simulation of the release 1.3 run had not finished when this was written | release run, stitch report |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order | built by the release run; its `make check_views` had not finished when this was written (release 1.2.1: model within 2.25 ps at SS against 6 ps of the layout) | release run, `make views` |
 
 ## Using the repository
 
@@ -85,9 +87,12 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 
 ## Open items
 
-Sign-off lists nothing as pending (there is no signoff/pending). These are the open items of release 1.2.1:
+Sign-off lists nothing as pending (there is no signoff/pending). These are the open items of release 1.3:
 
-- Sign-off reads +6.9 ps of hold at FF at the input `ing_tlast`, where the flow's final stage reads +8.0 ps at a register pair; the port budgets, which the SDC counts from the mean clock arrival when it is read, see a clock arrival 1.3 ps later at FF when the slow and the fast corner share one session, as in the final stage and the repair round, than sign-off sees with one corner, so the round repairs input port paths at FF on a view 1.3 ps too good (runs/release-1.2.1.rst). Reading the budgets in a one-corner session for the hold repair at FF waits for the next layout. Both lie above the 5 ps that the plan leaves for timing at the chip level.
+- The release bar of one `make signoff` from a fresh clone is not met cleanly for release 1.3. Its run had no locked limits beside the clone (lock not compared), and its record check read a runs/signoff.csv that a `signoff run --record` beside it had just renewed; against the committed record of release 1.2.1 the wire length lies 2.5% off, over the 2% that the record allows. The renewed record is committed, and one `make signoff` from a fresh clone of that commit, with the locked limits beside it, is the next run.
+- The project's clock report misses the plan's `clk_main` skew targets in the release 1.3 layout: 77.3 ps at SS against 77 ps and 54.1 ps at FF against 50 ps, and the clock pin of the macro `u_packet_buffer/u_lower_lane2` arrives 100.4 ps after the register mean at SS, where the tree aims each macro 30 ps early. Sign-off's clock checks pass (clock slew 42.7 ps, port skew 22.8 ps). The cause is not yet read from the layout, and `make signoff` fails on it.
+- Both passes of release 1.3's repair round met a pin without an access point (DRT-1231) in their first routing attempt, and the second attempt of each routed clean, as the flow provides.
+- The repair round reads the port budgets with the slow and the fast corner loaded in one session, where sign-off times one corner at a time, so it sees input port paths at FF 1.3 ps better than sign-off does (runs/release-1.2.1.rst). In release 1.3 sign-off and the flow's final stage both read +6.7 ps of hold at FF, at a register pair of the scheduler. Reading the budgets in a one-corner session for the hold repair at FF waits for a later layout.
 - The setup margin of 10 ps at SS rests on the 8.3 ps between release 1.1's two runs. The first rebuild of release 1.2 saw 23.4 ps between two runs; the incremental global route's rip-up of nets through congested gcells was one cause, and it is removed. Release 1.2's runs at 7 and 8 threads and release 1.2.1's at 14 threads on this machine then gave the same figures up to detailed routing, but no run on another machine was made (doc/plan.rst).
 - The read debt is conservative: it ignores the LDPC gaps and the buffering ahead of the line, so runs of 45- to 56-byte packets, which release 1.1 sent without fill, now carry 0.5 to 3 idle words a packet (doc/interface.rst, Packet rates). Release 1.1's short-packet fault is fixed (design review, row C8).
 - The frozen read-to-output figure assumes that the fragmenter has finished the burst before by the release and that no descriptor write meets the burst's first descriptor read. Otherwise the first read comes later, by one cycle behind a descriptor write and by up to 21 lanes in XGS-PON mode in a variant of the `short_packets` run; how late it can be is not bounded (design review, rows D12 and D13). The runs keep to both conditions.
@@ -99,6 +104,12 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 - One-beat packets enter at one every two cycles at most, and the `small_packets` run holds the block to that within 20 cycles over 60 packets.
 - The testbench finds expected beats, burst enables and the burst of each burst report by their epoch and line time (Test vectors, section Expectation). The `resets` and `wrap` runs hold it to a later epoch's burst at a line time that the earlier epoch reached after its own last beat, and to the report of a 50G-PON burst that leaves after an XGS-PON burst of a later epoch began at the same first line time. No run has beats or a burst enable in the PHY pipeline when a preset or a mode change takes effect, because the block refuses both writes until the last burst enable has ended at the port. A burst enable still open when its epoch ends at the port fails, and the generator refuses one. A burst report that leaves before its burst's first beat is judged at that beat. The block posts every report after its burst, so no run has an early report, and that path was shown only with a testbench copy that sees the PHY port 200 cycles late (Bench, mutants and coverage, section Burst enables across epochs and early reports).
 - The scan shift simulation's Verilator build needs up to 35 GB at -O1, which stopped it twice on a loaded machine; it is built at -O0.
+
+## Release 1.3
+
+Release 1.3 is commit bb535c6. Its record is runs/release-1.3.rst: one `make signoff THREADS=14` from a fresh clone with build/ empty built every stage from synthesis to the views, and its sign-off run gave SIGNOFF PASS with 29 checks (lock not compared, and the record compared with a file renewed beside it, as Open items says). Setup is met with +21.0 ps at SS and hold with +6.7 ps at FF, IR drop is 1.92% on VDD and 1.86% on VSS at 62.2 mW, the router's own check is clean after both passes of the repair round, and the abstract and pin list are byte-identical to the hand-off. The project's clock report misses the `clk_main` skew targets, so `make signoff` does not pass all own checks. runs/signoff.csv was renewed by `signoff run --record` on the release build, which gave SIGNOFF PASS with 28 checks.
+
+The layout was built again from synthesis rather than patched into release 1.2.1's database, since the RTL changes reach five units and two of the paths that set the setup margin. No ECO script or metal patch of an earlier layout is in the tree.
 
 ## Release 1.2.1
 
