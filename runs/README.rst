@@ -204,6 +204,17 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - none beyond a stock block's on 77 of 384 windows; router's check clean
      - 94,386
      - 14,812 (61.7%)
+   * - release 1.3, fresh clone (sign-off PASS with 29 checks, lock not compared, record read after a renewal beside it)
+     - bb535c6
+     - final layout, views, sign-off
+     - +21.0 ps
+     - 0
+     - +434.2 ps (flow)
+     - +6.7 ps at FF
+     - 0
+     - none beyond a stock block's on 77 of 384 windows; router's check clean in the second attempt of each pass
+     - 96,498
+     - 14,982 (62.2%)
 
 Records
 -------
@@ -225,4 +236,5 @@ Records
 - layout-1.2-first.rst: the first rebuild of release 1.2 from its RTL, its sign-off misses and their causes, setup by stage in two runs of the same scripts, with the worst paths of each clock in layout-1.2-first-paths.txt, and the second rebuild's tree and global route stages with the clock trunk detour that the incremental global route made.
 - release-1.2.rst: the fresh-clone run of release 1.2 in three invocations, against release 1.1, setup and hold by stage, with the worst paths of each clock in release-1.2-paths.txt.
 - release-1.2.1.rst: one ``make signoff`` from a fresh clone at the commit of release 1.2.1, against release 1.2, setup and hold by stage, the layout change against releases 1.2 and 1.1, with the worst paths of each clock in release-1.2.1-paths.txt.
+- release-1.3.rst: one ``make signoff`` from a fresh clone at the commit of release 1.3, the parallel record renewal that its record check read, against release 1.2.1, setup and hold by stage, and the final stage's clock report, with the worst paths of each clock in release-1.3-paths.txt.
 - closure-two-pass-paths.txt: the worst setup and hold path of each clock in the working build's layout after the two-pass repair round (runs/closure.rst).

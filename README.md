@@ -12,7 +12,7 @@ Redshank-UTC is the upstream transmission-convergence burst framer of a 50G-PON 
 
 Since release 1.0 (commit 9d94ba9, tag `v1.0`, runs/release-1.0.rst), the repair round gives a clock tree load whose wire takes more than 20 ps at FF a copy of its driver, runs twice, each pass after its own extraction, and runs each detailed routing attempt in a session of its own (runs/closure.rst). This removed release 1.0's `clk_main` skew miss at FF (54.1 ps) and its 77 router violations.
 
-![Final layout of release 1.2.1, cells coloured by unit (legend at the right), macros in dark grey, M7 bands framed in red](runs/placed.png)
+![Final layout of release 1.3, cells coloured by unit (legend at the right), macros in dark grey, M7 bands framed in red](runs/placed.png)
 
 ## Targets and measured results
 
@@ -27,7 +27,7 @@ Every figure is from the release 1.3 run (fresh clone, runs/release-1.3.rst) unl
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 241.4 ps at SS against 320 ps | release run |
 | Clock slew at registers | at most 60 ps at TT | 42.7 ps | release run |
 | Port registers against the mean clock arrival | within 30 ps (the plan), 5% of the period (sign-off) | 21.9 ps at SS in the project's clock report; sign-off's port skew at most 22.8 ps at SS against 48.2 ps | release run |
-| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | **missed**: `clk_main` skew 77.3 ps at SS and 54.1 ps at FF; insertion 295.1 to 372.5 ps at SS; the macro clock of `u_packet_buffer/u_lower_lane2` arrives 100.4 ps after the register mean at SS | release run, `make clock_report` |
+| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | **missed**: `clk_main` skew 77.3 ps at SS and 54.1 ps at FF; insertion 295.1 to 372.5 ps at SS; the macro clock of `u_packet_buffer/u_lower_lane2` arrives 100.4 ps after the register mean at SS | release run, the final stage's clock report (`make clock_report` had not finished when this was written) |
 | Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 1.92% (13.5 mV), VSS 1.86% (13 mV) | release run, 62.2 mW on the sustained workload |
 | DRC | no class of error beyond a stock block's | none on 77 of 384 windows; the router's own check clean after both passes of the repair round, each in its second attempt after a pin without an access point (DRT-1231) | release run |
 | LVS, routing, grid, placement, macros | pass | pass | release run |
@@ -90,7 +90,8 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 Sign-off lists nothing as pending (there is no signoff/pending). These are the open items of release 1.3:
 
 - The release bar of one `make signoff` from a fresh clone is not met cleanly for release 1.3. Its run had no locked limits beside the clone (lock not compared), and its record check read a runs/signoff.csv that a `signoff run --record` beside it had just renewed; against the committed record of release 1.2.1 the wire length lies 2.5% off, over the 2% that the record allows. The renewed record is committed, and one `make signoff` from a fresh clone of that commit, with the locked limits beside it, is the next run.
-- The project's clock report misses the plan's `clk_main` skew targets in the release 1.3 layout: 77.3 ps at SS against 77 ps and 54.1 ps at FF against 50 ps, and the clock pin of the macro `u_packet_buffer/u_lower_lane2` arrives 100.4 ps after the register mean at SS, where the tree aims each macro 30 ps early. Sign-off's clock checks pass (clock slew 42.7 ps, port skew 22.8 ps). The cause is not yet read from the layout, and `make signoff` fails on it.
+- The project's clock report, as the final stage of the release run printed it, misses the plan's `clk_main` skew targets in the release 1.3 layout: 77.3 ps at SS against 77 ps and 54.1 ps at FF against 50 ps, and the clock pin of the macro `u_packet_buffer/u_lower_lane2` arrives 100.4 ps after the register mean at SS, where the tree aims each macro 30 ps early. Sign-off's clock checks pass (clock slew 42.7 ps, port skew 22.8 ps). The cause is not yet read from the layout. In release 1.2.1 the same report met both targets (50.4 and 40.2 ps).
+- The change figures of release 1.3 against release 1.2.1's final layout (cells added, removed, resized and moved, nets rerouted) are not counted: the rebuild of release 1.2.1's flow that was to write its final DEF was killed in its repair round when memory ran short beside the release run (runs/release-1.3.rst).
 - Both passes of release 1.3's repair round met a pin without an access point (DRT-1231) in their first routing attempt, and the second attempt of each routed clean, as the flow provides.
 - The repair round reads the port budgets with the slow and the fast corner loaded in one session, where sign-off times one corner at a time, so it sees input port paths at FF 1.3 ps better than sign-off does (runs/release-1.2.1.rst). In release 1.3 sign-off and the flow's final stage both read +6.7 ps of hold at FF, at a register pair of the scheduler. Reading the budgets in a one-corner session for the hold repair at FF waits for a later layout.
 - The setup margin of 10 ps at SS rests on the 8.3 ps between release 1.1's two runs. The first rebuild of release 1.2 saw 23.4 ps between two runs; the incremental global route's rip-up of nets through congested gcells was one cause, and it is removed. Release 1.2's runs at 7 and 8 threads and release 1.2.1's at 14 threads on this machine then gave the same figures up to detailed routing, but no run on another machine was made (doc/plan.rst).
@@ -107,13 +108,13 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 
 ## Release 1.3
 
-Release 1.3 is commit bb535c6. Its record is runs/release-1.3.rst: one `make signoff THREADS=14` from a fresh clone with build/ empty built every stage from synthesis to the views, and its sign-off run gave SIGNOFF PASS with 29 checks (lock not compared, and the record compared with a file renewed beside it, as Open items says). Setup is met with +21.0 ps at SS and hold with +6.7 ps at FF, IR drop is 1.92% on VDD and 1.86% on VSS at 62.2 mW, the router's own check is clean after both passes of the repair round, and the abstract and pin list are byte-identical to the hand-off. The project's clock report misses the `clk_main` skew targets, so `make signoff` does not pass all own checks. runs/signoff.csv was renewed by `signoff run --record` on the release build, which gave SIGNOFF PASS with 28 checks.
+Release 1.3 is commit bb535c6. Its record is runs/release-1.3.rst: one `make signoff THREADS=14` from a fresh clone with build/ empty built every stage from synthesis to the views, and its sign-off run gave SIGNOFF PASS with 29 checks (lock not compared, and the record compared with a file renewed beside it, as Open items says). Setup is met with +21.0 ps at SS and hold with +6.7 ps at FF, IR drop is 1.92% on VDD and 1.86% on VSS at 62.2 mW, the router's own check is clean after both passes of the repair round, and the abstract and pin list are byte-identical to the hand-off. The final stage's clock report misses the `clk_main` skew targets, so the release does not meet every own check. runs/signoff.csv was renewed by `signoff run --record` on the release build, which gave SIGNOFF PASS with 28 checks.
 
 The layout was built again from synthesis rather than patched into release 1.2.1's database, since the RTL changes reach five units and two of the paths that set the setup margin. No ECO script or metal patch of an earlier layout is in the tree.
 
 ## Release 1.2.1
 
-Release 1.2.1 is commit f953e91. Its record is runs/release-1.2.1.rst: one `make signoff THREADS=14` from a fresh clone with build/ empty, 154 minutes, 18.2 GB peak memory, SIGNOFF PASS with 30 checks, lock, rebuilt and record included, every own check passing and exit status 0. The worst setup and hold path of each clock are in runs/release-1.2.1-paths.txt, and the layout picture above is of its final layout (`make picture`). The hand-off views are those that its `make views` built and its `make check_views` passed; doc/integration.rst gives their figures and what changed from release 1.2.
+Release 1.2.1 is commit f953e91. Its record is runs/release-1.2.1.rst: one `make signoff THREADS=14` from a fresh clone with build/ empty, 154 minutes, 18.2 GB peak memory, SIGNOFF PASS with 30 checks, lock, rebuilt and record included, every own check passing and exit status 0. The worst setup and hold path of each clock are in runs/release-1.2.1-paths.txt, and runs/placed.png at commit 07da5c9 is its final layout (`make picture`). The hand-off views were those that its `make views` built and its `make check_views` passed; doc/integration.rst gives their figures and what changed from release 1.2.
 
 It has release 1.2's RTL and flow but for the repair round's hold margin of 8 ps. Against release 1.2's final layout it adds 104 cells and removes 2 (hold buffers), moves 11 and reroutes 153 nets (`scripts/layout_change.py`).
 
