@@ -3,7 +3,7 @@ Integration notes
 
 Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The README gives the block's sign-off state, and the limitations at the end apply to every view.
 
-Every figure in these notes comes from the release run of version 1.3 (runs/release-1.3.rst): one ``make signoff`` from a fresh clone of the release commit with an empty build folder, whose sign-off run gave SIGNOFF PASS and whose ``make views``, ``make check_views`` and ``make clock_report`` made and checked the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
+Every figure in these notes comes from the release run of version 1.3 (runs/release-1.3.rst), one ``make signoff`` from a fresh clone of the release commit with an empty build folder, whose sign-off run gave SIGNOFF PASS with 29 checks and whose ``make views`` made the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. The figures of ``make check_views`` (the port margins and the model's agreement with the layout, in Using the timing abstract) are still release 1.2.1's, because this release's check had not finished when these notes were written. A new layout changes them all.
 
 Changes from release 1.2.1
 --------------------------
@@ -49,7 +49,7 @@ Views
    * - ``view_{slow,typical,fast}.sdc``
      - the constraints that each model was written from
 
-In the release run ``make views`` took 64 s for the netlist, LEF, SPEF, SDC and pin order, and 85 s, 87 s and 82 s for the SS, TT and FF models, each in a session of its own. ``make check_views`` passed after 170 s of comparison.
+In the release run ``make views`` wrote the netlist, LEF, SPEF, SDC and pin order and the SS, TT and FF models, each model in a session of its own, in about 10 minutes beside a sign-off run.
 
 Outline and M7 bands
 --------------------
@@ -141,17 +141,17 @@ Supplies and power
 
 The IR figure assumes that the chip feeds the block from 16 um bumps on a lattice of 21.6 um by 50 um, VDD and VSS alternating along each row and between rows, each bump over one strap of its rail. There are three rows, at y = 25, 75 and 125 um, each bump fed at its centre and 8 um above and below. VDD has 16 bumps and VSS 17 (scripts/bump_map.py prints them). That is one bump of each rail per 2,160 um2, the density that the frozen run assumed for the chip's micro-bump array, with the rails now fed alike.
 
-.. list-table:: Sign-off figures of the release run (runs/release-1.2.1.rst)
+.. list-table:: Sign-off figures of the release run (runs/release-1.3.rst)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained 50G-PON workload
-     - 61.9 mW (61.9 mW in release 1.1)
+     - 62.2 mW (61.9 mW in release 1.2.1)
    * - static drop on VDD
-     - 1.92% (13.4 mV) at (101.72, 134.04) um, on the grant queue macro (2.55% in release 1.1, on a leaf buffer of the ingress parser)
+     - 1.92% (13.5 mV) at (101.72, 134.04) um, on the grant queue macro
    * - static drop on VSS
-     - 1.85% (13 mV) at (101.72, 134.04) um, on the grant queue macro (1.86% in release 1.1)
+     - 1.86% (13 mV) at (101.72, 134.04) um, on the grant queue macro
 
 The block takes the whole 3% of the specification for itself, so the chip's own drop adds to these figures.
 
@@ -160,7 +160,7 @@ Clocks
 
 Both clocks enter at one pin each and are asynchronous to each other. Every port register is clocked from the pin's tree. In the chip, drive each clock pin from your tree, and balance the launching and capturing registers outside against the insertion delay below.
 
-.. list-table:: Insertion delay, with the 5% OCV of sign-off (``make clock_report`` in the release run)
+.. list-table:: Insertion delay, with the 5% OCV of sign-off (the final stage's clock report in the release run)
    :header-rows: 1
 
    * - Clock
@@ -172,34 +172,34 @@ Both clocks enter at one pin each and are asynchronous to each other. Every port
      - Port registers, worst from the mean (ps)
    * - ``clk_main``
      - SS
-     - 18,235
-     - 287.5 to 337.9
-     - 313.9
-     - 50.4
-     - 19.2 (216 registers)
+     - 18,240
+     - 295.1 to 372.5
+     - 329.1
+     - 77.3
+     - 21.9 (216 registers)
    * - ``clk_main``
      - FF
-     - 18,235
-     - 188.0 to 228.3
-     - 204.8
-     - 40.2
-     - 15.4
+     - 18,240
+     - 192.8 to 246.9
+     - 215.5
+     - 54.1
+     - 19.5
    * - ``clk_ds``
      - SS
      - 237
-     - 141.5 to 160.4
-     - 154.8
-     - 18.8
-     - 13.2 (69 registers)
+     - 144.5 to 165.9
+     - 156.8
+     - 21.4
+     - 12.1 (69 registers)
    * - ``clk_ds``
      - FF
      - 237
-     - 93.9 to 112.4
-     - 101.2
-     - 18.5
-     - 11.2
+     - 95.6 to 112.8
+     - 102.7
+     - 17.3
+     - 10.1
 
-The macros' clock pins are clocked ahead of the registers on purpose and are left out of these rows: at SS they arrive 6.6 to 46.6 ps before the ``clk_main`` mean, and the grant macro's write clock 40.4 ps before the ``clk_ds`` mean. The clock report does not cover TT. Without derates, the TT model gives 170.1 to 245.2 ps for ``clk_main`` and 89.7 to 114.6 ps for ``clk_ds``, macros included (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock pins).
+The macros' clock pins are left out of these rows. They are clocked ahead of the registers on purpose, except the macro of ``u_packet_buffer/u_lower_lane2``, whose clock pin arrives 100.4 ps after the ``clk_main`` mean at SS and 103.6 ps at FF in this layout (README, Open items). The ``clk_main`` skew lies over the plan's targets of 77 ps at SS and 50 ps at FF. The clock report does not cover TT.
 
 Port timing
 -----------
@@ -298,9 +298,9 @@ The arcs are the block's nominal timing. ``write_timing_model`` leaves out the t
      - 25 ps
      - 40 ps
 
-The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the release run it is largest at ``scan_out[0]`` (31.4 ps at SS, 23.8 ps at TT and 19.5 ps at FF; in release 1.1 at ``sts_tready``, 31.7 ps at SS). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (55.2 ps at SS, 40.0 ps at TT and 32.4 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
+The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In release 1.2's and 1.2.1's check it is largest at ``scan_out[0]`` (31.4 ps at SS, 23.8 ps at TT and 19.5 ps at FF; in release 1.1 at ``sts_tready``, 31.7 ps at SS). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (55.2 ps at SS, 40.0 ps at TT and 32.4 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
 
-The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. In the release run the check found at most 2.25 ps at SS, 1.81 ps at TT and 1.65 ps at FF, all at ``gnt_data[17]`` (hold, falling), over 898 slacks at each corner.
+The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. In release 1.2.1's run the check found at most 2.25 ps at SS, 1.81 ps at TT and 1.65 ps at FF, all at ``gnt_data[17]`` (hold, falling), over 898 slacks at each corner.
 
 These ports are not in the comparison, for the reason given:
 
@@ -347,11 +347,11 @@ Shift at 100 MHz on both clock pins with ``scan_en`` high, hold ``scan_mode`` hi
 Known limitations
 -----------------
 
-- The release layout passes the whole sign-off run, with 29.3 ps of setup slack at SS and 6.9 ps of hold slack at FF inside the block (at the input ``ing_tlast``), and both passes of its repair round ended with 0 violations of the detailed router's own check in their first routing attempt. Sign-off's DRC samples 384 windows and found nothing beyond what stock blocks break on 77 of them, so check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist.
+- The release layout passes the sign-off run with 29 checks, with 21.0 ps of setup slack at SS and 6.7 ps of hold slack at FF inside the block (at a register pair of the scheduler), and both passes of its repair round ended with 0 violations of the detailed router's own check in their second routing attempt. Sign-off's DRC samples 384 windows and found nothing beyond what stock blocks break on 77 of them, so check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist.
 - The SRAM macros have only a typical timing view, derated by 10% in the block's constraints, so every timing figure here is an estimate.
 - The models carry neither OCV nor the earliest clock-to-output, which the margins above cover, nor the scan shift mode.
 - An arc that moves by less than 6 ps would pass the model comparison.
 - The SPEF files of the three corners hold one extraction.
 - Both mode SDC files source ``/opt/signoff/sdc.tcl`` to count the port budgets from the mean clock arrival, so they run only where that file is installed.
 - The GDS has empty cells for the SRAM macros, whose layouts the kit does not ship.
-- Release 1.1's views carry its short-packet fault: in 50G-PON mode a run of packets shorter than 45 bytes can fall behind the line, insert zero lanes into the burst and run past the end of the grant with ``phy_burst_en`` high. Release 1.2 fixes it, and so does release 1.2.1, whose views these notes describe: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). The queue manager no longer needs to keep such packets out or pad them. One-beat packets enter at one every two cycles at most.
+- Release 1.1's views carry its short-packet fault: in 50G-PON mode a run of packets shorter than 45 bytes can fall behind the line, insert zero lanes into the burst and run past the end of the grant with ``phy_burst_en`` high. Release 1.2 fixes it, and so do releases 1.2.1 and 1.3, whose views these notes describe: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). The queue manager no longer needs to keep such packets out or pad them. One-beat packets enter at one every two cycles at most.
