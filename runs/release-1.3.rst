@@ -148,9 +148,9 @@ The first pass moved nine clock leaf buffers, legalized 150 cells and routed 300
 The project's own checks
 ------------------------
 
-The final stage's clock report reads ``clk_main`` insertion 295.1 to 372.5 ps at SS (mean 329.1 ps, skew 77.3 ps against the target of 77 ps) and 192.8 to 246.9 ps at FF (skew 54.1 ps against 50 ps), ``clk_ds`` skew 21.4 and 17.3 ps, and every port register within 21.9 ps of its mean. The clock pin of ``u_packet_buffer/u_lower_lane2``'s macro arrives 100.4 ps after the register mean at SS and 103.6 ps at FF, where the tree stage had aimed it early and the clock tree stage's report read +6.0 ps. Its cause has not been read from the layout. Sign-off's own clock checks pass.
+The final stage's clock report, and ``make clock_report`` on the views' parasitics after it, read ``clk_main`` insertion 295.1 to 372.5 ps at SS (mean 329.1 ps, skew 77.3 ps against the target of 77 ps) and 192.8 to 246.9 ps at FF (skew 54.1 ps against 50 ps), ``clk_ds`` skew 21.4 and 17.3 ps, and every port register within 21.9 ps of its mean. The clock pin of ``u_packet_buffer/u_lower_lane2``'s macro arrives 100.4 ps after the register mean at SS and 103.6 ps at FF, where the tree stage had aimed it early and the clock tree stage's report read +6.0 ps. Its cause has not been read from the layout. Sign-off's own clock checks pass.
 
-``make signoff`` then runs the scan shift simulation, the clock report, the floorplan and final layout checks, the views check, the four-state simulation, the setup margin check and the mutant proofs. They had not finished when this record was written, and their results are not claimed here. The mutant proofs passed 8 of 8 and the four-state simulation passed on the release RTL in the working tree, outside this invocation.
+``make signoff`` then runs the scan shift simulation, the clock report, the floorplan and final layout checks, the views check, the four-state simulation, the setup margin check and the mutant proofs, in that order. Inside the invocation they had not finished when this record was written, and their results there are not claimed. While the invocation built its scan simulation, the same targets were run in the clone on the release layout: ``make clock_report`` gave the figures above and failed on the two skew misses, ``make check_final`` passed with 0 misses (SLVT 16.4% of 96,498 cells; density 54.0% in the west band, 57.3% and 64.0% in the channels, 55.9% east of the array, 56.3% over the core), and ``make check_setup_margin`` passed (+21.0 ps for ``clk_main`` and +434.2 ps for ``clk_ds`` at SS). The mutant proofs passed 8 of 8 and the four-state simulation passed on the release RTL in the working tree.
 
 Change from release 1.2.1
 -------------------------

@@ -21,13 +21,13 @@ Every figure is from the release 1.3 run (fresh clone, runs/release-1.3.rst) unl
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock | 1.0368 GHz (964.5 ps), setup at SS, 0.63 V, 100 C | setup met in both modes at SS, TT and FF, +21.0 ps at SS (a clock gate enable in the ingress parser), +223.5 ps at TT, +290.6 ps at FF | release run, `signoff` |
-| Setup margin at SS | at least 10 ps (doc/plan.rst) | +21.0 ps | release run, flow final stage |
+| Setup margin at SS | at least 10 ps (doc/plan.rst) | +21.0 ps | release run, `make check_setup_margin` |
 | Downstream clock | 777.6 MHz (1286 ps), asynchronous | setup met, +434.2 ps at SS | release run |
 | Hold at SS and FF, uncertainty 8 ps | no negative slack | +6.7 ps at FF, +15.4 ps at TT, +26.8 ps at SS | release run |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 241.4 ps at SS against 320 ps | release run |
 | Clock slew at registers | at most 60 ps at TT | 42.7 ps | release run |
 | Port registers against the mean clock arrival | within 30 ps (the plan), 5% of the period (sign-off) | 21.9 ps at SS in the project's clock report; sign-off's port skew at most 22.8 ps at SS against 48.2 ps | release run |
-| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | **missed**: `clk_main` skew 77.3 ps at SS and 54.1 ps at FF; insertion 295.1 to 372.5 ps at SS; the macro clock of `u_packet_buffer/u_lower_lane2` arrives 100.4 ps after the register mean at SS | release run, the final stage's clock report (`make clock_report` had not finished when this was written) |
+| Clock skew and insertion (plan's targets) | `clk_main` skew 77 ps at SS, 50 ps at FF; insertion at most 400 ps at SS | **missed**: `clk_main` skew 77.3 ps at SS and 54.1 ps at FF; insertion 295.1 to 372.5 ps at SS; the macro clock of `u_packet_buffer/u_lower_lane2` arrives 100.4 ps after the register mean at SS | release run, `make clock_report` (the same figures as the final stage's report) |
 | Static IR drop, 1.2 mW per 256x64 and 0.8 mW per other macro | within 3% per rail | VDD 1.92% (13.5 mV), VSS 1.86% (13 mV) | release run, 62.2 mW on the sustained workload |
 | DRC | no class of error beyond a stock block's | none on 77 of 384 windows; the router's own check clean after both passes of the repair round, each in its second attempt after a pin without an access point (DRT-1231) | release run |
 | LVS, routing, grid, placement, macros | pass | pass | release run |
@@ -44,9 +44,9 @@ Every figure is from the release 1.3 run (fresh clone, runs/release-1.3.rst) unl
 | First beat against the computed start | frozen at RTL freeze | at the start's lane in every burst | release run, bench |
 | Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 83,355 at synthesis (sign-off's count), 96,498 in the final layout | release run |
 | Outline | rectangle, 1.6:1, 53% starting utilization; die at most 35,734 um2 | core 233.71 x 145.80 um (1.603:1), die 238.03 x 150.12 um (35,733 um2), 53.1% | release run |
-| Density by region | near 53% at placement, none above 70% | release 1.2.1: placed west band 48.8%, channels 47.3% and 48.7%, east 49.6%; final 53.5%, 56.3% and 58.3%, 55.6%; the release 1.3 run's `make check_floorplan` and `make check_final` had not finished when this was written | release 1.2.1 run |
+| Density by region | near 53% at placement, none above 70% | final: west band 54.0%, channels 57.3% and 64.0%, east 55.9%, whole core 56.3%; the placed figures of this layout have not been read | release run, `make check_final` |
 | Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape or routed wire inside | release run, `make check_final` |
-| SLVT share | at most 28% of cells | release 1.2.1: 14.4% placed, 16.7% final; not yet read from the release 1.3 run | release 1.2.1 run |
+| SLVT share | at most 28% of cells | 16.4% in the final layout | release run, `make check_final` |
 | Scan | full scan, nine chains | 18,476 scan flops in nine chains, eight of `clk_main` (seven of 2,280 and one of 2,279) and one of 237 in `clk_ds`; the shift simulation of the release 1.3 run had not finished when this was written | release run, stitch report |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order | built by the release run; its `make check_views` had not finished when this was written (release 1.2.1: model within 2.25 ps at SS against 6 ps of the layout) | release run, `make views` |
 
@@ -90,7 +90,7 @@ It checks the reference model and the committed vectors, runs `signoff run signo
 Sign-off lists nothing as pending (there is no signoff/pending). These are the open items of release 1.3:
 
 - The release bar of one `make signoff` from a fresh clone is not met cleanly for release 1.3. Its run had no locked limits beside the clone (lock not compared), and its record check read a runs/signoff.csv that a `signoff run --record` beside it had just renewed; against the committed record of release 1.2.1 the wire length lies 2.5% off, over the 2% that the record allows. The renewed record is committed, and one `make signoff` from a fresh clone of that commit, with the locked limits beside it, is the next run.
-- The project's clock report, as the final stage of the release run printed it, misses the plan's `clk_main` skew targets in the release 1.3 layout: 77.3 ps at SS against 77 ps and 54.1 ps at FF against 50 ps, and the clock pin of the macro `u_packet_buffer/u_lower_lane2` arrives 100.4 ps after the register mean at SS, where the tree aims each macro 30 ps early. Sign-off's clock checks pass (clock slew 42.7 ps, port skew 22.8 ps). The cause is not yet read from the layout. In release 1.2.1 the same report met both targets (50.4 and 40.2 ps).
+- The project's clock report (`make clock_report` on the release layout) misses the plan's `clk_main` skew targets in the release 1.3 layout: 77.3 ps at SS against 77 ps and 54.1 ps at FF against 50 ps, and the clock pin of the macro `u_packet_buffer/u_lower_lane2` arrives 100.4 ps after the register mean at SS, where the tree aims each macro 30 ps early. Sign-off's clock checks pass (clock slew 42.7 ps, port skew 22.8 ps). The cause is not yet read from the layout. In release 1.2.1 the same report met both targets (50.4 and 40.2 ps).
 - The change figures of release 1.3 against release 1.2.1's final layout (cells added, removed, resized and moved, nets rerouted) are not counted: the rebuild of release 1.2.1's flow that was to write its final DEF was killed in its repair round when memory ran short beside the release run (runs/release-1.3.rst).
 - Both passes of release 1.3's repair round met a pin without an access point (DRT-1231) in their first routing attempt, and the second attempt of each routed clean, as the flow provides.
 - The repair round reads the port budgets with the slow and the fast corner loaded in one session, where sign-off times one corner at a time, so it sees input port paths at FF 1.3 ps better than sign-off does (runs/release-1.2.1.rst). In release 1.3 sign-off and the flow's final stage both read +6.7 ps of hold at FF, at a register pair of the scheduler. Reading the budgets in a one-corner session for the hold repair at FF waits for a later layout.
@@ -108,7 +108,7 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 
 ## Release 1.3
 
-Release 1.3 is commit bb535c6. Its record is runs/release-1.3.rst: one `make signoff THREADS=14` from a fresh clone with build/ empty built every stage from synthesis to the views, and its sign-off run gave SIGNOFF PASS with 29 checks (lock not compared, and the record compared with a file renewed beside it, as Open items says). Setup is met with +21.0 ps at SS and hold with +6.7 ps at FF, IR drop is 1.92% on VDD and 1.86% on VSS at 62.2 mW, the router's own check is clean after both passes of the repair round, and the abstract and pin list are byte-identical to the hand-off. The final stage's clock report misses the `clk_main` skew targets, so the release does not meet every own check. runs/signoff.csv was renewed by `signoff run --record` on the release build, which gave SIGNOFF PASS with 28 checks.
+Release 1.3 is commit bb535c6. Its record is runs/release-1.3.rst: one `make signoff THREADS=14` from a fresh clone with build/ empty built every stage from synthesis to the views, and its sign-off run gave SIGNOFF PASS with 29 checks (lock not compared, and the record compared with a file renewed beside it, as Open items says). Setup is met with +21.0 ps at SS and hold with +6.7 ps at FF, IR drop is 1.92% on VDD and 1.86% on VSS at 62.2 mW, the router's own check is clean after both passes of the repair round, and the abstract and pin list are byte-identical to the hand-off. `make clock_report` misses the `clk_main` skew targets, so the release does not meet every own check. runs/signoff.csv was renewed by `signoff run --record` on the release build, which gave SIGNOFF PASS with 28 checks.
 
 The layout was built again from synthesis rather than patched into release 1.2.1's database, since the RTL changes reach five units and two of the paths that set the setup margin. No ECO script or metal patch of an earlier layout is in the tree.
 
