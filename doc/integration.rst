@@ -3,7 +3,7 @@ Integration notes
 
 Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The README gives the block's sign-off state, and the limitations at the end apply to every view.
 
-Every figure in these notes comes from the release run of version 1.3 (runs/release-1.3.rst), one ``make signoff`` from a fresh clone of the release commit with an empty build folder, whose sign-off run gave SIGNOFF PASS with 29 checks and whose ``make views`` made the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. The figures of ``make check_views`` (the port margins and the model's agreement with the layout, in Using the timing abstract) are still release 1.2.1's, because this release's check had not finished when these notes were written. A new layout changes them all.
+Every figure in these notes comes from the release run of version 1.3 (runs/release-1.3.rst), one ``make signoff`` from a fresh clone of the release commit with an empty build folder, whose sign-off run gave SIGNOFF PASS with 29 checks and whose ``make views`` made the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. The figures of ``make check_views`` come from that target run in the same clone on the release layout, beside the invocation's later checks. A new layout changes them all.
 
 Changes from release 1.2.1
 --------------------------
@@ -298,9 +298,9 @@ The arcs are the block's nominal timing. ``write_timing_model`` leaves out the t
      - 25 ps
      - 40 ps
 
-The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In release 1.2's and 1.2.1's check it is largest at ``scan_out[0]`` (31.4 ps at SS, 23.8 ps at TT and 19.5 ps at FF; in release 1.1 at ``sts_tready``, 31.7 ps at SS). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (55.2 ps at SS, 40.0 ps at TT and 32.4 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
+The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the release run it is largest at ``sts_tready`` (33.8 ps at SS, 25.2 ps at TT and 20.7 ps at FF). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (56.9 ps at SS, 41.8 ps at TT and 33.4 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
 
-The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. In release 1.2.1's run the check found at most 2.25 ps at SS, 1.81 ps at TT and 1.65 ps at FF, all at ``gnt_data[17]`` (hold, falling), over 898 slacks at each corner.
+The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. In the release run the check found at most 3.94 ps at SS, 3.63 ps at TT and 2.80 ps at FF, all at ``gnt_data[0]`` (hold, falling), over 898 slacks at each corner, and it passed in 238 s.
 
 These ports are not in the comparison, for the reason given:
 
