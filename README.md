@@ -47,7 +47,7 @@ Every figure is from the release 1.3 run (fresh clone, runs/release-1.3.rst) unl
 | Density by region | near 53% at placement, none above 70% | final: west band 54.0%, channels 57.3% and 64.0%, east 55.9%, whole core 56.3%; the placed figures of this layout have not been read | release run, `make check_final` |
 | Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape or routed wire inside | release run, `make check_final` |
 | SLVT share | at most 28% of cells | 16.4% in the final layout | release run, `make check_final` |
-| Scan | full scan, nine chains | 18,476 scan flops in nine chains, eight of `clk_main` (seven of 2,280 and one of 2,279) and one of 237 in `clk_ds`; the shift simulation of the release 1.3 run had not finished when this was written | release run, stitch report |
+| Scan | full scan, nine chains | 18,476 scan flops in nine chains, eight of `clk_main` (seven of 2,280 and one of 2,279) and one of 237 in `clk_ds`; the shift simulation passes on every chain | release run, `make scan_test` |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order | built, and `make check_views` passes (model within 3.94 ps at SS against 6 ps of the layout) | release run, `make views`; `make check_views` run in the release clone |
 
 ## Using the repository
