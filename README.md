@@ -44,9 +44,9 @@ Every figure is from the release 1.3 run (fresh clone, runs/release-1.3.rst) unl
 | First beat against the computed start | frozen at RTL freeze | at the start's lane in every burst | release run, bench |
 | Cells | about 48,000 placed (first estimate, corrected by the first synthesis, doc/plan.rst) | 83,355 at synthesis (sign-off's count), 96,498 in the final layout | release run |
 | Outline | rectangle, 1.6:1, 53% starting utilization; die at most 35,734 um2 | core 233.71 x 145.80 um (1.603:1), die 238.03 x 150.12 um (35,733 um2), 53.1% | release run |
-| Density by region | near 53% at placement, none above 70% | final: west band 54.0%, channels 57.3% and 64.0%, east 55.9%, whole core 56.3%; the placed figures of this layout have not been read | release run, `make check_final` |
+| Density by region | near 53% at placement, none above 70% | placed: west band 48.8%, channels 47.8% and 48.8%, east 49.8%; final: 54.0%, 57.3% and 64.0%, 55.9% | release run, `make check_floorplan`, `make check_final` |
 | Reserved M7 tracks | a third | 4 bands, 33.34% of the die width, no block shape or routed wire inside | release run, `make check_final` |
-| SLVT share | at most 28% of cells | 16.4% in the final layout | release run, `make check_final` |
+| SLVT share | at most 28% of cells | 14.3% placed, 16.4% in the final layout | release run, `make check_floorplan`, `make check_final` |
 | Scan | full scan, nine chains | 18,476 scan flops in nine chains, eight of `clk_main` (seven of 2,280 and one of 2,279) and one of 237 in `clk_ds`; the shift simulation passes on every chain | release run, `make scan_test` |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, pin order | built, and `make check_views` passes (model within 3.94 ps at SS against 6 ps of the layout) | release run, `make views`; `make check_views` run in the release clone |
 
