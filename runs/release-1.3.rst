@@ -150,7 +150,7 @@ The project's own checks
 
 The final stage's clock report, and ``make clock_report`` on the views' parasitics after it, read ``clk_main`` insertion 295.1 to 372.5 ps at SS (mean 329.1 ps, skew 77.3 ps against the target of 77 ps) and 192.8 to 246.9 ps at FF (skew 54.1 ps against 50 ps), ``clk_ds`` skew 21.4 and 17.3 ps, and every port register within 21.9 ps of its mean. The clock pin of ``u_packet_buffer/u_lower_lane2``'s macro arrives 100.4 ps after the register mean at SS and 103.6 ps at FF, where the tree stage had aimed it early and the clock tree stage's report read +6.0 ps. Its cause has not been read from the layout. Sign-off's own clock checks pass.
 
-``make signoff`` then runs the scan shift simulation, the clock report, the floorplan and final layout checks, the views check, the four-state simulation, the setup margin check and the mutant proofs, in that order. Inside the invocation the floorplan check passed on the placed layout (0 misses; SLVT 14.3% of 82,950 cells; density 48.8% in the west band, 47.8% and 48.8% in the channels, 49.8% east of the array) and on the final layout as below, and the scan shift simulation passed (2,344 cycles through nine chains of 18,476 flops, the longest 2,280, 0 output and 0 flop misses, ``phy_burst_en`` never high); ``make clock_report`` failed on the two skew misses, ``make check_views`` passed with 0 misses in 192 s, and the four-state simulation and ``make check_setup_margin`` passed. The mutant proofs were still running when this record was written, and their result there is not claimed. The clock report's misses make the invocation's exit status 1. While the invocation built its scan simulation, some of the same targets were also run in the clone on the release layout: ``make clock_report`` gave the figures above and failed on the two skew misses, ``make check_final`` passed with 0 misses (SLVT 16.4% of 96,498 cells; density 54.0% in the west band, 57.3% and 64.0% in the channels, 55.9% east of the array, 56.3% over the core), ``make check_setup_margin`` passed (+21.0 ps for ``clk_main`` and +434.2 ps for ``clk_ds`` at SS), and ``make check_views`` passed with 0 misses in 238 s (the models within 3.94, 3.63 and 2.80 ps of the layout at SS, TT and FF, and the OCV shares within the margins of the integration notes, 33.8 ps of 40 at SS for setup and 56.9 ps of 65 for hold). The mutant proofs passed 8 of 8 and the four-state simulation passed on the release RTL in the working tree.
+``make signoff`` then runs the scan shift simulation, the clock report, the floorplan and final layout checks, the views check, the four-state simulation, the setup margin check and the mutant proofs, in that order. Inside the invocation the floorplan check passed on the placed layout (0 misses; SLVT 14.3% of 82,950 cells; density 48.8% in the west band, 47.8% and 48.8% in the channels, 49.8% east of the array) and on the final layout as below, and the scan shift simulation passed (2,344 cycles through nine chains of 18,476 flops, the longest 2,280, 0 output and 0 flop misses, ``phy_burst_en`` never high); ``make clock_report`` failed on the two skew misses, ``make check_views`` passed with 0 misses in 192 s, and the four-state simulation and ``make check_setup_margin`` passed. The mutant proofs passed 8 of 8. The clock report's misses alone made ``make signoff`` fail: it exited with status 2 after 5 hours 11 minutes (5:10:48) at 18.6 GB peak memory (18,648,148 kB resident), slowed by the sign-off run, the views check and the rebuild of release 1.2.1 that ran beside it. While the invocation built its scan simulation, some of the same targets were also run in the clone on the release layout: ``make clock_report`` gave the figures above and failed on the two skew misses, ``make check_final`` passed with 0 misses (SLVT 16.4% of 96,498 cells; density 54.0% in the west band, 57.3% and 64.0% in the channels, 55.9% east of the array, 56.3% over the core), ``make check_setup_margin`` passed (+21.0 ps for ``clk_main`` and +434.2 ps for ``clk_ds`` at SS), and ``make check_views`` passed with 0 misses in 238 s (the models within 3.94, 3.63 and 2.80 ps of the layout at SS, TT and FF, and the OCV shares within the margins of the integration notes, 33.8 ps of 40 at SS for setup and 56.9 ps of 65 for hold). The mutant proofs passed 8 of 8 and the four-state simulation passed on the release RTL in the working tree.
 
 Change from release 1.2.1
 -------------------------
