@@ -154,7 +154,7 @@ proc closest_net {port x y target buffer_delay} {
                 set driver $candidate
             }
         }
-        if {$driver eq "" || [string match macro_clock_buffer_* [[$driver getInst] getName]]} continue
+        if {$driver eq "" || [regexp {^macro_(clock|pin)_buffer_} [[$driver getInst] getName]]} continue
         lassign [$driver getAvgXY] found driver_x driver_y
         set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
         if {$distance > 60.0} continue
@@ -184,7 +184,24 @@ proc feed_buffer {buffer net driver} {
     $buffer setPlacementStatus PLACED
 }
 
-# Add the buffers, aiming with an estimate of 18 ps for the buffer
+# Stand a buffer 3 um out from a macro pin, clear of the 2 um halo, on the side of the macro that the pin faces
+proc stand_by_pin {buffer iterm} {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    set west [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])}]
+    set x [expr {$west ? [$box xMin] - [ord::microns_to_dbu 3.0] - [[$buffer getMaster] getWidth] : \
+        [$box xMax] + [ord::microns_to_dbu 3.0]}]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+}
+
+# Add the buffers, aiming with an estimate of 30 ps for the pair. Each macro clock pin gets two: the first stands
+# beside the driver of the tree net that feeds it and drives a trunk net, at double spacing, to the second, which
+# stands beside the pin and drives it alone. The router takes the trunk nets, which feed only buffers, to M5 and
+# M6, as the clock estimate assumes, and a net that feeds a clock pin to the signal layers. In release 1.3 a single
+# buffer drove the pin over 56 um: the net was routed on M2 and M3 with 31 vias, took 146 ps at SS with 332 ps of
+# slew at the pin, and clocked the macro 100 ps after the register mean against 6 ps at the tree stage.
 set macro_buffers {}
 foreach entry $detached {
     lassign $entry iterm port
@@ -210,9 +227,16 @@ foreach entry $detached {
     set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
     set own_net [odb::dbNet_create $block macro_clock_$index]
     $own_net setSigType CLOCK
+    $own_net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
     [$buffer findITerm Y] connect $own_net
-    $iterm connect $own_net
-    lassign [closest_net $port $pin_x $pin_y $target 18.0] net driver distance estimate
+    set pin_buffer [odb::dbInst_create $block $macro_buffer_master macro_pin_buffer_$index]
+    set pin_net [odb::dbNet_create $block macro_pin_clock_$index]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $own_net
+    [$pin_buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    stand_by_pin $pin_buffer $iterm
+    lassign [closest_net $port $pin_x $pin_y $target 30.0] net driver distance estimate
     feed_buffer $buffer $net $driver
     lappend macro_buffers [list $iterm $port $buffer $target $estimate]
     puts [format "cts: %s/%s buffered from %s, %.1f um away, target %.1f ps, %d launching registers" \
@@ -221,15 +245,15 @@ foreach entry $detached {
 detailed_placement
 estimate_parasitics -placement
 
-# Aim again with each buffer's measured delay. The first estimate came out 30 to 60 ps early in a trial, since the
-# buffer drives up to 60 um of wire.
+# Aim again with each pair's measured delay. With a single buffer the first estimate came out 30 to 60 ps early in a
+# trial, since the buffer drove up to 60 um of wire.
 foreach entry $macro_buffers {
     lassign $entry iterm port buffer target estimate
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set actual [clock_arrival [get_pins $name] $port]
     if {abs($actual - $target) <= 8.0} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set buffer_delay [expr {18.0 + $actual - $estimate}]
+    set buffer_delay [expr {30.0 + $actual - $estimate}]
     lassign [closest_net $port $pin_x $pin_y $target $buffer_delay] net driver distance estimate
     feed_buffer $buffer $net $driver
     puts [format "cts: %s at %.1f ps against %.1f, fed again from %s" $name $actual $target [$net getName]]
@@ -241,6 +265,122 @@ foreach entry $macro_buffers {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     puts [format "cts: %s clock at %.1f ps, target %.1f ps" $name [clock_arrival [get_pins $name] $port] $target]
 }
+
+# Delay the branches that the tree clocks early. The builder balances a clock gate's branch against the free
+# branches coarsely, and in release 1.3 the gated branches of the scheduler's slots, the fragmenter's opening queue,
+# the read packer and the ingress parser were its earliest registers at both corners, while the deep ungated
+# branches were its latest: clk_main spread over 73.5 ps at SS and 52.6 ps at FF here, and over 77.3 and 54.1 ps
+# in the final layout, against the plan's 77 and 50 ps (doc/plan.rst, Clock trees). Walking each tree from its
+# port, the first buffer or clock gate whose registers include one more than WINDOW ps ahead of the clock's latest
+# register at either corner, and whose latest register stays at least 5 ps ahead of it with the delay added, gets
+# a BUFx2 in front of its clock input. The delay is counted as 12 ps at FF and 20 ps at SS, more than the BUFx2
+# gives with a single load. The windows leave 5 ps of the targets for the routed wires.
+set skew_windows {slow 70.0 fast 45.0}
+set delay_allowance {slow 20.0 fast 12.0}
+
+# Late arrival of a clock at a pin at one corner, in ps, or nothing
+proc corner_arrival {pin clock corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+# Earliest and latest register arrivals below a net at each corner: {slow_min slow_max fast_min fast_max}, and
+# the same for every tree cell below it in the array branch_arrivals, by cell name
+proc branch_span {net clock} {
+    global branch_arrivals
+    set span {1e9 -1e9 1e9 -1e9}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|ICG)} $master]} {
+            set below {1e9 -1e9 1e9 -1e9}
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set below [merge_span $below [branch_span [$output getNet] $clock]]
+                }
+            }
+            set branch_arrivals([$inst getName]) [list $iterm $below]
+            set span [merge_span $span $below]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            set pin [get_pins [$inst getName]/CLK]
+            set slow [corner_arrival $pin $clock slow]
+            set fast [corner_arrival $pin $clock fast]
+            if {$slow ne "" && $fast ne ""} {
+                set span [merge_span $span [list $slow $slow $fast $fast]]
+            }
+        }
+    }
+    return $span
+}
+proc merge_span {a b} {
+    lassign $a a0 a1 a2 a3
+    lassign $b b0 b1 b2 b3
+    return [list [expr {min($a0, $b0)}] [expr {max($a1, $b1)}] [expr {min($a2, $b2)}] [expr {max($a3, $b3)}]]
+}
+
+# Walk down from a net and delay the first branches that qualify
+proc delay_early_branches {net clock limits} {
+    global branch_arrivals skew_windows delay_allowance
+    set delayed {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![info exists branch_arrivals([$inst getName])]} continue
+        lassign $branch_arrivals([$inst getName]) input span
+        lassign $span slow_min slow_max fast_min fast_max
+        if {$slow_min > $slow_max} continue
+        lassign $limits slow_latest fast_latest
+        set early [expr {$slow_min < $slow_latest - [dict get $skew_windows slow] || \
+            $fast_min < $fast_latest - [dict get $skew_windows fast]}]
+        if {!$early} continue
+        set room [expr {$slow_max + [dict get $delay_allowance slow] <= $slow_latest - 5.0 && \
+            $fast_max + [dict get $delay_allowance fast] <= $fast_latest - 5.0}]
+        if {$room} {
+            lappend delayed [list $inst $input $span]
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend delayed {*}[delay_early_branches [$output getNet] $clock $limits]
+            }
+        }
+    }
+    return $delayed
+}
+
+sta::worst_slack_cmd max
+foreach clock $clock_ports {
+    array unset branch_arrivals
+    set root [[$block findBTerm $clock] getNet]
+    lassign [branch_span $root $clock] slow_min slow_max fast_min fast_max
+    puts [format "cts: %s registers at %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" $clock $slow_min $slow_max \
+        $fast_min $fast_max]
+    set delayed [delay_early_branches $root $clock [list $slow_max $fast_max]]
+    foreach entry $delayed {
+        lassign $entry inst input span
+        lassign $span branch_slow_min branch_slow_max branch_fast_min branch_fast_max
+        puts [format "cts: %s delayed, its registers at %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
+            [$inst getName] $branch_slow_min $branch_slow_max $branch_fast_min $branch_fast_max]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+            -buffer_name branch_clock_delay -net_name branch_clock_net
+    }
+    puts "cts: $clock [llength $delayed] early branches delayed"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Registers at the far end of every port path of a clock, scan controls aside, which are constant in functional
 # operation
