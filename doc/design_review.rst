@@ -271,7 +271,7 @@ The read debt of release 1.2 (interface specification, sections XGEM frames and 
 Faults seen at the ports
 ------------------------
 
-These faults of release 1.2.1 were found by driving its ports against the interface specification. Each row names the rule, the fix in release 1.3, and the bench section that fails on the release 1.2.1 RTL and passes on release 1.3.
+These faults of release 1.2.1 were found by driving its ports against the interface specification. Each row names the rule, the fix in release 1.3, and the bench section that fails on the release 1.2.1 RTL and passes on release 1.3. Release 1.3.1 has release 1.3's RTL and a new clock tree stage, and its sign-off run passed the same bench (runs/release-1.3.1.rst).
 
 .. list-table::
    :header-rows: 1

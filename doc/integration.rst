@@ -3,12 +3,12 @@ Integration notes
 
 Redshank-UTC is handed to the chip as one flat hard block, ``redshank_utc``, on ASAP7. You place it as a macro from its abstract LEF, connect its signal pins on three edges and its supply straps on M9, route the chip's SerDes wires over it in the reserved M7 bands, and time its ports with the Liberty model of each corner. The README gives the block's sign-off state, and the limitations at the end apply to every view.
 
-Every figure in these notes comes from the release run of version 1.3 (runs/release-1.3.rst), one ``make signoff`` from a fresh clone of the release commit with an empty build folder, whose sign-off run gave SIGNOFF PASS with 29 checks and whose ``make views`` made the views. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. The figures of ``make check_views`` come from that target run in the same clone on the release layout, beside the invocation's later checks. A new layout changes them all.
+Every figure in these notes comes from the release run of version 1.3.1 (runs/release-1.3.1.rst), one ``make signoff`` from a fresh clone of the release commit with an empty build folder, whose sign-off run gave SIGNOFF PASS with 30 checks, whose ``make views`` made the views and whose ``make check_views`` checked them. The model table comes from ``python3 scripts/model_summary.py build/redshank_utc/views`` on that run's views. A new layout changes them all.
 
 Changes from release 1.2.1
 --------------------------
 
-Release 1.3 fixes five faults of release 1.2.1 in the RTL (design review, section Faults seen at the ports). Its layout was built again from the new netlist, with release 1.1's outline, pins, M7 bands and supply straps.
+Release 1.3 fixed five faults of release 1.2.1 in the RTL (design review, section Faults seen at the ports). Release 1.3.1 has release 1.3's RTL with a new clock tree stage, which meets the plan's skew targets and clocks every macro ahead of its registers. Its layout was built again from synthesis, with release 1.1's outline, pins, M7 bands and supply straps. Release 1.3's views are superseded; use release 1.3.1's.
 
 - Pins and outline: none. The abstract LEF and the pin list are byte-identical to release 1.1's, which sign-off's ``rebuilt`` check compares with the copies in handoff/.
 - Behaviour at the ports:
@@ -20,6 +20,7 @@ Release 1.3 fixes five faults of release 1.2.1 in the RTL (design review, sectio
   - While a command waits for room for its reply, the ingress starts no packet other than a command and drops no command beat, so ``ing_tready`` can stay low longer while the status stream is stalled.
 
 - Timing models: every value moved with the new layout (Port timing), so re-time the block's ports with this release's models.
+- Clocks: the insertion delay and skew changed with the new tree (Clocks).
 - Release 1.2 fixed release 1.1's short-packet fault (Known limitations), and release 1.2.1 raised the repair round's hold margin. Neither changed the pins or the outline.
 
 Views
@@ -49,7 +50,7 @@ Views
    * - ``view_{slow,typical,fast}.sdc``
      - the constraints that each model was written from
 
-In the release run ``make views`` wrote the netlist, LEF, SPEF, SDC and pin order and the SS, TT and FF models, each model in a session of its own, in about 10 minutes beside a sign-off run.
+In the release run ``make views`` wrote the netlist, LEF, SPEF, SDC and pin order and the SS, TT and FF models, each model in a session of its own, in about 7 minutes.
 
 Outline and M7 bands
 --------------------
@@ -141,13 +142,13 @@ Supplies and power
 
 The IR figure assumes that the chip feeds the block from 16 um bumps on a lattice of 21.6 um by 50 um, VDD and VSS alternating along each row and between rows, each bump over one strap of its rail. There are three rows, at y = 25, 75 and 125 um, each bump fed at its centre and 8 um above and below. VDD has 16 bumps and VSS 17 (scripts/bump_map.py prints them). That is one bump of each rail per 2,160 um2, the density that the frozen run assumed for the chip's micro-bump array, with the rails now fed alike.
 
-.. list-table:: Sign-off figures of the release run (runs/release-1.3.rst)
+.. list-table:: Sign-off figures of the release run (runs/release-1.3.1.rst)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the sustained 50G-PON workload
-     - 62.2 mW (61.9 mW in release 1.2.1)
+     - 62.1 mW (62.2 mW in release 1.3, 61.9 mW in release 1.2.1)
    * - static drop on VDD
      - 1.92% (13.5 mV) at (101.72, 134.04) um, on the grant queue macro
    * - static drop on VSS
@@ -173,33 +174,33 @@ Both clocks enter at one pin each and are asynchronous to each other. Every port
    * - ``clk_main``
      - SS
      - 18,240
-     - 295.1 to 372.5
-     - 329.1
-     - 77.3
-     - 21.9 (216 registers)
+     - 303.4 to 373.8
+     - 332.0
+     - 70.4
+     - 19.0 (216 registers)
    * - ``clk_main``
      - FF
      - 18,240
-     - 192.8 to 246.9
-     - 215.5
-     - 54.1
-     - 19.5
+     - 198.5 to 247.4
+     - 216.9
+     - 49.0
+     - 17.9
    * - ``clk_ds``
      - SS
      - 237
-     - 144.5 to 165.9
-     - 156.8
-     - 21.4
+     - 143.5 to 165.9
+     - 155.8
+     - 22.4
      - 12.1 (69 registers)
    * - ``clk_ds``
      - FF
      - 237
-     - 95.6 to 112.8
-     - 102.7
-     - 17.3
-     - 10.1
+     - 95.2 to 108.9
+     - 101.4
+     - 13.7
+     - 7.5
 
-The macros' clock pins are left out of these rows. They are clocked ahead of the registers on purpose, except the macro of ``u_packet_buffer/u_lower_lane2``, whose clock pin arrives 100.4 ps after the ``clk_main`` mean at SS and 103.6 ps at FF in this layout (README, Open items). The ``clk_main`` skew lies over the plan's targets of 77 ps at SS and 50 ps at FF. The clock report does not cover TT.
+The macros' clock pins are left out of these rows. They are clocked ahead of the registers on purpose: the ``clk_main`` macros from 5.7 ps (the descriptor ring) to 54.4 ps (``u_packet_buffer/u_upper_lane0``) ahead of the mean at SS and from 11.3 to 39.7 ps at FF, and the grant queue's write clock 34.8 ps ahead of the ``clk_ds`` mean at SS. Both clocks meet the plan's skew targets of 77 ps (``clk_main``) and 103 ps (``clk_ds``) at SS and 50 ps at FF. The clock report does not cover TT.
 
 Port timing
 -----------
@@ -235,39 +236,39 @@ In the model the same paths are counted from the clock edge at the block's pin. 
      - TT
      - FF
    * - west inputs, setup / hold
-     - 127.0 / 172.0
-     - 59.7 / 150.3
-     - 24.3 / 143.7
+     - 127.2 / 172.9
+     - 59.4 / 151.7
+     - 24.5 / 144.6
    * - west outputs, clock to output
-     - 402.4 to 483.2
-     - 311.1 to 363.6
-     - 261.6 to 299.7
+     - 403.6 to 481.6
+     - 311.7 to 362.3
+     - 261.6 to 298.3
    * - north inputs, setup / hold
-     - 71.6 / 48.0
-     - 33.3 / 51.0
-     - 11.6 / 54.4
+     - 70.4 / 46.0
+     - 33.8 / 49.9
+     - 14.3 / 53.3
    * - ``gnt_ready``, clock to output
-     - 279.1 to 283.4
-     - 207.7 to 208.5
-     - 167.2 to 167.4
+     - 285.7 to 290.9
+     - 211.9 to 213.0
+     - 170.1 to 170.5
    * - east inputs, setup / hold
-     - -124.0 / 176.3
-     - -113.8 / 150.8
-     - -109.8 / 142.2
+     - -133.6 / 179.9
+     - -120.8 / 153.4
+     - -115.7 / 144.4
    * - east outputs, clock to output
-     - 377.7 to 406.5
-     - 289.7 to 311.4
-     - 240.7 to 261.1
+     - 376.6 to 407.3
+     - 288.8 to 311.8
+     - 239.9 to 261.2
    * - ``scan_in``, setup / hold
-     - -18.2 / 187.1
-     - -26.8 / 158.1
-     - -32.8 / 143.9
+     - 10.2 / 187.1
+     - -5.0 / 158.3
+     - -13.2 / 145.2
    * - ``scan_out``, clock to output
-     - 334.7 to 634.6
-     - 247.4 to 477.9
-     - 198.9 to 389.9
+     - 338.9 to 636.9
+     - 250.1 to 479.6
+     - 200.8 to 391.0
 
-Against release 1.2.1's model (the same script on its views, as these notes gave it), the west outputs moved most, by up to 35.7 ps, then ``scan_in`` setup by 35.0 ps, ``gnt_ready`` by 25.4 ps and the north input setup by 15.9 ps, all at SS. Re-time the ports with this release's models.
+Against release 1.3's model (the same script on its views, as these notes gave it), ``scan_in`` setup moved most, by 28.4 ps at SS, then the east input setup by 9.6 ps and ``gnt_ready`` by up to 7.5 ps; every other value moved by at most 4.2 ps. Re-time the ports with this release's models.
 
 Note the hold values. Because the registers see the clock 120 to 370 ps after the pin, an input must stay stable for up to 188 ps (SS) after the clock edge at the pin, so your clock to the launching registers outside must be delayed by about the block's insertion delay.
 
@@ -298,9 +299,9 @@ The arcs are the block's nominal timing. ``write_timing_model`` leaves out the t
      - 25 ps
      - 40 ps
 
-The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the release run it is largest at ``sts_tready`` (33.8 ps at SS, 25.2 ps at TT and 20.7 ps at FF). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (56.9 ps at SS, 41.8 ps at TT and 33.4 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
+The setup margin is what the block's 5% OCV takes from a port path, 5% of the clock insertion delay and of the inside data path together. In the release run it is largest at ``sts_tready`` at SS and TT (34.1 ps and 25.2 ps) and at ``scan_out[0]`` at FF (19.8 ps). The hold margin adds, at the outputs, the distance between the latest clock-to-output, which the model holds, and the earliest, which hold needs. It is largest at ``scan_out[6]`` (57.1 ps at SS, 41.8 ps at TT and 33.4 ps at FF). Each margin is that figure rounded up to 5 ps. ``make check_views`` holds the model to both margins against the layout with its derates, so a new layout that needs more fails the check until these figures are updated.
 
-The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. In the release run the check found at most 3.94 ps at SS, 3.63 ps at TT and 2.80 ps at FF, all at ``gnt_data[0]`` (hold, falling), over 898 slacks at each corner, and it passed in 238 s.
+The model itself must agree with the layout without derates within 6 ps at every compared port, in setup at every port and in hold at the inputs. The tolerance follows from what the model simplifies. The interpolation of the output tables between their load points costs less than 1 ps. Each input's net from the pin to its first buffer is kept as one capacitance, so a driver's delay into it is taken without the net's resistance, and setup and hold move in opposite directions by about that net's RC delay. The grant inputs have the longest such nets, about 9 fF across the grant queue macro, and moved by up to 5.2 ps at SS in the frozen layout. In the release run the check found at most 1.41 ps at SS, 1.32 ps at TT and 1.04 ps at FF, all at ``gnt_data[27]`` (hold, falling), over 898 slacks at each corner, and it passed in 213 s (release 1.3: 3.94 ps at SS, at ``gnt_data[0]``).
 
 These ports are not in the comparison, for the reason given:
 
@@ -347,11 +348,11 @@ Shift at 100 MHz on both clock pins with ``scan_en`` high, hold ``scan_mode`` hi
 Known limitations
 -----------------
 
-- The release layout passes the sign-off run with 29 checks, with 21.0 ps of setup slack at SS and 6.7 ps of hold slack at FF inside the block (at a register pair of the scheduler), and both passes of its repair round ended with 0 violations of the detailed router's own check in their second routing attempt. Sign-off's DRC samples 384 windows and found nothing beyond what stock blocks break on 77 of them, so check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist.
+- The release layout passes the sign-off run with 30 checks, with 20.8 ps of setup slack at SS and 4.4 ps of hold slack at FF inside the block (at the write data of a packet buffer macro), under the 5 ps that the plan leaves for the chip, and both passes of its repair round ended with 0 violations of the detailed router's own check in their first routing attempt. Sign-off's DRC samples 384 windows and found nothing beyond what stock blocks break on 77 of them, so check the block's GDS with the chip's full DRC before use. Flat timing of a block in a chip has read 4 to 6 ps worse hold than the block alone, so check hold at FF on the flat netlist.
 - The SRAM macros have only a typical timing view, derated by 10% in the block's constraints, so every timing figure here is an estimate.
 - The models carry neither OCV nor the earliest clock-to-output, which the margins above cover, nor the scan shift mode.
 - An arc that moves by less than 6 ps would pass the model comparison.
 - The SPEF files of the three corners hold one extraction.
 - Both mode SDC files source ``/opt/signoff/sdc.tcl`` to count the port budgets from the mean clock arrival, so they run only where that file is installed.
 - The GDS has empty cells for the SRAM macros, whose layouts the kit does not ship.
-- Release 1.1's views carry its short-packet fault: in 50G-PON mode a run of packets shorter than 45 bytes can fall behind the line, insert zero lanes into the burst and run past the end of the grant with ``phy_burst_en`` high. Release 1.2 fixes it, and so do releases 1.2.1 and 1.3, whose views these notes describe: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). The queue manager no longer needs to keep such packets out or pad them. One-beat packets enter at one every two cycles at most.
+- Release 1.1's views carry its short-packet fault: in 50G-PON mode a run of packets shorter than 45 bytes can fall behind the line, insert zero lanes into the burst and run past the end of the grant with ``phy_burst_en`` high. Release 1.2 fixes it, and so do releases 1.2.1, 1.3 and 1.3.1, whose views these notes describe: a frame that the line sends faster than the read path's loop of 9 + k cycles (k buffer reads) is followed by idle XGEM fill, so every burst ends on its grant for any packet size, with 23% idle fill in a burst of 44-byte packets and 80% in one of 1-byte packets (interface specification, section Packet rates). The queue manager no longer needs to keep such packets out or pad them. One-beat packets enter at one every two cycles at most.

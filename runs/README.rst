@@ -215,6 +215,28 @@ Each row is one run of the flow or the sign-off command. Slack is at SS (0.63 V,
      - none beyond a stock block's on 77 of 384 windows; router's check clean in the second attempt of each pass
      - 96,498
      - 14,982 (62.2%)
+   * - trial: release 1.3.1's tree stage on release 1.3's stitched database (release-1.3.1.rst)
+     - 70388d8
+     - clock trees; clock report meets every target (``clk_main`` skew 61.0 ps at SS, 43.1 ps at FF)
+     - +21.1 ps
+     - 0
+     - +453.7 ps (flow)
+     - +0.7 ps at FF (estimate)
+     -
+     -
+     - 92,019
+     - 14,648 (61.3%)
+   * - release 1.3.1, fresh clone (sign-off PASS with 30 checks, lock and record included)
+     - 70388d8
+     - final layout, views, sign-off; clock report meets every target (``clk_main`` skew 70.4 ps at SS, 49.0 ps at FF)
+     - +20.8 ps
+     - 0
+     - +439.0 ps (flow)
+     - +4.4 ps at FF
+     - 0
+     - none beyond a stock block's on 77 of 384 windows; router's check clean in the first attempt of each pass
+     - 94,616
+     - 14,844 (61.8%)
 
 Records
 -------
@@ -237,4 +259,5 @@ Records
 - release-1.2.rst: the fresh-clone run of release 1.2 in three invocations, against release 1.1, setup and hold by stage, with the worst paths of each clock in release-1.2-paths.txt.
 - release-1.2.1.rst: one ``make signoff`` from a fresh clone at the commit of release 1.2.1, against release 1.2, setup and hold by stage, the layout change against releases 1.2 and 1.1, with the worst paths of each clock in release-1.2.1-paths.txt.
 - release-1.3.rst: one ``make signoff`` from a fresh clone at the commit of release 1.3, the parallel record renewal that its record check read, against release 1.2.1, setup and hold by stage, and the final stage's clock report, with the worst paths of each clock in release-1.3-paths.txt.
+- release-1.3.1.rst: the trial of the new tree stage, one ``make signoff`` from a fresh clone at the commit of release 1.3.1, against release 1.3, setup and hold by stage, the project's own checks, and the layout change against releases 1.2.1 and 1.3, with the worst paths of each clock in release-1.3.1-paths.txt.
 - closure-two-pass-paths.txt: the worst setup and hold path of each clock in the working build's layout after the two-pass repair round (runs/closure.rst).
