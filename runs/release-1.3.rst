@@ -155,6 +155,6 @@ The final stage's clock report, and ``make clock_report`` on the views' parasiti
 Change from release 1.2.1
 -------------------------
 
-Release 1.2.1's flow was run again at commit f953e91 beside the release run, at 4 threads and the lowest priority, to write its final DEF for ``scripts/layout_change.py``. Its clock tree, global route and detailed route stages gave exactly release 1.2.1's ``figures:`` lines (+21.4, +18.9 and +29.3 ps at SS, 94,261 cells after routing). Its repair round's first routing attempt was then killed (exit status 137) when the machine's memory ran short with the two sign-off runs beside it, so it wrote no final DEF, and the counts of cells added, removed, resized and moved and of nets rerouted are not given. They wait for a run of that flow alone.
+Release 1.2.1's flow was run again at commit f953e91 beside the release run, at 4 threads and the lowest priority, to write its final DEF for ``scripts/layout_change.py``. Its clock tree, global route and detailed route stages gave exactly release 1.2.1's ``figures:`` lines (+21.4, +18.9 and +29.3 ps at SS, 94,261 cells after routing). Its repair round's first routing attempt was then killed (exit status 137) when the machine's memory ran short with the two sign-off runs beside it, so it wrote no final DEF in that run. Its repair round and final stage were run again in the same build beside release 1.3.1's run, gave release 1.2.1's final figures (+29.3 ps at SS, +8.0 ps at FF, 94,386 cells), and wrote the DEF: against it, ``python3 scripts/layout_change.py`` counts 16,210 cells added, 14,098 removed, 32,590 resized and 80,248 moved in release 1.3's final layout, and 80,714 of the 80,747 nets in both rerouted (runs/release-1.3.1.rst).
 
 The worst paths of each clock, from the final stage's log, are in runs/release-1.3-paths.txt (scripts/worst_paths.py).
