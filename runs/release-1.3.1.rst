@@ -166,7 +166,7 @@ The final stage's clock report read ``clk_main`` insertion 303.4 to 373.8 ps at 
 - ``make check_setup_margin`` passed: +20.8 ps for ``clk_main`` and +439.0 ps for ``clk_ds`` at SS against 10 ps.
 - The mutant proofs passed 8 of 8, the block equivalence proof of the command register reset in 354 s.
 
-Every own check passed, and ``make signoff`` exited with status 0 after 3 hours 50 minutes (3:50:14) at 18.5 GB peak memory (18,516,480 kB resident). The layout picture (runs/placed.png) was then made by ``make picture`` in the clone, and ``signoff run signoff/redshank_utc.toml --record --out build/signoff/record`` renewed runs/signoff.csv from the release layout in the same clone, after the invocation had ended (RECORD).
+Every own check passed, and ``make signoff`` exited with status 0 after 3 hours 50 minutes (3:50:14) at 18.5 GB peak memory (18,516,480 kB resident). The layout picture (runs/placed.png) was then made by ``make picture`` in the clone, and ``signoff run signoff/redshank_utc.toml --record --out build/signoff/record`` renewed runs/signoff.csv from the release layout in the same clone, after the invocation had ended. That run gave SIGNOFF PASS with 29 checks (record not applicable, since it writes the record) and the figures of the invocation: cell area 14,843.5 um2, wire 641,907 um, power 62.113 mW, setup 0.020791 ns and hold 0.004425 ns, with the other figures of the record unchanged.
 
 Change from releases 1.2.1 and 1.3
 ----------------------------------

@@ -108,7 +108,7 @@ Sign-off lists nothing as pending (there is no signoff/pending). These are the o
 
 ## Release 1.3.1
 
-Release 1.3.1 is commit 70388d8. Its record is runs/release-1.3.1.rst: one `make signoff THREADS=14` from a fresh clone with build/ empty and the locked limits beside it, SIGNOFF PASS with 30 checks, lock, rebuilt and record included, every own check passing and exit status 0, in 3:50:14 at 18.5 GB peak memory. The record check compared the layout with release 1.3's record, as committed at 70388d8, and the wire length came nearest to its 2% (1.9% less). The worst setup and hold path of each clock are in runs/release-1.3.1-paths.txt, and runs/placed.png is its final layout (`make picture`).
+Release 1.3.1 is commit 70388d8. Its record is runs/release-1.3.1.rst: one `make signoff THREADS=14` from a fresh clone with build/ empty and the locked limits beside it, SIGNOFF PASS with 30 checks, lock, rebuilt and record included, every own check passing and exit status 0, in 3:50:14 at 18.5 GB peak memory. The record check compared the layout with release 1.3's record, as committed at 70388d8, and the wire length came nearest to its 2% (1.9% less). After the invocation, `signoff run --record` on the release build (SIGNOFF PASS with 29 checks) renewed runs/signoff.csv with release 1.3.1's figures. The worst setup and hold path of each clock are in runs/release-1.3.1-paths.txt, and runs/placed.png is its final layout (`make picture`).
 
 It has release 1.3's RTL, constraints and floorplan and changes only the clock tree stage. The layout was built again from synthesis rather than patched into release 1.3's database, since every later stage depends on the tree; the flow repeats exactly, and synthesis, placement and the tree stage gave the trial's figures. Against release 1.2.1's final layout it adds 13,783 cells, removes 13,553, resizes 32,588, moves 80,794 and reroutes 81,258 nets (`scripts/layout_change.py`), a re-implementation from release 1.3's netlist. Against release 1.3's final layout it adds 4,818 cells, removes 6,700, resizes 58, moves 3,083 and reroutes 60,056 nets. No ECO script or metal patch of an earlier layout is in the tree.
 
