@@ -218,13 +218,13 @@ with the equalization delay EqD of the configuration, and takes a copy of the mo
 
 Staged records are released in order of start, and records with equal starts in the order in which they arrived. A record is released in the first beat cycle in which (S - L - T) modulo 2^24, read as a signed number, is zero or negative, where T is the line time and L = 192 lanes is the preparation time (64 cycles in 50G-PON mode, 64 beats in XGS-PON mode). A record that is already zero or negative when staged is discarded with error event 4 (late record), and no record is released later than this beat. Starts must lie less than 2^23 lanes ahead of the line time.
 
-At its release the allocation also takes the ONU-ID, the PLOAM message, the scrambler seed, the transmit queue whose Alloc-ID register matches (the lowest such queue, or none), and the queue's position (see Buffer occupancy). All these copies come from one moment. A register write whose command beat a quiet ingress takes in the cycle after the release cycle, or earlier, is in these copies, and a later one is not.
+At its release the allocation also takes the ONU-ID, the PLOAM message, the scrambler seed, the transmit queue whose Alloc-ID register matches (the lowest such queue, or none), and the queue's position (see Buffer occupancy). All these copies come from one moment. A register write whose command beat is taken in the cycle after the release cycle or earlier is in these copies, and a later one is not, where the ingress has taken no beat in the 32 cycles before that beat and no other burst is in progress.
 
 A burst must begin in a later beat than the beat in which the previous burst ends. A released allocation that would begin in the same beat as, or an earlier beat than, the end of the previous burst is discarded with error event 7 (overlap), and the line stays idle for it.
 
 The staging table holds ``LOOKAHEAD_DEPTH`` records (4). A record keeps its entry from staging until the beat cycle of its burst's first beat, or until it is discarded (a grant that is too small at its release), and the grant queue moves a record into the table only while an entry is free. Records are staged in the order in which they arrive. The shortest allocation that can follow another back to back, burst start to burst start, is 22 beats in either mode (ceil(L / (``LOOKAHEAD_DEPTH`` - 1)) cycles, rounded up to whole beats, with L = 64 cycles in 50G-PON mode and 320 cycles in XGS-PON mode). A shorter one can be late when its turn comes, and is then discarded with error event 4.
 
-With the grant queue empty and an entry free, a record is staged in time if its handshake at the grant port ends at least one ``clk_ds`` cycle and 6 cycles before its release beat cycle begins. It is late if the handshake ends less than one ``clk_ds`` cycle and 5 cycles before, and between the two the clock crossing decides. A record that waits in the grant queue for an entry is staged in time if its release beat cycle comes at least 6 cycles after the beat cycle of the first beat that frees the entry, or at least 7 cycles after the release cycle of a grant that is too small.
+With an entry free for it and for each record ahead of it in the grant queue, a record is staged in time if its handshake at the grant port ends at least one ``clk_ds`` cycle and 6 cycles before its release beat cycle begins. It is late if the handshake ends less than one ``clk_ds`` cycle and 5 cycles before, and between the two the clock crossing decides. A record that waits in the grant queue for an entry is staged in time if its release beat cycle comes at least 6 cycles after the beat cycle of the first beat that frees the entry, or at least 7 cycles after the release cycle of a grant that is too small.
 
 Burst structure
 ---------------

@@ -241,7 +241,7 @@ The first estimate of about 48,000 placed cells was corrected by the first synth
 Clock trees
 ~~~~~~~~~~~
 
-Each tree is built from SLVT buffers of x4 to x12 drive under an x24 root, with the registers clustered by location. Each macro clock pin gets a pair of buffers of its own, so that its wire does not load a register leaf, and is aimed 30 ps ahead of the mean arrival at the registers that launch the macro's inputs. The first buffer stands beside a tree buffer within 60 um of the pin and drives a trunk net at double spacing to the second, which stands 3 um from the pin and drives it alone. The router takes a net that feeds only buffers to M5 and M6, where the tree's wires are estimated, and a net that feeds a clock pin to the signal layers: release 1.3 drove each pin over the whole distance from one buffer, and the 56 um net of ``u_packet_buffer/u_lower_lane2`` was routed on M2 and M3 with 31 vias and clocked that macro 100 ps after the register mean at SS. The early clock takes most of the macros' 50 ps hold time. The builder balances a clock gate's branch against the free branches coarsely, and leaves some gated branches early at both corners. Walking each tree from its port, the first tree buffer or clock gate whose registers include one more than 70 ps (SS) or 45 ps (FF) ahead of the clock's latest register, and whose own latest register stays 5 ps ahead of it with the delay added, gets a BUFx2 in front of its clock input. The windows leave 5 ps of the skew targets below for the routed wires, which widened the skew at FF by 1.5 ps from the tree stage to the final layout in release 1.3. In release 1.3.1 the tree stage delayed eight leaf buffers of ``clk_main`` and read 61.0 ps of skew at SS and 43.1 ps at FF; the final layout read 70.4 and 49.0 ps, so the routed wires and the repair round took 5.9 ps at FF, 1 ps short of the whole room (runs/release-1.3.1.rst). A port register that the tree clocks more than 15 ps ahead of the mean gets a delay buffer, so that every port register stays within the 30 ps that the port budgets allow. The repair round on the routed layout gives a tree load a copy of its driver where the extracted wire to it takes more than 20 ps at FF, as much as the balanced tree nets' own wires (17 ps at most) and a margin: a wire's delay does not shrink at FF as the buffers' delays do, so such a wire makes its branch the latest at FF. The project's clock report (``make clock_report``) holds every tree to the targets below, with the macros left out of the skew.
+Each tree is built from SLVT buffers of x4 to x12 drive under an x24 root, with the registers clustered by location. Each macro clock pin gets a pair of buffers of its own, so that its wire does not load a register leaf, and is aimed 30 ps ahead of the mean arrival at the registers that launch the macro's inputs. The first buffer stands beside a tree buffer within 60 um of the pin and drives a trunk net at double spacing to the second, which stands 3 um from the pin and drives it alone. The router takes a net that feeds only buffers to M5 and M6, where the tree's wires are estimated, and a net that feeds a clock pin to the signal layers, so the long wire is the trunk net and the net on the pin is short. The early clock takes most of the macros' 50 ps hold time. The builder balances a clock gate's branch against the free branches coarsely, and leaves some gated branches early at both corners. Walking each tree from its port, the first tree buffer or clock gate whose registers include one more than 70 ps (SS) or 45 ps (FF) ahead of the clock's latest register, and whose own latest register stays 5 ps ahead of it with the delay added, gets a BUFx2 in front of its clock input. The windows leave 5 ps of the skew targets below for the routed wires and the repair round. The final layout of the current release, 1.3.1, reads 70.4 ps of ``clk_main`` skew at SS and 49.0 ps at FF, with every macro clock pin ahead of the register mean (runs/release-1.3.1.rst; README, Open items). A port register that the tree clocks more than 15 ps ahead of the mean gets a delay buffer, so that every port register stays within the 30 ps that the port budgets allow. The repair round on the routed layout gives a tree load a copy of its driver where the extracted wire to it takes more than 20 ps at FF, as much as the balanced tree nets' own wires (17 ps at most) and a margin: a wire's delay does not shrink at FF as the buffers' delays do, so such a wire makes its branch the latest at FF. The project's clock report (``make clock_report``) holds every tree to the targets below, with the macros left out of the skew.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,7 @@ Skew at SS is held to 8% of the period. With the setup uncertainty of 3% and the
 
 Setup is repaired to a margin of 20 ps after the tree is built, after global routing and in the repair round, and the final layout must keep at least 10 ps of setup slack at SS (``make check_setup_margin``, part of ``make signoff``). Two runs of the release 1.1 scripts from one commit, on two machines, ended at +10.9 and +2.6 ps at SS on the same path, a spread of 8.3 ps that follows from how one router run falls, so a layout with 10 ps keeps positive slack in a repeated run. The first rebuild of release 1.2 met a larger spread: two runs of its scripts at 7 and 8 threads routed globally with different results and read +0.8 and +24.2 ps at SS after detailed routing (runs/layout-1.2-first.rst). One source of such spread was found in the second rebuild: when the nets that a repair changed left overflow in the incremental global route, the router rerouted every net through a congested gcell until none was left, and in that rebuild it took the ``clk_main`` port net around the die. The global route stage and the repair round now reroute only the nets that a repair made or changed. With that, release 1.2's run from a fresh clone at 7 threads and the working build, whose stages from global route on ran at 8 threads, gave the same figures after the tree, at global route and after detailed routing (+21.4, +18.9 and +29.3 ps at SS; runs/release-1.2.rst), and so did release 1.2.1's fresh clone at 14 threads (runs/release-1.2.1.rst). Whether 10 ps covers runs on another machine has not been measured, so the margin is held by the check and its derivation stays open. Release 1.1's worst path ran from the ingress's skid count to the enable of the command register's clock gate, whose clock pin led the launching register by 117 ps at SS. The command register now loads through a multiplexer instead, since its enable settles late in the cycle. Release 1.2's worst setup path runs from the same skid count to the enable of the clock gate of the skid buffer's first entry (``u_ingress_parser/u_skid_first``), with +29.3 ps at SS in the flow's final figures.
 
-Hold is signed off with 8 ps of uncertainty and no negative slack. The flow repairs hold to a margin of 5 ps after the tree is built, on estimated wires, and to 10 ps after global routing, because the frozen run lost 7 ps of hold at FF between the estimates and extraction. The repair round on the routed layout repairs to 5 ps on the extracted wires, which is left for timing at the chip level, where flat timing of a block has read 4 to 6 ps worse hold than the block alone. Release 1.2's final layout kept only 3.9 ps at FF: each pass repaired to 5 ps on its estimate of the changed nets and lost 1.2 to 1.7 ps of it to its own routing (README, Open items). The round now repairs hold to 8 ps. Release 1.2.1, built with that margin from a fresh clone, kept +8.0 ps at FF in the flow's final figures and +6.9 ps in sign-off, at an input port path, with setup unchanged at +29.3 ps and 102 more cells (runs/release-1.2.1.rst). Release 1.3 kept +6.7 ps. In release 1.3.1 the second pass repaired 19 endpoints to 8 ps and its own routing left +4.4 ps at FF, at the write data of a packet buffer macro, under the 5 ps left for the chip (runs/release-1.3.1.rst; README, Open items). The round reads the port budgets with both corners loaded, which puts the clock arrival that the inputs count from 1.3 ps later at FF than sign-off's one-corner timing, so input port paths keep 1.3 ps less than the round's margin. Its detailed routing runs one attempt a session: an attempt that stops on a pin without an access point (DRT-1231) removes that pin's net's wires and leaves its database to a new session.
+Hold is signed off with 8 ps of uncertainty and no negative slack. The flow repairs hold to a margin of 5 ps after the tree is built, on estimated wires, and to 10 ps after global routing, because the frozen run lost 7 ps of hold at FF between the estimates and extraction. Each of the two passes of the repair round on the routed layout repairs hold to 8 ps, on the extracted wires with the nets that it changes estimated from the placement. Of that margin, 5 ps are left for timing at the chip level, where flat timing of a block has read 4 to 6 ps worse hold than the block alone, and 3 ps for what a pass loses to its own routing and extraction. The current release, 1.3.1, keeps +4.4 ps at FF in sign-off, at the write data of a packet buffer macro, under the 5 ps left for the chip: its second pass lost 3.6 ps to its own routing (runs/release-1.3.1.rst; README, Open items). The round reads the port budgets with both corners loaded, which puts the clock arrival that the inputs count from 1.3 ps later at FF than sign-off's one-corner timing, so input port paths keep 1.3 ps less than the round's margin. Its detailed routing runs one attempt a session: an attempt that stops on a pin without an access point (DRT-1231) removes that pin's net's wires and leaves its database to a new session.
 
 Slew and capacitance are repaired before routing with a margin of 35%. Extraction of the frozen layout gave 1.47 times the estimated wire capacitance at the 99th percentile of sampled nets (scripts/wire_estimate.tcl, runs/closure.rst).
 
